@@ -48,7 +48,7 @@ module reg_bridge
           timer <= '0;
           if (far_rst_here) begin
             rsp_valid <= 1'b1;
-            rsp <= '{error: 1'b1, rdata: '0};
+            rsp <= '{1'b1, '0};
           end else begin
             state <= SEND;
           end
@@ -59,7 +59,7 @@ module reg_bridge
           else if (far_rst_here || timer == TIMEOUT[$bits(timer)-1:0]) begin
             state <= IDLE;
             rsp_valid <= 1'b1;
-            rsp <= '{error: 1'b1, rdata: '0};
+            rsp <= '{1'b1, '0};
           end
         end
         WAIT: begin
@@ -71,7 +71,7 @@ module reg_bridge
           end else if (far_rst_here || timer == TIMEOUT[$bits(timer)-1:0]) begin
             state <= IDLE;
             rsp_valid <= 1'b1;
-            rsp <= '{error: 1'b1, rdata: '0};
+            rsp <= '{1'b1, '0};
           end
         end
         default: state <= IDLE;

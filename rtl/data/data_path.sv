@@ -128,12 +128,11 @@ module data_path (
   out_job_t host_out_job;
   out_job_t drive_out_job;
   always_comb begin
-    host_out_job = '{cpl: jobs_head.kind == JOB_HOST_CPL, key: {2'b00, jobs_head.parent},
-                     gen: '0, block: jobs_head.block, slot: jobs_head.slot, op: jobs_head.op,
-                     epoch: jobs_head.epoch, cid: jobs_head.cid, status: jobs_head.status};
-    drive_out_job = '{cpl: 1'b0, key: jobs_head.child, gen: jobs_head.child_gen, block: '0,
-                      slot: jobs_head.slot, op: jobs_head.op, epoch: jobs_head.epoch,
-                      cid: '0, status: '0};
+    host_out_job = '{jobs_head.kind == JOB_HOST_CPL, {2'b00, jobs_head.parent},
+                     '0, jobs_head.block, jobs_head.slot, jobs_head.op,
+                     jobs_head.epoch, jobs_head.cid, jobs_head.status};
+    drive_out_job = '{1'b0, jobs_head.child, jobs_head.child_gen, '0,
+                      jobs_head.slot, jobs_head.op, jobs_head.epoch, '0, '0};
   end
 
   // flush
@@ -388,16 +387,20 @@ module data_path (
   // and over cannot flood the event FIFO. The registers keep the exact count.
   logic [7:0] ecc_pending;
   logic [7:0] ecc_pick;
+  dp_event_t  ecc_event;
 
+  // The event is built apart because Icarus rejects procedural and continuous drivers on
+  // different elements of one packed array.
   always_comb begin
     ecc_pick = ecc_pending & (~ecc_pending + 1'b1);
     src_valid[5] = ecc_pending != '0;
-    src_event[5] = '0;
-    src_event[5].kind = EV_ECC_CORRECTED;
+    ecc_event = '0;
+    ecc_event.kind = EV_ECC_CORRECTED;
     for (int b = 0; b < 8; b++) begin
-      if (ecc_pick[b]) src_event[5].bank = 3'(b);
+      if (ecc_pick[b]) ecc_event.bank = 3'(b);
     end
   end
+  assign src_event[5] = ecc_event;
 
   always_ff @(posedge buf_clk) begin
     for (int b = 0; b < 8; b++) begin

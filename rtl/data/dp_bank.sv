@@ -67,7 +67,7 @@ module dp_bank (
         at_cmd[p] <= '0;
         at_enc[p] <= '0;
       end else begin
-        at_cmd[p] <= '{valid: cmd_valid[p], we: cmd[p].we, tag: cmd_tag[p]};
+        at_cmd[p] <= {cmd_valid[p], cmd[p].we, cmd_tag[p]};
         at_enc[p] <= at_cmd[p];
       end
       cmd_q[p]    <= cmd[p];

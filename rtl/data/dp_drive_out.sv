@@ -59,6 +59,15 @@ module dp_drive_out (
   logic      cancel_fire;
   logic      push;
 
+  // Icarus cannot select a member of an indexed struct array, so the entries are read out
+  // whole first. A cancel needs only the operation and slot of its entry.
+  /* verilator lint_off UNUSEDSIGNAL */
+  out_job_t  hit_job;
+  /* verilator lint_on UNUSEDSIGNAL */
+  out_job_t  head_job;
+  assign hit_job = store[hit_index];
+  assign head_job = store[head];
+
   assign full = entry_valid[tail];
   assign head_valid = entry_valid[head];
   assign job_ready = !rst && !flush && (job_cancel ? !queue_ev_valid : !full);
@@ -109,15 +118,15 @@ module dp_drive_out (
     if (cancel_fire) begin
       queue_ev <= '0;
       queue_ev.kind   <= EV_DRIVE_OUT_DONE;
-      queue_ev.op     <= store[hit_index].op;
-      queue_ev.slot   <= store[hit_index].slot;
+      queue_ev.op     <= hit_job.op;
+      queue_ev.slot   <= hit_job.slot;
       queue_ev.child  <= job.key;
       queue_ev.status <= DS_CANCELLED;
     end else if (drain && !entry_dead[head]) begin
       queue_ev <= '0;
       queue_ev.kind   <= EV_DRIVE_OUT_DONE;
-      queue_ev.op     <= store[head].op;
-      queue_ev.slot   <= store[head].slot;
+      queue_ev.op     <= head_job.op;
+      queue_ev.slot   <= head_job.slot;
       queue_ev.child  <= entry_key[head];
       queue_ev.status <= DS_CANCELLED;
     end
@@ -144,7 +153,7 @@ module dp_drive_out (
     .rst         (rst),
     .job_valid   (head_valid && !entry_dead[head] && !flush),
     .job_ready   (core_ready),
-    .job         (store[head]),
+    .job         (head_job),
     .cancel_valid(cancel_fire),
     .cancel_key  (job.key),
     .flush       (flush),

@@ -102,7 +102,10 @@ module dp_host_in (
   // WREQ queue, at most one request per slot
   logic  queue_valid;
   logic  queue_pop;
+  wreq_t request;
   wreq_t head;
+
+  assign request = '{job.slot_gen, job.slot, job.parent, job.cid, job.block, job.epoch};
 
   // the fill level is not needed
   /* verilator lint_off PINCONNECTEMPTY */
@@ -111,8 +114,7 @@ module dp_host_in (
     .rst     (rst),
     .wr_valid(job_valid && job_ready && !is_cancel),
     .wr_ready(queue_ready),
-    .wr_data (wreq_t'{gen: job.slot_gen, slot: job.slot, parent: job.parent, cid: job.cid,
-                      block: job.block, epoch: job.epoch}),
+    .wr_data (request),
     .rd_valid(queue_valid),
     .rd_ready(queue_pop),
     .rd_data (head),

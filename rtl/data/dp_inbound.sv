@@ -197,7 +197,7 @@ module dp_inbound #(
           if (!job_cancel) begin
             tab_wr_en   = 1'b1;
             tab_wr_addr = job_key;
-            tab_wr_data = '{open: 1'b1, gen: job_gen, slot: job_slot, op: job_op, epoch: job_epoch, next: 3'd0};
+            tab_wr_data = '{1'b1, job_gen, job_slot, job_op, job_epoch, 3'd0};
             job_ready   = 1'b1;
             kill        = 1'b1;
           end else if (evq_ready) begin
@@ -288,8 +288,8 @@ module dp_inbound #(
 
   assign beat_take = in_valid && in_ready;
   assign wr_valid = (parser == P_PAYLOAD) && in_valid && !in_beat.sof && !payload_hold && writing;
-  assign wr_op = '{bank: frame_slot[4:2],
-                   cmd: '{we: 1'b1, addr: {frame_slot[1:0], frame_index, beat_count}, wdata: in_beat.data}};
+  assign wr_op = '{frame_slot[4:2],
+                   '{1'b1, {frame_slot[1:0], frame_index, beat_count}, in_beat.data}};
 
   always_ff @(posedge clk) begin
     drop_unmatched <= 1'b0;
@@ -342,7 +342,8 @@ module dp_inbound #(
             beat_count <= beat_count + 6'd1;
             if (in_beat.odd || (in_beat.eof && beat_count != 6'd63)) begin
               drop_bad <= 1'b1;
-              parser <= in_beat.eof ? P_HEADER : P_DROP;
+              // cast for Icarus, which types a choice of two states as a plain vector
+              parser <= parser_e'(in_beat.eof ? P_HEADER : P_DROP);
             end else if (beat_count == 6'd63) begin
               if (!in_beat.eof) begin
                 drop_bad <= 1'b1;
@@ -353,8 +354,8 @@ module dp_inbound #(
                   commit_pending <= 1'b1;
                   commit_key     <= frame_key;
                   // the look-up matched, so the frame's generation and epoch are the entry's
-                  commit_entry   <= '{open: frame_next != 3'd7, gen: frame_gen, slot: frame_slot,
-                                      op: frame_op, epoch: frame_epoch, next: frame_next + 3'd1};
+                  commit_entry   <= '{frame_next != 3'd7, frame_gen, frame_slot,
+                                      frame_op, frame_epoch, frame_next + 3'd1};
                   commit_event   <= frame_next == 3'd7;
                 end else begin
                   drop_unmatched <= 1'b1;

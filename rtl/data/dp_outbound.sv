@@ -48,7 +48,20 @@ module dp_outbound #(
     out_job_t     job;
   } half_t;
 
-  half_t [1:0] half;
+  // Icarus cannot reach a member through a variable index, so each field is kept in its own
+  // array and half is a view of them.
+  half_state_e [1:0]  half_state;
+  half_kind_e [1:0]   half_kind;
+  data_status_e [1:0] half_status;
+  logic [1:0]         half_killed;
+  logic [1:0][2:0]    half_frame;
+  out_job_t [1:0]     half_job;
+  half_t [1:0]        half;
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    assign half[h] = {half_state[h], half_kind[h], half_status[h], half_killed[h], half_frame[h],
+                      half_job[h]};
+  end
 
   // frame buffer, half h at words 64h to 64h+63
   logic        buf_wr_en;
@@ -83,10 +96,9 @@ module dp_outbound #(
   logic       read_fire;
 
   assign fill_stop = fill_error || fill_cancel;
-  assign job_ready = !rst && (filler == F_IDLE) && (half[fill_half].state == H_EMPTY) && !flush;
+  assign job_ready = !rst && (filler == F_IDLE) && (half_state[fill_half] == H_EMPTY) && !flush;
   assign rd_valid = (filler == F_FILL) && !fill_stop && (issued != 7'd64);
-  assign rd_op = '{bank: fill_job.slot[4:2],
-                   cmd: '{we: 1'b0, addr: {fill_job.slot[1:0], fill_frame, issued[5:0]}, wdata: '0}};
+  assign rd_op = '{fill_job.slot[4:2], '{1'b0, {fill_job.slot[1:0], fill_frame, issued[5:0]}, '0}};
   assign read_fire = rd_valid && rd_ready;
   assign buf_wr_en = rsp_valid;
   assign buf_wr_addr = {fill_half, returned[5:0]};
@@ -158,7 +170,7 @@ module dp_outbound #(
   // completion word 3: CID, status code, status code type, do-not-retry clear
   always_comb begin
     beat_valid = stage_valid;
-    beat = '{sof: 1'b0, eof: stage_eof, odd: 1'b0, data: buf_rd_data};
+    beat = '{1'b0, stage_eof, 1'b0, buf_rd_data};
     if (stage_beat == 7'd0) begin
       beat.sof  = 1'b1;
       beat.data = header(current.kind == K_CPL, current.job.epoch, current.job.key, current.job.gen,
@@ -172,19 +184,17 @@ module dp_outbound #(
 
   // cancels and flush mark ready halves, but never the one on the wire
   logic [1:0] kill_half;
-  always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      kill_half[h] = (half[h].state == H_READY) && (half[h].kind != K_TERM)
-                     && !((sender != S_IDLE) && (send_half == 1'(h)))
-                     && (flush || (cancel_valid && half[h].kind == K_DATA
-                                   && half[h].job.key == cancel_key));
-    end
+  for (genvar h = 0; h < 2; h++) begin : g_kill
+    assign kill_half[h] = (half[h].state == H_READY) && (half[h].kind != K_TERM)
+                          && !((sender != S_IDLE) && (send_half == 1'(h)))
+                          && (flush || (cancel_valid && half[h].kind == K_DATA
+                                        && half[h].job.key == cancel_key));
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      half[0].state <= H_EMPTY;
-      half[1].state <= H_EMPTY;
+      half_state[0] <= H_EMPTY;
+      half_state[1] <= H_EMPTY;
       filler      <= F_IDLE;
       fill_half   <= 1'b0;
       sender      <= S_IDLE;
@@ -195,7 +205,7 @@ module dp_outbound #(
       fill_cancel <= 1'b0;
     end else begin
       for (int h = 0; h < 2; h++) begin
-        if (kill_half[h]) half[h].killed <= 1'b1;
+        if (kill_half[h]) half_killed[h] <= 1'b1;
       end
 
       // filler
@@ -211,9 +221,9 @@ module dp_outbound #(
       case (filler)
         F_IDLE: begin
           if (job_valid && job_ready) begin
-            half[fill_half].job    <= job;
-            half[fill_half].frame  <= 3'd0;
-            half[fill_half].killed <= 1'b0;
+            half_job[fill_half]    <= job;
+            half_frame[fill_half]  <= 3'd0;
+            half_killed[fill_half] <= 1'b0;
             fill_job    <= job;
             fill_frame  <= 3'd0;
             issued      <= '0;
@@ -221,31 +231,31 @@ module dp_outbound #(
             fill_error  <= 1'b0;
             fill_cancel <= 1'b0;
             if (job.cpl) begin
-              half[fill_half].state <= H_READY;
-              half[fill_half].kind  <= K_CPL;
+              half_state[fill_half] <= H_READY;
+              half_kind[fill_half]  <= K_CPL;
               fill_half <= !fill_half;
             end else begin
-              half[fill_half].state <= H_FILLING;
+              half_state[fill_half] <= H_FILLING;
               filler <= F_FILL;
             end
           end
         end
         F_FILL: begin
           if (fill_end) begin
-            half[fill_half].state  <= H_READY;
-            half[fill_half].frame  <= fill_frame;
-            half[fill_half].killed <= 1'b0;
+            half_state[fill_half]  <= H_READY;
+            half_frame[fill_half]  <= fill_frame;
+            half_killed[fill_half] <= 1'b0;
             fill_half <= !fill_half;
             if (fill_error) begin
-              half[fill_half].kind   <= K_TERM;
-              half[fill_half].status <= DS_ECC_ERROR;
+              half_kind[fill_half]   <= K_TERM;
+              half_status[fill_half] <= DS_ECC_ERROR;
               filler <= F_IDLE;
             end else if (fill_cancel) begin
-              half[fill_half].kind   <= K_TERM;
-              half[fill_half].status <= DS_CANCELLED;
+              half_kind[fill_half]   <= K_TERM;
+              half_status[fill_half] <= DS_CANCELLED;
               filler <= F_IDLE;
             end else begin
-              half[fill_half].kind <= K_DATA;
+              half_kind[fill_half] <= K_DATA;
               if (fill_frame == 3'd7) begin
                 filler <= F_IDLE;
               end else begin
@@ -258,17 +268,17 @@ module dp_outbound #(
           end
         end
         default: begin
-          if (half[fill_half].state == H_EMPTY) begin
-            half[fill_half].job    <= fill_job;
-            half[fill_half].killed <= 1'b0;
+          if (half_state[fill_half] == H_EMPTY) begin
+            half_job[fill_half]    <= fill_job;
+            half_killed[fill_half] <= 1'b0;
             if (fill_cancel || flush) begin
-              half[fill_half].state  <= H_READY;
-              half[fill_half].kind   <= K_TERM;
-              half[fill_half].status <= DS_CANCELLED;
+              half_state[fill_half]  <= H_READY;
+              half_kind[fill_half]   <= K_TERM;
+              half_status[fill_half] <= DS_CANCELLED;
               fill_half <= !fill_half;
               filler <= F_IDLE;
             end else begin
-              half[fill_half].state <= H_FILLING;
+              half_state[fill_half] <= H_FILLING;
               filler <= F_FILL;
             end
           end
@@ -288,7 +298,7 @@ module dp_outbound #(
                 out_event <= make_event(current.job.op, current.job.slot, current.job.key, DS_CANCELLED, 1'b0);
                 sender <= S_EVENT;
               end else begin
-                half[send_half].state <= H_EMPTY;
+                half_state[send_half] <= H_EMPTY;
                 send_half <= !send_half;
               end
             end else begin
@@ -307,14 +317,14 @@ module dp_outbound #(
             out_event <= make_event(current.job.op, current.job.slot, current.job.key, DS_OK, 1'b1);
             sender <= S_EVENT;
           end else begin
-            half[send_half].state <= H_EMPTY;
+            half_state[send_half] <= H_EMPTY;
             send_half <= !send_half;
             sender <= S_IDLE;
           end
         end
         default: begin
           if (ev_ready) begin
-            half[send_half].state <= H_EMPTY;
+            half_state[send_half] <= H_EMPTY;
             send_half <= !send_half;
             sender <= S_IDLE;
           end

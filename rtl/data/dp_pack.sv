@@ -25,7 +25,7 @@ module dp_pack (
         if (!have_low) begin
           if (in_word.eof) begin
             out_valid <= 1'b1;
-            out_beat  <= '{sof: in_word.sof, eof: 1'b1, odd: 1'b1, data: {32'h0, in_word.data}};
+            out_beat  <= '{in_word.sof, 1'b1, 1'b1, {32'h0, in_word.data}};
           end else begin
             have_low <= 1'b1;
             low_sof  <= in_word.sof;
@@ -35,13 +35,13 @@ module dp_pack (
           // A new frame inside an unfinished one: close the stranded word as a short frame,
           // and drop a new frame of a single word, which is malformed anyway.
           out_valid <= 1'b1;
-          out_beat  <= '{sof: low_sof, eof: 1'b1, odd: 1'b1, data: {32'h0, low}};
+          out_beat  <= '{low_sof, 1'b1, 1'b1, {32'h0, low}};
           have_low  <= !in_word.eof;
           low_sof   <= in_word.sof;
           low       <= in_word.data;
         end else begin
           out_valid <= 1'b1;
-          out_beat  <= '{sof: low_sof, eof: in_word.eof, odd: 1'b0, data: {in_word.data, low}};
+          out_beat  <= '{low_sof, in_word.eof, 1'b0, {in_word.data, low}};
           have_low  <= 1'b0;
         end
       end

@@ -176,8 +176,9 @@ module dp_parity (
     end
     if (out_free) begin
       out_event <= '0;
+      // the status cast is for Icarus, which loses the enum type of an indexed element
       for (int l = 0; l < LANES; l++) begin
-        if (done_pick[l])  out_event <= parity_event(running_job[l].op, report_slot(running_job[l].fold, running_job[l].source_slot[0], running_job[l].p_slot), lane_status[l]);
+        if (done_pick[l])  out_event <= parity_event(running_job[l].op, report_slot(running_job[l].fold, running_job[l].source_slot[0], running_job[l].p_slot), data_status_e'(lane_status[l]));
         if (drain_slot[l]) out_event <= parity_event(slot_job[l].op, report_slot(slot_job[l].fold, slot_job[l].source_slot[0], slot_job[l].p_slot), DS_CANCELLED);
       end
       if (drain_pick) out_event <= parity_event(head.op, report_slot(head.fold, head.source_slot[0], head.p_slot), DS_CANCELLED);

@@ -79,12 +79,10 @@ module dp_parity_lane (
       p_slot <= job.p_slot;
       q_slot <= job.q_slot;
       if (!job.fold) begin
-        for (int i = 0; i < 6; i++) begin
-          term_slot[i]  <= job.source_slot[i];
-          term_power[i] <= job.source_index[i];
-          term_p[i]     <= 1'b1;
-          term_q[i]     <= job.q_enable;
-        end
+        term_slot  <= job.source_slot;
+        term_power <= job.source_index;
+        term_p     <= '1;
+        term_q     <= {6{job.q_enable}};
         // more than six sources cannot be named, so a larger count reads all six
         last_term <= (job.source_count > 3'd5) ? 3'd5 : job.source_count;
         write_p   <= 1'b1;
@@ -110,11 +108,12 @@ module dp_parity_lane (
 
   // reads: every term of a word, word after word
   logic can_start;
+  slot_t issue_slot;
+  assign issue_slot = term_slot[issue_term];
   assign can_start = (started - retired) < 10'(1 << RESULTS_LOG2);
   assign rd_valid = (state == L_RUN) && !stop && (issue_word != 10'(WORDS))
                     && ((issue_term != 3'd0) || can_start);
-  assign rd_op = '{bank: term_slot[issue_term][4:2],
-                   cmd: '{we: 1'b0, addr: {term_slot[issue_term][1:0], issue_word[8:0]}, wdata: '0}};
+  assign rd_op = '{issue_slot[4:2], '{1'b0, {issue_slot[1:0], issue_word[8:0]}, '0}};
   assign read_fire = rd_valid && rd_ready;
 
   // returned words, registered once, then summed
@@ -190,9 +189,8 @@ module dp_parity_lane (
   assign last_phase = doing_q || !write_q;
   assign target = doing_q ? q_slot : p_slot;
   assign wr_valid = (state == L_RUN) && !stop && result_valid && (write_p || write_q);
-  assign wr_op = '{bank: target[4:2],
-                   cmd: '{we: 1'b1, addr: {target[1:0], write_word[8:0]},
-                          wdata: doing_q ? result[127:64] : result[63:0]}};
+  assign wr_op = '{target[4:2],
+                   '{1'b1, {target[1:0], write_word[8:0]}, doing_q ? result[127:64] : result[63:0]}};
   assign write_fire = wr_valid && wr_ready;
   assign result_pop = result_valid
                       && (stop || !(write_p || write_q) || (write_fire && last_phase));

@@ -51,7 +51,7 @@ package dp_pkg;
   } out_job_t;
 
   // SECDED (72,64), Hsiao form
-  // Data bit i has check column ECC_COLUMNS[i]: the 56 columns of weight three, then the
+  // Data bit i has check column i of ECC_COLUMNS: the 56 columns of weight three, then the
   // eight rotations of 0x1F, which gives every check bit 26 data bits.
   function automatic logic [63:0][7:0] ecc_columns();
     logic [63:0][7:0] columns;
@@ -73,13 +73,14 @@ package dp_pkg;
     return columns;
   endfunction
 
-  localparam logic [63:0][7:0] ECC_COLUMNS = ecc_columns();
+  // Icarus takes no packed-array parameter, so column i sits flat in bits 8i+7 to 8i.
+  localparam logic [511:0] ECC_COLUMNS = ecc_columns();
 
   function automatic logic [7:0] ecc_check(logic [63:0] data);
     logic [7:0] check;
     check = '0;
     for (int i = 0; i < 64; i++) begin
-      if (data[i]) check ^= ECC_COLUMNS[i];
+      if (data[i]) check ^= ECC_COLUMNS[8*i +: 8];
     end
     return check;
   endfunction
@@ -100,15 +101,17 @@ package dp_pkg;
 
   function automatic ecc_result_t ecc_correct(logic [71:0] word, logic [7:0] syndrome);
     ecc_result_t result;
+    logic [63:0] data;
     logic matched;
-    result.data = word[63:0];
+    data = word[63:0];
     matched = 1'b0;
     for (int i = 0; i < 64; i++) begin
-      if (syndrome == ECC_COLUMNS[i]) begin
-        result.data[i] = ~word[i];
+      if (syndrome == ECC_COLUMNS[8*i +: 8]) begin
+        data[i] = ~word[i];
         matched = 1'b1;
       end
     end
+    result.data = data;
     // a check bit alone flips a syndrome of weight one
     result.corrected = matched || ($countones(syndrome) == 1);
     result.uncorrectable = (syndrome != 8'h00) && !result.corrected;

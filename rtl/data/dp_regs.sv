@@ -33,16 +33,15 @@ module dp_regs (
   logic [COUNTERS-1:0][1:0]  step;
   logic [COUNTERS-1:0]       clear;
 
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      step[b]     = 2'(corrected[b][0]) + 2'(corrected[b][1]);
-      step[8 + b] = 2'(uncorrectable[b][0]) + 2'(uncorrectable[b][1]);
-    end
-    step[16] = 2'(wdata_unmatched);
-    step[17] = 2'(drdata_unmatched);
-    step[18] = 2'(wdata_bad);
-    step[19] = 2'(drdata_bad);
+  // generated, because Icarus takes a loop variable only in the last index of a packed array
+  for (genvar b = 0; b < 8; b++) begin : g_bank
+    assign step[b]     = 2'(corrected[b][0]) + 2'(corrected[b][1]);
+    assign step[8 + b] = 2'(uncorrectable[b][0]) + 2'(uncorrectable[b][1]);
   end
+  assign step[16] = 2'(wdata_unmatched);
+  assign step[17] = 2'(drdata_unmatched);
+  assign step[18] = 2'(wdata_bad);
+  assign step[19] = 2'(drdata_bad);
 
   logic write_fire;
   logic read_fire;

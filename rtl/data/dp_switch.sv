@@ -40,13 +40,15 @@ module dp_switch #(
   localparam int CREDITS    = 10;
   localparam int COUNT_BITS = 5;
 
+  // Grants and bank numbers are unpacked because Icarus indexes only the last dimension
+  // of a packed array with a variable, and the loops below index both.
   logic [7:0][REQUESTERS-1:0]  grant;
-  logic [7:0][REQUESTERS-1:0]  granted;        // grant of the last cycle
+  logic [REQUESTERS-1:0]       granted [8];    // grant of the last cycle
   logic [REQUESTERS-1:0]       taken;          // requester was granted last cycle
   logic [REQUESTERS-1:0]       first_valid;    // first two queue entries
   logic [REQUESTERS-1:0]       second_valid;
-  logic [REQUESTERS-1:0][7:0]  first_bank;
-  logic [REQUESTERS-1:0][7:0]  second_bank;
+  logic [7:0]                  first_bank [REQUESTERS];
+  logic [7:0]                  second_bank [REQUESTERS];
   logic [REQUESTERS-1:0][10:0] offer_addr;     // command of last cycle's offer
   logic [REQUESTERS-1:0][63:0] offer_wdata;
 
@@ -155,7 +157,7 @@ module dp_switch #(
   // served within 2 * REQUESTERS grants.
   for (genvar b = 0; b < 8; b++) begin : g_bank
     logic [REQUESTERS-1:0] request;
-    logic [REQUESTERS-1:0][REQUESTERS-1:0] beats;   // beats[i][j]: i wins over j, for i < j
+    logic [REQUESTERS-1:0] beats [REQUESTERS];      // beats[i][j]: i wins over j, for i < j
     bank_cmd_t             selected;
     logic [TAG_BITS-1:0]   winner;
 

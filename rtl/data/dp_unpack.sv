@@ -21,8 +21,8 @@ module dp_unpack (
   assign in_ready = !rst && (discard || (out_ready && (high || in_beat.odd)));
 
   always_comb begin
-    if (high) out_word = '{sof: 1'b0, eof: in_beat.eof, data: in_beat.data[63:32]};
-    else      out_word = '{sof: in_beat.sof, eof: in_beat.eof && in_beat.odd, data: in_beat.data[31:0]};
+    if (high) out_word = '{1'b0, in_beat.eof, in_beat.data[63:32]};
+    else      out_word = '{in_beat.sof, in_beat.eof && in_beat.odd, in_beat.data[31:0]};
   end
 
   always_ff @(posedge clk) begin

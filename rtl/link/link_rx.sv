@@ -99,7 +99,7 @@ module link_rx
   );
 
   // receive buffers
-  logic [3:0][5:0] a_taken, b_taken;
+  logic [3:0][5:0] a_taken, b_taken, taken;
   logic            a_drop, b_drop;
 
   link_rx_ring #(.DEPTH_LOG2(RING_A_LOG2)) u_ring_a (
@@ -127,9 +127,11 @@ module link_rx
     report.far_training    = far_training;
     report.far_epoch_valid = far_epoch_valid;
     report.far_epoch       = far_epoch;
+    // Icarus cannot index a member array with a variable, so the counts are built apart.
     for (int c = 0; c < 4; c++) begin
-      report.taken[c] = (c == int'(CC_DATA)) ? b_taken[c] : a_taken[c];
+      taken[c] = (c == int'(CC_DATA)) ? b_taken[c] : a_taken[c];
     end
+    report.taken           = taken;
   end
 
   // counters

@@ -52,11 +52,11 @@ module link_rx_train
     nib_prev <= nib_q;
   end
 
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      for (int k = 0; k < 4; k++) begin
-        window[l][k] = 4'({nib_q[l], nib_prev[l]} >> k);
-      end
+  // Icarus takes a loop variable only in the last index of a packed array, so the per-lane
+  // loops over these arrays are generate loops.
+  for (genvar l = 0; l < LANES; l++) begin : g_window
+    for (genvar k = 0; k < 4; k++) begin : g_shift
+      assign window[l][k] = 4'({nib_q[l], nib_prev[l]} >> k);
     end
   end
 
@@ -84,8 +84,8 @@ module link_rx_train
   logic [LANES-1:0][3:0] aligned_nib, deskew_nib;
   logic [LANES-1:0][2:0][3:0] delay_line;
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
+  for (genvar l = 0; l < LANES; l++) begin : g_deskew
+    always_ff @(posedge clk) begin
       aligned_nib[l] <= window[l][offset[l]];
       delay_line[l]  <= {delay_line[l][1:0], aligned_nib[l]};
       case (delay[l])
@@ -174,8 +174,8 @@ module link_rx_train
 
   // lane tap and offset results
   logic [LANES-1:0] lane_tap_good;
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
+  for (genvar l = 0; l < LANES; l++) begin : g_tap_good
+    always_comb begin
       lane_tap_good[l] = 1'b0;
       for (int k = 0; k < 4; k++) begin
         if (seen_good[l][k] && !seen_error[l][k]) lane_tap_good[l] = 1'b1;
@@ -365,9 +365,11 @@ module link_rx_train
         // pick the offset whose checker passes a whole block
         RX_ALIGN: begin
           for (int l = 0; l < LANES; l++) begin
+            logic [3:0] good_offsets;
+            good_offsets = offset_good[l];
             if (!offset_done[l]) begin
               for (int k = 3; k >= 0; k--) begin
-                if (offset_good[l][k]) begin
+                if (good_offsets[k]) begin
                   offset[l]      <= 2'(k);
                   offset_done[l] <= 1'b1;
                 end

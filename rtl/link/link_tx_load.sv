@@ -229,18 +229,19 @@ module link_tx_load
             length     <= head_length;
             load_class <= head_class;
             load_bad   <= 1'b0;
+            // A state chosen by ?: is cast because Icarus types the choice as a plain vector.
             case (pick_action)
               2'd1: begin
-                state <= head_eof ? LD_PICK : LD_LOAD;
+                state <= load_e'(head_eof ? LD_PICK : LD_LOAD);
                 if (head_eof) source_drop <= 1'b1;
               end
               2'd2: begin
                 epoch_drop <= 1'b1;
-                state <= head_eof ? LD_PICK : LD_DROP;
+                state <= load_e'(head_eof ? LD_PICK : LD_DROP);
               end
               default: begin
                 source_drop <= 1'b1;
-                state <= head_eof ? LD_PICK : LD_DROP;
+                state <= load_e'(head_eof ? LD_PICK : LD_DROP);
               end
             endcase
           end
@@ -255,7 +256,7 @@ module link_tx_load
             source_drop <= 1'b1;
           end else if (take && word_in.sof) begin
             source_drop <= 1'b1;
-            state <= word_in.eof ? LD_PICK : LD_DROP;
+            state <= load_e'(word_in.eof ? LD_PICK : LD_DROP);
           end else if (take) begin
             word_index <= word_index + 8'd1;
             last_word  <= word_index == length;

@@ -74,14 +74,17 @@ module link_tx_send
   assign report_current = report.restart == restart_toggle;
 
   // our credit limits, a cycle behind the receive side's counts
-  logic [3:0][5:0] our_limit, advertised;
+  logic [3:0][5:0] taken, our_limit, advertised;
   logic [3:0]      advertised_once, dirty;
   logic [1:0]      rotate, chosen_class;
 
+  // Icarus cannot index a member array with a variable, so the counts are copied out first.
+  assign taken = report.taken;
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
-      our_limit[c] <= report.taken[c] + class_credits(2'(c));
-      dirty[c] <= !advertised_once[c] || report.taken[c] + class_credits(2'(c)) != advertised[c];
+      our_limit[c] <= taken[c] + class_credits(2'(c));
+      dirty[c] <= !advertised_once[c] || taken[c] + class_credits(2'(c)) != advertised[c];
     end
   end
 
@@ -325,7 +328,8 @@ module link_tx_send
           end
 
           M_FRAME: begin
-            s_kind      <= (frame_index == 8'd1) ? K_HEAD1 : K_BODY;
+            // cast for Icarus, which types a choice of two kinds as a plain vector
+            s_kind      <= kind_e'((frame_index == 8'd1) ? K_HEAD1 : K_BODY);
             frame_index <= frame_index + 8'd1;
             if (frame_index == frame_length + 8'd1) begin
               mode <= M_CRC;
