@@ -1,5 +1,7 @@
 // Stand-in core for the clock-structure run: a little logic in every domain on every port
-module hba_core (
+module hba_core #(
+  parameter int PERST_HOLD_CYCLES = 5_000_000
+) (
   input  logic        host_rx_clk,
   input  logic [15:0] host_rx_nib,
   output logic [3:0]  host_rx_dly_loadn,

@@ -101,6 +101,7 @@ module cmd_front
   logic [15:0] reg_addr;
   logic [31:0] reg_wdata;
   logic [17:0] reg_tag;
+  epoch_t      reg_epoch;
 
   // stall rules: a command may not start its division while the previous one still waits,
   // and a register request ends only when the previous one has been answered
@@ -224,6 +225,7 @@ module cmd_front
         if (payload_index == 5'd1) begin
           reg_wdata <= word.data;
           reg_tag   <= frame_tag;
+          reg_epoch <= host_epoch;
         end
       end
     end
@@ -500,7 +502,9 @@ module cmd_front
   always_comb begin
     header            = '0;
     header.frame_type = FT_REGRSP;
-    header.epoch      = host_epoch;
+    // An answer carries the epoch of its request, so the link drops it if the host link
+    // moved on meanwhile and the host never sees an old request answered in a new epoch.
+    header.epoch      = reg_epoch;
     header.length     = frame_words(FT_REGRSP);
     header.tag        = reg_tag;
     host_regrsp_out_valid = reg_state == R_SEND;

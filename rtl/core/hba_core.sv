@@ -6,7 +6,9 @@
 // clocks up to the data path, because 32 bits at 100 MHz cannot carry 600 MB/s.
 module hba_core
   import hba_pkg::*;
-(
+#(
+  parameter int PERST_HOLD_CYCLES = 5_000_000   // 100 ms of mgmt_clk
+) (
   input  logic        host_rx_clk,
   input  logic [15:0] host_rx_nib,
   output logic [3:0]  host_rx_dly_loadn,
@@ -291,7 +293,7 @@ module hba_core
   sync_bit u_host_up (.clk(mgmt_clk), .rst(mgmt_rst), .d(host_link_up_q), .q(host_link_up_mgmt));
   sync_bit u_drive_up (.clk(mgmt_clk), .rst(mgmt_rst), .d(drive_link_up_q), .q(drive_link_up_mgmt));
 
-  mgmt_top u_mgmt (
+  mgmt_top #(.PERST_HOLD_CYCLES(PERST_HOLD_CYCLES)) u_mgmt (
     .clk(mgmt_clk), .rst(mgmt_rst),
     .reg_req_valid(mgmt_far_req_valid), .reg_req_ready(mgmt_far_req_ready), .reg_req(mgmt_far_req),
     .reg_rsp_valid(mgmt_far_rsp_valid), .reg_rsp(mgmt_far_rsp),

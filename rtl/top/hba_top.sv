@@ -4,7 +4,9 @@
 // 300 MHz CLKOP reaches bank 6 through ECLKBRIDGECS0 and bank 3 through that bank's own
 // ECLKSYNCB, so each side has its own ECLK0 and CLKDIVF 0. The receivers take their
 // forwarded clocks from PCLK pins onto ECLK1 and CLKDIVF 1 of their banks.
-module hba_top (
+module hba_top #(
+  parameter int PERST_HOLD_CYCLES = 5_000_000   // 100 ms of mgmt_clk
+) (
   // reference
   input  logic       ref_clk_p,
 
@@ -245,7 +247,7 @@ module hba_top (
   assign flash_dq_i = flash_dq;
 
   // core
-  hba_core u_core (
+  hba_core #(.PERST_HOLD_CYCLES(PERST_HOLD_CYCLES)) u_core (
     .host_rx_clk            (host_rx_clk),
     .host_rx_nib            (host_rx_nib),
     .host_rx_dly_loadn      (host_rx_dly_loadn),

@@ -5,7 +5,9 @@
 // 0x310 QREP count, 0x314 host {epoch, up}, 0x318 drive {epoch, up}.
 module hba_core
   import hba_pkg::*;
-(
+#(
+  parameter int PERST_HOLD_CYCLES = 5_000_000
+) (
   input  logic        host_rx_clk,
   input  logic [15:0] host_rx_nib,
   output logic [3:0]  host_rx_dly_loadn,

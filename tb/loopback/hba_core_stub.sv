@@ -1,6 +1,8 @@
 // Stand-in core for the testbench's own wiring check: PRBS-7 per lane each way
 // Status LEDs: 0 host lanes locked, 1 host error seen, 2 drive lanes locked, 3 drive error seen.
-module hba_core (
+module hba_core #(
+  parameter int PERST_HOLD_CYCLES = 5_000_000
+) (
   input  logic        host_rx_clk,
   input  logic [15:0] host_rx_nib,
   output logic [3:0]  host_rx_dly_loadn,
