@@ -22,9 +22,10 @@ NEXTPNR_EXTRA ?=
 
 .PHONY: synth pack-check pnr pack bitstream report release-pnr clock-structure ooc
 
-# synthesis
+# synthesis, with the stack raised because opt_clean recurses past 8 MB on this design
 synth:
 	@mkdir -p $(FLOW_DIR)
+	ulimit -s "$$(ulimit -H -s)"; \
 	$(FLOW_STAGE) --stamp $(FLOW_DIR)/synth.stamp --file-list $(FLOW_FILES) --inputs $(FLOW_EXTRA) \
 	  --outputs $(FLOW_DIR)/hba_top.json $(FLOW_DIR)/hba_top_netlist.v -- \
 	  yosys -q -l $(FLOW_DIR)/synth.log -p "read_slang -v $(ECP5_CELLS) --empty-blackboxes \
