@@ -15,18 +15,22 @@ Receive path
 
 Each lane's raw nibble is registered and kept with the one before it, so that the four
 4-bit windows at offsets 0 to 3 of the last eight bits are all available. A lane then
-goes through a fixed window, a delay line of up to three cycles, and a checker that
-follows the training block nibble by nibble. Link words are formed from the deskewed
-lanes: on eight lanes one word each cycle, on four lanes the first cycle gives bits 15:0
-and the second bits 31:16.
+goes through a fixed window and a delay line of up to three cycles. One checker per lane
+follows the training block nibble by nibble. Until the word alignment it looks for the
+marker in all four windows and follows the block in the window where it found one, and
+from the deskew on it follows the deskewed nibble. Link words are formed from the
+deskewed lanes: on eight lanes one word each cycle, on four lanes the first cycle gives
+bits 15:0 and the second bits 31:16.
 
 The deframer parses each word against the fixed length of the frame type and folds it
 into the CRC as it arrives. A frame that is the next expected one of the current epoch is
 written into its receive buffer while it arrives, and the buffer entry is committed once
 the CRC word matches or rewound otherwise. Buffer A holds every class except ``DATA`` and
 buffer B holds ``DATA``. A reader moves committed frames whole into the crossing FIFO of
-the sink. A frame counts as taken out of the buffer, and its credit is returned, when its
-last word has moved.
+the sink. It reads a word only while that FIFO, judged two cycles late, holds at most 10
+of its 16 words, so every word read from the buffer is written into the FIFO, or dropped,
+in the cycle it arrives. A frame counts as taken out of the buffer, and its credit is
+returned, when its last word has moved.
 
 ============  ==========  =======  ===========================================
 class         buffer      credits  words needed (largest frame of the class)
@@ -81,12 +85,16 @@ Training
 Training runs in these steps on every lane at once.
 
 #. Tap search. The tap is loaded to 0 and stepped up one tap at a time to 127. At each tap
-   the lanes settle for 4 cycles, and the four offset checkers then watch for 36 cycles.
-   A tap is good for a lane when some offset sees at least one whole block and no error.
-   The sweep takes 128 x 42 = 5,376 cycles (36 µs).
+   the lanes settle for 4 cycles, and each lane's checker then hunts for the block for
+   36 cycles. A tap is good for a lane when its checker sees at least one whole block and
+   no error. A bit error that looks like a marker at another offset sends the checker to
+   the wrong window, so it counts as an error too. After each tap the runs of good taps
+   are brought up to date one lane a cycle from a small table in LUT RAM. The sweep takes
+   128 x 42 = 5,376 cycles (36 µs).
 #. Tap set. Each lane's tap is loaded to 0 again and stepped to the middle of its longest
    run of good taps. A lane with no good tap starts the search again.
-#. Word alignment. The offset whose checker first passes a whole block is kept.
+#. Word alignment. The offset at which the lane's checker first passes a whole block is
+   kept.
 #. Deskew. Each lane's marker time is taken modulo 16. The latest lane with every other
    lane at most three cycles ahead is found, and each lane is delayed by its lead on it.
 #. Block check. Four whole blocks on every lane at once make the receiver aligned.
@@ -104,9 +112,9 @@ Latency
 
 The latency budget gives the receive path 24 cycles and the transmit path 12. By count
 of register stages (not measured in simulation), a frame's first word is written into
-the sink's crossing FIFO 13 cycles after the last nibble of its CRC word is at
+the sink's crossing FIFO 12 cycles after the last nibble of its CRC word is at
 ``rx_nib`` on the drive link, plus the lane's deskew delay of up to 3 cycles, and one
-cycle more on the host link. A frame's first nibble is at ``tx_nib`` 9 cycles after the
+cycle more on the host link. A frame's first nibble is at ``tx_nib`` 10 cycles after the
 loader takes its last word from the source FIFO, if the transmitter is idle, and the
 crossing of that word from the source clock adds about 3 cycles before it.
 
@@ -250,7 +258,10 @@ Known limits
   happens only together with a link loss, so the cut frame belongs to the old epoch.
 * Sink B reads 32 bits a cycle at 100 MHz (400 MB/s), less than the 582 MB/s of payload
   the drive link can carry, so drive read data is limited by the sink, not by the link.
-* The unit uses packed arrays indexed by loop variables, which Icarus 13 does not
-  elaborate, so it cannot yet take part in a four-state run.
+* The loader chooses the next frame only after four cycles without a take, so data frames
+  of 130 words given back to back by one source take 134 cycles each, against 132 on the
+  wire of the drive link (about 1.5 % of its rate).
+* Icarus 13 (``iverilog -g2012``) elaborates the unit in the initiator role only. The
+  bridge role, which only the testbenches use, makes it crash.
 * No test checks the priority order of the sources, and none fails when the rule that
   ignores a NAK acknowledging nothing new during a replay is taken out.

@@ -8,7 +8,6 @@ module link_core
   import hba_pkg::*;
   import link_pkg::*;
 #(
-  parameter int LANES     = 8,
   parameter bit INITIATOR = 1'b1,
   parameter int CORE_MHZ  = 75
 ) (
@@ -36,18 +35,15 @@ module link_core
 );
   localparam int WATCHDOG    = 2 * CORE_MHZ;
   localparam int TRAIN_LIMIT = 100 * CORE_MHZ;
-  localparam int RX_ENTRIES  = 2 * LANES + 4;
 
-  // link clock copies, whose counter fields are kept in the value arrays instead
+  // link clock copies, whose counter fields are kept in the value tables instead
   /* verilator lint_off UNUSEDSIGNAL */
   tx_report_t tx_report;
   logic       tx_seen;
   logic       tx_known_q;
   rx_status_t rx_status;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [15:0] tx_values [6];
-  logic [15:0] rx_values [RX_ENTRIES];
-  logic        clear;
+  logic       clear;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -65,14 +61,24 @@ module link_core
     end
   end
 
+  // The copied values sit in LUT RAM, and an entry reads as zero until it has been
+  // written since the last reset or clear.
+  logic [15:0] tx_values [8];
+  logic [31:0] rx_values [8];
+  logic [7:0]  tx_written, rx_written;
+
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 6; i++) begin
-      if (rst || clear) tx_values[i] <= '0;
-      else if (tx_report_valid && tx_report_data.index == 3'(i)) tx_values[i] <= tx_report_data.value;
-    end
-    for (int i = 0; i < RX_ENTRIES; i++) begin
-      if (rst || clear) rx_values[i] <= '0;
-      else if (rx_status_valid && rx_status_data.index == 5'(i)) rx_values[i] <= rx_status_data.value;
+    if (tx_report_valid) tx_values[tx_report_data.index] <= tx_report_data.value;
+    if (rx_status_valid) rx_values[rx_status_data.index] <= rx_status_data.value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      tx_written <= '0;
+      rx_written <= '0;
+    end else begin
+      if (tx_report_valid) tx_written[tx_report_data.index] <= 1'b1;
+      if (rx_status_valid) rx_written[rx_status_data.index] <= 1'b1;
     end
   end
 
@@ -197,14 +203,25 @@ module link_core
   assign offset = reg_req.addr[5:2];
   assign clear = accept && reg_req.write && offset == 4'hF && reg_req.wdata[0];
 
-  function automatic logic [31:0] lane_bytes(int base, int first);
-    logic [31:0] value;
-    value = '0;
-    for (int i = 0; i < 4; i++) begin
-      if (first + i < LANES) value[8*i +: 8] = rx_values[base + first + i][7:0];
+  // value tables by offset: 0x08 to 0x1C from the receive side, 0x20 to 0x2C from the
+  // transmit side, and 0x34 and 0x38 from both
+  logic [2:0]  rx_entry, tx_entry;
+  logic [31:0] rx_value;
+  logic [15:0] tx_value;
+
+  always_comb begin
+    rx_entry = 3'(offset - 4'h2);
+    tx_entry = 3'(offset - 4'h8);
+    if (offset == 4'hD) begin
+      rx_entry = 3'd6;
+      tx_entry = 3'd4;
+    end else if (offset == 4'hE) begin
+      rx_entry = 3'd7;
+      tx_entry = 3'd5;
     end
-    return value;
-  endfunction
+    rx_value = rx_written[rx_entry] ? rx_values[rx_entry] : 32'd0;
+    tx_value = tx_written[tx_entry] ? tx_values[tx_entry] : 16'd0;
+  end
 
   logic [31:0] read_value;
   always_comb begin
@@ -213,19 +230,10 @@ module link_core
                           rx_status.aligned, 1'b0, rx_status.step, 2'd0,
                           known ? tx_report.state : LS_DOWN};
       4'h1: read_value = {29'd0, epoch};
-      4'h2: read_value = lane_bytes(0, 0);
-      4'h3: read_value = lane_bytes(0, 4);
-      4'h4: read_value = lane_bytes(LANES, 0);
-      4'h5: read_value = lane_bytes(LANES, 4);
-      4'h6: read_value = {16'd0, rx_values[2 * LANES]};
-      4'h7: read_value = {16'd0, rx_values[2 * LANES + 1]};
-      4'h8: read_value = {16'd0, tx_values[0]};
-      4'h9: read_value = {16'd0, tx_values[1]};
-      4'hA: read_value = {16'd0, tx_values[2]};
-      4'hB: read_value = {16'd0, tx_values[3]};
+      4'h2, 4'h3, 4'h4, 4'h5, 4'h6, 4'h7: read_value = rx_value;
+      4'h8, 4'h9, 4'hA, 4'hB: read_value = {16'd0, tx_value};
       4'hC: read_value = {16'd0, losses};
-      4'hD: read_value = {tx_values[4], rx_values[2 * LANES + 2]};
-      4'hE: read_value = {tx_values[5], rx_values[2 * LANES + 3]};
+      4'hD, 4'hE: read_value = {tx_value, rx_value[15:0]};
       default: read_value = '0;
     endcase
   end

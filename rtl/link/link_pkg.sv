@@ -110,13 +110,13 @@ package link_pkg;
     logic [3:0][5:0] taken;
   } rx_report_t;
 
-  // receive side to core, with one counter per record in turn
+  // receive side to core, with one register value per record in turn
   typedef struct packed {
     logic        known;
     rx_step_e    step;
     logic        aligned;
-    logic [4:0]  index;
-    logic [15:0] value;
+    logic [2:0]  index;
+    logic [31:0] value;
   } rx_status_t;
 
   // one per received frame, receive side to transmit side
@@ -124,6 +124,7 @@ package link_pkg;
     epoch_t     epoch;
     logic       header;        // good header of the current epoch
     seq_t       far_ack;
+    seq_t       far_ack_next;  // far_ack + 1, worked out on the receive side
     logic       far_nak;
     logic       credit_valid;
     logic [1:0] credit_class;

@@ -160,29 +160,28 @@ module link_rx
     end
   end
 
-  // status to the core, one counter per record in turn
-  localparam int ENTRIES = 2 * LANES + 4;
-  logic [4:0]  index;
-  logic [15:0] value;
-
-  localparam int LANE_BITS = $clog2(LANES);
-  logic [LANE_BITS-1:0] error_index;
-  assign error_index = LANE_BITS'(index - 5'(LANES));
+  // status to the core, one register value per record in turn
+  logic [2:0]  index;
+  logic [31:0] value;
+  logic [7:0][7:0] tap_bytes, error_bytes;
 
   always_comb begin
-    value = '0;
-    if (index < 5'(LANES)) begin
-      value = {8'd0, lane_bad[index[LANE_BITS-1:0]], lane_tap[index[LANE_BITS-1:0]]};
-    end else if (index < 5'(2 * LANES)) begin
-      value = {8'd0, lane_errors[error_index]};
-    end else begin
-      case (index - 5'(2 * LANES))
-        5'd0:    value = crc_errors;
-        5'd1:    value = frame_errors;
-        5'd2:    value = epoch_drops;
-        default: value = sink_drops;
-      endcase
+    tap_bytes   = '0;
+    error_bytes = '0;
+    for (int l = 0; l < LANES; l++) begin
+      tap_bytes[l]   = {lane_bad[l], lane_tap[l]};
+      error_bytes[l] = lane_errors[l];
     end
+    case (index)
+      3'd0:    value = tap_bytes[3:0];
+      3'd1:    value = tap_bytes[7:4];
+      3'd2:    value = error_bytes[3:0];
+      3'd3:    value = error_bytes[7:4];
+      3'd4:    value = {16'd0, crc_errors};
+      3'd5:    value = {16'd0, frame_errors};
+      3'd6:    value = {16'd0, epoch_drops};
+      default: value = {16'd0, sink_drops};
+    endcase
     status.known   = command.known;
     status.step    = step;
     status.aligned = aligned;
@@ -191,8 +190,8 @@ module link_rx
   end
 
   always_ff @(posedge clk) begin
-    if (rst) index <= '0;
-    else if (status_taken) index <= (index == 5'(ENTRIES - 1)) ? '0 : index + 5'd1;
+    if (rst)               index <= '0;
+    else if (status_taken) index <= index + 3'd1;
   end
 
   // watchdog toggle for the core

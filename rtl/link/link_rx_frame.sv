@@ -172,6 +172,7 @@ module link_rx_frame
     event_data.epoch        <= epoch;
     event_data.header       <= 1'b0;
     event_data.far_ack      <= header.ack;
+    event_data.far_ack_next <= header.ack + seq_t'(1);
     event_data.far_nak      <= header.nak;
     event_data.credit_valid <= header.credit_valid;
     event_data.credit_class <= header.credit_class;

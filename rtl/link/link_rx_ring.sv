@@ -42,10 +42,23 @@ module link_rx_ring
   localparam int PARTS = (DEPTH_LOG2 > 9) ? 2 : 1;
   localparam int PART_WIDTH = $bits(frame_word_t) / PARTS;
 
+  // The RAM is written a cycle late from registers, so that the deframer's decisions do
+  // not reach the block RAM inputs in the cycle they are made. A frame is committed at
+  // least two cycles after its last word, so the reader never overtakes a late write.
+  logic                  write_q;
+  logic [DEPTH_LOG2-1:0] write_addr_q;
+  frame_word_t           write_data_q;
+
+  always_ff @(posedge clk) begin
+    write_q      <= write && !rst;
+    write_addr_q <= write_ptr[DEPTH_LOG2-1:0];
+    write_data_q <= write_data;
+  end
+
   for (genvar p = 0; p < PARTS; p++) begin : g_ram
     ram_sdp #(.WIDTH(PART_WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) u_ram (
-      .wr_clk(clk), .wr_en(write), .wr_addr(write_ptr[DEPTH_LOG2-1:0]),
-      .wr_data(write_data[p*PART_WIDTH +: PART_WIDTH]),
+      .wr_clk(clk), .wr_en(write_q), .wr_addr(write_addr_q),
+      .wr_data(write_data_q[p*PART_WIDTH +: PART_WIDTH]),
       .rd_clk(clk), .rd_en(fetch), .rd_addr(read_ptr[DEPTH_LOG2-1:0]),
       .rd_data(ram_data[p*PART_WIDTH +: PART_WIDTH])
     );
@@ -54,10 +67,11 @@ module link_rx_ring
   // crossing to the sink
   logic        fifo_valid, fifo_ready;
   frame_word_t fifo_data;
+  logic [4:0]  fifo_level;
   /* verilator lint_off PINCONNECTEMPTY */
   async_fifo #(.WIDTH($bits(frame_word_t)), .DEPTH_LOG2(4)) u_fifo (
     .wr_clk(clk), .wr_rst(rst), .wr_valid(fifo_valid), .wr_ready(fifo_ready),
-    .wr_data(fifo_data), .wr_level(),
+    .wr_data(fifo_data), .wr_level(fifo_level),
     .rd_clk(sink_clk), .rd_rst(sink_rst), .rd_valid(sink_valid), .rd_ready(sink_ready),
     .rd_data(sink_data), .rd_level()
   );
@@ -67,46 +81,45 @@ module link_rx_ring
   sync_bit #(.RESET_VALUE(1'b1)) u_sink_rst (.clk(clk), .rst(rst), .d(sink_rst), .q(sink_in_reset));
 
   // The RAM output goes straight into a register, because the block RAM's own clock to
-  // output time leaves no room for logic at 200 MHz. Behind it sits a skid buffer of
-  // four, enough for the two reads in flight, so a fetch need not look at this cycle's pop.
-  frame_word_t       ram_q;
-  frame_word_t [3:0] skid;
-  logic [2:0]        skid_count;
-  logic              fetched, fetched_q;
-  logic              pop;
-  logic              push;
-  logic              dropping;
-  logic              mid_frame;
-  logic              flush_pending;
-  logic              reset_reader;
-  logic [1:0]        frame_class_q;
-  logic              counted, counted_drop;
-  logic [1:0]        counted_class;
-  logic [1:0]        head_class;
+  // output time leaves no room for logic at 200 MHz, and from there into the crossing FIFO.
+  // A word is fetched only while the FIFO, judged two cycles late, holds at most 10 words,
+  // which leaves room for the five words that can land before the next judgement. A word
+  // that reaches ram_q therefore always leaves, or is dropped, in that cycle.
+  frame_word_t ram_q;
+  logic        fetched, fetched_q;
+  logic [4:0]  level;
+  logic        room;
+  logic        pop;
+  logic        push;
+  logic        dropping;
+  logic        mid_frame;
+  logic        flush_pending;
+  logic        reset_reader;
+  logic [3:0]  frame_type;
+  logic        counted, counted_drop;
 
-  assign head_class   = frame_class(skid[0].data[3:0]);
   assign reset_reader = flush_pending && !mid_frame;
-  assign fifo_data    = skid[0];
+  assign fifo_data    = ram_q;
 
   // A word leaves to the sink, or is dropped while the sink is in reset or the frame it
   // belongs to was cut by that reset.
   always_comb begin
     logic drop_word;
     drop_word  = sink_in_reset || dropping;
-    fifo_valid = skid_count != 3'd0 && !drop_word && !reset_reader;
+    pop        = fetched_q && !reset_reader;
+    fifo_valid = pop && !drop_word;
     push       = fifo_valid && fifo_ready;
-    pop        = push || (skid_count != 3'd0 && drop_word && !reset_reader);
-    fetch      = read_ptr != commit_ptr && !reset_reader
-                 && skid_count + 3'(fetched) + 3'(fetched_q) <= 3'd3;
+    fetch      = read_ptr != commit_ptr && !reset_reader && room;
   end
 
   always_ff @(posedge clk) begin
     sink_drop <= 1'b0;
+    level     <= fifo_level;
+    room      <= level <= 5'd10;
     if (rst) begin
       write_ptr     <= '0;
       commit_ptr    <= '0;
       read_ptr      <= '0;
-      skid_count    <= '0;
       fetched       <= 1'b0;
       fetched_q     <= 1'b0;
       dropping      <= 1'b0;
@@ -124,7 +137,6 @@ module link_rx_ring
 
       if (reset_reader) begin
         read_ptr      <= commit_ptr;
-        skid_count    <= '0;
         fetched       <= 1'b0;
         fetched_q     <= 1'b0;
         dropping      <= 1'b0;
@@ -138,21 +150,13 @@ module link_rx_ring
         ram_q     <= ram_data;
         if (fetch) read_ptr <= read_ptr + 1'b1;
 
-        if (pop) begin
-          skid[0] <= skid[1];
-          skid[1] <= skid[2];
-          skid[2] <= skid[3];
-        end
-        if (fetched_q) skid[2'(skid_count - 3'(pop))] <= ram_q;
-        skid_count <= skid_count + 3'(fetched_q) - 3'(pop);
-
         // frame tracking
         if (pop) begin
-          if (skid[0].sof) begin
-            frame_class_q <= head_class;
-            mid_frame <= !skid[0].eof;
-            dropping  <= (sink_in_reset || dropping) && !skid[0].eof;
-          end else if (skid[0].eof) begin
+          if (ram_q.sof) begin
+            frame_type <= ram_q.data[3:0];
+            mid_frame  <= !ram_q.eof;
+            dropping   <= !push && !ram_q.eof;
+          end else if (ram_q.eof) begin
             mid_frame <= 1'b0;
             dropping  <= 1'b0;
           end else if (!push && mid_frame) begin
@@ -160,12 +164,13 @@ module link_rx_ring
           end
         end
 
-        // frames taken, counted a cycle later
-        counted       <= pop && skid[0].eof;
-        counted_class <= skid[0].sof ? head_class : frame_class_q;
-        counted_drop  <= !push;
+        // Frames taken, counted a cycle later. The class is decoded from a register of
+        // its own, because yosys turns the decode into a ROM and moves the register that
+        // feeds it behind the ROM, which would put it straight after the block RAM.
+        counted      <= pop && ram_q.eof;
+        counted_drop <= !push;
         if (counted) begin
-          taken[counted_class] <= taken[counted_class] + 6'd1;
+          taken[frame_class(frame_type)] <= taken[frame_class(frame_type)] + 6'd1;
           sink_drop <= counted_drop;
         end
       end

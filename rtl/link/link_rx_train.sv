@@ -1,9 +1,10 @@
 // Receive lanes: DELAYF tap search, word alignment, deskew and training status.
-// Every lane's tap is swept from 0 upwards while four checkers, one per bit offset, watch
-// the training block, and the tap is then set to the middle of the longest error-free run.
-// The offset whose checker sees a whole block wins, and each lane is then delayed by up to
-// three cycles so that all markers line up. Once aligned, the block status is read and the
-// first idle word at a block boundary switches the lanes over to link words.
+// Every lane's tap is swept from 0 upwards while the lane's checker hunts for the training
+// block at all four bit offsets, and the tap is then set to the middle of the longest
+// error-free run. The offset at which the checker then sees a whole block is kept, and
+// each lane is delayed by up to three cycles so that all markers line up. From there on
+// the same checker follows the deskewed lane, the block status is read, and the first idle
+// word at a block boundary switches the lanes over to link words.
 module link_rx_train
   import hba_pkg::*;
   import link_pkg::*;
@@ -60,61 +61,55 @@ module link_rx_train
     end
   end
 
-  // offset checkers for search and alignment, on a registered copy of the windows
-  logic                       search_clear;
-  logic [LANES-1:0][3:0]      offset_good, offset_error;
-  logic [LANES-1:0][3:0][3:0] window_q;
-
-  always_ff @(posedge clk) window_q <= window;
-
-  for (genvar l = 0; l < LANES; l++) begin : g_offset
-    for (genvar k = 0; k < 4; k++) begin : g_check
-      /* verilator lint_off PINCONNECTEMPTY */
-      link_block_check u_check (
-        .clk(clk), .rst(rst), .clear(search_clear), .nibble(window_q[l][k]),
-        .marker(), .block_good(offset_good[l][k]),
-        .block_error(offset_error[l][k]), .status(), .block_epoch()
-      );
-      /* verilator lint_on PINCONNECTEMPTY */
-    end
-  end
-
   // alignment and deskew
   logic [LANES-1:0][1:0] offset, delay;
-  logic [LANES-1:0][3:0] aligned_nib, deskew_nib;
+  logic [LANES-1:0][3:0] aligned_nib;
   logic [LANES-1:0][2:0][3:0] delay_line;
+
+  // One checker per lane. Up to the word alignment it hunts on the four windows, and
+  // from the deskew on it follows the deskewed nibble, which takes the place of window 0.
+  logic                   hunting, check_hunt;
+  logic [LANES-1:0][15:0] check_in;
+
+  assign hunting = step == RX_SEARCH || step == RX_TAP || step == RX_ALIGN;
 
   for (genvar l = 0; l < LANES; l++) begin : g_deskew
     always_ff @(posedge clk) begin
       aligned_nib[l] <= window[l][offset[l]];
       delay_line[l]  <= {delay_line[l][1:0], aligned_nib[l]};
-      case (delay[l])
-        2'd0:    deskew_nib[l] <= aligned_nib[l];
-        2'd1:    deskew_nib[l] <= delay_line[l][0];
-        2'd2:    deskew_nib[l] <= delay_line[l][1];
-        default: deskew_nib[l] <= delay_line[l][2];
-      endcase
+      check_in[l][15:4] <= {window[l][3], window[l][2], window[l][1]};
+      if (hunting) begin
+        check_in[l][3:0] <= window[l][0];
+      end else begin
+        case (delay[l])
+          2'd0:    check_in[l][3:0] <= aligned_nib[l];
+          2'd1:    check_in[l][3:0] <= delay_line[l][0];
+          2'd2:    check_in[l][3:0] <= delay_line[l][1];
+          default: check_in[l][3:0] <= delay_line[l][2];
+        endcase
+      end
     end
   end
 
-  // copy in step with the lane checkers, which answer one cycle late
-  logic [LANES-1:0][3:0] deskew_q;
-  always_ff @(posedge clk) deskew_q <= deskew_nib;
+  always_ff @(posedge clk) check_hunt <= hunting;
 
-  // lane checkers after deskew
-  logic                  lane_clear;
+  logic                  check_clear;
   logic [LANES-1:0]      lane_marker, lane_good, lane_fault;
-  logic [LANES-1:0][1:0] lane_status;
+  logic [LANES-1:0][1:0] lane_status, lane_offset;
   logic [LANES-1:0][2:0] lane_epoch;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    /* verilator lint_off PINCONNECTEMPTY */
     link_block_check u_check (
-      .clk(clk), .rst(rst), .clear(lane_clear), .nibble(deskew_nib[l]),
-      .marker(lane_marker[l]), .block_good(lane_good[l]),
-      .block_error(lane_fault[l]), .status(lane_status[l]), .block_epoch(lane_epoch[l])
+      .clk(clk), .rst(rst), .clear(check_clear), .hunt(check_hunt), .window(check_in[l]),
+      .marker(lane_marker[l]), .block_good(lane_good[l]), .block_error(lane_fault[l]),
+      .status(lane_status[l]), .block_epoch(lane_epoch[l]), .offset(lane_offset[l])
     );
-    /* verilator lint_on PINCONNECTEMPTY */
+  end
+
+  // copy in step with the checkers, which answer one cycle late
+  logic [LANES-1:0][3:0] deskew_q;
+  for (genvar l = 0; l < LANES; l++) begin : g_deskew_q
+    always_ff @(posedge clk) deskew_q[l] <= check_in[l][3:0];
   end
 
   // All lanes together, one more cycle late, and the nibbles in step with them
@@ -147,12 +142,14 @@ module link_rx_train
   } phase_e;
 
   phase_e               phase;
-  logic [7:0]           timer;
+  logic [5:0]           timer;
   logic [6:0]           sweep_tap;
-  logic [LANES-1:0][3:0] seen_good, seen_error;
+  logic [LANES-1:0]     seen_good, seen_error;
   logic [LANES-1:0]     at_max;
-  logic [LANES-1:0][6:0] run_start, best_start, target;
-  logic [LANES-1:0][7:0] run_length, best_length;
+  logic [LANES-1:0][6:0] target;
+  logic [LANES-1:0]     tap_result, found;
+  logic [6:0]           judged_tap;
+  logic                 walk_start;
   logic [LANES-1:0]     offset_done;
   logic [LANES-1:0][3:0] marker_phase;
   logic [LANES-1:0]     phase_seen;
@@ -165,6 +162,16 @@ module link_rx_train
   logic                 taps_reached;
 
   always_ff @(posedge clk) taps_reached <= lane_tap == target;
+
+  // Each lane's tap follows its own DELAYF controls: a load returns it to 0 and a move
+  // pulse adds one.
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (rst || restart != restart_q || !dly_loadn[l]) lane_tap[l] <= '0;
+      else if (dly_move[l])                             lane_tap[l] <= lane_tap[l] + 7'd1;
+    end
+  end
+
   logic                 boundary_now;
   logic                 enter_link;
 
@@ -172,16 +179,9 @@ module link_rx_train
   assign enter_link = step == RX_ALIGNED && boundary_now && idle_half && own_ready && far_ready
                       && !all_marker;
 
-  // lane tap and offset results
+  // a tap is good when the lane showed a whole block and no error
   logic [LANES-1:0] lane_tap_good;
-  for (genvar l = 0; l < LANES; l++) begin : g_tap_good
-    always_comb begin
-      lane_tap_good[l] = 1'b0;
-      for (int k = 0; k < 4; k++) begin
-        if (seen_good[l][k] && !seen_error[l][k]) lane_tap_good[l] = 1'b1;
-      end
-    end
-  end
+  assign lane_tap_good = seen_good & ~seen_error;
 
   // Deskew candidate: the latest lane, with every other lane at most three cycles ahead.
   // Each candidate takes three cycles: its marker phase is picked, the other lanes are
@@ -189,7 +189,9 @@ module link_rx_train
   logic       candidate_ok;
   logic [1:0] candidate_step;
   logic [3:0] candidate_phase;
+  logic       all_seen;
   always_ff @(posedge clk) begin
+    all_seen        <= step == RX_DESKEW && &phase_seen;
     candidate_phase <= marker_phase[candidate[$clog2(LANES)-1:0]];
     candidate_ok <= 1'b1;
     for (int l = 0; l < LANES; l++) begin
@@ -199,6 +201,68 @@ module link_rx_train
     end
   end
 
+  // Tap search runs, kept per lane in LUT RAM as {in a run, run start, best start, best
+  // length} and brought up to date one lane a cycle after each observation, in three
+  // stages. The sweep always begins at tap 0, where an entry is taken as empty, so the
+  // table needs no clear.
+  localparam int LANE_BITS = $clog2(LANES);
+  logic [22:0]          runs [LANES];
+  logic                 walking, walk_valid, span_valid, best_valid;
+  logic [LANE_BITS-1:0] walk_lane, walk_lane_q, span_lane, best_lane;
+  logic [22:0]          walk_entry;
+  logic                 walk_good, span_good;
+  logic [6:0]           span_start, span, span_best_start, new_start;
+  logic [7:0]           span_best_length, new_length;
+
+  always_ff @(posedge clk) begin
+    if (rst || walk_start) begin
+      walking   <= !rst;
+      walk_lane <= '0;
+    end else if (walking) begin
+      walk_lane <= walk_lane + 1'b1;
+      if (walk_lane == LANE_BITS'(LANES - 1)) walking <= 1'b0;
+    end
+    walk_valid  <= walking && !rst;
+    walk_lane_q <= walk_lane;
+    walk_entry  <= (judged_tap == '0) ? '0 : runs[walk_lane];
+    walk_good   <= tap_result[walk_lane];
+  end
+
+  // span is the run length so far less one
+  always_ff @(posedge clk) begin
+    logic       in_run;
+    logic [6:0] run_start;
+    {in_run, run_start} = walk_entry[22:15];
+    span_start       <= in_run ? run_start : judged_tap;
+    span             <= in_run ? judged_tap - run_start : 7'd0;
+    span_best_start  <= walk_entry[14:8];
+    span_best_length <= walk_entry[7:0];
+    span_good        <= walk_good;
+    span_valid       <= walk_valid && !rst;
+    span_lane        <= walk_lane_q;
+  end
+
+  always_ff @(posedge clk) begin
+    logic [6:0] best_start;
+    logic [7:0] best_length;
+    best_start  = span_best_start;
+    best_length = span_best_length;
+    if (span_good && {1'b0, span} >= best_length) begin
+      best_start  = span_start;
+      best_length = {1'b0, span} + 8'd1;
+    end
+    if (span_valid) runs[span_lane] <= {span_good, span_start, best_start, best_length};
+    new_start  <= best_start;
+    new_length <= best_length;
+    best_valid <= span_valid && !rst;
+    best_lane  <= span_lane;
+  end
+
+  // the tap in the middle of the best run of the lane just walked
+  always_ff @(posedge clk) begin
+    if (best_valid) target[best_lane] <= new_start + 7'(new_length >> 1);
+  end
+
   always_ff @(posedge clk) begin
     if (rst) restart_q <= 1'b0;
     else     restart_q <= restart;
@@ -206,8 +270,8 @@ module link_rx_train
   assign restart_ack = restart_q;
 
   always_ff @(posedge clk) begin
-    search_clear <= 1'b0;
-    lane_clear   <= 1'b0;
+    check_clear  <= 1'b0;
+    walk_start   <= 1'b0;
     lane_error   <= '0;
     dly_move     <= '0;
     dly_loadn    <= '1;
@@ -217,11 +281,9 @@ module link_rx_train
       phase           <= PH_LOAD;
       timer           <= '0;
       sweep_tap       <= '0;
-      lane_tap        <= '0;
       lane_bad        <= '0;
       at_max          <= '0;
-      run_length      <= '0;
-      best_length     <= '0;
+      found           <= '0;
       offset          <= '0;
       delay           <= '0;
       offset_done     <= '0;
@@ -231,8 +293,7 @@ module link_rx_train
       far_training    <= 1'b0;
       far_epoch_valid <= 1'b0;
       link_mode       <= 1'b0;
-      search_clear    <= 1'b1;
-      lane_clear      <= 1'b1;
+      check_clear     <= 1'b1;
       boundary_count  <= '0;
       phase_count     <= '0;
       phase_seen      <= '0;
@@ -244,7 +305,7 @@ module link_rx_train
       seen_good       <= '0;
       seen_error      <= '0;
     end else begin
-      timer <= timer + 8'd1;
+      timer <= timer + 6'd1;
       boundary_count <= boundary_count + 4'd1;
 
       case (step)
@@ -254,40 +315,30 @@ module link_rx_train
             PH_LOAD: begin
               dly_loadn <= '0;
               sweep_tap <= '0;
-              lane_tap  <= '0;
               at_max    <= '0;
-              run_length  <= '0;
-              best_length <= '0;
-              if (timer == 8'd3) begin
+              found     <= '0;
+              if (timer == 6'd3) begin
                 phase <= PH_SETTLE;
                 timer <= '0;
               end
             end
             PH_SETTLE: begin
-              if (timer == 8'(SETTLE - 1)) begin
+              if (timer == 6'(SETTLE - 1)) begin
                 phase <= PH_OBSERVE;
                 timer <= '0;
-                search_clear <= 1'b1;
+                check_clear <= 1'b1;
                 seen_good  <= '0;
                 seen_error <= '0;
               end
             end
             PH_OBSERVE: begin
-              seen_good  <= seen_good | offset_good;
-              seen_error <= seen_error | offset_error;
-              if (timer == 8'(OBSERVE - 1)) begin
-                for (int l = 0; l < LANES; l++) begin
-                  if (lane_tap_good[l] && !at_max[l]) begin
-                    if (run_length[l] == 8'd0) run_start[l] <= sweep_tap;
-                    run_length[l] <= run_length[l] + 8'd1;
-                    if (run_length[l] + 8'd1 > best_length[l]) begin
-                      best_length[l] <= run_length[l] + 8'd1;
-                      best_start[l]  <= (run_length[l] == 8'd0) ? sweep_tap : run_start[l];
-                    end
-                  end else begin
-                    run_length[l] <= '0;
-                  end
-                end
+              seen_good  <= seen_good | lane_good;
+              seen_error <= seen_error | lane_fault;
+              if (timer == 6'(OBSERVE - 1)) begin
+                tap_result <= lane_tap_good & ~at_max;
+                found      <= found | (lane_tap_good & ~at_max);
+                judged_tap <= sweep_tap;
+                walk_start <= 1'b1;
                 timer <= '0;
                 if (sweep_tap == 7'd127 || &at_max) begin
                   step  <= RX_TAP;
@@ -306,9 +357,6 @@ module link_rx_train
             end
             default: begin
               sweep_tap <= sweep_tap + 7'd1;
-              for (int l = 0; l < LANES; l++) begin
-                if (!at_max[l]) lane_tap[l] <= lane_tap[l] + 7'd1;
-              end
               phase <= PH_SETTLE;
               timer <= '0;
             end
@@ -320,12 +368,9 @@ module link_rx_train
           case (phase)
             PH_LOAD: begin
               dly_loadn <= '0;
-              lane_tap  <= '0;
-              for (int l = 0; l < LANES; l++) begin
-                target[l]   <= best_start[l] + 7'(best_length[l] >> 1);
-                lane_bad[l] <= best_length[l] == 8'd0;
-              end
-              if (timer == 8'd3) begin
+              lane_bad  <= ~found;
+              // wait for the last tap's results to be walked
+              if (timer == 6'(LANES + 6)) begin
                 if (lane_bad != '0) begin
                   step  <= RX_SEARCH;
                   phase <= PH_LOAD;
@@ -342,19 +387,16 @@ module link_rx_train
               phase <= PH_MOVE_LOW;
             end
             PH_MOVE_LOW: begin
-              for (int l = 0; l < LANES; l++) begin
-                if (lane_tap[l] != target[l]) lane_tap[l] <= lane_tap[l] + 7'd1;
-              end
               phase <= PH_SETTLE;
               timer <= '0;
             end
             // The comparison with the targets is registered, so it is read a cycle late.
             default: begin
-              if (timer == 8'd1 && !taps_reached) begin
+              if (timer == 6'd1 && !taps_reached) begin
                 phase <= PH_MOVE;
-              end else if (timer == 8'd7) begin
+              end else if (timer == 6'd7) begin
                 step         <= RX_ALIGN;
-                search_clear <= 1'b1;
+                check_clear  <= 1'b1;
                 offset_done  <= '0;
                 timer        <= '0;
               end
@@ -362,29 +404,23 @@ module link_rx_train
           endcase
         end
 
-        // pick the offset whose checker passes a whole block
+        // keep the offset of the first whole block
         RX_ALIGN: begin
           for (int l = 0; l < LANES; l++) begin
-            logic [3:0] good_offsets;
-            good_offsets = offset_good[l];
-            if (!offset_done[l]) begin
-              for (int k = 3; k >= 0; k--) begin
-                if (good_offsets[k]) begin
-                  offset[l]      <= 2'(k);
-                  offset_done[l] <= 1'b1;
-                end
-              end
+            if (!offset_done[l] && lane_good[l]) begin
+              offset[l]      <= lane_offset[l];
+              offset_done[l] <= 1'b1;
             end
           end
           if (&offset_done) begin
             step        <= RX_DESKEW;
             delay       <= '0;
-            lane_clear  <= 1'b1;
+            check_clear <= 1'b1;
             phase_seen  <= '0;
             timer       <= '0;
             candidate   <= '0;
             candidate_step <= '0;
-          end else if (timer == 8'd63) begin
+          end else if (timer == 6'd63) begin
             step  <= RX_SEARCH;
             phase <= PH_LOAD;
             timer <= '0;
@@ -395,19 +431,19 @@ module link_rx_train
         RX_DESKEW: begin
           phase_count <= phase_count + 4'd1;
           for (int l = 0; l < LANES; l++) begin
-            if (lane_marker[l] && !phase_seen[l] && timer > 8'd4) begin
+            if (lane_marker[l] && !phase_seen[l] && timer > 6'd4) begin
               marker_phase[l] <= phase_count;
               phase_seen[l]   <= 1'b1;
             end
           end
-          if (&phase_seen) candidate_step <= (candidate_step == 2'd2) ? 2'd0 : candidate_step + 2'd1;
-          if (&phase_seen && candidate_step == 2'd2) begin
+          if (all_seen) candidate_step <= (candidate_step == 2'd2) ? 2'd0 : candidate_step + 2'd1;
+          if (all_seen && candidate_step == 2'd2) begin
             if (candidate_ok) begin
               for (int l = 0; l < LANES; l++) begin
                 delay[l] <= 2'(candidate_phase - marker_phase[l]);
               end
               step        <= RX_CHECK;
-              lane_clear  <= 1'b1;
+              check_clear <= 1'b1;
               good_blocks <= '0;
               bad_blocks  <= '0;
               timer       <= '0;
@@ -418,7 +454,7 @@ module link_rx_train
             end else begin
               candidate <= candidate + 4'd1;
             end
-          end else if (timer == 8'd63) begin
+          end else if (timer == 6'd63) begin
             step  <= RX_SEARCH;
             phase <= PH_LOAD;
             timer <= '0;
@@ -437,7 +473,7 @@ module link_rx_train
               missed  <= '0;
               boundary_count <= 4'd15;
             end
-          end else if (any_fault || (any_good && !all_good) || timer == 8'd40) begin
+          end else if (any_fault || (any_good && !all_good) || timer == 6'd40) begin
             good_blocks <= '0;
             bad_blocks  <= bad_blocks + 3'd1;
             timer       <= '0;
@@ -464,7 +500,7 @@ module link_rx_train
             link_mode      <= 1'b1;
             far_training   <= 1'b0;
             good_blocks    <= '0;
-            lane_clear     <= 1'b1;
+            check_clear    <= 1'b1;
           end else if (boundary_now && !all_marker) begin
             missed <= missed + 4'd1;
             if (missed == 4'd7) begin

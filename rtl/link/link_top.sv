@@ -159,7 +159,7 @@ module link_top
   );
 
   // core clock
-  link_core #(.LANES(LANES), .INITIATOR(INITIATOR), .CORE_MHZ(CORE_MHZ)) u_core (
+  link_core #(.INITIATOR(INITIATOR), .CORE_MHZ(CORE_MHZ)) u_core (
     .clk(core_clk), .rst(core_rst),
     .tx_command(tx_command), .tx_report_valid(tx_report_valid), .tx_report_data(tx_report_at_core),
     .rx_status_valid(rx_status_valid), .rx_status_data(rx_status_at_core),

@@ -161,19 +161,24 @@ module link_tx_load
 
   // source handshakes
   frame_word_t word_in;
-  logic        take;
+  logic        take, take_pick, take_move;
   logic        cut;
+  logic [2:0]  source_hot;
   assign word_in = source_data[source];
   assign cut = source_reset[source];
 
+  // A take at a frame boundary and one inside a frame are kept apart, so that the logic
+  // behind each sees only its own short handshake.
   always_comb begin
     source_ready = '0;
     case (state)
       LD_PICK: if (pick_valid) source_ready[pick_source] = 1'b1;
-      default: if (!cut) source_ready[source] = 1'b1;
+      default: source_ready = source_hot & ~source_reset;
     endcase
   end
-  assign take = |(source_ready & source_valid);
+  assign take_pick = pick_valid && source_valid[pick_source];
+  assign take_move = !cut && source_valid[source];
+  assign take      = (state == LD_PICK) ? take_pick : take_move;
 
   // Replay buffer writes, registered. The last word lands in the cycle its frame is
   // committed, and the sender reads a frame only after the commit.
@@ -182,22 +187,26 @@ module link_tx_load
     ram_addr  <= head_ptr[REPLAY_LOG2-1:0] + REPLAY_LOG2'(word_index);
     ram_data  <= word_in.data;
     if (state == LD_PICK) begin
-      ram_write <= take && pick_action == 2'd1;
+      ram_write <= take_pick && pick_action == 2'd1;
       ram_data  <= {head_data[31:18], next_seq, head_data[7:0]};
       ram_addr  <= head_ptr[REPLAY_LOG2-1:0];
     end else if (state == LD_LOAD) begin
-      ram_write <= take && !load_bad;
+      ram_write <= take_move && !load_bad;
     end
   end
 
   // A good frame has its eof exactly on its last word, so a bad length field is found
-  // on header word 1 and counted before the eof can come.
+  // on header word 1 and, a cycle later, in time for the eof, which comes a word after it
+  // at the earliest.
   logic last_word;
   logic length_bad;
-  assign length_bad = word_index == 8'd1 && word_in.data[13:6] != length;
+  always_ff @(posedge clk) begin
+    length_bad <= state == LD_LOAD && take_move && word_index == 8'd1
+                  && word_in.data[13:6] != length;
+  end
   logic commit_now;
-  assign commit_now = state == LD_LOAD && !flush && !cut && take && word_in.eof && !word_in.sof && !load_bad
-                      && last_word;
+  assign commit_now = state == LD_LOAD && !flush && take_move && word_in.eof && !word_in.sof
+                      && !load_bad && !length_bad && last_word;
   always_ff @(posedge clk) commit <= !rst && !flush && commit_now;
 
   always_ff @(posedge clk) begin
@@ -218,12 +227,14 @@ module link_tx_load
     if (rst) begin
       state      <= LD_PICK;
       source     <= '0;
+      source_hot <= 3'b001;
       word_index <= '0;
     end else begin
       case (state)
         LD_PICK: begin
-          if (take) begin
+          if (take_pick) begin
             source     <= pick_source;
+            source_hot <= 3'b001 << pick_source;
             word_index <= 8'd1;
             last_word  <= 1'b0;
             length     <= head_length;
@@ -254,13 +265,13 @@ module link_tx_load
           if (cut) begin
             state <= LD_PICK;
             source_drop <= 1'b1;
-          end else if (take && word_in.sof) begin
+          end else if (take_move && word_in.sof) begin
             source_drop <= 1'b1;
             state <= load_e'(word_in.eof ? LD_PICK : LD_DROP);
-          end else if (take) begin
+          end else if (take_move) begin
             word_index <= word_index + 8'd1;
             last_word  <= word_index == length;
-            if (length_bad || (last_word && !word_in.eof)) load_bad <= 1'b1;
+            if (last_word && !word_in.eof) load_bad <= 1'b1;
             if (word_in.eof) begin
               state <= LD_PICK;
               if (!commit_now && !flush) source_drop <= 1'b1;
@@ -270,12 +281,13 @@ module link_tx_load
           end else if (flush) begin
             state <= LD_DROP;
           end
+          if (length_bad) load_bad <= 1'b1;
         end
 
         default: begin
           if (cut) begin
             state <= LD_PICK;
-          end else if (take) begin
+          end else if (take_move) begin
             word_index <= word_index + 8'd1;
             if (word_in.eof) state <= LD_PICK;
           end

@@ -142,7 +142,7 @@ module link_tx_send
     logic [5:0] credit_step;
     /* verilator lint_on UNUSEDSIGNAL */
     ack         = event_data.far_ack;
-    ack_next    = ack + seq_t'(1);
+    ack_next    = event_data.far_ack_next;
     current     = known && event_data.epoch == epoch;
     in_range    = (ack - tail_seq) < (sent_end - tail_seq);
     credit_step = event_data.credit_limit - far_limit[event_data.credit_class];
@@ -165,7 +165,7 @@ module link_tx_send
     held_nak_request       <= current && event_data.nak_request;
   end
 
-  assign table_index_b = TABLE_LOG2'(event_data.far_ack + seq_t'(1));
+  assign table_index_b = TABLE_LOG2'(event_data.far_ack_next);
   assign nak_replay = event_held && held_nak && held_outstanding_after
                       && (held_in_range || !replaying);
 
@@ -201,15 +201,25 @@ module link_tx_send
   assign go_up = state == LS_TRAIN && block_word == 4'(BLOCK_WORDS - 1)
                  && ready_blocks + 4'(block_status[1]) >= 4'd8
                  && report_current && report.far_ready;
-  // Decisions use flags a cycle old. A frame never starts within four word slots of
-  // another, and the cycle after read_seq is moved no frame starts, so none is stale.
-  logic ack_due, frame_ready, adjusted;
+  // Decisions use flags up to two cycles old. A frame never starts within four word
+  // slots of another, and in the two cycles after read_seq is moved no frame starts, so
+  // none is stale. A skip on a stale behind_q only moves read_seq to tail_seq again.
+  logic ack_due, frame_waiting, frame_ready, behind_q, first_send;
+  logic [1:0] adjusted;
   logic [19:0] entry;
   always_ff @(posedge clk) begin
     ack_due <= (ack_pending && ack_timer[ACK_BIT]) || (dirty != '0 && credit_timer[ACK_BIT])
                || advertised_once != '1 || header_timer[KEEPALIVE_BIT];
-    frame_ready <= read_seq != next_seq && !behind && !replay_pending;
-    entry <= table_entry_a;
+    behind_q   <= behind;
+    first_send <= read_seq == sent_end;
+    entry      <= table_entry_a;
+    if (rst || flush) begin
+      frame_waiting <= 1'b0;
+      frame_ready   <= 1'b0;
+    end else begin
+      frame_waiting <= read_seq != next_seq;
+      frame_ready   <= frame_waiting && !behind_q && !replay_pending;
+    end
   end
 
   kind_e       s_kind;
@@ -225,9 +235,9 @@ module link_tx_send
     start_frame = 1'b0;
     start_ack   = 1'b0;
     if (mode == M_IDLE && !retrain_now) begin
-      if (nak_pending)                     start_ack = 1'b1;
-      else if (frame_ready && !adjusted)   start_frame = 1'b1;
-      else if (ack_due)                    start_ack = 1'b1;
+      if (nak_pending)                        start_ack = 1'b1;
+      else if (frame_ready && adjusted == '0) start_frame = 1'b1;
+      else if (ack_due)                       start_ack = 1'b1;
     end
     ram_read = slot && (start_frame || mode == M_FRAME);
     ram_addr = start_frame ? entry[8 +: REPLAY_LOG2] : frame_ptr + REPLAY_LOG2'(frame_index);
@@ -238,7 +248,7 @@ module link_tx_send
     nak_received   <= event_held && held_nak;
     replay_started <= nak_replay || timer_replay;
     retrained      <= 1'b0;
-    source0_sent   <= slot && start_frame && !retrain_now && read_seq == sent_end && entry[19];
+    source0_sent   <= slot && start_frame && !retrain_now && first_send && entry[19];
 
     if (rst) begin
       state           <= LS_DOWN;
@@ -374,7 +384,7 @@ module link_tx_send
       far_known       <= '0;
       advertised_once <= '0;
       rotate          <= '0;
-      adjusted        <= 1'b0;
+      adjusted        <= '0;
     end else begin
       // timers
       if (!outstanding_q)                                   replay_timer <= '0;
@@ -384,20 +394,20 @@ module link_tx_send
       if (state == LS_UP && !header_timer[KEEPALIVE_BIT]) header_timer <= header_timer + 1'b1;
 
       // frames sent and skipped
-      adjusted <= 1'b0;
+      adjusted <= {adjusted[0], 1'b0};
       if (slot && (mode == M_GAP || mode == M_IDLE) && !retrain_now && !start_frame) begin
         if (replay_pending) begin
           read_seq       <= tail_seq;
           replay_pending <= 1'b0;
-          adjusted       <= 1'b1;
-        end else if (behind) begin
-          read_seq <= tail_seq;
-          adjusted <= 1'b1;
+          adjusted[0]    <= 1'b1;
+        end else if (behind_q) begin
+          read_seq    <= tail_seq;
+          adjusted[0] <= 1'b1;
         end
       end
       if (slot && start_frame && !retrain_now) begin
         read_seq <= read_seq + seq_t'(1);
-        if (read_seq == sent_end) sent_end <= sent_end + seq_t'(1);
+        if (first_send) sent_end <= sent_end + seq_t'(1);
       end
 
       // headers leaving

@@ -474,11 +474,11 @@ module link_tb
           #1 a_tx_rst = 1'b0;
         end else if (scenario == "reset_cmd") begin
           // Cut a frame crossing to sink A: drain it slowly, and stop it when its crossing
-          // FIFO is full with a frame half across.
+          // FIFO is full enough to stop the reader with a frame half across.
           u_a_sink_a.ready_percent = 10;
           for (int waited = 0; waited < 20000; waited++) begin
             @(posedge cmd_clk);
-            if (u_a.u_rx.u_ring_a.mid_frame && !u_a.u_rx.u_ring_a.fifo_ready) begin
+            if (u_a.u_rx.u_ring_a.mid_frame && !u_a.u_rx.u_ring_a.room) begin
               u_a_sink_a.ready_percent = 0;
               wait_cycles(3);
               if (u_a.u_rx.u_ring_a.mid_frame) break;
@@ -502,7 +502,7 @@ module link_tb
           u_a_sink_b.ready_percent = 10;
           for (int waited = 0; waited < 20000; waited++) begin
             @(posedge buf_clk);
-            if (u_a.u_rx.u_ring_b.mid_frame && !u_a.u_rx.u_ring_b.fifo_ready) begin
+            if (u_a.u_rx.u_ring_b.mid_frame && !u_a.u_rx.u_ring_b.room) begin
               u_a_sink_b.ready_percent = 0;
               repeat (3) @(posedge buf_clk);
               if (u_a.u_rx.u_ring_b.mid_frame) break;
