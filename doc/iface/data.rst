@@ -67,7 +67,9 @@ Registers
 Addresses are byte offsets in the data path's register window. Reads and writes answer in
 the cycle after the request is taken, and ``req_ready`` is high except in reset. An
 address not in the table answers with ``error`` set and ``rdata`` zero. A write answers
-with ``rdata`` zero.
+with ``rdata`` zero. The answer to a counter read comes out of an adder fed by registers,
+not straight from a register, so the receiver should register ``reg_rsp`` where it takes
+it (the register bridge does).
 
 =========  ====================  ======  ===============================================
 offset     name                  access  content
@@ -86,6 +88,8 @@ offset     name                  access  content
 =========  ====================  ======  ===============================================
 
 RC counters are 32 bits, stop at 0xFFFFFFFF, and are cleared by a write of any value.
+A read counts every event up to the cycle before the request is taken, and the events of
+a clearing write's own cycle are dropped.
 Every read of a buffer word counts, on either bank port, so a bad word read twice counts
 twice.
 

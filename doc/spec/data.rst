@@ -58,8 +58,10 @@ leaves the queue in the next cycle, and the requester offers its second entry in
 cycle already. So a requester can be granted every cycle, and no path runs from a grant
 back into a queue in the same cycle. Each bank arbiter works out the requester's offer
 for itself, from the grant registers and the requester's registered entries, so the
-arbitration loop is one hop from bank to bank. The granted command reaches the bank's own
-command register two cycles after its grant.
+arbitration loop is one hop from bank to bank. A requester offers to one bank a cycle,
+and the bank that granted it names its first entry, so a grant from any bank means the
+first entry has been taken and the second one is now on offer. The granted command
+reaches the bank's own command register two cycles after its grant.
 
 Every bank has the same latency, so a requester gets its read data and its write
 acknowledges back in issue order. With no contention, a read taken in cycle ``t`` has its
@@ -90,10 +92,10 @@ fold, Q only        the source times ``g^j``, then Q'         Q'              2
 A lane reads one word and writes one word a cycle, so a job costs 512 times the larger of
 its reads and writes a word, plus about 60 cycles to fill and drain. A 6+2 generation
 takes about 31 µs (3,072 reads), and the lane test measures 10.6 µs for a one-source
-generation and 15.7 µs for a fold. The multiply by a fixed
-power of ``g`` is an XOR network per byte with the power chosen per term, and GF(2^8) uses
-the polynomial 0x11D with ``g = 2``. For example, 0x80 times ``g`` is 0x1D, and 0x80
-times ``g^5`` is 0xCD.
+generation and 15.7 µs for a fold. GF(2^8) uses the polynomial 0x11D with ``g = 2``.
+Each byte is multiplied by the term's power of ``g`` in three stages, by ``g``, ``g^2``
+and ``g^4``, each used or bypassed by one bit of the power. For example, 0x80 times ``g``
+is 0x1D, and 0x80 times ``g^5`` is 0xCD.
 
 Parity jobs wait in one 512-entry queue and go to a lane through a one-entry slot in front
 of each lane. A job whose stripe operation (``op``) already has a job on a lane or in its
@@ -122,6 +124,31 @@ have passed the check, and a frame with a bad word never leaves. Host out keeps
 the data of every earlier ``HOST_OUT``. Drive out keeps its jobs in a 32-entry queue that
 can be searched by child, so a cancel takes a queued job out at once. Its frames cross to
 the drive stream's clock in a 16-beat FIFO.
+
+Counters
+--------
+
+The 20 error and drop counters of the register window (listed in the data path interface
+document, section Registers) keep their 32-bit totals in LUT RAM. Each counter has a
+pending count in flip-flops, which takes its events (up to two a cycle for a bank, one
+from each port). A fold adds one counter's pending count into its total, in turn, so
+every counter is folded once in 20 cycles. Its pending count therefore never holds more
+than 40 events, and six bits are enough. A fold takes two cycles. In the first, the
+pending count and the stored total (read one cycle earlier, because no other fold writes
+it) move into registers and the pending count restarts from that cycle's events. In the
+second, their saturated sum is written back.
+
+A read returns the stored total plus the pending count, saturated at 0xFFFFFFFF, and for
+the counter in its second fold cycle it takes the total and count from the fold
+registers instead. The total and count are registered with the request and added in the
+answer cycle, so the LUT RAM read and the 32-bit adder are never in one cycle. A clear
+marks the total stale and zeroes the pending count, and a stale total reads as zero until
+its next fold. This keeps the RAM's one write port for the folds. A reset marks every
+total stale.
+
+For example, if bank 3 corrects a word on both ports in every cycle, its pending count
+climbs by two a cycle and is folded every 20 cycles, and a read at any point returns
+exactly the number of corrections up to the cycle before the request.
 
 Jobs and events, as implemented
 -------------------------------
@@ -194,7 +221,7 @@ contents survive but are no longer trusted. The transfer tables are cleared in t
 Verification
 ------------
 
-``make data-test`` builds three self-checking testbenches with Verilator. Each ends with
+``make data-test`` builds four self-checking testbenches with Verilator. Each ends with
 ``PASS`` only if every check held, and the make target also fails on a crash or a missing
 ``PASS`` line.
 
@@ -204,6 +231,11 @@ testbench       checks
 ``secded``      4,067 words (zero, all ones, walking ones, random): every single flip
                 of 72 bits corrected, every pair of flips on eleven words and 64 random
                 pairs on the rest flagged uncorrectable, clean words untouched
+``regs``        the counters at 32 bits and at 10 bits side by side against saturating
+                counters of the testbench: every counter at two events a cycle for
+                3,000 cycles, then random events with reads in every cycle and clears,
+                a reset in mid-traffic with a read in the first cycle after it, and
+                more than 100 saturated reads at 10 bits
 ``lane``        four lanes through the port-B switch and real banks against a GF(2^8)
                 model of its own: hand-worked bytes (six chunks of 0x01 give P 0x00 and
                 Q 0x3F, 0x80 and 0x80 give Q 0x9D, 0x80 at index 5 gives 0xCD), random
@@ -220,16 +252,18 @@ testbench       checks
                 cycle the port takes one
 ==============  ======================================================================
 
-``make data-mutants`` plants 16 faults in copies of the sources, and each is caught by the
+``make data-mutants`` plants 19 faults in copies of the sources, and each is caught by the
 check aimed at it: a duplicated SECDED column, the GF polynomial 0x11B, a fold that
 writes Q when it should not, grants out of order in the switch, a wrong frame index in
 ``DWDATA`` tags, a completion that overtakes its data, a cancel event for a closed
 transfer, ``FLUSH_DONE`` ahead of its cancels, a queued drive out that a cancel misses,
 an ignored double-bit error, a corrected-error counter that never counts, an injection of
 one bit instead of two, beats dropped under back-pressure, a sender at half rate, a ready
-high in reset, and the RAM attribute that keeps the banks in DP16KD. A first fault for the
-RAM check (18-bit RAMs in the bank) turned out equivalent, because yosys still builds
-eight 2,048 x 9 RAMs from it.
+high in reset, the RAM attribute that keeps the banks in DP16KD, and three faults in the
+counters (a fold that drops the events of its own cycle, a clear that leaves the stored
+total in force, a read in the second fold cycle that misses the fold registers). A first
+fault for the RAM check (18-bit RAMs in the bank) turned out equivalent, because yosys
+still builds eight 2,048 x 9 RAMs from it.
 
 Not covered here: line coverage, the four-state Icarus run, the small-write rate at
 45,000 writes a second (only the lane time is measured), a reset of ``drive_rdata_rst``

@@ -5,7 +5,7 @@ DATA_PKGS  := rtl/common/hba_pkg.sv rtl/data/dp_pkg.sv
 DATA_RTL   := $(DATA_PKGS) \
               $(filter-out $(DATA_PKGS),$(wildcard rtl/common/*.sv)) \
               $(filter-out $(DATA_PKGS),$(wildcard rtl/data/*.sv))
-DATA_TESTS := secded lane data_path
+DATA_TESTS := secded regs lane data_path
 
 .PHONY: data-lint data-test data-ooc data-mutants
 

@@ -56,8 +56,7 @@ module dp_parity_lane (
   logic [9:0]      issue_word;
   logic [2:0]      issue_term;
   logic [2:0]      return_term;
-  logic [9:0]      started;
-  logic [9:0]      retired;
+  logic [4:0]      in_flight;     // words between their first read and their last write
   logic [9:0]      write_word;
   logic            write_phase;   // 0 P, 1 Q
   logic [6:0]      reads_out;
@@ -110,7 +109,7 @@ module dp_parity_lane (
   logic can_start;
   slot_t issue_slot;
   assign issue_slot = term_slot[issue_term];
-  assign can_start = (started - retired) < 10'(1 << RESULTS_LOG2);
+  assign can_start = in_flight < 5'(1 << RESULTS_LOG2);
   assign rd_valid = (state == L_RUN) && !stop && (issue_word != 10'(WORDS))
                     && ((issue_term != 3'd0) || can_start);
   assign rd_op = '{issue_slot[4:2], '{1'b0, {issue_slot[1:0], issue_word[8:0]}, '0}};
@@ -204,8 +203,7 @@ module dp_parity_lane (
       issue_word  <= '0;
       issue_term  <= '0;
       return_term <= '0;
-      started     <= '0;
-      retired     <= '0;
+      in_flight   <= '0;
       write_word  <= '0;
       write_phase <= 1'b0;
       reads_out   <= '0;
@@ -213,11 +211,11 @@ module dp_parity_lane (
     end else begin
       reads_out  <= reads_out + 7'(read_fire) - 7'(rsp_valid);
       writes_out <= writes_out + 7'(write_fire) - 7'(wr_ack);
+      in_flight  <= in_flight + 5'(read_fire && issue_term == 3'd0) - 5'(result_pop);
 
       if (rsp_valid) return_term <= (return_term == last_term) ? 3'd0 : return_term + 3'd1;
 
       if (read_fire) begin
-        if (issue_term == 3'd0) started <= started + 10'd1;
         if (issue_term == last_term) begin
           issue_term <= 3'd0;
           issue_word <= issue_word + 10'd1;
@@ -230,7 +228,6 @@ module dp_parity_lane (
       if (result_pop) begin
         write_phase <= 1'b0;
         write_word  <= write_word + 10'd1;
-        retired     <= retired + 10'd1;
       end
 
       case (state)
@@ -242,8 +239,7 @@ module dp_parity_lane (
             issue_word  <= '0;
             issue_term  <= '0;
             return_term <= '0;
-            started     <= '0;
-            retired     <= '0;
+            in_flight   <= '0;
             write_word  <= '0;
             write_phase <= 1'b0;
           end

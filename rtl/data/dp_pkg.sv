@@ -123,14 +123,17 @@ package dp_pkg;
     return {x[6:0], 1'b0} ^ (x[7] ? 8'h1D : 8'h00);
   endfunction
 
-  // d * g^power for each of the eight bytes
+  // d * g^power for each of the eight bytes. Stages of g, g^2 and g^4, each taken by one
+  // bit of power, map to fewer LUTs than a choice among the eight products.
   function automatic logic [63:0] gf_scale(logic [63:0] d, logic [2:0] power);
-    logic [7:0][7:0] powers;
+    logic [7:0] x;
     logic [63:0] result;
     for (int b = 0; b < 8; b++) begin
-      powers[0] = d[8*b +: 8];
-      for (int k = 1; k < 8; k++) powers[k] = gf_double(powers[k-1]);
-      result[8*b +: 8] = powers[power];
+      x = d[8*b +: 8];
+      if (power[0]) x = gf_double(x);
+      if (power[1]) x = gf_double(gf_double(x));
+      if (power[2]) x = gf_double(gf_double(gf_double(gf_double(x))));
+      result[8*b +: 8] = x;
     end
     return result;
   endfunction

@@ -52,12 +52,12 @@ module dp_switch #(
   logic [REQUESTERS-1:0][10:0] offer_addr;     // command of last cycle's offer
   logic [REQUESTERS-1:0][63:0] offer_wdata;
 
-  // A requester granted last cycle now holds that entry first, and only the bank it
-  // names can have granted it.
+  // A requester offers to one bank a cycle, and the entry a bank granted is the first
+  // one now, so a grant from any bank means the first entry was taken.
   always_comb begin
     for (int r = 0; r < REQUESTERS; r++) begin
       taken[r] = 1'b0;
-      for (int b = 0; b < 8; b++) taken[r] = taken[r] | (first_bank[r][b] && granted[b][r]);
+      for (int b = 0; b < 8; b++) taken[r] = taken[r] | granted[b][r];
     end
   end
 
@@ -161,19 +161,11 @@ module dp_switch #(
     bank_cmd_t             selected;
     logic [TAG_BITS-1:0]   winner;
 
-    // what each requester offers to this bank, worked out here
+    // What each requester offers to this bank, worked out here. A requester granted last
+    // cycle, by whichever bank, now offers its second entry, and otherwise its first.
     always_comb begin
       for (int r = 0; r < REQUESTERS; r++) begin
-        logic taken_elsewhere;
-        taken_elsewhere = 1'b0;
-        for (int o = 0; o < 8; o++) begin
-          if (o != b) taken_elsewhere = taken_elsewhere | (first_bank[r][o] && granted[o][r]);
-        end
-        if (first_bank[r][b]) begin
-          request[r] = granted[b][r] ? (second_valid[r] && second_bank[r][b]) : first_valid[r];
-        end else begin
-          request[r] = taken_elsewhere && second_valid[r] && second_bank[r][b];
-        end
+        request[r] = taken[r] ? (second_valid[r] && second_bank[r][b]) : (first_valid[r] && first_bank[r][b]);
       end
     end
 
