@@ -46,6 +46,40 @@ no answer within 4,095 cycles is answered with the error bit. Every ``REGREQ`` g
 exactly one ``REGRSP``. A command frame may follow a register request that is still
 waiting for its answer, but a second register request waits for the first.
 
+Tree manager
+------------
+
+The tree manager is one sequencer that takes one step at a time. Each stripe operation
+keeps its state in two block RAM words, a context word (kind, parent, stripe, counters,
+the slots of P and Q, the in-doubt mark) and a word of position masks, which holds one
+bit per set position for each of 15 conditions such as "write child queued", "old chunk
+in" or "folded into P'". A step reads both words, works on registers and writes them
+back in its last cycle. The other tables live in RAM as well.
+
+=====================  =======  =======================================================
+store                  entries  content
+=====================  =======  =======================================================
+operation context      64       context word of each stripe operation
+position masks         64       15 masks of 8 bits
+positions              512      read and write child, generation and slot of each
+                                position of each operation
+children               256      operation, position, direction and slot of each child
+walks                  64       rest of each command's walk, its worst status and its
+                                open operations
+child generations      256      generation each child tag carries next
+returned children      256      FIFO of free child tags
+=====================  =======  =======================================================
+
+A step is chosen in an idle cycle, and its RAM reads start in that same cycle. The
+choices that search all 64 operations or parents (the next setup, a deferred progress
+step, the next walk) come from registered pickers. They lag the tables by a cycle, so
+the idle cycle ignores them right after a step that changed the operation or parent
+tables (a creation, a finish, the end of a walk, the host link loss sweep). A lock grant
+counts in the cycle it arrives, so a granted write loses no cycle to the register.
+
+After a reset the child tags are handed out in order from a counter, and a finished
+child goes back through the FIFO. The generations are not reset by a cmd_clk reset.
+
 Walk
 ----
 
@@ -57,6 +91,11 @@ operation carries the member LBA ``base + s`` of its stripe.
 For example, a 20-block write from block 147 of a 6+2 RAID 6 set starts in stripe 24
 at chunk 3. It makes four stripe operations: chunks 3 to 5 of stripe 24, all of stripes
 25 and 26, and chunks 0 to 4 of stripe 27.
+
+The geometry of a new command is looked up while the command waits at the head of the
+queue, so its first stripe operation is written two cycles after the tree manager takes
+it. Each later stripe of a walk takes two more cycles, one for the geometry and one for
+the chunk count and slot need.
 
 A new command always creates its first stripe operation before any earlier command's
 walk goes on, and it may interrupt a long step of the tree manager between two actions
@@ -71,9 +110,12 @@ Stripe operations
 A read takes no lock. A write asks the lock manager for its stripe (key
 ``{virtual drive, stripe}``) and does nothing else until the grant. The operation then
 takes its chunk slots and children, with each slot in a bank the operation does not use
-yet where one is free. A slot's generation changes every time the slot is taken, and
-each ``HOST_IN`` carries it in its ``WREQ`` tag, so host data for an earlier owner of the
-slot is dropped by the data path.
+yet where one is free. The first child that the first stripe operation of a command
+queues carries the first-child flag. In a read-modify-write this is a read, because its
+writes wait for their old blocks, and in a reconstruct-write it can be a read or one of
+the writes that are queued at once. A slot's generation changes every time the slot is
+taken, and each ``HOST_IN`` carries it in its ``WREQ`` tag, so host data for an earlier
+owner of the slot is dropped by the data path.
 
 ==========================================  ===============================  ==========
 operation                                   children                         slots
@@ -161,6 +203,11 @@ queues are served round robin too. A descriptor frame is 10 words and an ``ABORT
 each ``drive_desc_sent`` pulse takes the oldest, which tells the tree manager that the
 descriptor of that child is on the wire.
 
+A cancel from the tree manager acts in the cycle after it is raised, and the drive TX
+answers then whether the child had been given. A descriptor taken in the very cycle of
+its cancel has therefore gone to the link and gets an ``ABORT``, and one still queued is
+dropped and reported aborted.
+
 Nothing is given to the link while the drive link is down, while the path waits for a
 quiesce report, or while the reset flush has not finished. ``ABORT`` frames that come up
 meanwhile are dropped, because the drive bridge forgets the old epoch's children anyway.
@@ -174,9 +221,10 @@ item                              count  why
 parents                           64     one for each stripe operation
 stripe operations                 64     one for each lock
 children                          256    an operation never needs more than 14 (a RAID 5
-                                         write of 6 chunks), and 32 slots bound the data in
-                                         flight. An operation is set up only when enough
-                                         children and slots are free
+                                         write of 6 chunks). Set-up operations hold at most
+                                         32 slots and at most two children more than slots
+                                         each, so at most 96 children are open and an
+                                         operation waits for slots only
 chunk slots                       32     the stripe buffer
 open operations per command       4      enough to keep a full-stripe stream busy
 operations kept for new commands  4      a new command never waits behind a long walk
@@ -207,21 +255,21 @@ gives the worst case of the unit test with the lock manager of this design.
 stage                                       budget  measured
 ==========================================  ======  ========
 front end decode and table look-up          6       5
-tree manager, first stripe operation        10      4
+tree manager, first stripe operation        10      5
 (lock request or first read pushed)
 lock grant (lock manager)                   6       4
 slot allocation and queue engine            8       8
 (grant to descriptor, writes)
-tree manager, slots and queue engine        18      13
+tree manager, slots and queue engine        18      15
 (reads, which take no lock)
 ==========================================  ======  ========
 
 The descriptor port carries one 32-bit word a cycle, which is half the rate of the
 drive wire, so a frame already leaving the port holds a new first child back for up to
 ten cycles (133 ns) against the 80 ns that the budget gives to one earlier descriptor on
-the wire. The test saw waits of up to 9 cycles, which the table leaves out and the
-totals include. The worst totals were 25 cycles (333 ns) for a write and 27 cycles
-(360 ns) for a read, against the 30 and 24 cycles of the committed rows. A read can
+the wire. The test saw waits of up to 8 cycles, which the table leaves out and the
+totals include. The worst totals were 24 cycles (320 ns) for a write and 26 cycles
+(347 ns) for a read, against the 30 and 24 cycles of the committed rows. A read can
 therefore exceed the sum of its own rows by the port wait, while the whole path stays
 far inside the 2 µs cap.
 

@@ -64,7 +64,17 @@ module cmd_drive_tx
 );
   // child flags: given to the link, or cancelled before that
   logic [255:0] given, cancelled;
-  assign cancel_given = given[cancel_child];
+
+  // A cancel is registered before it acts, which keeps the tree manager's failure sweep
+  // out of the take. The answer comes a cycle later, counts a take of that same cycle,
+  // and holds until the next cancel.
+  logic   cancel_q_valid;
+  child_t cancel_q_child;
+  always_ff @(posedge clk) begin
+    cancel_q_valid <= !rst && cancel_valid;
+    if (cancel_valid) cancel_q_child <= cancel_child;
+  end
+  assign cancel_given = given[cancel_q_child];
 
   // operation details for the descriptor payload
   logic     info_re;
@@ -173,7 +183,7 @@ module cmd_drive_tx
     pick_valid     = (pick_first ? first_valid[pick_member] : norm_valid[pick_member]) &&
                      !(taken_valid && taken_member == pick_member);
     pick_cancelled = cancelled[pick_entry.child] ||
-                     (cancel_valid && cancel_child == pick_entry.child);
+                     (cancel_q_valid && cancel_q_child == pick_entry.child);
     take_abort = choice == C_ABORT && builder_free && !hold && abort_q_valid;
     take_desc  = (choice == C_FIRST || choice == C_NORM) && pick_valid && !pick_cancelled &&
                  builder_free && !hold && given_q_ready && given_level < 7'd30;
@@ -192,7 +202,7 @@ module cmd_drive_tx
   assign abort_q_pop = take_abort || (hold && abort_q_valid);
   assign give_valid  = take_desc;
   assign give_member = pick_member;
-  assign give        = '{child: pick_entry.child, gen: pick_entry.gen};
+  assign give        = '{pick_entry.child, pick_entry.gen};
   assign drop_valid  = drop_q_valid;
   assign drop        = drop_q;
 
@@ -201,7 +211,7 @@ module cmd_drive_tx
       drop_q_valid <= 1'b0;
     end else if (take_drop) begin
       drop_q_valid <= 1'b1;
-      drop_q       <= '{child: pick_entry.child, gen: pick_entry.gen, aborted: 1'b1, status: ST_ABORTED};
+      drop_q       <= '{pick_entry.child, pick_entry.gen, 1'b1, ST_ABORTED};
     end else if (drop_ready) begin
       drop_q_valid <= 1'b0;
     end
@@ -262,7 +272,7 @@ module cmd_drive_tx
       given     <= '0;
       cancelled <= '0;
     end else begin
-      if (cancel_valid && !given[cancel_child]) cancelled[cancel_child] <= 1'b1;
+      if (cancel_q_valid && !given[cancel_q_child]) cancelled[cancel_q_child] <= 1'b1;
       if (take_desc) given[pick_entry.child] <= 1'b1;
       if (alloc_valid) begin
         given[alloc_child]     <= 1'b0;
@@ -282,7 +292,7 @@ module cmd_drive_tx
       if (take_abort) begin
         frame      <= F_ABORT;
         word_index <= '0;
-        entry      <= '{child: abort_q.child, gen: abort_q.gen, write: 1'b1, op: '0};
+        entry      <= '{abort_q.child, abort_q.gen, 1'b1, 6'd0};
         epoch      <= drive_epoch;
       end else if (take_desc) begin
         frame       <= F_DESC;
@@ -330,7 +340,7 @@ module cmd_drive_tx
 
   // record of frames given
   assign given_q_in   = drive_desc_out_valid && drive_desc_out_ready && drive_desc_out.sof;
-  assign given_q_data = '{desc: frame == F_DESC, child: '{child: entry.child, gen: entry.gen}};
+  assign given_q_data = '{frame == F_DESC, '{entry.child, entry.gen}};
 
   // command to first descriptor, measured at the first word of a first child
   logic [15:0] latency_now;

@@ -104,13 +104,14 @@ module cmd_front
   epoch_t      reg_epoch;
 
   // stall rules: a command may not start its division while the previous one still waits,
-  // and a register request ends only when the previous one has been answered
+  // and a register request holds at its first payload word until the previous one has
+  // been answered, because its address and data words overwrite the request in service
   logic stall;
   always_comb begin
     stall = 1'b0;
     if (word_index >= 5'd2 && type_now == FT_CMD && payload_index >= 5'd11 && pending)
       stall = 1'b1;
-    if (word_index >= 5'd2 && type_now == FT_REGREQ && word.eof && reg_pending)
+    if (word_index >= 5'd2 && type_now == FT_REGREQ && reg_pending)
       stall = 1'b1;
   end
   assign host_cmd_in_ready = !rst && !stall;
@@ -336,7 +337,7 @@ module cmd_front
     count_reject_down = cmd_push && pending_status == ST_NS_NOT_READY;
     count_bad_frame   = frame_end_bad;
     err_valid         = frame_end_bad;
-    err               = '{source: ERR_SOURCE, code: ERR_BAD_FRAME, info: {16'b0, frame_type}};
+    err               = '{ERR_SOURCE, ERR_BAD_FRAME, {16'b0, frame_type}};
   end
 
   // register requests
@@ -354,8 +355,10 @@ module cmd_front
   logic [31:0] local_rdata;
   logic        local_error;
   logic [2:0]  table_index;
+  logic [34:0] capacity_entry;
   logic [5:0]  status_word;
   assign table_index = reg_addr[7:5];
+  assign capacity_entry = capacity[table_index];
   assign status_word = reg_addr[7:2];
 
   always_comb begin
@@ -368,8 +371,8 @@ module cmd_front
         3'd1: local_rdata = {8'b0, table_q[table_index].map};
         3'd2: local_rdata = table_q[table_index].base;
         3'd3: local_rdata = table_q[table_index].stripes;
-        3'd4: local_rdata = capacity[table_index][31:0];
-        3'd5: local_rdata = {29'b0, capacity[table_index][34:32]};
+        3'd4: local_rdata = capacity_entry[31:0];
+        3'd5: local_rdata = {29'b0, capacity_entry[34:32]};
         3'd6: local_rdata = {25'b0, vd_open[table_index]};
         default: local_rdata = '0;
       endcase
@@ -495,7 +498,7 @@ module cmd_front
   end
 
   assign ext_req_valid = reg_state == R_EXT_REQ;
-  assign ext_req       = '{write: reg_write, addr: reg_addr, wdata: reg_wdata};
+  assign ext_req       = '{reg_write, reg_addr, reg_wdata};
 
   // response frame
   frame_header_t header;

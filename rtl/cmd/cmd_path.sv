@@ -285,7 +285,7 @@ module cmd_path
       .room       (room[m]),
       .give_valid (give_valid && give_member == 3'(m)),
       .give       (give),
-      .cpl        ('{child: dcpl.child, gen: dcpl.gen}),
+      .cpl        ({dcpl.child, dcpl.gen}),
       .cpl_match  (dcpl_match[m]),
       .cpl_take   (dcpl_take[m]),
       .loss       (drive_loss_event),
@@ -515,15 +515,14 @@ module cmd_path
   err_event_t loss_event;
 
   assign loss_err   = drive_loss_event;
-  assign loss_event = '{source: ERR_SOURCE, code: ERR_DRIVE_LOSS, info: {17'b0, drive_epoch}};
+  assign loss_event = '{ERR_SOURCE, ERR_DRIVE_LOSS, {17'b0, drive_epoch}};
 
   always_comb begin
     err_in_valid = tree_err_valid || front_err_valid || loss_err || stale_dcpl;
     if (tree_err_valid)       err_in = tree_err;
     else if (front_err_valid) err_in = front_err;
     else if (loss_err)        err_in = loss_event;
-    else                      err_in = '{source: ERR_SOURCE, code: ERR_STALE_CPL,
-                                         info: {5'b0, dcpl.gen, dcpl.child}};
+    else                      err_in = '{ERR_SOURCE, ERR_STALE_CPL, {5'b0, dcpl.gen, dcpl.child}};
     err_dropped = (err_in_valid && !err_in_ready) ||
                   ({2'b0, tree_err_valid} + {2'b0, front_err_valid} + {2'b0, loss_err} + {2'b0, stale_dcpl} > 3'd1);
   end

@@ -71,7 +71,6 @@ module cmd_queue
   child_ref_t [OUTSTANDING-1:0]       table_child;
   logic [OUTSTANDING-1:0]             match;
   logic [SLOT_LOG-1:0]                match_index, free_index;
-  logic                               free_found;
 
   always_comb begin
     for (int i = 0; i < OUTSTANDING; i++)
@@ -79,15 +78,9 @@ module cmd_queue
     match_index = '0;
     for (int i = OUTSTANDING - 1; i >= 0; i--) if (match[i]) match_index = SLOT_LOG'(i);
     free_index = '0;
-    free_found = 1'b0;
-    for (int i = OUTSTANDING - 1; i >= 0; i--)
-      if (!table_valid[i]) begin
-        free_index = SLOT_LOG'(i);
-        free_found = 1'b1;
-      end
+    for (int i = OUTSTANDING - 1; i >= 0; i--) if (!table_valid[i]) free_index = SLOT_LOG'(i);
   end
   assign cpl_match = |match;
-  assign room      = free_found && !rst;
 
   // flush after a loss
   logic [OUTSTANDING-1:0] flush_table;
@@ -141,12 +134,16 @@ module cmd_queue
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      room             <= 1'b0;
       table_valid      <= '0;
       flush_table      <= '0;
       flush_first_left <= '0;
       flush_norm_left  <= '0;
     end else begin
       table_valid <= table_next;
+      // Room lags the table by a cycle, which is safe because a given descriptor keeps the
+      // port busy for ten cycles.
+      room        <= table_valid != '1;
       if (give_valid) table_child[free_index] <= give;
       if (flush_first_pop) flush_first_left <= flush_first_left - 8'd1;
       if (flush_norm_pop)  flush_norm_left  <= flush_norm_left - 10'd1;

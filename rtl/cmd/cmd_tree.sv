@@ -1,10 +1,10 @@
 // Command tree manager.
 // One sequencer owns every table and takes one step at a time: a new command, a lock
 // grant, a data path event, a child completion, a descriptor on the wire, or the next
-// stripe of a walk. A step reads the stripe operation's context from RAM, issues at most
-// one job or descriptor push a cycle, and writes the context back. New commands come
-// first and may interrupt a long step between two of its actions, and the setup of a
-// command's first stripe operation comes next.
+// stripe of a walk. A step reads the stripe operation's context and position masks from
+// RAM, issues at most one job or descriptor push a cycle, and writes them back. New
+// commands come first and may interrupt a long step between two of its actions, and the
+// setup of a command's first stripe operation comes next.
 module cmd_tree
   import hba_pkg::*;
   import cmd_pkg::*;
@@ -85,7 +85,6 @@ module cmd_tree
 
   // stripe operation context, one RAM word per operation
   typedef struct packed {
-    logic        lock_wait;
     op_kind_e    kind;
     logic        first;
     logic        write;
@@ -113,21 +112,6 @@ module cmd_tree
     logic        fold_busy;
     logic [2:0]  fold_pos;
     logic        fold_new;
-    logic [7:0]  rd_mask;
-    logic [7:0]  wr_mask;
-    logic [7:0]  pq_mask;
-    logic [7:0]  pushed;
-    logic [7:0]  sent;
-    logic [7:0]  out;
-    logic [7:0]  out_done;
-    logic [7:0]  all_sent;
-    logic [7:0]  new_in;
-    logic [7:0]  old_in;
-    logic [7:0]  folded_old;
-    logic [7:0]  folded_new;
-    logic [7:0]  rd_done;
-    logic [7:0]  wr_done;
-    logic [7:0]  aborted;
     slot_t       p_slot;
     slot_t       q_slot;
     logic        marked;
@@ -156,9 +140,10 @@ module cmd_tree
     slot_t      slot;
   } child_entry_t;
 
-  // a command's status and the rest of its walk
+  // a command's status, its open operations and the rest of its walk
   typedef struct packed {
     status_t     status;
+    logic [2:0]  ops;
     parent_t     parent;
     logic        first;
     logic [31:0] stripe;
@@ -175,13 +160,13 @@ module cmd_tree
 
   typedef enum logic [5:0] {
     ST_INIT, ST_INIT_WAIT, ST_IDLE,
-    ST_CMD, ST_REJECT, ST_CREATE, ST_LOCK,
-    ST_PROG_READ, ST_PROG_LOAD,
+    ST_CMD, ST_REJECT, ST_GEO, ST_PLAN, ST_CREATE, ST_LOCK,
+    ST_PROG_LOAD,
     ST_WALK_READ, ST_WALK_DO,
-    ST_SETUP_READ, ST_SETUP_LOOK, ST_SETUP_POS,
-    ST_EV_READ, ST_EV_DO,
-    ST_CPL_READ, ST_CPL_CTX, ST_CPL_DO,
-    ST_SENT_READ, ST_SENT_CTX, ST_SENT_DO,
+    ST_SETUP_LOOK, ST_SETUP_POS,
+    ST_EV_DO,
+    ST_CPL_CTX, ST_CPL_DO,
+    ST_SENT_CTX, ST_SENT_DO,
     ST_PROG, ST_PROG_POS, ST_PROG_ACT,
     ST_GATHER_RD, ST_GATHER_TAKE, ST_GATHER_ISSUE,
     ST_FAIL_POS, ST_FAIL_DO,
@@ -198,20 +183,25 @@ module cmd_tree
   // ------------------------------------------------------------------------------------
   // tables
 
-  // parents
-  logic [63:0]           parent_busy, walk_active, host_lost;
-  logic [63:0][2:0]      parent_ops;
+  // Apart from the lock grant, every write into the parent, operation and slot tables
+  // goes through one index per table (parent_sel, op_sel, slot_sel), so that each table
+  // has one decoder.
+  logic [63:0]  parent_busy, walk_active, host_lost, parent_room;
+  parent_t      parent_sel;
+  logic [6:0]   parent_count;
 
-  // operations
-  logic [63:0]           op_busy, op_first, setup_pending;
-  logic [63:0][3:0]      need_slots, need_children;
-  logic [6:0]            op_free_count;
+  logic [63:0]  op_busy, op_first, setup_pending, prog_pending;
+  logic [255:0] need_slots;
+  logic [6:0]   op_free_count;
+  op_t          op_sel;
 
-  // slots
-  logic [31:0]           slot_free;
-  slot_gen_t [31:0]      slot_gen;
-  logic [31:0][2:0]      slot_pos;
-  logic [5:0]            slot_free_count;
+  logic [31:0]  slot_free;
+  logic [319:0] slot_gen;
+  logic [95:0]  slot_pos;
+  logic [5:0]   slot_free_count;
+  slot_t        slot_sel;
+
+  logic [55:0]  vd_count;
 
   // children
   logic                  offer_valid, take_child, free_child_valid;
@@ -233,9 +223,12 @@ module cmd_tree
   );
 
   // RAMs
+  localparam int MASK_BITS = 15 * 8;
+
   logic                  ctx_we, ctx_re;
   op_t                   ctx_waddr, ctx_raddr;
   op_ctx_t               ctx_wdata, ctx_rdata;
+  logic [MASK_BITS-1:0]  mask_wdata, mask_rdata;
   logic                  pos_we, pos_re;
   logic [8:0]            pos_waddr, pos_raddr;
   pos_entry_t            pos_wdata, pos_rdata;
@@ -249,6 +242,9 @@ module cmd_tree
   ram_sdp #(.WIDTH($bits(op_ctx_t)), .DEPTH_LOG2(6)) u_ctx (
     .wr_clk(clk), .wr_en(ctx_we), .wr_addr(ctx_waddr), .wr_data(ctx_wdata),
     .rd_clk(clk), .rd_en(ctx_re), .rd_addr(ctx_raddr), .rd_data(ctx_rdata));
+  ram_sdp #(.WIDTH(MASK_BITS), .DEPTH_LOG2(6)) u_mask (
+    .wr_clk(clk), .wr_en(ctx_we), .wr_addr(ctx_waddr), .wr_data(mask_wdata),
+    .rd_clk(clk), .rd_en(ctx_re), .rd_addr(ctx_raddr), .rd_data(mask_rdata));
   ram_sdp #(.WIDTH($bits(pos_entry_t)), .DEPTH_LOG2(9)) u_pos (
     .wr_clk(clk), .wr_en(pos_we), .wr_addr(pos_waddr), .wr_data(pos_wdata),
     .rd_clk(clk), .rd_en(pos_re), .rd_addr(pos_raddr), .rd_data(pos_rdata));
@@ -272,7 +268,7 @@ module cmd_tree
   child_cpl_t   cpl_q;
   child_ref_t   sent_q;
   child_entry_t ch;
-  vd_entry_t    geo;
+  vd_entry_t    load_geo, walk_geo, cmd_geo;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0]   loop_index;
   logic         loop_sub;
@@ -283,8 +279,10 @@ module cmd_tree
   prog_e        prog_step;
   logic [2:0]   gather_index;
   dp_job_t      gather_job;
+  logic [29:0]  gather_slots;
+  logic [17:0]  gather_chunks;
   logic [2:0]   fail_index;
-  logic [1:0]   fail_sub;
+  logic [2:0]   fail_sub;
   logic [2:0]   fin_index;
   logic         fin_sub;
   logic         hl_active;
@@ -298,16 +296,62 @@ module cmd_tree
   logic         ret_valid;
   state_e       ret_state;
   op_t          new_op;
-  logic [63:0]  prog_pending;
   logic         preempt;
+
+  // position masks of the operation in the context
+  logic [7:0] rd_mask, wr_mask, pq_mask, pushed_mask, sent_mask, out_mask, out_done_mask,
+              all_sent_mask, new_in_mask, old_in_mask, folded_old_mask, folded_new_mask,
+              rd_done_mask, wr_done_mask, aborted_mask;
+  // masks of the RAM word as read
+  logic [7:0] ram_out_mask, ram_rd_done, ram_wr_done;
+  assign ram_out_mask = mask_rdata[MASK_BITS-5*8-1 -: 8];
+  assign ram_rd_done  = mask_rdata[3*8-1 -: 8];
+  assign ram_wr_done  = mask_rdata[2*8-1 -: 8];
+
+  // next stripe operation of a walk or a new command
+  typedef struct packed {
+    logic [2:0] count;
+    op_kind_e   kind;
+    logic [3:0] need;
+  } plan_t;
+
+  logic [3:0]   plan_members, cmd_members;
+  logic         plan_level, cmd_level;
+  logic [2:0]   plan_chunks, cmd_chunks, plan_count;
+  op_kind_e     plan_kind;
+  logic [3:0]   plan_need;
+  logic [33:0]  plan_lba, cmd_lba;
+
+  // chunk count, kind and slot need of a stripe operation
+  function automatic plan_t plan_of(logic [2:0] chunks, logic [3:0] members, logic level,
+                                    logic [2:0] chunk, logic [8:0] blocks_left, logic write);
+    plan_t      plan;
+    logic [8:0] room;
+    logic [3:0] rmw_slots;
+    room       = {6'b0, chunks} - {6'b0, chunk};
+    plan.count = (blocks_left < room) ? blocks_left[2:0] : room[2:0];
+    // a partial write reserves the larger of read-modify-write and reconstruct-write
+    rmw_slots  = {plan.count, 1'b1} + {3'b0, level};
+    if (!write) begin
+      plan.kind = K_READ;
+      plan.need = {1'b0, plan.count};
+    end else if (chunk == '0 && plan.count == chunks) begin
+      plan.kind = K_FULL;
+      plan.need = members;
+    end else begin
+      plan.kind = K_RMW;
+      plan.need = (rmw_slots > members) ? rmw_slots : members;
+    end
+    return plan;
+  endfunction
 
   typedef enum logic [3:0] {I_NONE, I_INIT, I_HL_START, I_HL, I_SENT, I_CMD, I_SETUP_FIRST, I_EVENT,
                             I_CPL, I_PROG, I_SETUP_OTHER, I_WALK} idle_e;
   idle_e idle_choice;
   logic  idle_take_event;
   logic  cmd_can_start;
-  logic  prog_found;
-  op_t   prog_pick;
+  logic  prog_found, prog_found_q;
+  op_t   prog_pick, prog_pick_q;
 
   // input registers, so that no ready depends on the sequencer's choice
   logic       ev_buf_valid, cpl_buf_valid, sent_buf_valid;
@@ -366,38 +410,64 @@ module cmd_tree
   assign lock_busy = lock_req_valid && !lock_req_ready;
 
   // ------------------------------------------------------------------------------------
+  // virtual drive table
+
+  vd_entry_t vd_entry [8];
+  for (genvar v = 0; v < 8; v++) begin : g_vd
+    assign vd_entry[v] = vd_table[v];
+    assign vd_open[v]  = vd_count[7*v +: 7];
+    assign vd_busy[v]  = vd_count[7*v +: 7] != '0;
+  end
+
+  // The command at the head of the queue stays there until ST_CMD takes it, so its
+  // geometry can be registered in every cycle and is ready when ST_CMD needs it.
+  assign cmd_geo = vd_entry[cmd.vd];
+  always_ff @(posedge clk) begin
+    cmd_members <= cmd_geo.members;
+    cmd_level   <= cmd_geo.level;
+    cmd_chunks  <= 3'(cmd_geo.members - 4'd1 - {3'b0, cmd_geo.level});
+    cmd_lba     <= {2'b0, cmd_geo.base} + {2'b0, cmd.stripe};
+  end
+
+  // ------------------------------------------------------------------------------------
   // geometry of the operation in the context
 
   // The roles of the positions depend only on fields fixed when the operation is made,
   // so they are worked out from the RAM word whenever a context is loaded.
-  logic [3:0]      geo_members;
-  logic [2:0]      geo_chunks;
-  logic [7:0]      role_p, role_q, role_data, role_touched;
-  logic [7:0][2:0] role_chunk;
-  logic [2:0]      start_pos;
-  logic            ctx_load;
+  logic [3:0]  geo_members;
+  logic [2:0]  geo_chunks;
+  logic        geo_level;
+  logic [23:0] geo_map;
+  logic [7:0]  role_p, role_q, role_data, role_touched;
+  logic [23:0] role_chunk;
+  logic [2:0]  start_pos;
+  logic        ctx_load;
 
-  vd_entry_t       load_geo;
-  logic [7:0]      load_p, load_q, load_data, load_touched;
-  logic [7:0][2:0] load_chunk;
+  logic [7:0]  load_p, load_q, load_data, load_touched;
+  logic [23:0] load_chunk;
+  assign load_geo = vd_entry[ctx_rdata.vd];
+  assign walk_geo = vd_entry[walk.vd];
+
   always_comb begin
-    load_geo = vd_table[ctx_rdata.vd];
     for (int p = 0; p < 8; p++) begin
       logic [3:0] offset;
+      logic [2:0] chunk;
       offset = 4'(p) + {1'b0, ctx_rdata.rotation} + 4'd1;
       if (offset >= load_geo.members) offset = offset - load_geo.members;
-      load_p[p]     = offset == 4'd0;
-      load_q[p]     = load_geo.level && offset == 4'd1;
-      load_data[p]  = !load_p[p] && !load_q[p] && (4'(p) < load_geo.members);
-      load_chunk[p] = 3'(offset - 4'd1 - {3'b0, load_geo.level});
-      load_touched[p] = load_data[p] && load_chunk[p] >= ctx_rdata.chunk &&
-                        {1'b0, load_chunk[p]} < {1'b0, ctx_rdata.chunk} + {1'b0, ctx_rdata.count};
+      chunk           = 3'(offset - 4'd1 - {3'b0, load_geo.level});
+      load_p[p]       = offset == 4'd0;
+      load_q[p]       = load_geo.level && offset == 4'd1;
+      load_data[p]    = !load_p[p] && !load_q[p] && (4'(p) < load_geo.members);
+      load_chunk[3*p +: 3] = chunk;
+      load_touched[p] = load_data[p] && chunk >= ctx_rdata.chunk &&
+                        {1'b0, chunk} < {1'b0, ctx_rdata.chunk} + {1'b0, ctx_rdata.count};
     end
   end
 
   always_ff @(posedge clk) begin
     if (ctx_load) begin
-      geo          <= load_geo;
+      geo_map      <= load_geo.map;
+      geo_level    <= load_geo.level;
       geo_members  <= load_geo.members;
       geo_chunks   <= 3'(load_geo.members - 4'd1 - {3'b0, load_geo.level});
       role_p       <= load_p;
@@ -409,7 +479,8 @@ module cmd_tree
     end
   end
 
-  assign ctx_load = state inside {ST_SETUP_LOOK, ST_EV_DO, ST_CPL_DO, ST_SENT_DO, ST_HL_DO, ST_PROG_LOAD};
+  assign ctx_load = state == ST_SETUP_LOOK || state == ST_EV_DO || state == ST_CPL_DO ||
+                    state == ST_SENT_DO || state == ST_HL_DO || state == ST_PROG_LOAD;
 
   function automatic logic [2:0] chunk_position(logic [2:0] chunk, logic [2:0] rotation,
                                                  logic [3:0] members, logic level);
@@ -426,10 +497,6 @@ module cmd_tree
     return index;
   endfunction
 
-  function automatic logic [7:0] bit8(logic [2:0] index);
-    return 8'b1 << index;
-  endfunction
-
   // setup loop position
   logic [2:0] setup_pos;
   always_comb begin
@@ -441,6 +508,7 @@ module cmd_tree
 
   // one step of the setup loop, which needs a free child whenever it creates one
   logic setup_need_rd, setup_need_wr, setup_wants_child, setup_step, setup_preempt, setup_kind_cycle;
+  logic slot_take;
   always_comb begin
     case (ctx.kind)
       K_READ:  begin setup_need_rd = role_touched[setup_pos]; setup_need_wr = 1'b0; end
@@ -460,6 +528,32 @@ module cmd_tree
     setup_step        = state == ST_SETUP_POS && !setup_preempt && !setup_kind_cycle && act_free &&
                         (offer_valid || !setup_wants_child);
     take_child        = setup_step && setup_wants_child;
+    // the second pass of a parity position reuses the slot its old chunk was read into
+    slot_take         = !rst && setup_step &&
+                        ((!loop_sub && setup_need_rd) || (setup_need_wr && !(loop_sub && !role_data[setup_pos])));
+  end
+
+  // slot generations and the positions that hold the slots
+  slot_gen_t slot_gen_next;
+  assign slot_gen_next = slot_gen[10*slot_sel +: 10] + 10'd1;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 32; s++) begin
+      if (slot_take && slot_sel == 5'(s)) begin
+        slot_gen[10*s +: 10] <= slot_gen_next;
+        slot_pos[3*s +: 3]   <= setup_pos;
+      end
+    end
+
+    // Slot generations take only the board reset, so a slot's next owner never reuses a
+    // generation that host data of an earlier owner may still carry.
+    if (board_rst) slot_gen <= '0;
+  end
+
+  // stripe operation needs
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < 64; o++)
+      if (!rst && state == ST_CREATE && op_sel == 6'(o)) need_slots[4*o +: 4] <= plan_need;
   end
 
   // ------------------------------------------------------------------------------------
@@ -472,18 +566,18 @@ module cmd_tree
   logic [2:0] prog_choice_pos;
 
   always_comb begin
-    data_wr       = ctx.wr_mask & ~ctx.pq_mask;
-    all_folded    = ((ctx.folded_old & data_wr) == data_wr) && ((ctx.folded_new & data_wr) == data_wr);
-    acc_ready     = (ctx.pq_mask & ctx.old_in) == ctx.pq_mask;
+    data_wr       = wr_mask & ~pq_mask;
+    all_folded    = ((folded_old_mask & data_wr) == data_wr) && ((folded_new_mask & data_wr) == data_wr);
+    acc_ready     = (pq_mask & old_in_mask) == pq_mask;
     case (ctx.kind)
-      K_RMW:   ready_mask = (ctx.new_in & data_wr) | (all_folded ? ctx.pq_mask : 8'b0);
+      K_RMW:   ready_mask = (new_in_mask & data_wr) | (all_folded ? pq_mask : 8'b0);
       default: ready_mask = ctx.parity_done ? 8'hFF : 8'h00;
     endcase
-    out_cand      = ctx.wr_mask & ctx.pushed & ctx.sent & ~ctx.out & ready_mask & ~ctx.wr_done;
-    push_cand     = ctx.wr_mask & ctx.old_in & ~ctx.pushed & ~ctx.wr_done;
-    fold_old_cand = data_wr & ctx.old_in & ~ctx.folded_old;
-    fold_new_cand = data_wr & ctx.new_in & ~ctx.folded_new;
-    abort_cand    = ctx.wr_mask & ctx.pushed & ctx.out_done & ~ctx.all_sent & ~ctx.aborted & ~ctx.wr_done;
+    out_cand      = wr_mask & pushed_mask & sent_mask & ~out_mask & ready_mask & ~wr_done_mask;
+    push_cand     = wr_mask & old_in_mask & ~pushed_mask & ~wr_done_mask;
+    fold_old_cand = data_wr & old_in_mask & ~folded_old_mask;
+    fold_new_cand = data_wr & new_in_mask & ~folded_new_mask;
+    abort_cand    = wr_mask & pushed_mask & out_done_mask & ~all_sent_mask & ~aborted_mask & ~wr_done_mask;
     // data chunks of a stripe lie on consecutive positions
     begin
       logic [3:0] t;
@@ -505,7 +599,7 @@ module cmd_tree
     end else begin
       case (ctx.kind)
         K_READ: begin
-          if (more_out && ctx.old_in[read_next_pos]) begin
+          if (more_out && old_in_mask[read_next_pos]) begin
             prog_choice     = P_HOST_OUT;
             prog_choice_pos = read_next_pos;
           end else if (!more_out && ctx.children == '0 && ctx.transfers == '0) begin
@@ -548,39 +642,66 @@ module cmd_tree
   // ------------------------------------------------------------------------------------
   // pickers
 
-  logic       parent_found, op_found;
-  parent_t    parent_pick;
-  op_t        op_pick;
+  // The free counts decide whether a command can start, so the found outputs of these
+  // two pickers are not needed.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        parent_found, op_found;
+  /* verilator lint_on UNUSEDSIGNAL */
+  parent_t     parent_pick;
+  op_t         op_pick;
   logic [63:0] setup_ok, walk_ok;
-  logic       setup_first_found, setup_other_found, walk_found;
-  op_t        setup_first_pick, setup_other_pick;
-  parent_t    walk_pick;
+  logic        setup_first_found, setup_other_found, walk_found;
+  logic        setup_first_found_q, setup_other_found_q, walk_found_q, picks_fresh;
+  op_t         setup_first_pick, setup_other_pick, setup_first_pick_q, setup_other_pick_q;
+  parent_t     walk_pick, walk_pick_q;
 
   cmd_first_one #(.GROUPS(8),  .GROUP_SIZE(8))  u_pick_parent (.bits(~parent_busy), .found(parent_found), .index(parent_pick));
   cmd_first_one #(.GROUPS(8),  .GROUP_SIZE(8))  u_pick_op     (.bits(~op_busy),     .found(op_found),     .index(op_pick));
 
+  // Only slots are compared. Set-up operations hold at most 32 slots and at most two
+  // children more than slots each, so at most 96 of the 256 children are ever open.
+  // A grant of this cycle counts already, so the registered pick loses no cycle on it.
   always_comb begin
-    for (int o = 0; o < 64; o++) begin
-      setup_ok[o] = setup_pending[o] && {2'b0, need_slots[o]} <= slot_free_count &&
-                    {5'b0, need_children[o]} <= child_free_count;
-      walk_ok[o]  = parent_busy[o] && walk_active[o] && parent_ops[o] < 3'(PARENT_OPS);
-    end
+    for (int o = 0; o < 64; o++)
+      setup_ok[o] = (setup_pending[o] || (lock_grant_valid && lock_grant_op == 6'(o))) &&
+                    {2'b0, need_slots[4*o +: 4]} <= slot_free_count;
+    walk_ok = parent_busy & walk_active & parent_room;
   end
 
   cmd_first_one #(.GROUPS(8), .GROUP_SIZE(8)) u_pick_setup_first (.bits(setup_ok & op_first),  .found(setup_first_found), .index(setup_first_pick));
   cmd_first_one #(.GROUPS(8), .GROUP_SIZE(8)) u_pick_setup_other (.bits(setup_ok & ~op_first), .found(setup_other_found), .index(setup_other_pick));
   cmd_first_one #(.GROUPS(8), .GROUP_SIZE(8)) u_pick_walk        (.bits(walk_ok),              .found(walk_found),        .index(walk_pick));
+  cmd_first_one #(.GROUPS(8), .GROUP_SIZE(8)) u_pick_prog        (.bits(prog_pending & op_busy), .found(prog_found),     .index(prog_pick));
+
+  // The picks are registered to keep the pickers out of the sequencer's decisions. They
+  // lag the tables by a cycle, so the idle choice ignores them in the cycle after a state
+  // that changes the operation or parent tables.
+  always_ff @(posedge clk) begin
+    setup_first_found_q <= setup_first_found;
+    setup_first_pick_q  <= setup_first_pick;
+    setup_other_found_q <= setup_other_found;
+    setup_other_pick_q  <= setup_other_pick;
+    walk_found_q        <= walk_found;
+    walk_pick_q         <= walk_pick;
+    prog_found_q        <= prog_found;
+    prog_pick_q         <= prog_pick;
+    picks_fresh         <= !(state == ST_CREATE || state == ST_FIN_PARENT || state == ST_WALK_DO ||
+                             state == ST_HL_PARENT);
+  end
 
   // slot choice, in a bank not yet used by this operation where one is free
-  logic [31:0] slot_candidates;
+  logic [7:0]  bank_free, bank_fresh;
+  logic [15:0] bank_low;
+  logic [2:0]  bank_pick;
   slot_t       slot_pick;
   always_comb begin
-    logic [31:0] preferred;
-    preferred = slot_free;
-    for (int b = 0; b < 8; b++) if (banks_used[b]) preferred[4*b +: 4] = 4'b0;
-    slot_candidates = (preferred != '0) ? preferred : slot_free;
-    slot_pick = '0;
-    for (int i = 31; i >= 0; i--) if (slot_candidates[i]) slot_pick = 5'(i);
+    for (int b = 0; b < 8; b++) begin
+      bank_free[b]       = slot_free[4*b +: 4] != '0;
+      bank_low[2*b +: 2] = 2'(lowest8({4'b0, slot_free[4*b +: 4]}));
+    end
+    bank_fresh = bank_free & ~banks_used;
+    bank_pick  = lowest8((bank_fresh != '0) ? bank_fresh : bank_free);
+    slot_pick  = {bank_pick, bank_low[2*bank_pick +: 2]};
   end
 
   // ------------------------------------------------------------------------------------
@@ -635,21 +756,39 @@ module cmd_tree
     walk_re    = 1'b0;
     walk_raddr = walk.parent;
     case (state)
-      ST_SETUP_READ, ST_HL_READ, ST_PROG_READ: ctx_re = 1'b1;
-      ST_EV_READ: begin
-        ctx_re      = 1'b1;
-        ctx_raddr   = ev.op;
-        child_re    = 1'b1;
-        child_raddr = ev.child;
+      // a step chosen in idle reads its context at once
+      ST_IDLE: begin
+        case (idle_choice)
+          I_SETUP_FIRST: begin
+            ctx_re    = 1'b1;
+            ctx_raddr = setup_first_pick_q;
+          end
+          I_SETUP_OTHER: begin
+            ctx_re    = 1'b1;
+            ctx_raddr = setup_other_pick_q;
+          end
+          I_PROG: begin
+            ctx_re    = 1'b1;
+            ctx_raddr = prog_pick_q;
+          end
+          I_EVENT: begin
+            ctx_re      = 1'b1;
+            ctx_raddr   = ev_buf.op;
+            child_re    = 1'b1;
+            child_raddr = ev_buf.child;
+          end
+          I_CPL: begin
+            child_re    = 1'b1;
+            child_raddr = cpl_buf.child;
+          end
+          I_SENT: begin
+            child_re    = 1'b1;
+            child_raddr = sent_buf.child;
+          end
+          default: ;
+        endcase
       end
-      ST_CPL_READ: begin
-        child_re    = 1'b1;
-        child_raddr = cpl_q.child;
-      end
-      ST_SENT_READ: begin
-        child_re    = 1'b1;
-        child_raddr = sent_q.child;
-      end
+      ST_HL_READ: ctx_re = 1'b1;
       ST_CPL_CTX, ST_SENT_CTX: begin
         ctx_re    = 1'b1;
         ctx_raddr = child_rdata.op;
@@ -683,6 +822,46 @@ module cmd_tree
     endcase
   end
 
+  // Context writes go to the RAM in their own cycle, because the step chosen in the next
+  // cycle may read the same operation at once.
+  always_comb begin
+    ctx_we     = !rst && (state == ST_WB || state == ST_CREATE);
+    ctx_waddr  = op_sel;
+    ctx_wdata  = ctx;
+    mask_wdata = {rd_mask, wr_mask, pq_mask, pushed_mask, sent_mask, out_mask, out_done_mask,
+                  all_sent_mask, new_in_mask, old_in_mask, folded_old_mask, folded_new_mask,
+                  rd_done_mask, wr_done_mask, aborted_mask};
+    if (state == ST_CREATE) begin
+      ctx_wdata          = '0;
+      ctx_wdata.kind     = plan_kind;
+      ctx_wdata.first    = walk.first;
+      ctx_wdata.write    = walk.write;
+      ctx_wdata.parent   = walk.parent;
+      ctx_wdata.vd       = walk.vd;
+      ctx_wdata.rotation = walk.rotation;
+      ctx_wdata.chunk    = walk.chunk;
+      ctx_wdata.count    = plan_count;
+      ctx_wdata.block    = walk.block;
+      ctx_wdata.cid      = walk.cid;
+      ctx_wdata.stripe   = walk.stripe;
+      ctx_wdata.status   = ST_SUCCESS;
+      mask_wdata         = '0;
+    end
+  end
+
+  // table indices
+  always_comb begin
+    case (state)
+      ST_CMD:        parent_sel = parent_pick;
+      ST_FIN_PARENT: parent_sel = ctx.parent;
+      ST_HL_PARENT:  parent_sel = hl_index;
+      default:       parent_sel = walk.parent;
+    endcase
+    op_sel   = (state == ST_CREATE) ? new_op : cur_op;
+    slot_sel = (state == ST_SETUP_POS) ? slot_pick :
+               (!fin_sub && rd_mask[fin_index]) ? pos_rdata.rd_slot : pos_rdata.wr_slot;
+  end
+
   // taking from the input registers
   assign cmd_ready = state == ST_CMD;
   assign ev_take   = (state == ST_IDLE || state == ST_INIT_WAIT) && idle_take_event;
@@ -692,8 +871,8 @@ module cmd_tree
   // ------------------------------------------------------------------------------------
   // idle choice
 
-  assign cmd_can_start = cmd_valid && parent_found && !flush_wait &&
-                         (cmd.status != ST_SUCCESS || op_found);
+  assign cmd_can_start = cmd_valid && parent_count != 7'd64 && !flush_wait &&
+                         (cmd.status != ST_SUCCESS || op_free_count != '0);
 
   always_comb begin
     idle_choice = I_NONE;
@@ -701,13 +880,15 @@ module cmd_tree
     else if (host_loss_seen && !hl_active)              idle_choice = I_HL_START;
     else if (hl_active)                                 idle_choice = I_HL;
     else if (cmd_can_start)                             idle_choice = I_CMD;
-    else if (setup_first_found && !flush_wait)          idle_choice = I_SETUP_FIRST;
+    else if (setup_first_found_q && picks_fresh && !flush_wait)
+                                                        idle_choice = I_SETUP_FIRST;
     else if (sent_buf_valid)                            idle_choice = I_SENT;
     else if (ev_buf_valid)                              idle_choice = I_EVENT;
     else if (cpl_buf_valid)                             idle_choice = I_CPL;
-    else if (prog_found)                                idle_choice = I_PROG;
-    else if (setup_other_found && !flush_wait)          idle_choice = I_SETUP_OTHER;
-    else if (walk_found && !cmd_valid && !flush_wait &&
+    else if (prog_found_q && picks_fresh)               idle_choice = I_PROG;
+    else if (setup_other_found_q && picks_fresh && !flush_wait)
+                                                        idle_choice = I_SETUP_OTHER;
+    else if (walk_found_q && picks_fresh && !cmd_valid && !flush_wait &&
              op_free_count > 7'(OP_RESERVE))            idle_choice = I_WALK;
   end
 
@@ -715,7 +896,6 @@ module cmd_tree
   // goes on afterwards, so a command never waits for more than a few cycles.
   assign preempt = cmd_can_start && !ret_valid && !hl_active;
 
-  cmd_first_one #(.GROUPS(8), .GROUP_SIZE(8)) u_pick_prog (.bits(prog_pending & op_busy), .found(prog_found), .index(prog_pick));
 
   // events are also taken while waiting for the flush to finish
   assign idle_take_event = (state == ST_INIT_WAIT) ? ev_buf_valid : (idle_choice == I_EVENT);
@@ -728,9 +908,9 @@ module cmd_tree
     free_child       = pos_rdata.rd_child;
     free_gen         = pos_rdata.rd_gen + 7'd1;
     if (state == ST_FIN_FREE) begin
-      if (!fin_sub && ctx.rd_mask[fin_index]) begin
+      if (!fin_sub && rd_mask[fin_index]) begin
         free_child_valid = 1'b1;
-      end else if (ctx.wr_mask[fin_index]) begin
+      end else if (wr_mask[fin_index]) begin
         free_child_valid = 1'b1;
         free_child       = pos_rdata.wr_child;
         free_gen         = pos_rdata.wr_gen + 7'd1;
@@ -742,32 +922,34 @@ module cmd_tree
     cancel_valid = 1'b0;
     cancel_child = '0;
     abort_valid  = 1'b0;
-    abort_ref        = '0;
+    abort_ref    = '{pos_rdata.wr_child, pos_rdata.wr_gen};
     doubt_mark   = 1'b0;
     doubt_update = 1'b0;
     doubt_update_index = ctx.mark_index;
     doubt_remove = 1'b0;
-    if (state == ST_FAIL_DO && fail_sub == 2'd0 && ctx.rd_mask[fail_index] && !ctx.rd_done[fail_index]) begin
+    if (state == ST_FAIL_DO && fail_sub == 3'd0 && rd_mask[fail_index] && !rd_done_mask[fail_index]) begin
       cancel_valid = 1'b1;
       cancel_child = pos_rdata.rd_child;
     end
-    if (state == ST_FAIL_DO && fail_sub == 2'd2 && ctx.wr_mask[fail_index] && !ctx.wr_done[fail_index] &&
-        ctx.pushed[fail_index] && !ctx.out[fail_index]) begin
+    // The drive TX registers a cancel and answers whether the child was given one cycle
+    // later, so a queued write child is cancelled in sub-step 2 and aborted in sub-step 4.
+    if (state == ST_FAIL_DO && fail_sub == 3'd2 && wr_mask[fail_index] && !wr_done_mask[fail_index] &&
+        pushed_mask[fail_index] && !out_mask[fail_index]) begin
       cancel_valid = 1'b1;
       cancel_child = pos_rdata.wr_child;
-      if (cancel_given && !ctx.aborted[fail_index]) begin
+    end
+    if (state == ST_FAIL_DO && fail_sub == 3'd4) begin
+      if (cancel_given && !aborted_mask[fail_index]) begin
         abort_valid = 1'b1;
-        abort_ref       = '{child: pos_rdata.wr_child, gen: pos_rdata.wr_gen};
       end
     end
-    if (state == ST_FAIL_DO && fail_sub == 2'd2 && ctx.wr_mask[fail_index] && !ctx.wr_done[fail_index] &&
-        ctx.out[fail_index] && ctx.out_done[fail_index] && !ctx.all_sent[fail_index] && !ctx.aborted[fail_index]) begin
+    if (state == ST_FAIL_DO && fail_sub == 3'd2 && wr_mask[fail_index] && !wr_done_mask[fail_index] &&
+        out_mask[fail_index] && out_done_mask[fail_index] && !all_sent_mask[fail_index] &&
+        !aborted_mask[fail_index]) begin
       abort_valid = 1'b1;
-      abort_ref       = '{child: pos_rdata.wr_child, gen: pos_rdata.wr_gen};
     end
     if (state == ST_PROG_ACT && prog_step == P_ABORT) begin
       abort_valid = 1'b1;
-      abort_ref       = '{child: pos_rdata.wr_child, gen: pos_rdata.wr_gen};
     end
     if (state == ST_PROG_ACT && prog_step == P_DRIVE_OUT && act_free && !ctx.marked)
       doubt_mark = 1'b1;
@@ -782,7 +964,6 @@ module cmd_tree
 
   always_ff @(posedge clk) begin
     // defaults
-    ctx_we      <= 1'b0;
     pos_we      <= 1'b0;
     child_we    <= 1'b0;
     walk_we     <= 1'b0;
@@ -807,14 +988,15 @@ module cmd_tree
       parent_busy     <= '0;
       walk_active     <= '0;
       host_lost       <= '0;
-      parent_ops      <= '0;
+      parent_room     <= '0;
+      parent_count    <= '0;
       op_busy         <= '0;
       op_first        <= '0;
       setup_pending   <= '0;
       op_free_count   <= 7'd64;
       slot_free       <= '1;
       slot_free_count <= 6'd32;
-      vd_open         <= '0;
+      vd_count        <= '0;
       flush_issued    <= 1'b0;
       flush_wait      <= 1'b1;
       hl_active       <= 1'b0;
@@ -825,6 +1007,11 @@ module cmd_tree
       ret_valid       <= 1'b0;
       prog_pending    <= '0;
     end else begin
+      if (ctx_load)
+        {rd_mask, wr_mask, pq_mask, pushed_mask, sent_mask, out_mask, out_done_mask, all_sent_mask,
+         new_in_mask, old_in_mask, folded_old_mask, folded_new_mask, rd_done_mask, wr_done_mask,
+         aborted_mask} <= mask_rdata;
+
       case (state)
 
         // ------------------------------------------------------------ reset flush
@@ -853,7 +1040,7 @@ module cmd_tree
               hl_parents     <= 1'b1;
               hl_index       <= '0;
               err_valid      <= 1'b1;
-              err            <= '{source: ERR_SOURCE, code: ERR_HOST_LOSS, info: {17'b0, host_epoch}};
+              err            <= '{ERR_SOURCE, ERR_HOST_LOSS, {17'b0, host_epoch}};
             end
             I_HL: begin
               if (hl_parents) state <= ST_HL_PREAD;
@@ -865,16 +1052,15 @@ module cmd_tree
             end
             I_SENT: begin
               sent_q <= sent_buf;
-              state  <= ST_SENT_READ;
+              state  <= ST_SENT_CTX;
             end
             I_CMD: begin
               cmd_q <= cmd;
               state <= ST_CMD;
             end
             I_SETUP_FIRST, I_SETUP_OTHER: begin
-              cur_op <= (idle_choice == I_SETUP_FIRST) ? setup_first_pick : setup_other_pick;
-              setup_pending[(idle_choice == I_SETUP_FIRST) ? setup_first_pick : setup_other_pick] <= 1'b0;
-              state  <= ST_SETUP_READ;
+              cur_op <= (idle_choice == I_SETUP_FIRST) ? setup_first_pick_q : setup_other_pick_q;
+              state  <= ST_SETUP_LOOK;
             end
             I_EVENT: begin
               ev <= ev_buf;
@@ -884,23 +1070,22 @@ module cmd_tree
                 count_corrected <= 1'b1;
               end else if (op_busy[ev_buf.op]) begin
                 cur_op <= ev_buf.op;
-                state  <= ST_EV_READ;
+                state  <= ST_EV_DO;
               end else begin
                 count_stale <= 1'b1;
               end
             end
             I_CPL: begin
               cpl_q <= cpl_buf;
-              state <= ST_CPL_READ;
+              state <= ST_CPL_CTX;
             end
             I_WALK: begin
-              walk.parent <= walk_pick;
+              walk.parent <= walk_pick_q;
               state       <= ST_WALK_READ;
             end
             I_PROG: begin
-              cur_op <= prog_pick;
-              prog_pending[prog_pick] <= 1'b0;
-              state  <= ST_PROG_READ;
+              cur_op <= prog_pick_q;
+              state  <= ST_PROG_LOAD;
             end
             default: ;
           endcase
@@ -908,10 +1093,20 @@ module cmd_tree
 
         // ------------------------------------------------------------ new command
         ST_CMD: begin
-          parent_busy[parent_pick]   <= 1'b1;
+          plan_t plan;
+          plan = plan_of(cmd_chunks, cmd_members, cmd_level, cmd_q.chunk, cmd_q.blocks, cmd_q.write);
+          plan_members <= cmd_members;
+          plan_lba     <= cmd_lba;
+          plan_count   <= plan.count;
+          plan_kind    <= plan.kind;
+          plan_need    <= plan.need;
+          new_op       <= op_pick;
+
+          parent_busy[parent_sel] <= 1'b1;
+          host_lost[parent_sel]   <= 1'b0;
+          parent_room[parent_sel] <= 1'b1;
           walk.status      <= cmd_q.status;
-          parent_ops[parent_pick]    <= '0;
-          host_lost[parent_pick]     <= 1'b0;
+          walk.ops         <= '0;
           walk.parent      <= parent_pick;
           walk.first       <= 1'b1;
           walk.stripe      <= cmd_q.stripe;
@@ -926,11 +1121,13 @@ module cmd_tree
           walk.stamp       <= cmd_q.stamp;
           if (cmd_q.status != ST_SUCCESS) begin
             // completes at once, and the free parent number only tags the completion
-            parent_busy[parent_pick] <= 1'b0;
+            parent_busy[parent_sel] <= 1'b0;
             state <= ST_REJECT;
           end else begin
-            vd_open[cmd_q.vd]          <= vd_open[cmd_q.vd] + 7'd1;
-            walk_active[parent_pick]   <= 1'b1;
+            for (int v = 0; v < 8; v++)
+              if (cmd_q.vd == 3'(v)) vd_count[7*v +: 7] <= vd_count[7*v +: 7] + 7'd1;
+            walk_active[parent_sel]   <= 1'b1;
+            parent_count              <= parent_count + 7'd1;
             state <= ST_CREATE;
           end
         end
@@ -947,7 +1144,7 @@ module cmd_tree
           act         <= a;
           count_cpl   <= 1'b1;
           ret_valid   <= 1'b0;
-          state       <= ret_valid ? ret_state : ST_IDLE;
+          state       <= state_e'(ret_valid ? ret_state : ST_IDLE);
         end
 
         // ------------------------------------------------------------ walk
@@ -955,10 +1152,10 @@ module cmd_tree
 
         ST_WALK_DO: begin
           walk <= walk_rdata;
-          if (host_lost[walk_rdata.parent] || walk_rdata.status != ST_SUCCESS) begin
+          if (host_lost[walk.parent] || walk_rdata.status != ST_SUCCESS) begin
             // an abandoned walk ends the command once its operations have
-            walk_active[walk_rdata.parent] <= 1'b0;
-            if (parent_ops[walk_rdata.parent] == '0) begin
+            walk_active[parent_sel] <= 1'b0;
+            if (walk_rdata.ops == '0) begin
               ctx.parent <= walk_rdata.parent;
               ctx.cid    <= walk_rdata.cid;
               ctx.status <= ST_SUCCESS;
@@ -968,87 +1165,53 @@ module cmd_tree
               state <= ST_IDLE;
             end
           end else begin
-            state <= ST_CREATE;
+            state <= ST_GEO;
           end
         end
 
+        // A walk works out its next stripe operation over two cycles, the geometry of the
+        // virtual drive first and then the chunk count and needs. A new command has its
+        // geometry registered while it waits at the head of the queue.
+        ST_GEO: begin
+          plan_members <= walk_geo.members;
+          plan_level   <= walk_geo.level;
+          plan_chunks  <= 3'(walk_geo.members - 4'd1 - {3'b0, walk_geo.level});
+          plan_lba     <= {2'b0, walk_geo.base} + {2'b0, walk.stripe};
+          new_op       <= op_pick;
+          state        <= ST_PLAN;
+        end
+
+        ST_PLAN: begin
+          plan_t plan;
+          plan = plan_of(plan_chunks, plan_members, plan_level, walk.chunk, walk.blocks_left, walk.write);
+          plan_count <= plan.count;
+          plan_kind  <= plan.kind;
+          plan_need  <= plan.need;
+          state      <= ST_CREATE;
+        end
+
         ST_CREATE: begin
-          logic [3:0]  members;
-          logic [2:0]  chunks, count;
-          logic [8:0]  room;
-          op_ctx_t     c;
-          op_kind_e    kind;
-          walk_t       next;
-          logic        level;
-          logic [31:0] base;
-          members = vd_table[walk.vd].members;
-          level   = vd_table[walk.vd].level;
-          base    = vd_table[walk.vd].base;
-          chunks  = 3'(members - 4'd1 - {3'b0, level});
-          room    = {6'b0, chunks} - {6'b0, walk.chunk};
-          count   = (walk.blocks_left < room) ? walk.blocks_left[2:0] : room[2:0];
-          if (!walk.write)                              kind = K_READ;
-          else if (walk.chunk == '0 && count == chunks) kind = K_FULL;
-          else                                          kind = K_RMW;
-
-          c            = '0;
-          c.lock_wait  = walk.write;
-          c.kind       = kind;
-          c.first      = walk.first;
-          c.write      = walk.write;
-          c.parent     = walk.parent;
-          c.vd         = walk.vd;
-          c.rotation   = walk.rotation;
-          c.chunk      = walk.chunk;
-          c.count      = count;
-          c.block      = walk.block;
-          c.cid        = walk.cid;
-          c.stripe     = walk.stripe;
-          c.status     = ST_SUCCESS;
-          ctx_we    <= 1'b1;
-          ctx_waddr <= op_pick;
-          ctx_wdata <= c;
-          new_op    <= op_pick;
-
+          walk_t   next;
           info_write <= 1'b1;
-          info_op    <= op_pick;
-          info       <= '{parent: walk.parent, fua: walk.fua,
-                          lba: {2'b0, base} + {2'b0, walk.stripe},
-                          stripe: walk.stripe, stamp: walk.stamp};
+          info_op    <= new_op;
+          info       <= '{walk.parent, walk.fua, plan_lba, walk.stripe, walk.stamp};
 
-          op_busy[op_pick]       <= 1'b1;
-          op_first[op_pick]      <= walk.first;
-          setup_pending[op_pick] <= !walk.write;
+          op_busy[op_sel]        <= 1'b1;
+          op_first[op_sel]       <= walk.first;
+          setup_pending[op_sel]  <= !walk.write;
           op_free_count          <= op_free_count - 7'd1;
-          case (kind)
-            K_READ: begin
-              need_slots[op_pick]    <= {1'b0, count};
-              need_children[op_pick] <= {1'b0, count};
-            end
-            K_FULL: begin
-              need_slots[op_pick]    <= members;
-              need_children[op_pick] <= members;
-            end
-            default: begin
-              // the larger of read-modify-write and reconstruct-write
-              need_slots[op_pick]    <= (({count, 1'b1} + {3'b0, level}) > members) ?
-                                        ({count, 1'b1} + {3'b0, level}) : members;
-              need_children[op_pick] <= ({count, 1'b0} + {2'b0, level, 1'b0} + 4'd2 > members) ?
-                                        ({count, 1'b0} + {2'b0, level, 1'b0} + 4'd2) : members;
-            end
-          endcase
-
-          parent_ops[walk.parent]    <= parent_ops[walk.parent] + 3'd1;
 
           next             = walk;
+          next.ops         = walk.ops + 3'd1;
           next.first       = 1'b0;
-          next.blocks_left = walk.blocks_left - {6'b0, count};
-          next.block       = walk.block + {5'b0, count};
+          next.blocks_left = walk.blocks_left - {6'b0, plan_count};
+          next.block       = walk.block + {5'b0, plan_count};
           next.chunk       = '0;
           next.stripe      = walk.stripe + 32'd1;
-          next.rotation    = ({1'b0, walk.rotation} + 4'd1 == members) ? 3'd0 : walk.rotation + 3'd1;
+          next.rotation    = ({1'b0, walk.rotation} + 4'd1 == plan_members) ? 3'd0 : walk.rotation + 3'd1;
           // written even at the end of the walk, because it also holds the status
-          if (next.blocks_left == '0) walk_active[walk.parent] <= 1'b0;
+          if (next.blocks_left == '0) walk_active[parent_sel] <= 1'b0;
+          parent_room[parent_sel] <= next.ops < 3'(PARENT_OPS);
           walk_we    <= 1'b1;
           walk_waddr <= walk.parent;
           walk_wdata <= next;
@@ -1058,23 +1221,21 @@ module cmd_tree
             state    <= ST_LOCK;
           end else begin
             ret_valid <= 1'b0;
-            state     <= ret_valid ? ret_state : ST_IDLE;
+            state     <= state_e'(ret_valid ? ret_state : ST_IDLE);
           end
         end
 
         ST_LOCK: if (!lock_busy) begin
           lock_req_valid <= 1'b1;
-          lock_req       <= '{release_lock: 1'b0, op: new_op, key: lock_key};
+          lock_req       <= '{1'b0, new_op, lock_key};
           ret_valid      <= 1'b0;
-          state          <= ret_valid ? ret_state : ST_IDLE;
+          state          <= state_e'(ret_valid ? ret_state : ST_IDLE);
         end
 
         // ------------------------------------------------------------ setup after the lock
-        ST_SETUP_READ: state <= ST_SETUP_LOOK;
-
         ST_SETUP_LOOK: begin
+          setup_pending[op_sel] <= 1'b0;
           ctx <= ctx_rdata;
-          ctx.lock_wait <= 1'b0;
           loop_index <= '0;
           loop_sub   <= 1'b0;
           first_left <= ctx_rdata.first;
@@ -1121,25 +1282,23 @@ module cmd_tree
               a.job.child       = c;
               a.job.child_gen   = offer_gen;
               a.push_valid      = 1'b1;
-              a.member          = geo.map[3*p +: 3];
+              a.member          = geo_map[3*p +: 3];
               a.first           = first_left;
-              a.entry           = '{child: c, gen: offer_gen, write: 1'b0, op: cur_op};
+              a.entry           = '{c, offer_gen, 1'b0, cur_op};
               first_left       <= 1'b0;
               pe.rd_child      <= c;
               pe.rd_gen        <= offer_gen;
               pe.rd_slot       <= s;
-              ctx.rd_mask[p]   <= 1'b1;
+              rd_mask[p]       <= 1'b1;
               ctx.reads_left   <= ctx.reads_left + 4'd1;
               ctx.children     <= ctx.children + 4'd1;
               ctx.transfers    <= ctx.transfers + 5'd1;
               child_we    <= 1'b1;
               child_waddr <= c;
-              child_wdata <= '{busy: 1'b1, gen: offer_gen, op: cur_op, pos: p, write: 1'b0, slot: s};
+              child_wdata <= '{1'b1, offer_gen, cur_op, p, 1'b0, s};
               alloc_valid <= 1'b1;
               alloc_child <= c;
-              slot_free[s]     <= 1'b0;
-              slot_gen[s]      <= slot_gen[s] + 10'd1;
-              slot_pos[s]      <= p;
+              slot_free[slot_sel]           <= 1'b0;
               slot_free_count  <= slot_free_count - 6'd1;
               banks_used[s[4:2]] <= 1'b1;
               if (ctx.kind == K_RMW) begin
@@ -1153,50 +1312,49 @@ module cmd_tree
               logic  rmw_second, data;
               rmw_second = second;
               data       = role_data[p];
+              // the old P or Q is read straight into the slot where the new one is built
               ws         = (rmw_second && !data) ? pe.rd_slot : s;
               if (data) begin
                 a.job_valid     = 1'b1;
                 a.job           = job_base(JOB_HOST_IN, cur_op, host_epoch);
                 a.job.slot      = ws;
-                a.job.slot_gen  = slot_gen[ws] + 10'd1;
+                a.job.slot_gen  = slot_gen_next;
                 a.job.parent    = ctx.parent;
                 a.job.cid       = ctx.cid;
-                a.job.block     = ctx.block + {5'b0, role_chunk[p]} - {5'b0, ctx.chunk};
+                a.job.block     = ctx.block + {5'b0, role_chunk[3*p +: 3]} - {5'b0, ctx.chunk};
                 ctx.host_left  <= ctx.host_left + 3'd1;
               end
               if (!rmw_second) begin
                 a.push_valid    = 1'b1;
-                a.member        = geo.map[3*p +: 3];
+                a.member        = geo_map[3*p +: 3];
                 a.first         = first_left;
-                a.entry         = '{child: c, gen: offer_gen, write: 1'b1, op: cur_op};
+                a.entry         = '{c, offer_gen, 1'b1, cur_op};
                 first_left     <= 1'b0;
-                ctx.pushed[p]  <= 1'b1;
+                pushed_mask[p] <= 1'b1;
               end
               pe.wr_child      <= c;
               pe.wr_gen        <= offer_gen;
               pe.wr_slot       <= ws;
-              ctx.wr_mask[p]   <= 1'b1;
+              wr_mask[p]       <= 1'b1;
               ctx.children     <= ctx.children + 4'd1;
               ctx.transfers    <= ctx.transfers + (data ? 5'd1 : 5'd0);
               if (role_p[p]) begin
-                ctx.pq_mask[p] <= 1'b1;
+                pq_mask[p]     <= 1'b1;
                 ctx.p_slot     <= ws;
               end
               if (role_q[p]) begin
-                ctx.pq_mask[p] <= 1'b1;
+                pq_mask[p]     <= 1'b1;
                 ctx.q_slot     <= ws;
               end
               child_we    <= 1'b1;
               child_waddr <= c;
-              child_wdata <= '{busy: 1'b1, gen: offer_gen, op: cur_op, pos: p, write: 1'b1, slot: ws};
+              child_wdata <= '{1'b1, offer_gen, cur_op, p, 1'b1, ws};
               alloc_valid <= 1'b1;
               alloc_child <= c;
               if (!(rmw_second && !data)) begin
-                slot_free[ws]      <= 1'b0;
-                slot_gen[ws]       <= slot_gen[ws] + 10'd1;
-                slot_pos[ws]       <= p;
+                slot_free[slot_sel]           <= 1'b0;
                 slot_free_count    <= slot_free_count - 6'd1;
-                banks_used[ws[4:2]] <= 1'b1;
+                banks_used[s[4:2]] <= 1'b1;
               end
               act_valid <= a.job_valid || a.push_valid;
               act       <= a;
@@ -1223,8 +1381,6 @@ module cmd_tree
         end
 
         // ------------------------------------------------------------ data path events
-        ST_EV_READ: state <= ST_EV_DO;
-
         ST_EV_DO: begin
           op_ctx_t    c;
           logic [2:0] p;
@@ -1234,9 +1390,9 @@ module cmd_tree
           fail_cause <= ST_SUCCESS;
           case (ev.kind)
             EV_HOST_IN_DONE: begin
-              p = slot_pos[ev.slot];
+              p = slot_pos[3*ev.slot +: 3];
               if (ev.status == DS_OK) begin
-                c.new_in[p] = 1'b1;
+                new_in_mask[p] <= 1'b1;
                 c.host_left = c.host_left - 3'd1;
               end else if (!c.failing) begin
                 fail_cause <= ST_DATA_XFER_ERROR;
@@ -1245,9 +1401,8 @@ module cmd_tree
             EV_PARITY_DONE: begin
               if (ev.status == DS_OK) begin
                 if (c.kind == K_RMW) begin
-                  c.fold_busy = 1'b0;
-                  if (c.fold_new) c.folded_new[c.fold_pos] = 1'b1;
-                  else            c.folded_old[c.fold_pos] = 1'b1;
+                  if (c.fold_new) folded_new_mask[c.fold_pos] <= 1'b1;
+                  else            folded_old_mask[c.fold_pos] <= 1'b1;
                 end else if (c.extra_stage == 2'd1) begin
                   c.extra_stage = 2'd2;
                 end else begin
@@ -1255,19 +1410,19 @@ module cmd_tree
                   c.parity_done = 1'b1;
                 end
               end else if (!c.failing) begin
-                fail_cause <= (ev.status == DS_ECC_ERROR) ? ST_READ_ERROR : ST_INTERNAL_ERROR;
+                fail_cause <= (ev.status == DS_ECC_ERROR) ? ST_WRITE_FAULT : ST_INTERNAL_ERROR;
               end
               c.fold_busy = 1'b0;
             end
             EV_DRIVE_OUT_DONE: begin
-              c.out_done[p] = 1'b1;
-              c.all_sent[p] = ev.all_sent;
-              if (ev.status == DS_ECC_ERROR && !c.failing) fail_cause <= ST_READ_ERROR;
+              out_done_mask[p] <= 1'b1;
+              all_sent_mask[p] <= ev.all_sent;
+              if (ev.status == DS_ECC_ERROR && !c.failing) fail_cause <= ST_WRITE_FAULT;
               else if (ev.status == DS_LINK && !c.failing) fail_cause <= ST_NS_NOT_READY;
             end
             EV_DRIVE_IN_DONE: begin
               if (ev.status == DS_OK) begin
-                c.old_in[p]  = 1'b1;
+                old_in_mask[p] <= 1'b1;
                 c.reads_left = c.reads_left - 4'd1;
               end else if (!c.failing) begin
                 fail_cause <= (ev.status == DS_LINK) ? ST_NS_NOT_READY : ST_READ_ERROR;
@@ -1280,8 +1435,6 @@ module cmd_tree
         end
 
         // ------------------------------------------------------------ child completions
-        ST_CPL_READ: state <= ST_CPL_CTX;
-
         ST_CPL_CTX: begin
           ch     <= child_rdata;
           cur_op <= child_rdata.op;
@@ -1290,7 +1443,7 @@ module cmd_tree
           end else begin
             count_stale <= 1'b1;
             err_valid   <= 1'b1;
-            err         <= '{source: ERR_SOURCE, code: ERR_STALE_CPL, info: {5'b0, cpl_q.gen, cpl_q.child}};
+            err         <= '{ERR_SOURCE, ERR_STALE_CPL, {5'b0, cpl_q.gen, cpl_q.child}};
             state       <= ST_IDLE;
           end
         end
@@ -1301,24 +1454,24 @@ module cmd_tree
           c = ctx_rdata;
           failed = !cpl_q.aborted && cpl_q.status != ST_SUCCESS;
           fail_cause <= ST_SUCCESS;
-          if (ch.write ? c.wr_done[ch.pos] : c.rd_done[ch.pos]) begin
+          if (ch.write ? ram_wr_done[ch.pos] : ram_rd_done[ch.pos]) begin
             state <= ST_IDLE;
           end else begin
             c.children = c.children - 4'd1;
             if (ch.write) begin
-              c.wr_done[ch.pos] = 1'b1;
+              wr_done_mask[ch.pos] <= 1'b1;
               if (cpl_q.status == ST_SUCCESS && !cpl_q.aborted) c.landed = 1'b1;
               else begin
                 c.write_bad = 1'b1;
-                if (failed && c.out[ch.pos]) c.landed = 1'b1;
+                if (failed && ram_out_mask[ch.pos]) c.landed = 1'b1;
               end
             end else begin
-              c.rd_done[ch.pos] = 1'b1;
+              rd_done_mask[ch.pos] <= 1'b1;
             end
             if (failed) begin
               c.status = status_worse(c.status, cpl_q.status);
               err_valid <= 1'b1;
-              err       <= '{source: ERR_SOURCE, code: ERR_CHILD, info: {1'b0, cpl_q.status, cpl_q.child}};
+              err       <= '{ERR_SOURCE, ERR_CHILD, {1'b0, cpl_q.status, cpl_q.child}};
               if (!c.failing) fail_cause <= cpl_q.status;
             end
             ctx   <= c;
@@ -1327,25 +1480,29 @@ module cmd_tree
         end
 
         // ------------------------------------------------------------ descriptors on the wire
-        ST_SENT_READ: state <= ST_SENT_CTX;
-
         ST_SENT_CTX: begin
           ch     <= child_rdata;
           cur_op <= child_rdata.op;
-          state  <= (child_rdata.write && child_rdata.busy && child_rdata.gen == sent_q.gen) ? ST_SENT_DO : ST_IDLE;
+          state  <= state_e'((child_rdata.write && child_rdata.busy && child_rdata.gen == sent_q.gen) ?
+                             ST_SENT_DO : ST_IDLE);
         end
 
         ST_SENT_DO: begin
           ctx <= ctx_rdata;
-          ctx.sent[ch.pos] <= 1'b1;
+          sent_mask[ch.pos] <= 1'b1;
           fail_cause <= ST_SUCCESS;
-          state <= ST_PROG;
+          // a waiting first setup goes ahead, as from ST_PROG, a cycle sooner
+          if (setup_first_found_q && !flush_wait) begin
+            prog_pending[op_sel] <= 1'b1;
+            state <= ST_WB;
+          end else begin
+            state <= ST_PROG;
+          end
         end
 
         // ------------------------------------------------------------ progress
-        ST_PROG_READ: state <= ST_PROG_LOAD;
-
         ST_PROG_LOAD: begin
+          prog_pending[op_sel] <= 1'b0;
           ctx   <= ctx_rdata;
           state <= ST_PROG;
         end
@@ -1356,9 +1513,9 @@ module cmd_tree
             ret_state <= state;
             cmd_q     <= cmd;
             state     <= ST_CMD;
-          end else if (fail_cause == ST_SUCCESS && setup_first_found && !flush_wait && prog_choice != P_WAIT) begin
+          end else if (fail_cause == ST_SUCCESS && setup_first_found_q && !flush_wait && prog_choice != P_WAIT) begin
             // the setup of a first stripe operation goes ahead, this step resumes later
-            prog_pending[cur_op] <= 1'b1;
+            prog_pending[op_sel] <= 1'b1;
             state <= ST_WB;
           end else if (fail_cause != ST_SUCCESS) begin
             ctx.failing <= 1'b1;
@@ -1367,7 +1524,7 @@ module cmd_tree
             fail_index  <= '0;
             count_op_failed <= 1'b1;
             err_valid <= 1'b1;
-            err       <= '{source: ERR_SOURCE, code: ERR_OP_FAILED, info: {3'b0, fail_cause, cur_op}};
+            err       <= '{ERR_SOURCE, ERR_OP_FAILED, {3'b0, fail_cause, cur_op}};
             state     <= ST_FAIL_POS;
           end else begin
             prog_step <= prog_choice;
@@ -1382,7 +1539,7 @@ module cmd_tree
                   a.job_valid           = 1'b1;
                   a.job                 = job_base(JOB_PARITY_FOLD, cur_op, drive_epoch);
                   a.job.slot            = ctx.extra_slot;
-                  a.job.source_index[0] = 3'd6;
+                  a.job.source_index    = {15'b0, 3'd6};
                   a.job.p_slot          = ctx.p_slot;
                   a.job.fold_p_only     = 1'b1;
                   act_valid       <= 1'b1;
@@ -1392,9 +1549,11 @@ module cmd_tree
                 end
               end
               P_GATHER: begin
-                gather_index <= '0;
-                gather_job   <= job_base(JOB_PARITY_GEN, cur_op, drive_epoch);
-                state        <= ST_GATHER_RD;
+                gather_index  <= '0;
+                gather_job    <= job_base(JOB_PARITY_GEN, cur_op, drive_epoch);
+                gather_slots  <= '0;
+                gather_chunks <= '0;
+                state         <= ST_GATHER_RD;
               end
               default:  state <= ST_PROG_POS;
             endcase
@@ -1428,7 +1587,7 @@ module cmd_tree
               a.job.child_gen = pos_rdata.wr_gen;
               act_valid      <= 1'b1;
               act            <= a;
-              ctx.out[prog_pos] <= 1'b1;
+              out_mask[prog_pos] <= 1'b1;
               ctx.transfers  <= ctx.transfers + 5'd1;
               if (!ctx.marked) begin
                 ctx.marked      <= doubt_hit || doubt_free_found;
@@ -1436,19 +1595,19 @@ module cmd_tree
                 ctx.mark_before <= doubt_hit;
                 if (!doubt_hit && !doubt_free_found) begin
                   err_valid <= 1'b1;
-                  err       <= '{source: ERR_SOURCE, code: ERR_DOUBT_FULL, info: {17'b0, ctx.vd}};
+                  err       <= '{ERR_SOURCE, ERR_DOUBT_FULL, {17'b0, ctx.vd}};
                 end
               end
               state <= ST_PROG;
             end
             P_PUSH: if (act_free) begin
               a.push_valid = 1'b1;
-              a.member     = geo.map[3*prog_pos +: 3];
+              a.member     = geo_map[3*prog_pos +: 3];
               a.first      = 1'b0;
-              a.entry      = '{child: pos_rdata.wr_child, gen: pos_rdata.wr_gen, write: 1'b1, op: cur_op};
+              a.entry      = '{pos_rdata.wr_child, pos_rdata.wr_gen, 1'b1, cur_op};
               act_valid   <= 1'b1;
               act         <= a;
-              ctx.pushed[prog_pos] <= 1'b1;
+              pushed_mask[prog_pos] <= 1'b1;
               state <= ST_PROG;
             end
             P_FOLD: if (act_free) begin
@@ -1457,11 +1616,11 @@ module cmd_tree
               a.job_valid          = 1'b1;
               a.job                = job_base(JOB_PARITY_FOLD, cur_op, drive_epoch);
               a.job.slot           = from_old ? pos_rdata.rd_slot : pos_rdata.wr_slot;
-              a.job.source_index[0] = role_chunk[prog_pos];
+              a.job.source_index   = {15'b0, role_chunk[3*prog_pos +: 3]};
               a.job.p_slot         = ctx.p_slot;
               a.job.q_slot         = ctx.q_slot;
-              a.job.q_enable       = geo.level;
-              a.job.fold_p_only    = !geo.level;
+              a.job.q_enable       = geo_level;
+              a.job.fold_p_only    = !geo_level;
               act_valid     <= 1'b1;
               act           <= a;
               ctx.fold_busy <= 1'b1;
@@ -1471,7 +1630,7 @@ module cmd_tree
               state <= ST_PROG;
             end
             P_ABORT: if (abort_ready) begin
-              ctx.aborted[prog_pos] <= 1'b1;
+              aborted_mask[prog_pos] <= 1'b1;
               state <= ST_PROG;
             end
             default: state <= ST_PROG;
@@ -1489,13 +1648,18 @@ module cmd_tree
         end
 
         ST_GATHER_TAKE: begin
+          logic [2:0] chunk;
+          chunk = role_chunk[3*gather_index +: 3];
           // the job has room for six sources, so a seventh data chunk is folded into P after
-          if (role_data[gather_index] && role_chunk[gather_index] == 3'd6) begin
-            ctx.extra_slot <= ctx.wr_mask[gather_index] ? pos_rdata.wr_slot : pos_rdata.rd_slot;
+          if (role_data[gather_index] && chunk == 3'd6) begin
+            ctx.extra_slot <= wr_mask[gather_index] ? pos_rdata.wr_slot : pos_rdata.rd_slot;
           end else if (role_data[gather_index]) begin
-            gather_job.source_slot[role_chunk[gather_index]]  <=
-              ctx.wr_mask[gather_index] ? pos_rdata.wr_slot : pos_rdata.rd_slot;
-            gather_job.source_index[role_chunk[gather_index]] <= role_chunk[gather_index];
+            for (int k = 0; k < 6; k++) begin
+              if (chunk == 3'(k)) begin
+                gather_slots[5*k +: 5]  <= wr_mask[gather_index] ? pos_rdata.wr_slot : pos_rdata.rd_slot;
+                gather_chunks[3*k +: 3] <= chunk;
+              end
+            end
           end
           if ({1'b0, gather_index} + 4'd1 == geo_members) state <= ST_GATHER_ISSUE;
           else begin
@@ -1509,11 +1673,13 @@ module cmd_tree
           a = '0;
           a.job_valid        = 1'b1;
           a.job              = gather_job;
+          a.job.source_slot  = gather_slots;
+          a.job.source_index = gather_chunks;
           a.job.source_count = (geo_chunks == 3'd7) ? 3'd5 : geo_chunks - 3'd1;
           ctx.extra_stage   <= (geo_chunks == 3'd7) ? 2'd1 : 2'd0;
           a.job.p_slot       = ctx.p_slot;
           a.job.q_slot       = ctx.q_slot;
-          a.job.q_enable     = geo.level;
+          a.job.q_enable     = geo_level;
           act_valid         <= 1'b1;
           act               <= a;
           ctx.parity_issued <= 1'b1;
@@ -1530,7 +1696,7 @@ module cmd_tree
             cmd_q     <= cmd;
             state     <= ST_CMD;
           end else if (!ctx.setup_done) state <= ST_PROG;
-          else if (ctx.rd_mask[fail_index] || ctx.wr_mask[fail_index]) state <= ST_FAIL_DO;
+          else if (rd_mask[fail_index] || wr_mask[fail_index]) state <= ST_FAIL_DO;
           else if (fail_index == 3'd7) state <= ST_PROG;
           else fail_index <= fail_index + 3'd1;
         end
@@ -1543,8 +1709,8 @@ module cmd_tree
           // transfers are cancelled whatever their children did, because a child can
           // complete while its data transfer is still open
           case (fail_sub)
-            2'd0: begin
-              if (ctx.rd_mask[p] && !ctx.old_in[p]) begin
+            3'd0: begin
+              if (rd_mask[p] && !old_in_mask[p]) begin
                 if (act_free) begin
                   a.job_valid     = 1'b1;
                   a.job           = job_base(JOB_DRIVE_IN_CANCEL, cur_op, drive_epoch);
@@ -1553,14 +1719,14 @@ module cmd_tree
                   a.job.child_gen = pos_rdata.rd_gen;
                   act_valid <= 1'b1;
                   act       <= a;
-                  fail_sub  <= 2'd1;
+                  fail_sub  <= 3'd1;
                 end
               end else begin
-                fail_sub <= 2'd1;
+                fail_sub <= 3'd1;
               end
             end
-            2'd1: begin
-              if (ctx.wr_mask[p] && ctx.out[p] && !ctx.out_done[p]) begin
+            3'd1: begin
+              if (wr_mask[p] && out_mask[p] && !out_done_mask[p]) begin
                 if (act_free) begin
                   a.job_valid     = 1'b1;
                   a.job           = job_base(JOB_DRIVE_OUT_CANCEL, cur_op, drive_epoch);
@@ -1569,38 +1735,42 @@ module cmd_tree
                   a.job.child_gen = pos_rdata.wr_gen;
                   act_valid <= 1'b1;
                   act       <= a;
-                  fail_sub  <= 2'd2;
+                  fail_sub  <= 3'd2;
                 end
               end else begin
-                fail_sub <= 2'd2;
+                fail_sub <= 3'd2;
               end
             end
-            2'd2: begin
-              if (!ctx.wr_mask[p] || ctx.wr_done[p]) begin
-                fail_sub <= 2'd3;
-              end else if (!ctx.pushed[p]) begin
-                // never queued, so no completion will come
-                ctx.wr_done[p] <= 1'b1;
-                ctx.children   <= ctx.children - 4'd1;
-                fail_sub       <= 2'd3;
-              end else if (!ctx.out[p]) begin
-                if (!cancel_given || ctx.aborted[p]) fail_sub <= 2'd3;
-                else if (abort_ready) begin
-                  ctx.aborted[p] <= 1'b1;
-                  fail_sub       <= 2'd3;
-                end
-              end else if (ctx.out_done[p] && !ctx.all_sent[p] && !ctx.aborted[p]) begin
+            3'd2: begin
+              if (!wr_mask[p] || wr_done_mask[p]) begin
+                fail_sub <= 3'd3;
+              end else if (!pushed_mask[p]) begin
+                // never queued, so no completion will come, and the write did not succeed
+                wr_done_mask[p] <= 1'b1;
+                ctx.children    <= ctx.children - 4'd1;
+                ctx.write_bad   <= 1'b1;
+                fail_sub        <= 3'd3;
+              end else if (!out_mask[p]) begin
+                fail_sub <= 3'd4;
+              end else if (out_done_mask[p] && !all_sent_mask[p] && !aborted_mask[p]) begin
                 if (abort_ready) begin
-                  ctx.aborted[p] <= 1'b1;
-                  fail_sub       <= 2'd3;
+                  aborted_mask[p] <= 1'b1;
+                  fail_sub        <= 3'd3;
                 end
               end else begin
                 // data still leaving is cancelled above, and its end decides the abort
-                fail_sub <= 2'd3;
+                fail_sub <= 3'd3;
+              end
+            end
+            3'd4: begin
+              if (!cancel_given || aborted_mask[p]) fail_sub <= 3'd3;
+              else if (abort_ready) begin
+                aborted_mask[p] <= 1'b1;
+                fail_sub        <= 3'd3;
               end
             end
             default: begin
-              if (ctx.write && ctx.wr_mask[p] && role_data[p] && !ctx.new_in[p] &&
+              if (ctx.write && wr_mask[p] && role_data[p] && !new_in_mask[p] &&
                   !(ctx.kind == K_RECON && !role_touched[p])) begin
                 if (act_free) begin
                   a.job_valid = 1'b1;
@@ -1608,11 +1778,11 @@ module cmd_tree
                   a.job.slot  = pos_rdata.wr_slot;
                   act_valid  <= 1'b1;
                   act        <= a;
-                  state      <= (p == 3'd7) ? ST_PROG : ST_FAIL_POS;
+                  state      <= state_e'((p == 3'd7) ? ST_PROG : ST_FAIL_POS);
                   fail_index <= p + 3'd1;
                 end
               end else begin
-                state      <= (p == 3'd7) ? ST_PROG : ST_FAIL_POS;
+                state      <= state_e'((p == 3'd7) ? ST_PROG : ST_FAIL_POS);
                 fail_index <= p + 3'd1;
               end
             end
@@ -1623,7 +1793,7 @@ module cmd_tree
         ST_FIN_LOCK: if (!lock_busy) begin
           if (ctx.write) begin
             lock_req_valid <= 1'b1;
-            lock_req       <= '{release_lock: 1'b1, op: cur_op, key: '0};
+            lock_req       <= '{1'b1, cur_op, 35'd0};
           end
           fin_index  <= '0;
           fin_sub    <= 1'b0;
@@ -1638,29 +1808,29 @@ module cmd_tree
             cmd_q     <= cmd;
             state     <= ST_CMD;
           end else if (!ctx.setup_done) state <= ST_FIN_PARENT;
-          else if (ctx.rd_mask[fin_index] || ctx.wr_mask[fin_index]) state <= ST_FIN_FREE;
+          else if (rd_mask[fin_index] || wr_mask[fin_index]) state <= ST_FIN_FREE;
           else if (fin_index == 3'd7) state <= ST_FIN_PARENT;
           else fin_index <= fin_index + 3'd1;
         end
 
         // the read child and its slot first, then the write child and its own slot
         ST_FIN_FREE: begin
-          if (!fin_sub && ctx.rd_mask[fin_index]) begin
-            slot_free[pos_rdata.rd_slot] <= 1'b1;
+          if (!fin_sub && rd_mask[fin_index]) begin
+            slot_free[slot_sel] <= 1'b1;
             slot_free_count <= slot_free_count + 6'd1;
             child_we    <= 1'b1;
             child_waddr <= pos_rdata.rd_child;
             child_wdata <= '0;
-          end else if (ctx.wr_mask[fin_index]) begin
-            if (!ctx.rd_mask[fin_index] || pos_rdata.rd_slot != pos_rdata.wr_slot) begin
-              slot_free[pos_rdata.wr_slot] <= 1'b1;
+          end else if (wr_mask[fin_index]) begin
+            if (!rd_mask[fin_index] || pos_rdata.rd_slot != pos_rdata.wr_slot) begin
+              slot_free[slot_sel] <= 1'b1;
               slot_free_count <= slot_free_count + 6'd1;
             end
             child_we    <= 1'b1;
             child_waddr <= pos_rdata.wr_child;
             child_wdata <= '0;
           end
-          if (!fin_sub && ctx.rd_mask[fin_index] && ctx.wr_mask[fin_index]) begin
+          if (!fin_sub && rd_mask[fin_index] && wr_mask[fin_index]) begin
             fin_sub <= 1'b1;
           end else begin
             fin_sub <= 1'b0;
@@ -1677,21 +1847,22 @@ module cmd_tree
           logic    lost;
           status_t status;
           action_t a;
-          parent_done = fin_walk || (parent_ops[ctx.parent] == 3'd1 && !walk_active[ctx.parent]);
+          parent_done = fin_walk || (walk_rdata.ops == 3'd1 && !walk_active[ctx.parent]);
           lost        = host_lost[ctx.parent];
           status      = status_worse(walk_rdata.status, ctx.status);
           a = '0;
           if (!parent_done || lost || act_free) begin
             if (!fin_walk) begin
-              prog_pending[cur_op]       <= 1'b0;
-              op_busy[cur_op]            <= 1'b0;
-              op_first[cur_op]           <= 1'b0;
-              op_free_count              <= op_free_count + 7'd1;
-              parent_ops[ctx.parent]     <= parent_ops[ctx.parent] - 3'd1;
-              walk_we                    <= 1'b1;
-              walk_waddr                 <= ctx.parent;
-              walk_wdata                 <= walk_rdata;
-              walk_wdata.status          <= status;
+              prog_pending[op_sel]    <= 1'b0;
+              op_busy[op_sel]         <= 1'b0;
+              op_first[op_sel]        <= 1'b0;
+              op_free_count           <= op_free_count + 7'd1;
+              parent_room[parent_sel] <= 1'b1;
+              walk_we                 <= 1'b1;
+              walk_waddr              <= ctx.parent;
+              walk_wdata              <= walk_rdata;
+              walk_wdata.status       <= status;
+              walk_wdata.ops          <= walk_rdata.ops - 3'd1;
             end
             if (parent_done) begin
               if (lost) begin
@@ -1706,8 +1877,10 @@ module cmd_tree
                 act          <= a;
                 count_cpl    <= 1'b1;
               end
-              parent_busy[ctx.parent] <= 1'b0;
-              vd_open[walk_rdata.vd] <= vd_open[walk_rdata.vd] - 7'd1;
+              parent_busy[parent_sel] <= 1'b0;
+              parent_count            <= parent_count - 7'd1;
+              for (int v = 0; v < 8; v++)
+                if (walk_rdata.vd == 3'(v)) vd_count[7*v +: 7] <= vd_count[7*v +: 7] - 7'd1;
             end
             fin_walk   <= 1'b0;
             state      <= ST_IDLE;
@@ -1720,11 +1893,13 @@ module cmd_tree
         ST_HL_PARENT: begin
           // every open command loses its host: stop its walk and drop its completion
           if (parent_busy[hl_index]) begin
-            host_lost[hl_index]   <= 1'b1;
-            walk_active[hl_index] <= 1'b0;
-            if (parent_ops[hl_index] == '0) begin
-              parent_busy[hl_index] <= 1'b0;
-              vd_open[walk_rdata.vd] <= vd_open[walk_rdata.vd] - 7'd1;
+            host_lost[parent_sel]   <= 1'b1;
+            walk_active[parent_sel] <= 1'b0;
+            if (walk_rdata.ops == '0) begin
+              parent_busy[parent_sel] <= 1'b0;
+              parent_count            <= parent_count - 7'd1;
+              for (int v = 0; v < 8; v++)
+                if (walk_rdata.vd == 3'(v)) vd_count[7*v +: 7] <= vd_count[7*v +: 7] - 7'd1;
               count_dropped <= 1'b1;
             end
           end
@@ -1758,20 +1933,11 @@ module cmd_tree
         end
 
         // ------------------------------------------------------------ write back
-        ST_WB: begin
-          ctx_we    <= 1'b1;
-          ctx_waddr <= cur_op;
-          ctx_wdata <= ctx;
-          state     <= ST_IDLE;
-        end
+        ST_WB: state <= ST_IDLE;
 
         default: state <= ST_IDLE;
       endcase
     end
-
-    // Slot generations take only the board reset, so a slot's next owner never reuses a
-    // generation that host data of an earlier owner may still carry.
-    if (board_rst) slot_gen <= '0;
   end
 
   // ------------------------------------------------------------------------------------
@@ -1794,14 +1960,8 @@ module cmd_tree
   endfunction
 
   // status
-  always_comb begin
-    logic [6:0] parents;
-    parents = '0;
-    for (int p = 0; p < 64; p++) parents = parents + {6'b0, parent_busy[p]};
-    parents_open  = parents;
-    ops_open      = 7'd64 - op_free_count;
-    slots_free    = slot_free_count;
-    children_free = child_free_count;
-    for (int v = 0; v < 8; v++) vd_busy[v] = vd_open[v] != '0;
-  end
+  assign parents_open  = parent_count;
+  assign ops_open      = 7'd64 - op_free_count;
+  assign slots_free    = slot_free_count;
+  assign children_free = child_free_count;
 endmodule

@@ -703,8 +703,13 @@ module cmd_path_tb;
   end
 
   // read data arriving from the bridge
+  // The entry is read only after exists() said so. With both tests in one condition, the
+  // simulator left a zero entry for a missing child, which matched a child of generation 0.
   task automatic deliver_read(int child, int gen, logic [31:0] value);
-    if (drive_in_open.exists(child) && int'(drive_in_open[child].child_gen) == gen) begin
+    bit open;
+    open = 1'b0;
+    if (drive_in_open.exists(child)) open = int'(drive_in_open[child].child_gen) == gen;
+    if (open) begin
       slot_value[drive_in_open[child].slot] = value;
       events.push_back(make_event(EV_DRIVE_IN_DONE, drive_in_open[child], DS_OK));
       drive_in_open.delete(child);
@@ -1260,7 +1265,7 @@ module cmd_path_tb;
     begin_test("double-bit error aborts a full-stripe write");
     aborts_seen = 0;
     ecc_on_parity = 1;
-    send_command(1, 1'b1, 28 * 6, 6, -1, 1'b0, ST_READ_ERROR, c1);
+    send_command(1, 1'b1, 28 * 6, 6, -1, 1'b0, ST_WRITE_FAULT, c1);
     wait_done(c1);
     check(aborts_seen == 8, $sformatf("%0d aborts sent, expected 8", aborts_seen));
     reg_read(16'h0310, value);
