@@ -4,7 +4,10 @@ Resets and link loss
 Each clock domain has its own reset, asserted asynchronously and released through a
 synchronizer in that domain. A domain's reset is caused by the board reset, the loss of
 lock of its PLL, a bit of the management block's reset register, or, for a receive
-domain, the loss of its link. A port whose logic is in reset never accepts a transfer,
+domain, the loss of its link. A bit written to the reset register holds its domain in
+reset for at least 16 mgmt_clk cycles. The reset controller keeps that hold itself,
+because a write that resets mgmt_clk also clears the register that asked for it. A port
+whose logic is in reset never accepts a transfer,
 and each dual-clock FIFO holds the far side's ready or valid low while either side is in
 reset. Both sides of a FIFO are reset together.
 
