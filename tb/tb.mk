@@ -22,7 +22,7 @@ TB_CPP := $(wildcard tb/cpp/*.cpp) $(wildcard tb/scenarios/*.cpp)
 TB_MODEL_CPP := $(filter-out model/src/main.cpp,$(wildcard model/src/*.cpp))
 TB_DEPS := $(TB_SV) $(TB_CPP) $(wildcard tb/cpp/*.hpp tb/scenarios/*.hpp) $(TB_MODEL_CPP) \
   $(wildcard model/include/hba/*.hpp) $(wildcard tb/loopback/*.sv) $(wildcard rtl/*/*.sv) \
-  $(wildcard sim/prims/*) $(wildcard flow/rtl_files.f) tb/tb.mk
+  $(wildcard sim/prims/*) $(wildcard flow/rtl_files.f) tb/sv/tb_flash.sv tb/sv/tb_dut.svh tb/tb.mk
 
 TB_VERILATOR_FLAGS := --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
   --top-module tb_top -Itb/sv -LDFLAGS -pthread --build-jobs $(TB_JOBS)
@@ -46,8 +46,14 @@ $(TB_BUILD)/link/Vtb_top: $(TB_DEPS)
 	$(call tb_verilate,$(TB_BUILD)/link,link,,$(TB_COMMON_RTL) $(TB_LINK_RTL) $(TB_TOP_RTL) tb/loopback/hba_core_link.sv \
 	  tb/sv/tb_port_monitor.sv)
 
+# The core bench shortens the 100 ms power-on hold to 500 mgmt_clk cycles (10 us) and puts the
+# flash model on the configuration pins. The scenarios see the same hold through the C++ define.
+TB_PERST_HOLD := 500
+TB_CORE_FLAGS := +define+TB_FLASH +define+TB_PERST_HOLD_CYCLES=$(TB_PERST_HOLD) -CFLAGS -DTB_PERST_HOLD_CYCLES=$(TB_PERST_HOLD)
+
 $(TB_BUILD)/core/Vtb_top: $(TB_DEPS)
-	$(call tb_verilate,$(TB_BUILD)/core,core,,$(TB_CORE_LIST) $(TB_TOP_RTL) tb/sv/tb_lock_monitor.sv tb/sv/tb_port_monitor.sv)
+	$(call tb_verilate,$(TB_BUILD)/core,core,$(TB_CORE_FLAGS),$(TB_CORE_LIST) $(TB_TOP_RTL) tb/sv/tb_lock_monitor.sv \
+	  tb/sv/tb_port_monitor.sv tb/sv/tb_flash.sv)
 
 TB_UNIT_CPP := tb/cpp/wire.cpp tb/cpp/raid_check.cpp tb/cpp/monitors.cpp
 $(TB_BUILD)/unit/bench_test: tb/unit/bench_test.cpp $(TB_UNIT_CPP) $(wildcard tb/cpp/*.hpp)
@@ -58,12 +64,16 @@ tb-unit: $(TB_BUILD)/unit/bench_test
 	$(TB_BUILD)/unit/bench_test tests/cases/link/crc32_vectors.txt
 
 # The short regression: every bench, errors on both links, a double-bit error, a host
-# link loss with every slot held and a link loss, all with drifting clocks. Scenarios that
+# link loss with every slot held and a link loss, late host data and a late DCPL, and
+# failed writes with part of their data landed, the flash commands and an update cut short
+# by a mgmt reset, all with drifting clocks. Scenarios that
 # fail today (the lone domain resets, the drive link losses) are listed in the README's
 # known issues and run in tb-full, not here.
 TB_SMOKE := link_wiring link_training link_corrupt_drive_to_core link_loss_host core_volume_setup \
   core_full_stripe core_burst_latency core_raid5 core_corrupt_core_to_host core_host_loss_slots core_double_bit \
-  model_link_nak_during_replay model_lock_quiesce_tag_reuse
+  model_link_nak_during_replay model_lock_quiesce_tag_reuse core_review_late_data model_lock_late_host_data \
+  model_lock_early_release model_lock_doubt_host_loss model_lock_doubt_cmd_reset core_flash_commands \
+  core_flash_fallback
 
 # full-length rate runs, left out of the coverage run
 TB_LONG := core_rate_full_stripe core_rate_small_write
@@ -75,7 +85,10 @@ tb-smoke: tb-build $(TB_BUILD)/unit/bench_test
 	python3 tb/scripts/run_tests.py $(TB_BENCHES) --unit $(TB_BUILD)/unit/bench_test \
 	  --work $(TB_BUILD)/runs/smoke --jobs $(TB_JOBS) --set smoke --smoke "$(TB_SMOKE)"
 
-# smoke scenarios of the core bench on the synthesized netlist (TB_NETLIST, cell models in TB_CELL_MODELS)
+# Smoke scenarios of the core bench on the synthesized netlist (TB_NETLIST, cell models in
+# TB_CELL_MODELS). The netlist keeps the 100 ms power-on hold and the gate build has no flash
+# model, so the management and flash scenarios stay out.
+TB_GATE_SMOKE = $(filter-out core_mgmt_% core_flash_%,$(TB_SMOKE))
 $(TB_BUILD)/gate/Vtb_top: $(TB_DEPS) $(TB_NETLIST)
 	@if [ -z "$(TB_NETLIST)" ]; then echo "tb-gate: not runnable, no netlist given in TB_NETLIST"; \
 	  echo "0 passed, 1 failed"; exit 1; fi
@@ -83,11 +96,12 @@ $(TB_BUILD)/gate/Vtb_top: $(TB_DEPS) $(TB_NETLIST)
 
 tb-gate: $(TB_BUILD)/gate/Vtb_top $(TB_BUILD)/unit/bench_test
 	python3 tb/scripts/run_tests.py --bench core=$(TB_BUILD)/gate/Vtb_top --bench wiring=missing --bench link=missing \
-	  --work $(TB_BUILD)/runs/gate --jobs $(TB_JOBS) --set smoke --smoke "$(TB_SMOKE)" --only-bench core
+	  --work $(TB_BUILD)/runs/gate --jobs $(TB_JOBS) --set smoke --smoke "$(TB_GATE_SMOKE)" --only-bench core
 
 # line coverage of rtl/ over every scenario of the core bench (the release needs 90%)
 $(TB_BUILD)/cov/Vtb_top: $(TB_DEPS)
-	$(call tb_verilate,$(TB_BUILD)/cov,core,--coverage-line,$(TB_CORE_LIST) $(TB_TOP_RTL) tb/sv/tb_lock_monitor.sv tb/sv/tb_port_monitor.sv)
+	$(call tb_verilate,$(TB_BUILD)/cov,core,--coverage-line $(TB_CORE_FLAGS),$(TB_CORE_LIST) $(TB_TOP_RTL) \
+	  tb/sv/tb_lock_monitor.sv tb/sv/tb_port_monitor.sv tb/sv/tb_flash.sv)
 
 $(TB_BUILD)/cov-link/Vtb_top: $(TB_DEPS)
 	$(call tb_verilate,$(TB_BUILD)/cov-link,link,--coverage-line,$(TB_COMMON_RTL) $(TB_LINK_RTL) $(TB_TOP_RTL) \

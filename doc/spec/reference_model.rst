@@ -51,19 +51,23 @@ read                        ``k`` reads of the data chunks         none
 full-stripe write           ``n`` writes: every data chunk, P, Q   none
 read-modify-write           reads of the ``k`` old chunks, P, Q    writes of the ``k`` chunks, P', Q'
                             (``k+2``; ``k+1`` for RAID 5)          (``k+2``; ``k+1`` for RAID 5)
-reconstruct-write           ``d-k`` reads of the other data        ``n`` writes: every data chunk, P, Q
-(stripe in doubt)           chunks
+reconstruct-write           ``d-k`` reads of the other data        writes of the ``k`` chunks, P, Q
+(stripe in doubt)           chunks                                 (``k+2``; ``k+1`` for RAID 5)
 ==========================  =====================================  =====================================
 
 Every child carries namespace 1, zero-based block count 0, member LBA ``base + s`` and
 stripe number ``s``. Placement is the left-symmetric one of the mapping section. Every
 child of one operation carries the same stripe operation number. Exactly one child of a
-command has the first flag, and it is a first-phase child of the first stripe in walk
-order. The order across members is free, with two exceptions that follow from the data
-path. In a read-modify-write the write of a chunk reaches the drive bridge only after the
-read of that chunk has run there, and P' and Q' only after every read of the operation
-has run. In a reconstruct-write P, Q and the rewritten old chunks wait for all reads in
-the same way.
+command has the first flag, and it belongs to the first stripe in walk order. It is a
+read of a read or a read-modify-write, a write of a full-stripe write, and either kind
+in a reconstruct-write. The order across members is free, except that in a
+read-modify-write the write of each block (data, P or Q) reaches the drive bridge only
+after the read of that same block has run there. The write descriptors of P' and Q' may
+arrive before the reads of the data chunks have run, because the command path queues
+each write once its own old block has landed and holds back only the data. In a
+reconstruct-write no written block is read, so its writes may arrive before any of its
+reads. Whether P' and Q' were built from all of the old data is shown by the data check
+below.
 
 Data
 ~~~~
@@ -94,22 +98,48 @@ did not all appear is accepted only when the operation failed or a loss cut it.
 Stripes in doubt
 ~~~~~~~~~~~~~~~~
 
-At a drive link loss, a stripe whose write operation had a write child open at the drive
-bridge is in doubt, and its next write must be a reconstruct-write. A stripe whose write
-operation had started but showed no open write child is possibly in doubt, and its next
-write may be either kind. The first read descriptor decides which, because the two kinds
-read disjoint members. A reconstruct-write whose writes all succeed clears the mark.
+The model keeps the core's table of stripes in doubt with the rules of the command path.
+A write operation that has sent write data leaves its stripe as follows when it ends.
+
+=========================================================  ================================
+outcome of the write children                              table entry afterwards
+=========================================================  ================================
+every one succeeded                                        removed
+not all succeeded, and one may have landed                 kept
+none may have landed                                       as before the operation
+=========================================================  ================================
+
+A write may have landed when it completed with success, or failed without our own
+``ABORT`` after its data started to leave. A write that the core never queued, or that
+was withdrawn, did not succeed. A read-modify-write whose D' landed before a double-bit
+error, lost host data or a member error stopped P' or Q' therefore leaves its stripe in
+doubt, and so does one that a drive link loss cut after its data left.
+
+Several outcomes cannot be seen at the bridge. A write child that failed with an error
+status, or that was open at a drive epoch change and then dropped, may or may not have
+sent data, and a completion that was not acknowledged at the change may or may not have
+reached the core. A reset of cmd_clk or buf_clk looks like an epoch change of both
+links, and it settles the mark of every operation that had sent write data instead of
+letting the operation end. The model therefore holds for each stripe which states of the
+table are possible and accepts every kind of write that one of them allows. The first
+read descriptor of the next partial write shows which state the core had, because a
+read-modify-write and a reconstruct-write read disjoint members, and the model keeps
+that state from then on.
+
+When a mark could find the table of 32 entries full, the model also accepts a
+reconstruct-write for every partial write to that virtual drive, because the core then
+marks the whole drive until a register write clears it.
 
 End of run
 ~~~~~~~~~~
 
 ``Model::finish`` reports every command still open (except those lost with the host
 link), every child that never completed, every descriptor that could not be tied to a
-command, and every written stripe whose P or Q no longer matches its data. Fresh media
-holds a pattern whose parity does not match, so a stripe is checked only if it was
-consistent before its first write or a whole-stripe write has made it so.
-``Model::expected_parity`` gives the P and Q to preload for stripes that a test wants
-consistent from the start.
+command, and every written stripe whose P or Q no longer matches its data, leaving out
+the stripes that may be in doubt. Fresh media holds a pattern whose parity does not
+match, so a stripe is checked only if it was consistent before its first write or a
+whole-stripe write has made it so. ``Model::expected_parity`` gives the P and Q to
+preload for stripes that a test wants consistent from the start.
 
 How it is called
 ----------------
@@ -117,7 +147,10 @@ How it is called
 The bridges report events to observers, and the model is one. A testbench attaches it
 with ``add_observer`` on both bridges (``hba::Environment`` does this). The core's parent
 number is tied to a command by the first WREQ that names it, by the CPL, or as soon as
-the descriptors seen under that number fit exactly one open command.
+the descriptors seen under that number fit exactly one open command. The core frees the
+number when it sends the completion, so a new command can use it before the old CPL
+reaches the host bridge. A descriptor that does not fit the command tied to its number
+therefore starts a new tie once every child of that command has finished.
 
 =======================  ==================================================================
 header                   contents
@@ -233,14 +266,6 @@ here, and each can be changed in one place if the specification decides otherwis
 
 * Every child carries the parent's FUA bit, the reads of a read-modify-write included
   (``PlanOptions::fua_on_prereads``).
-* A reconstruct-write rewrites every data chunk, not only the new ones
-  (``PlanOptions::reconstruct_writes_all``).
-* The order of the status table makes aborted worse than internal error and data
-  transfer error, so a parent whose children were withdrawn after a core reset would
-  report aborted rather than the cause.
-* A read-modify-write that fails after D' has landed (a double-bit error in the fold, or
-  lost host data) leaves P and Q stale, and nothing marks the stripe in doubt. The model
-  reports such a stripe at the end of the run.
 * A payload word equal to the idle word makes a frame bad, as the link specification
   says. Host data or a computed P or Q with that word at a word boundary could then never
   cross the link. Scenarios must keep it out of their data.

@@ -25,6 +25,10 @@ Functional tests give the drive bridge model a child latency of 2 µs. The rate 
 and the tests that need write children to wait at the bridge, use the model's assumed
 20 µs.
 
+The core bench builds the top level with a power-on hold of 500 mgmt_clk cycles (10 µs)
+in place of 5,000,000, so the bridge and member resets are released early in every run.
+The bridge models do not follow their reset pins.
+
 Independent checks
 ------------------
 
@@ -71,6 +75,42 @@ eye                        No edge of the core's transmit data near the bridge's
 The latency limit is the customer's 2 µs. The committed budget of the overview is
 reported against the measured maximum but is not itself asserted.
 
+Flash model
+-----------
+
+The core bench puts a 128 Mbit quad-SPI NOR flash on the configuration pins. Its SCK is
+taken from the USRMCLK model by name, because the configuration clock has no port. It
+takes the opcodes of the assumed flash in the management specification (``0x06``,
+``0x05``, ``0x9F``, ``0x0B``, ``0x6B``, ``0x02`` and ``0xD8``), samples DQ0 as SCK rises
+and launches its data 7 ns after SCK falls. Its array is sparse and erased bytes read
+0xFF. The identity is 0xEF4018, the quad enable bit is set, and the upper half
+(0x800000 up) is protected as the block protection bits leave it at manufacture. A page
+program keeps it busy for 0.7 ms and a 64 KiB erase for 150 ms. The flash tests shorten
+both to a few microseconds, so that the 64 erases of an update take about 0.3 ms.
+
+Any of these fails the test:
+
+=====================================  ==================================================
+violation                              rule
+=====================================  ==================================================
+unknown command                        an opcode other than the seven above
+busy                                   any opcode but ``0x05`` while a program or erase
+                                       runs
+no write enable                        ``0x02`` or ``0xD8`` without a ``0x06`` since the
+                                       last program or erase
+protected address                      a program or erase that touches 0x800000 and up
+page crossing                          a program that runs past the end of its page
+broken command                         chip select rising inside the opcode or address,
+                                       a program ending inside a byte, or a clock after
+                                       a complete ``0x06`` or ``0xD8``
+chip select                            high for less than 60 ns, or SCK high as it falls
+contention                             a DQ line driven by the core and the flash at once
+=====================================  ==================================================
+
+The model also counts programmed bytes whose old content was not erased, and the flash
+tests require none. It releases its data lines the moment chip select rises, so the few
+nanoseconds in which a real flash still drives them are not modelled.
+
 Fault injection
 ---------------
 
@@ -81,6 +121,23 @@ in a row and how many to let pass first. A link is lost by stopping a bridge's c
 with it its forwarded clock, for longer than the core's 2 µs watchdog. Domain resets and
 the double-bit error use the ``RESET`` and ``INJECT`` registers over the host link, and
 member errors use the drive bridge model's ``fail_next``.
+
+The bridge models can also hold back one chosen item, for a given time or until the test
+lets it go: a child at its member (``hold_child``), the DCPL of a child that has finished
+(``hold_completion``), the next QREP (``delay_next_quiesce``), and the eight ``WDATA``
+frames that answer one ``WREQ`` (``hold_write_data``). Held ``WDATA`` frames keep the tag
+and epoch of their ``WREQ``, even when its command has ended. A bridge's link end can also
+keep the wire words of one frame it sends, CRC included, and put them back on the wire
+unchanged at the next frame boundary while the link is up (``keep_next`` and
+``put_back_kept``).
+
+A mgmt reset lasts only a few mgmt_clk cycles, because it clears the register bit that
+asked for it, and the register bridge answers at once with the error bit while mgmt is in
+reset. The one transfer that can wait at a mgmt_clk port when the reset ends is therefore
+an error event. After its reset in mid-traffic, the mgmt reset test waits for the links to
+go quiet, holds the DCPL of a failing read, and lets it go at offsets 20 ns apart around
+a new reset request until the failure's event is waiting at the event FIFO in the first
+cycle.
 
 Tests
 -----
@@ -136,14 +193,45 @@ test                               what it shows                                
 ``model_lock_doubt_after_reset``   in-doubt marks survive a cmd_clk reset        ``lock_doubt_after_reset``
 ``model_lock_quiesce_tag_reuse``   no new descriptor before the quiesce report   ``lock_quiesce_tag_reuse``
                                    after a cmd_clk reset
+``core_review_late_data``          late host data of a failed write is dropped   second review,
+                                   while a new write holds its slot, and the     case 1
+                                   new write lands its own data
+``model_lock_late_host_data``      late host data of a failed write for a freed  ``lock_late_host_data``
+                                   slot is dropped and counted
+``model_lock_early_release``       a failed write keeps its lock and its parent  ``lock_early_release``
+                                   until the late DCPL of one of its reads
+``model_link_stale_epoch_*``       an old frame put back after a loss with the   ``link_stale_epoch``
+                                   expected sequence number is dropped for its
+                                   epoch, without a NAK (host and drive)
+``model_lock_doubt_*``             a write that fails after a data child has     ``lock_doubt_completed_child``
+                                   completed leaves its stripe in doubt and the
+                                   next write rebuilds P and Q (double-bit
+                                   error, host link loss, cmd_clk reset)
+``core_register_back_to_back``     register requests sent without waiting are
+                                   each answered with their own address and
+                                   data
+``core_flash_commands``            identity, status, page reads in single and
+                                   quad mode, verify, refused commands, reload
+                                   key and pulse
+``core_flash_update*``             the update sequence on a 512-byte image, and  second review,
+                                   on one of 64.5 KiB with a body past the       case 5 (flash
+                                   first sector: erase order, refusals out of    contents only)
+                                   turn, what the flash holds afterwards, and
+                                   the reload
+``core_flash_fallback``            a mgmt reset in the middle of the erase       second review,
+                                   leaves the first sector erased and the        case 5 (flash
+                                   golden image and jump untouched, and the      contents only)
+                                   next command waits for the flash
+``core_mgmt_log``                  the error log filled, read by index, past
+                                   its depth and cleared
+``core_mgmt_sideband``             power-on hold, PERST# of present members,
+                                   holds by register, fault and status LEDs,
+                                   and the hold again after a mgmt reset
 =================================  ============================================  ===================
 
-Still to be written are the second review's case 1 and the model case
-``lock_late_host_data`` (both need the host bridge model to hold back one chunk),
-``lock_early_release`` (a held DCPL), ``link_stale_epoch`` (a kept frame put back on the
-wire), and the remaining causes of ``lock_doubt_completed_child``. The model case
-``link_window_half`` belongs to the link unit's own testbench. The flash boot order (the
-second review's case 5) is outside what the simulation covers.
+The model case ``link_window_half`` belongs to the link unit's own testbench. The flash tests check what
+the update leaves in the flash for the dual boot (the second review's case 5), but the
+configuration itself is not simulated.
 
 Four-state run and coverage
 ---------------------------

@@ -50,6 +50,17 @@ struct HostBridge::State {
   std::map<unsigned, std::pair<uint16_t, bool>> register_requests;
   std::deque<Completion> completions;
 
+  // late host data
+  struct DataHold {
+    Hold hold;
+    std::function<bool(uint16_t, unsigned, uint32_t)> match;
+    uint64_t extra_ps = 0;
+    uint64_t due_ps = 0;
+    uint32_t tag = 0;
+    std::vector<Frame> frames;
+  };
+  std::vector<DataHold> data_holds;
+
   explicit State(const HostBridgeConfig& c) : config(c), link(c.link) {}
 
   void violation(const std::string& text) { violations.push_back(text); }
@@ -84,14 +95,34 @@ struct HostBridge::State {
       violation(format("WREQ names parent %u for CID %u, earlier %d", parent, cid, command.parent));
     command.parent = int(parent);
     for (HostObserver* observer : observers) observer->write_requested(cid, parent, block, now_ps);
+    std::vector<Frame> frames;
     for (unsigned index = 0; index < kBlockFrames; ++index) {
       Frame data;
       data.type = FrameType::wdata;
       data.epoch = link.epoch();
       data.tag = (frame.tag & ~7u) | index;
       data.payload = block_frame_words(command.data[block], index);
-      link.send(data);
+      frames.push_back(data);
     }
+    for (DataHold& held : data_holds)
+      if (held.hold.armed && held.match(cid, block, frame.tag)) {
+        held.hold.armed = false;
+        held.hold.taken = true;
+        held.hold.id = cid;
+        held.hold.taken_ps = now_ps;
+        held.due_ps = held.extra_ps == kHoldForever ? kHoldForever : now_ps + held.extra_ps;
+        held.tag = frame.tag;
+        held.frames = std::move(frames);
+        return;
+      }
+    for (const Frame& data : frames) link.send(data);
+  }
+
+  void release_data(DataHold& held) {
+    for (const Frame& data : held.frames) link.send(data);
+    held.frames.clear();
+    held.hold.released = true;
+    held.hold.released_ps = now_ps;
   }
 
   void read_data(const Frame& frame) {
@@ -204,8 +235,11 @@ void HostBridge::rx_cycle(const uint8_t* nibbles, uint64_t time_ps) {
 }
 
 void HostBridge::tx_cycle(uint8_t* nibbles, uint64_t time_ps) {
-  state_->now_ps = time_ps;
-  state_->link.tx_cycle(nibbles, time_ps);
+  State& s = *state_;
+  s.now_ps = time_ps;
+  for (State::DataHold& held : s.data_holds)
+    if (held.hold.taken && !held.hold.released && time_ps >= held.due_ps) s.release_data(held);
+  s.link.tx_cycle(nibbles, time_ps);
 }
 
 bool HostBridge::clock_running() const { return state_->link.clock_running(); }
@@ -273,6 +307,25 @@ std::vector<Completion> HostBridge::take_completions() {
   return done;
 }
 
+unsigned HostBridge::hold_write_data(std::function<bool(uint16_t, unsigned, uint32_t)> match, uint64_t extra_ps) {
+  State::DataHold held;
+  held.hold.armed = true;
+  held.match = std::move(match);
+  held.extra_ps = extra_ps;
+  state_->data_holds.push_back(std::move(held));
+  return unsigned(state_->data_holds.size() - 1);
+}
+
+void HostBridge::release_write_data(unsigned hold) {
+  State& s = *state_;
+  State::DataHold& held = s.data_holds.at(hold);
+  if (held.hold.taken && !held.hold.released) s.release_data(held);
+  else if (held.hold.armed) held.extra_ps = 0;
+}
+
+const Hold& HostBridge::write_data_hold(unsigned hold) const { return state_->data_holds.at(hold).hold; }
+uint32_t HostBridge::held_write_tag(unsigned hold) const { return state_->data_holds.at(hold).tag; }
+
 void HostBridge::add_observer(HostObserver* observer) { state_->observers.push_back(observer); }
 const HostCounters& HostBridge::counters() const { return state_->counters; }
 const std::vector<std::string>& HostBridge::violations() const { return state_->violations; }
@@ -305,6 +358,8 @@ struct DriveBridge::State {
     Status fail = Status::success;
     bool old_epoch = false;
     bool carry_out = true;
+    bool held = false;  // slow child
+    uint64_t extra_ps = 0;
   };
   std::map<uint64_t, Child> children;                        // by serial
   std::map<std::pair<uint8_t, uint8_t>, uint64_t> by_tag;    // child, generation -> serial, current epoch
@@ -327,7 +382,37 @@ struct DriveBridge::State {
   std::map<FrameId, uint64_t> completion_frames;        // DCPL frame -> serial
   std::map<FrameId, std::vector<Frame>> after_data;      // DCPL held until the last DRDATA left
 
+  // slow child, late DCPL and late QREP
+  Hold child_hold;
+  std::function<bool(const Descriptor&)> child_match;
+  uint64_t child_extra_ps = 0;
+  Hold completion_hold;
+  std::function<bool(const Descriptor&)> completion_match;
+  uint64_t completion_extra_ps = 0;
+  uint64_t completion_serial = 0;  // matched child, 0 before the match
+  uint64_t completion_due_ps = 0;
+  Frame held_completion;
+  uint16_t held_status = 0;
+  bool held_aborted = false;
+  unsigned held_child_number = 0;
+  bool quiesce_delay_armed = false;
+  uint64_t quiesce_delay_ps = 0;
+  uint64_t quiesce_ready_ps = 0;
+  uint64_t last_quiesce_ps = 0;
+
   explicit State(const DriveBridgeConfig& c) : config(c), link(c.link) {}
+
+  bool completion_waiting() const {
+    return completion_hold.taken && !completion_hold.released && !completion_hold.lost;
+  }
+
+  void release_held_child() {
+    auto found = children.find(child_hold.id);
+    if (!child_hold.taken || child_hold.released || found == children.end()) return;
+    Child& child = found->second;
+    child.extra_ps = 0;
+    if (child.phase == Phase::running) child.done_ps = now_ps;
+  }
 
   void violation(const std::string& text) { violations.push_back(text); }
 
@@ -361,9 +446,24 @@ struct DriveBridge::State {
     auto key = std::make_pair(desc.child, desc.child_gen);
     if (by_tag.count(key))
       violation(format("DESC for child %u generation %u, which is still open", desc.child, desc.child_gen));
+    if (completion_waiting() && desc.child == held_child_number)
+      violation(format("DESC for child %u before its earlier DCPL was sent", desc.child));
     Child child;
     child.desc = desc;
     child.epoch = link.epoch();
+    if (child_hold.armed && child_match(desc)) {
+      child_hold.armed = false;
+      child_hold.taken = true;
+      child_hold.id = serial;
+      child_hold.taken_ps = now_ps;
+      child.held = true;
+      child.extra_ps = child_extra_ps;
+    }
+    if (completion_hold.armed && completion_match(desc)) {
+      completion_hold.armed = false;
+      completion_hold.id = serial;
+      completion_serial = serial;
+    }
     for (FailRule& rule : fail_rules)
       if (rule.remaining && rule.match(desc)) {
         --rule.remaining;
@@ -435,13 +535,35 @@ struct DriveBridge::State {
       pending_completion[after].push_back(serial);
       return;
     }
-    completion_frames[link.send(frame)] = serial;
+    queue_completion(frame, serial);
   }
   std::map<FrameId, std::vector<uint64_t>> pending_completion;
 
+  void queue_completion(const Frame& frame, uint64_t serial) {
+    if (serial && serial == completion_serial && !completion_hold.taken) {
+      completion_hold.taken = true;
+      completion_hold.taken_ps = now_ps;
+      completion_due_ps = completion_extra_ps == kHoldForever ? kHoldForever : now_ps + completion_extra_ps;
+      held_completion = frame;
+      held_child_number = frame.payload[0] & 0xFF;
+      return;
+    }
+    completion_frames[link.send(frame)] = serial;
+  }
+
+  void release_completion() {
+    completion_frames[link.send(held_completion)] = completion_serial;
+    completion_hold.released = true;
+    completion_hold.released_ps = now_ps;
+    for (DriveObserver* observer : observers) observer->child_completed(completion_serial, held_status, held_aborted);
+  }
+
   void complete(uint64_t serial, Status status, bool aborted, FrameId after = 0) {
     Child& child = children[serial];
-    for (DriveObserver* observer : observers) observer->child_completed(serial, uint16_t(status), aborted);
+    bool hold = serial == completion_serial && !completion_hold.taken && child.epoch == link.epoch();
+    if (hold) held_status = uint16_t(status), held_aborted = aborted;
+    else
+      for (DriveObserver* observer : observers) observer->child_completed(serial, uint16_t(status), aborted);
     send_completion(serial, child, status, aborted, after);
     if (by_tag.count({child.desc.child, child.desc.child_gen}) &&
         by_tag[{child.desc.child, child.desc.child_gen}] == serial)
@@ -452,6 +574,10 @@ struct DriveBridge::State {
   void finish(uint64_t serial) {
     Child& child = children[serial];
     --running[child.desc.member];
+    if (child_hold.taken && serial == child_hold.id && !child_hold.released) {
+      child_hold.released = true;
+      child_hold.released_ps = now_ps;
+    }
     const Descriptor& desc = child.desc;
     if (child.fail != Status::success) {
       if (desc.opcode == kOpRead)
@@ -487,6 +613,7 @@ struct DriveBridge::State {
   void drop(uint64_t serial) {
     Child& child = children[serial];
     ++counters.old_epoch_dropped;
+    if (child_hold.taken && serial == child_hold.id && !child_hold.released) child_hold.lost = true;
     for (DriveObserver* observer : observers) observer->child_dropped(serial);
     if (child.phase == Phase::running) --running[child.desc.member];
     auto key = std::make_pair(child.desc.child, child.desc.child_gen);
@@ -500,6 +627,11 @@ struct DriveBridge::State {
     after_data.clear();
     pending_completion.clear();
     completion_frames.clear();
+    // a DCPL still held, or still behind its data, belongs to the old epoch and never goes
+    if (completion_serial && !completion_hold.released) {
+      completion_hold.lost = true;
+      completion_serial = 0;
+    }
     std::vector<uint64_t> dropped;
     for (auto& [serial, child] : children) {
       child.old_epoch = true;
@@ -533,17 +665,25 @@ struct DriveBridge::State {
         Child& child = children[serial];
         child.phase = Phase::running;
         child.done_ps = now_ps + config.latency_ps;
+        if (child.held) child.done_ps = child.extra_ps == kHoldForever ? kHoldForever : child.done_ps + child.extra_ps;
         ++running[member];
       }
     std::vector<uint64_t> due;
     for (auto& [serial, child] : children)
       if (child.phase == Phase::running && child.done_ps <= now_ps) due.push_back(serial);
     for (uint64_t serial : due) finish(serial);
+    if (completion_waiting() && now_ps >= completion_due_ps) release_completion();
 
     if (qrep_pending) {
       bool old_left = false;
       for (auto& [serial, child] : children) old_left = old_left || child.old_epoch;
-      if (!old_left) {
+      if (!old_left && quiesce_delay_armed) {
+        quiesce_delay_armed = false;
+        quiesce_ready_ps = now_ps + quiesce_delay_ps;
+      }
+      if (!old_left && now_ps >= quiesce_ready_ps) {
+        quiesce_ready_ps = 0;
+        last_quiesce_ps = now_ps;
         Frame frame;
         frame.type = FrameType::qrep;
         frame.epoch = link.epoch();
@@ -563,7 +703,7 @@ struct DriveBridge::State {
     if (held == after_data.end()) return;
     std::vector<uint64_t> serials = pending_completion[id];
     for (size_t i = 0; i < held->second.size(); ++i)
-      completion_frames[link.send(held->second[i])] = i < serials.size() ? serials[i] : 0;
+      queue_completion(held->second[i], i < serials.size() ? serials[i] : 0);
     after_data.erase(held);
     pending_completion.erase(id);
   }
@@ -628,6 +768,49 @@ void DriveBridge::set_in_flight_policy(InFlightPolicy policy) { state_->policy =
 void DriveBridge::set_member_absent(unsigned member, bool absent) { state_->absent.at(member) = absent; }
 bool DriveBridge::member_absent(unsigned member) const { return state_->absent.at(member); }
 void DriveBridge::set_latency(uint64_t latency_ps) { state_->config.latency_ps = latency_ps; }
+void DriveBridge::hold_child(std::function<bool(const Descriptor&)> match, uint64_t extra_ps) {
+  State& s = *state_;
+  // an earlier hold still in force goes on at once rather than never
+  s.release_held_child();
+  s.child_hold = Hold{};
+  s.child_hold.armed = true;
+  s.child_match = std::move(match);
+  s.child_extra_ps = extra_ps;
+}
+
+void DriveBridge::release_child() {
+  State& s = *state_;
+  if (s.child_hold.armed) s.child_extra_ps = 0;
+  else s.release_held_child();
+}
+
+const Hold& DriveBridge::child_hold() const { return state_->child_hold; }
+
+void DriveBridge::hold_completion(std::function<bool(const Descriptor&)> match, uint64_t extra_ps) {
+  State& s = *state_;
+  if (s.completion_waiting()) s.release_completion();
+  s.completion_hold = Hold{};
+  s.completion_hold.armed = true;
+  s.completion_match = std::move(match);
+  s.completion_extra_ps = extra_ps;
+  s.completion_serial = 0;
+}
+
+void DriveBridge::release_completion() {
+  State& s = *state_;
+  if (s.completion_waiting()) s.completion_due_ps = s.now_ps;
+  else if (!s.completion_hold.taken) s.completion_extra_ps = 0;
+}
+
+const Hold& DriveBridge::completion_hold() const { return state_->completion_hold; }
+
+void DriveBridge::delay_next_quiesce(uint64_t delay_ps) {
+  state_->quiesce_delay_armed = true;
+  state_->quiesce_delay_ps = delay_ps;
+}
+
+uint64_t DriveBridge::last_quiesce_ps() const { return state_->last_quiesce_ps; }
+
 void DriveBridge::add_observer(DriveObserver* observer) { state_->observers.push_back(observer); }
 const DriveCounters& DriveBridge::counters() const { return state_->counters; }
 const std::vector<std::string>& DriveBridge::violations() const { return state_->violations; }

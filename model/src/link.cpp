@@ -174,6 +174,14 @@ struct LinkEndpoint::State {
   unsigned corrupt = 0;
   bool corrupt_acks = false;
 
+  // stale frame replay
+  std::function<bool(const Frame&, uint16_t)> keep_match;
+  bool kept = false;
+  Frame kept_frame;
+  uint16_t kept_seq = 0;
+  std::vector<uint32_t> kept_words;
+  bool put_back_pending = false;
+
   explicit State(const LinkConfig& c) : config(c), lanes(c.lanes) { credit_dirty.fill(true); }
 
   bool host_link() const { return config.lanes == 4; }
@@ -580,6 +588,15 @@ struct LinkEndpoint::State {
       return kIdleWord;
     }
 
+    // a kept frame goes first, so it meets a receiver that has just started an epoch
+    if (put_back_pending) {
+      put_back_pending = false;
+      ++counters.frames_put_back;
+      tx_frame.assign(kept_words.begin(), kept_words.end());
+      tx_frame_is_data = false;
+      return next_word(last);
+    }
+
     // NAK at once, then replays, then acknowledges that waited too long, then new frames
     Frame frame;
     frame.epoch = epoch;
@@ -622,7 +639,14 @@ struct LinkEndpoint::State {
       ++counters.frames_sent;
       uint16_t seq = next_seq;
       next_seq = (next_seq + 1) & 0x3FF;
-      load(build(item.frame, seq, false), item.id, item.frame, false);
+      std::vector<uint32_t> words = build(item.frame, seq, false);
+      if (keep_match && !kept && keep_match(item.frame, seq)) {
+        kept = true;
+        kept_frame = item.frame;
+        kept_seq = seq;
+        kept_words = words;
+      }
+      load(std::move(words), item.id, item.frame, false);
       return next_word(last);
     }
     if (ack_due || credit_due || refresh_due) {
@@ -784,6 +808,22 @@ void LinkEndpoint::corrupt_next(unsigned frames, bool include_ack_frames) {
   state_->corrupt = frames;
   state_->corrupt_acks = include_ack_frames;
 }
+
+void LinkEndpoint::keep_next(std::function<bool(const Frame&, uint16_t)> match) {
+  state_->keep_match = std::move(match);
+  state_->kept = false;
+  state_->kept_words.clear();
+}
+
+bool LinkEndpoint::frame_kept() const { return state_->kept; }
+const Frame& LinkEndpoint::kept_frame() const { return state_->kept_frame; }
+uint16_t LinkEndpoint::kept_sequence() const { return state_->kept_seq; }
+
+void LinkEndpoint::put_back_kept() {
+  if (state_->kept) state_->put_back_pending = true;
+}
+
+uint16_t LinkEndpoint::next_sequence() const { return state_->next_seq; }
 
 void LinkEndpoint::set_dead(bool dead) { state_->dead = dead; }
 void LinkEndpoint::force_retrain() { state_->enter_train(true); }

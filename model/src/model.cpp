@@ -26,7 +26,24 @@ std::string format(const char* pattern, ...) {
 using StripeKey = std::pair<unsigned, uint64_t>;  // nsid, stripe
 using BlockKey = std::pair<unsigned, uint64_t>;   // member, LBA
 
-enum class Doubt : uint8_t { none, uncertain, certain };
+// What the core's in-doubt table may hold for a stripe. The model cannot see every
+// outcome that decides a mark (a write's data may or may not have left before a loss), so
+// it keeps both answers until the kind of the next partial write shows which one holds.
+struct Doubt {
+  bool clear = true;
+  bool held = false;
+  bool operator==(const Doubt& other) const { return clear == other.clear && held == other.held; }
+};
+constexpr Doubt kClear{true, false};
+constexpr Doubt kHeld{false, true};
+
+Doubt either(Doubt a, Doubt b) { return Doubt{a.clear || b.clear, a.held || b.held}; }
+
+// How one write child ended, as the core may have seen it
+enum WriteEnd : unsigned { kSucceeded = 1, kMayHaveLanded = 2, kNotLanded = 4 };
+
+// The in-doubt table holds 32 stripes.
+constexpr unsigned kDoubtEntries = 32;
 
 }  // namespace
 
@@ -35,7 +52,8 @@ struct Model::State {
   DriveTable table{};
   Conditions conditions;
   std::map<BlockKey, Block> contents;
-  std::map<StripeKey, Doubt> doubt;
+  std::map<StripeKey, Doubt> doubt_at_start;  // stripes a test marked in doubt
+  std::set<unsigned> doubt_overflow;          // virtual drives whose table may have overflowed
   std::set<StripeKey> written_stripes;
   std::map<StripeKey, bool> consistent_before;  // at the first write, or after a whole-stripe write
   std::map<std::pair<uint16_t, uint64_t>, Status> failures_ahead;  // cid, stripe
@@ -79,11 +97,11 @@ struct Model::State {
     std::vector<PlannedOp> candidates;  // read or full write: one; partial write: RMW, reconstruct
     std::vector<bool> allowed;
     bool kind_decided = false;          // allowed set fixed from the doubt state at the first DESC
+    uint64_t cut_at = 0;                // first epoch change while the operation could still run
     std::map<std::pair<uint8_t, uint8_t>, uint64_t> matched;  // opcode, member -> serial
     int stripe_op = -1;
     Status failure = Status::success;   // injected inside the core
     bool reported = false;
-    bool doubt_cleared = false;
     uint64_t first_arrival = 0;
   };
 
@@ -143,9 +161,136 @@ struct Model::State {
     return p == held_p && (!raid6 || q == held_q);
   }
 
-  Doubt doubt_of(unsigned nsid, uint64_t stripe) const {
-    auto found = doubt.find({nsid, stripe});
-    return found == doubt.end() ? Doubt::none : found->second;
+  // stripes in doubt
+
+  const PlannedOp* single_plan(const Op& op) const {
+    const PlannedOp* plan = nullptr;
+    for (unsigned c = 0; c < op.candidates.size(); ++c)
+      if (op.allowed[c]) {
+        if (plan) return nullptr;
+        plan = &op.candidates[c];
+      }
+    return plan;
+  }
+
+  // An operation that could still run when an epoch changed may have had write data on
+  // the wire that no one saw, and its completions may never have reached the core.
+  unsigned write_end(const Op& op, const PlannedChild& write) const {
+    auto found = op.matched.find({kOpWrite, write.chunk.member});
+    if (found == op.matched.end()) return op.cut_at ? kMayHaveLanded | kNotLanded : kNotLanded;
+    const Child& child = children.at(found->second);
+    if (child.open_at_loss) return child.landed ? kMayHaveLanded : kMayHaveLanded | kNotLanded;
+    if (!child.completed) return kSucceeded | kMayHaveLanded | kNotLanded;
+    if (child.aborted) return kNotLanded;
+    bool lost = child.unacknowledged_at_loss && !child.acknowledged;
+    if (child.status == uint16_t(Status::success)) return lost ? kSucceeded | kMayHaveLanded : kSucceeded;
+    return child.landed ? kMayHaveLanded : kMayHaveLanded | kNotLanded;
+  }
+
+  // The table after one write operation, from the table before it. A mark is removed when
+  // every write child succeeded, kept when a write may have landed, and otherwise the
+  // stripe goes back to what it was.
+  Doubt after_op(const Op& op, const PlannedOp& plan, Doubt before) const {
+    std::vector<unsigned> ends;
+    for (const PlannedChild& write : plan.writes) ends.push_back(write_end(op, write));
+    bool all_succeed = true, none_landed = true, landed = false, marked_for_sure = false;
+    for (unsigned i = 0; i < ends.size(); ++i) {
+      all_succeed = all_succeed && (ends[i] & kSucceeded);
+      none_landed = none_landed && (ends[i] & kNotLanded);
+      marked_for_sure = marked_for_sure || !(ends[i] & kNotLanded);
+      if (ends[i] & kMayHaveLanded) landed = true;
+      for (unsigned j = 0; j < ends.size(); ++j)
+        if (i != j && (ends[i] & kSucceeded) && (ends[j] & kNotLanded)) landed = true;
+    }
+    Doubt result{false, false};
+    if (all_succeed) result.clear = true;
+    if (landed) result.held = true;
+    if (none_landed) result = either(result, before);
+
+    // A reset of cmd_clk or buf_clk also changes the epochs. It settles the mark of an
+    // operation that had sent write data and leaves the others alone.
+    if (op.cut_at && !ran_after(op, op.cut_at)) {
+      bool sent = false;
+      for (const auto& [key, serial] : op.matched)
+        sent = sent || (key.first == kOpWrite && children.at(serial).arrival < op.cut_at);
+      for (const PlannedChild& write : plan.writes)
+        sent = sent || !op.matched.count({kOpWrite, write.chunk.member});
+      if (sent) result.held = true;
+      if (!marked_for_sure) result = either(result, before);
+    }
+    return result;
+  }
+
+  // Every child that appeared has finished, and either every planned child appeared or
+  // the operation failed, so the operation can have ended.
+  bool op_over(const Op& op) const {
+    const PlannedOp* plan = single_plan(op);
+    if (!plan) return false;
+    bool failed = op.failure != Status::success;
+    for (const auto& [key, serial] : op.matched) {
+      const Child& child = children.at(serial);
+      if (!child.done()) return false;
+      failed = failed || child.open_at_loss || child.aborted || child.status != uint16_t(Status::success);
+    }
+    return failed || op.matched.size() == plan->reads.size() + plan->writes.size();
+  }
+
+  bool ran_after(const Op& op, uint64_t sequence) const {
+    for (const auto& [key, serial] : op.matched)
+      if (children.at(serial).arrival > sequence) return true;
+    return false;
+  }
+
+  // Order of an operation among the writes of its stripe: the lock grants them in turn, so
+  // the first DESC is enough. An operation with no DESC matters only if an epoch change cut it.
+  uint64_t lock_order(const Op& op) const { return op.matched.empty() ? op.cut_at : op.first_arrival; }
+
+  // Where the partial write's kind has shown the table, that fact replaces the prediction.
+  bool revealed(const Command& cmd, const Op& op, Doubt& state) const {
+    if (op.candidates.size() < 2 || !op.kind_decided) return false;
+    const PlannedOp* plan = single_plan(op);
+    if (!plan) return false;
+    if (plan->kind == OpKind::rmw_write) state = kClear;
+    else if (doubt_overflow.count(cmd.command.nsid)) return false;
+    else state = kHeld;
+    return true;
+  }
+
+  // The table for a stripe just before operation `stop`, or now when it is null.
+  Doubt doubt_before(unsigned nsid, uint64_t stripe, const Op* stop) const {
+    auto start = doubt_at_start.find({nsid, stripe});
+    Doubt state = start == doubt_at_start.end() ? kClear : start->second;
+    auto list = writers.find({nsid, stripe});
+    if (list == writers.end()) return state;
+    std::vector<std::pair<uint64_t, std::pair<int, int>>> order;
+    for (auto [c, o] : list->second) {
+      const Op& op = commands[c].ops[o];
+      if (lock_order(op)) order.push_back({lock_order(op), {c, o}});
+    }
+    std::sort(order.begin(), order.end());
+    uint64_t stop_order = !stop ? UINT64_MAX : stop->first_arrival ? stop->first_arrival : lock_order(*stop);
+    for (const auto& [when, ref] : order) {
+      const Command& cmd = commands[ref.first];
+      const Op& op = cmd.ops[ref.second];
+      if (&op == stop || when > stop_order) break;
+      revealed(cmd, op, state);
+      Doubt next{false, false};
+      for (unsigned c = 0; c < op.candidates.size(); ++c)
+        if (op.allowed[c]) next = either(next, after_op(op, op.candidates[c], state));
+      state = next;
+    }
+    return state;
+  }
+
+  Doubt doubt_of(unsigned nsid, uint64_t stripe) const { return doubt_before(nsid, stripe, nullptr); }
+
+  // A new mark that finds the table full marks the whole virtual drive.
+  void note_overflow(unsigned nsid) {
+    if (doubt_overflow.count(nsid) || writers.size() < kDoubtEntries) return;
+    unsigned possible = 0;
+    for (const auto& [key, list] : writers)
+      if (doubt_of(key.first, key.second).held) ++possible;
+    if (possible >= kDoubtEntries) doubt_overflow.insert(nsid);
   }
 
   std::string name(const Command& cmd) const {
@@ -168,8 +313,8 @@ struct Model::State {
     return child && child->chunk.lba == desc.lba && child->fua == desc.fua && child->opcode == desc.opcode;
   }
 
-  // A candidate holds when every matched child is in it and every write came after the
-  // reads it depends on had run at the bridge.
+  // A candidate holds when every matched child is in it and every write of a block that
+  // the candidate also reads reached the bridge after that read had run there.
   bool candidate_holds(const Op& op, const PlannedOp& plan, std::string* why) const {
     for (const auto& [key, serial] : op.matched) {
       const Child& child = children.at(serial);
@@ -181,29 +326,16 @@ struct Model::State {
     }
     if (plan.kind == OpKind::read || plan.kind == OpKind::full_write) return true;
 
-    auto read_ran_before = [&](uint8_t member, uint64_t arrival) {
-      auto found = op.matched.find({kOpRead, member});
-      if (found == op.matched.end()) return false;
-      const Child& read = children.at(found->second);
-      return read.executed && read.executed_at < arrival;
-    };
     for (const auto& [key, serial] : op.matched) {
       const Child& child = children.at(serial);
       if (child.desc.opcode != kOpWrite) continue;
-      const PlannedChild* planned = find_child(plan, child.desc);
-      bool parity = planned->chunk.role != ChunkRole::data;
-      if (parity) {
-        for (const PlannedChild& read : plan.reads)
-          if (!read_ran_before(read.chunk.member, child.arrival)) {
-            if (why) *why = format("parity write to member %u left before the read of member %u ran",
-                                   child.desc.member, read.chunk.member);
-            return false;
-          }
-      } else if (find_child(plan, Descriptor{kOpRead, child.desc.member})) {
-        if (!read_ran_before(child.desc.member, child.arrival)) {
-          if (why) *why = format("write to member %u left before its old chunk was read", child.desc.member);
-          return false;
-        }
+      if (!find_child(plan, Descriptor{kOpRead, child.desc.member})) continue;
+      auto read = op.matched.find({kOpRead, child.desc.member});
+      bool ran = read != op.matched.end() && children.at(read->second).executed &&
+                 children.at(read->second).executed_at < child.arrival;
+      if (!ran) {
+        if (why) *why = format("write to member %u left before the read of that block ran", child.desc.member);
+        return false;
       }
     }
     return true;
@@ -240,9 +372,12 @@ struct Model::State {
     if (op.kind_decided) return;
     op.kind_decided = true;
     if (op.candidates.size() < 2) return;
-    Doubt state = doubt_of(commands[command_index].command.nsid, op.stripe);
-    op.allowed[0] = state != Doubt::certain;  // read-modify-write
-    op.allowed[1] = state != Doubt::none;     // reconstruct-write
+    unsigned nsid = commands[command_index].command.nsid;
+    note_overflow(nsid);
+    Doubt state = doubt_before(nsid, op.stripe, &op);
+    bool overflow = doubt_overflow.count(nsid) != 0;
+    op.allowed[0] = state.clear && !overflow;  // read-modify-write
+    op.allowed[1] = state.held || overflow;    // reconstruct-write
   }
 
   void attach(int command_index, uint64_t serial) {
@@ -285,7 +420,6 @@ struct Model::State {
       latencies.push_back(sample);
     }
 
-    if (child.open_at_loss && desc.opcode == kOpWrite) mark_doubt(cmd.command.nsid, op.stripe, Doubt::certain);
     validate(command_index, index);
     if (child.landed) check_landing(serial);
   }
@@ -329,6 +463,16 @@ struct Model::State {
       error(format("%s stripe %llu: %s", name(commands[command_index]).c_str(),
                    (unsigned long long)op.stripe, why.c_str()));
     }
+  }
+
+  // The core frees a parent number when it sends the completion, which can be well before
+  // the CPL reaches the host bridge. Once every child of a command has finished, its
+  // number may already name the next command.
+  bool parent_may_be_free(const Command& cmd) const {
+    if (cmd.completed || cmd.host_lost) return true;
+    for (const Op& op : cmd.ops)
+      if (!op_over(op)) return false;
+    return true;
   }
 
   void bind(int parent, int command_index, bool definite) {
@@ -447,40 +591,6 @@ struct Model::State {
                    (unsigned long long)child.desc.lba));
   }
 
-  void mark_doubt(unsigned nsid, uint64_t stripe, Doubt level) {
-    Doubt& state = doubt[{nsid, stripe}];
-    if (level > state) state = level;
-  }
-
-  // After the last write of a full or reconstruct write succeeds the stripe is whole again.
-  void maybe_clear_doubt(int command_index, int op_index) {
-    Command& cmd = commands[command_index];
-    Op& op = cmd.ops[op_index];
-    if (!op.write || op.doubt_cleared) return;
-    const PlannedOp* plan = nullptr;
-    for (unsigned c = 0; c < op.candidates.size(); ++c)
-      if (op.allowed[c]) {
-        if (plan) return;  // still open between two kinds
-        plan = &op.candidates[c];
-      }
-    if (!plan) return;
-    Doubt state = doubt_of(cmd.command.nsid, op.stripe);
-    if (state == Doubt::none) return;
-    if (plan->kind == OpKind::rmw_write) {
-      if (state == Doubt::uncertain) doubt.erase({cmd.command.nsid, op.stripe}), op.doubt_cleared = true;
-      return;
-    }
-    for (const PlannedChild& write : plan->writes) {
-      auto found = op.matched.find({kOpWrite, write.chunk.member});
-      if (found == op.matched.end()) return;
-      const Child& child = children.at(found->second);
-      if (!child.completed || child.open_at_loss || child.status != uint16_t(Status::success) || child.aborted)
-        return;
-    }
-    doubt.erase({cmd.command.nsid, op.stripe});
-    op.doubt_cleared = true;
-  }
-
   void note_whole_write(int command_index, int op_index) {
     Command& cmd = commands[command_index];
     Op& op = cmd.ops[op_index];
@@ -565,9 +675,11 @@ struct Model::State {
         bool first_phase = false;
         for (unsigned c = 0; c < op.candidates.size(); ++c) {
           if (!op.allowed[c]) continue;
+          // a reconstruct-write queues its writes with its reads when it is set up
           const PlannedOp& plan = op.candidates[c];
           bool read_phase = !plan.reads.empty();
-          first_phase = first_phase || (read_phase ? child.desc.opcode == kOpRead : child.desc.opcode == kOpWrite);
+          first_phase = first_phase || plan.kind == OpKind::reconstruct_write ||
+                        (read_phase ? child.desc.opcode == kOpRead : child.desc.opcode == kOpWrite);
         }
         if (o != 0 || !first_phase) placed = false;
       }
@@ -639,8 +751,8 @@ StripeImage Model::expected_parity(unsigned nsid, uint64_t stripe) const {
 
 bool Model::stripe_consistent(unsigned nsid, uint64_t stripe) const { return state_->consistent(nsid, stripe); }
 
-bool Model::in_doubt(unsigned nsid, uint64_t stripe) const { return state_->doubt_of(nsid, stripe) != Doubt::none; }
-void Model::mark_in_doubt(unsigned nsid, uint64_t stripe) { state_->mark_doubt(nsid, stripe, Doubt::certain); }
+bool Model::in_doubt(unsigned nsid, uint64_t stripe) const { return state_->doubt_of(nsid, stripe).held; }
+void Model::mark_in_doubt(unsigned nsid, uint64_t stripe) { state_->doubt_at_start[{nsid, stripe}] = kHeld; }
 
 void Model::expect_op_failure(uint16_t cid, uint64_t stripe, Status status) {
   State& s = *state_;
@@ -724,9 +836,9 @@ void Model::write_requested(uint16_t cid, unsigned parent, unsigned block, uint6
   }
   if (binding.command >= 0) {
     State::Command& other = s.commands[binding.command];
-    if (!other.completed && !other.host_lost && other.parent_definite)
+    if (other.parent_definite && !s.parent_may_be_free(other))
       s.error(format("parent %u names both %s and %s", parent, s.name(other).c_str(), s.name(cmd).c_str()));
-    s.unbind(parent & 63);
+    binding.command = -1;
   }
   s.bind(parent & 63, open->second, true);
   s.resolve_pending();
@@ -742,7 +854,7 @@ void Model::command_completed(const Completion& completion) {
   int index = open->second;
   State::Command& cmd = s.commands[index];
   unsigned parent = completion.parent & 63;
-  if (cmd.reject == Status::success) {
+  if (cmd.reject == Status::success && cmd.parent != int(parent)) {
     if (s.bindings[parent].command != index) {
       if (s.bindings[parent].command >= 0) s.unbind(parent);
       if (cmd.parent >= 0 && cmd.parent != int(parent))
@@ -806,12 +918,12 @@ void Model::descriptor(uint64_t serial, const Descriptor& desc, uint64_t time_ps
   State::Binding& binding = s.bindings[desc.parent & 63];
   if (binding.command >= 0) {
     State::Command& cmd = s.commands[binding.command];
-    if (!cmd.host_lost || s.op_for(cmd, desc) >= 0) {
+    if (s.op_for(cmd, desc) >= 0 || !s.parent_may_be_free(cmd)) {
       s.attach(binding.command, serial);
       return;
     }
-    // the parent number of a command lost with the host link may be in use again
-    s.unbind(desc.parent & 63);
+    // the old command keeps its number until its CPL arrives
+    binding.command = -1;
   }
   binding.pending.push_back(serial);
   s.resolve_pending();
@@ -852,10 +964,7 @@ void Model::child_completed(uint64_t serial, uint16_t status, bool aborted) {
   child.completed_at = ++s.sequence;
   child.status = status;
   child.aborted = aborted;
-  if (child.command >= 0) {
-    s.maybe_clear_doubt(child.command, child.op);
-    s.note_whole_write(child.command, child.op);
-  }
+  if (child.command >= 0) s.note_whole_write(child.command, child.op);
 }
 
 void Model::completion_acknowledged(uint64_t serial) {
@@ -877,6 +986,7 @@ void Model::epoch_changed(uint8_t /*old_epoch*/, uint8_t /*new_epoch*/, uint64_t
   State& s = *state_;
   s.link_window = true;
   s.quiesced = false;
+  uint64_t now = ++s.sequence;
   for (auto& [serial, child] : s.children) {
     if (!child.completed && !child.dropped) child.open_at_loss = true;
     else if (child.completed && !child.acknowledged) child.unacknowledged_at_loss = true;
@@ -884,20 +994,8 @@ void Model::epoch_changed(uint8_t /*old_epoch*/, uint8_t /*new_epoch*/, uint64_t
   for (int index : s.live) {
     State::Command& cmd = s.commands[index];
     cmd.link_affected = true;
-    if (cmd.reject != Status::success) continue;
-    for (State::Op& op : cmd.ops) {
-      if (!op.write || op.matched.empty()) continue;
-      bool write_open = false, write_seen = false, all_acknowledged = true;
-      for (const auto& [key, serial] : op.matched) {
-        const State::Child& child = s.children.at(serial);
-        if (child.desc.opcode != kOpWrite) continue;
-        write_seen = true;
-        if (!child.acknowledged) all_acknowledged = false;
-        if (child.open_at_loss) write_open = true;
-      }
-      if (write_open) s.mark_doubt(cmd.command.nsid, op.stripe, Doubt::certain);
-      else if (!write_seen || !all_acknowledged) s.mark_doubt(cmd.command.nsid, op.stripe, Doubt::uncertain);
-    }
+    for (State::Op& op : cmd.ops)
+      if (op.write && !op.cut_at && !s.op_over(op)) op.cut_at = now;
   }
 }
 
@@ -915,7 +1013,7 @@ void Model::finish() {
   // A stripe that held parity that did not match its data before our first write to it
   // (fresh media) is left out until a whole-stripe write has made it consistent.
   for (const auto& [nsid, stripe] : s.written_stripes) {
-    if (s.doubt_of(nsid, stripe) != Doubt::none) continue;
+    if (!(s.doubt_of(nsid, stripe) == kClear)) continue;
     auto baseline = s.consistent_before.find({nsid, stripe});
     if (baseline == s.consistent_before.end() || !baseline->second) continue;
     s.check(stripe_consistent(nsid, stripe),

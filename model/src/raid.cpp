@@ -163,9 +163,8 @@ PlannedOp plan_op(const VirtualDrive& drive, bool write, uint64_t stripe, unsign
   op.kind = OpKind::reconstruct_write;
   for (unsigned j = 0; j < d; ++j) {
     bool written = j >= first_chunk && j < first_chunk + count;
-    if (!written) op.reads.push_back(child(kOpRead, ChunkRole::data, j, preread_fua));
-    if (written || options.reconstruct_writes_all)
-      op.writes.push_back(child(kOpWrite, ChunkRole::data, j, written_fua));
+    if (written) op.writes.push_back(child(kOpWrite, ChunkRole::data, j, written_fua));
+    else op.reads.push_back(child(kOpRead, ChunkRole::data, j, preread_fua));
   }
   add_parity(op.writes, kOpWrite, written_fua);
   return op;

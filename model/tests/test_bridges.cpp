@@ -380,3 +380,212 @@ TEST(host_reset_at_new_epoch) {
   EXPECT_EQ(bench.bridge.open_commands(), size_t(0));
   EXPECT_EQ(bench.bridge.counters().commands_lost, 1u);
 }
+
+namespace {
+
+struct Completions : DriveObserver {
+  std::map<uint64_t, uint64_t> landed_at, completed_at;
+  uint64_t* now = nullptr;
+  void write_landed(uint64_t serial, const Block&, uint64_t) override { landed_at[serial] = *now; }
+  void child_completed(uint64_t serial, uint16_t, bool) override { completed_at[serial] = *now; }
+};
+
+uint64_t dcpl_time(DriveBench& bench, unsigned child) {
+  for (auto& [frame, when] : bench.take(FrameType::dcpl))
+    if ((frame.payload[0] & 0xFF) == child) return when;
+  return 0;
+}
+
+}  // namespace
+
+TEST(drive_hold_child_late_and_never) {
+  DriveBench bench;
+  bench.bridge.hold_child([](const Descriptor& d) { return d.member == 4; });
+  bench.desc(kOpRead, 4, 10, 1);
+  bench.desc(kOpRead, 4, 11, 2);
+  bench.desc(kOpRead, 5, 12, 3);
+  bench.run(4000);
+  EXPECT(bench.bridge.child_hold().taken);
+  EXPECT(!bench.bridge.child_hold().released);
+  EXPECT_EQ(dcpl_time(bench, 1), 0u);
+  EXPECT(dcpl_time(bench, 2) > 0);
+  EXPECT(dcpl_time(bench, 3) > 0);
+  EXPECT_EQ(bench.bridge.open_children(), size_t(1));
+
+  uint64_t released = bench.time;
+  bench.bridge.release_child();
+  bench.run(2000);
+  EXPECT(bench.bridge.child_hold().released);
+  uint64_t done = dcpl_time(bench, 1);
+  EXPECT(done > released);
+  EXPECT(done < released + 1'000'000 + 1200 * kCycle);  // eight data frames go ahead of it
+  EXPECT_EQ(bench.take(FrameType::drdata).size(), size_t(24));
+
+  // a finite hold: 2 us of latency and 5 us more
+  bench.received.clear();
+  bench.bridge.hold_child([](const Descriptor& d) { return d.opcode == kOpWrite; }, 5'000'000);
+  uint64_t start = bench.time;
+  bench.desc(kOpWrite, 2, 20, 4);
+  bench.run(100);
+  bench.data(4, pattern(8));
+  bench.run(3000);
+  const auto& history = bench.bridge.write_history(2, 20);
+  EXPECT_EQ(history.size(), size_t(1));
+  if (!history.empty()) {
+    EXPECT(history[0].time_ps > start + 7'000'000);
+    EXPECT(history[0].time_ps < start + 7'000'000 + 1200 * kCycle);
+  }
+  EXPECT(bench.bridge.child_hold().released);
+  EXPECT(bench.bridge.violations().empty());
+}
+
+TEST(drive_hold_completion_after_landing) {
+  DriveBench bench;
+  Completions seen;
+  seen.now = &bench.time;
+  bench.bridge.add_observer(&seen);
+  bench.bridge.hold_completion([](const Descriptor& d) { return d.opcode == kOpWrite; }, 10'000'000);
+  bench.desc(kOpWrite, 1, 30, 6);
+  bench.desc(kOpWrite, 1, 31, 7);
+  bench.run(100);
+  bench.data(6, pattern(9));
+  bench.data(7, pattern(10));
+  for (unsigned i = 0; i < 40 && seen.landed_at.size() < 2; ++i) bench.run(100);
+  bench.run(300);
+  EXPECT_EQ(seen.landed_at.size(), size_t(2));
+  EXPECT_EQ(seen.completed_at.size(), size_t(1));
+  EXPECT(bench.bridge.completion_hold().taken);
+  EXPECT_EQ(dcpl_time(bench, 6), 0u);
+  EXPECT(dcpl_time(bench, 7) > 0);
+
+  // the core may not use the child number again while its DCPL is held
+  bench.desc(kOpRead, 3, 1, 6, 1);
+  bench.run(200);
+  EXPECT_EQ(bench.bridge.violations().size(), size_t(1));
+
+  bench.run(2000);
+  uint64_t landed = seen.landed_at.begin()->second;
+  EXPECT_EQ(seen.completed_at.size(), size_t(3));
+  const Hold& hold = bench.bridge.completion_hold();
+  EXPECT(hold.released);
+  EXPECT(hold.released_ps >= landed + 10'000'000);
+  EXPECT(hold.released_ps < landed + 10'000'000 + 10 * kCycle);
+  uint64_t done = dcpl_time(bench, 6);
+  EXPECT(done >= hold.released_ps);
+  EXPECT(done < hold.released_ps + 200 * kCycle);
+}
+
+TEST(drive_hold_completion_until_released) {
+  DriveBench bench;
+  bench.bridge.hold_completion([](const Descriptor& d) { return d.child == 9; });
+  bench.desc(kOpRead, 0, 40, 9);
+  bench.run(4000);
+  EXPECT_EQ(bench.take(FrameType::drdata).size(), size_t(8));
+  EXPECT_EQ(dcpl_time(bench, 9), 0u);
+  bench.bridge.release_completion();
+  bench.run(300);
+  EXPECT(dcpl_time(bench, 9) > 0);
+  EXPECT(bench.bridge.violations().empty());
+}
+
+TEST(drive_quiesce_report_delayed) {
+  for (uint64_t delay : {uint64_t(0), uint64_t(15'000'000)}) {
+    DriveBench bench;
+    bench.bridge.delay_next_quiesce(delay);
+    uint64_t loss = bench.time;
+    bench.core.start_new_epoch();
+    bench.run(6000);
+    auto reports = bench.take(FrameType::qrep);
+    EXPECT_EQ(reports.size(), size_t(1));
+    if (reports.empty()) continue;
+    // the bridge takes the new epoch once training starts, about 1 us after the loss
+    uint64_t queued = bench.bridge.last_quiesce_ps();
+    EXPECT(queued >= loss + delay);
+    EXPECT(queued < loss + delay + 3'000'000);
+    EXPECT(reports[0].second > queued);
+
+    // the delay is for one report only
+    bench.received.clear();
+    loss = bench.time;
+    bench.core.start_new_epoch();
+    bench.run(6000);
+    EXPECT_EQ(bench.take(FrameType::qrep).size(), size_t(1));
+    EXPECT(bench.bridge.last_quiesce_ps() < loss + 3'000'000);
+  }
+}
+
+TEST(host_hold_write_data) {
+  HostBench bench;
+  HostCommand command;
+  command.opcode = kOpWrite;
+  command.cid = 12;
+  command.nlb = 1;
+  bench.bridge.submit(command, {pattern(30), pattern(31)});
+  unsigned first =
+      bench.bridge.hold_write_data([](uint16_t cid, unsigned block, uint32_t) { return cid == 12 && block == 0; });
+  bench.run(400);
+  uint32_t held_tag = host_write_tag(5, 2, 0), other_tag = host_write_tag(6, 3, 0);
+  bench.send(FrameType::wreq, held_tag, {12u | 4u << 16, 0u});
+  bench.send(FrameType::wreq, other_tag, {12u | 4u << 16, 1u});
+  bench.run(4000);
+  auto data = bench.take(FrameType::wdata);
+  EXPECT_EQ(data.size(), size_t(8));
+  for (auto& [frame, when] : data) EXPECT_EQ(frame.tag & ~7u, other_tag);
+  EXPECT(bench.bridge.write_data_hold(first).taken);
+  EXPECT_EQ(bench.bridge.held_write_tag(first), held_tag);
+
+  // the command ends meanwhile; the late frames still leave with their old tag
+  bench.send(FrameType::cpl, 4, {0, 0, 0, 12u | 0x280u << 17});
+  bench.run(400);
+  EXPECT(!bench.bridge.command_open(12));
+  bench.received.clear();
+  bench.bridge.release_write_data(first);
+  bench.run(4000);
+  data = bench.take(FrameType::wdata);
+  EXPECT_EQ(data.size(), size_t(8));
+  Block got{};
+  for (auto& [frame, when] : data) {
+    EXPECT_EQ(frame.tag & ~7u, held_tag);
+    put_frame_words(got, frame.tag & 7, frame.payload);
+  }
+  EXPECT(got == pattern(30));
+  EXPECT(bench.bridge.write_data_hold(first).released);
+  EXPECT(bench.bridge.violations().empty());
+
+  // a finite hold
+  command.cid = 13;
+  command.nlb = 0;
+  bench.bridge.submit(command, {pattern(32)});
+  unsigned second = bench.bridge.hold_write_data([](uint16_t cid, unsigned, uint32_t) { return cid == 13; }, 8'000'000);
+  bench.run(400);
+  bench.received.clear();
+  uint64_t asked = bench.time;
+  bench.send(FrameType::wreq, host_write_tag(1, 1, 0), {13u | 5u << 16, 0u});
+  bench.run(1100);
+  EXPECT_EQ(bench.take(FrameType::wdata).size(), size_t(0));
+  bench.run(2500);
+  data = bench.take(FrameType::wdata);
+  EXPECT_EQ(data.size(), size_t(8));
+  if (!data.empty()) EXPECT(data.front().second > asked + 8'000'000);
+  EXPECT(bench.bridge.write_data_hold(second).released);
+}
+
+// A new hold lets the one before it go, so no child or DCPL is kept for good by mistake.
+TEST(drive_new_hold_ends_the_earlier) {
+  DriveBench bench;
+  bench.bridge.hold_child([](const Descriptor& d) { return d.child == 1; });
+  bench.bridge.hold_completion([](const Descriptor& d) { return d.child == 2; });
+  bench.desc(kOpRead, 3, 10, 1);
+  bench.desc(kOpRead, 4, 11, 2);
+  bench.run(4000);
+  EXPECT_EQ(dcpl_time(bench, 1), 0u);
+  EXPECT_EQ(dcpl_time(bench, 2), 0u);
+  bench.bridge.hold_child([](const Descriptor& d) { return d.child == 5; });
+  bench.bridge.hold_completion([](const Descriptor& d) { return d.child == 6; });
+  bench.run(2000);
+  EXPECT(dcpl_time(bench, 1) > 0);
+  EXPECT(dcpl_time(bench, 2) > 0);
+  EXPECT(bench.bridge.child_hold().armed);
+  EXPECT(bench.bridge.completion_hold().armed);
+  EXPECT(bench.bridge.violations().empty());
+}

@@ -264,3 +264,87 @@ TEST(link_credits_stall_and_resume) {
   pair.run(20000);
   EXPECT_EQ(pair.at_bridge.size(), size_t(50));
 }
+
+TEST(link_idle_word_in_payload_is_data) {
+  Pair pair(8, {0, 1, 2, 3, 0, 1, 2, 3}, {0, 0, 0, 0, 0, 0, 0, 0});
+  pair.run(3000);
+  std::mt19937 random(13);
+  Frame frame = data_frame(FrameType::dwdata, 0, 1, random);
+  frame.payload[0] = kIdleWord;
+  frame.payload[64] = kIdleWord;
+  frame.payload[127] = kIdleWord;
+  pair.initiator.send(frame);
+  pair.run(2000);
+  EXPECT_EQ(pair.at_bridge.size(), size_t(1));
+  if (!pair.at_bridge.empty()) EXPECT(same(pair.at_bridge[0], frame));
+  EXPECT_EQ(pair.bridge.counters().bad_frames, 0u);
+  EXPECT_EQ(pair.initiator.counters().replays, 0u);
+}
+
+TEST(link_idle_word_option_fails_the_frame) {
+  Pair pair(8, {0, 0, 0, 0, 0, 0, 0, 0}, {0, 0, 0, 0, 0, 0, 0, 0});
+  LinkConfig strict = pair.bridge.config();
+  EXPECT(!strict.idle_inside_frame_is_bad);
+  strict.idle_inside_frame_is_bad = true;
+  LinkEndpoint bridge(strict);
+  std::vector<Frame> got;
+  bridge.on_receive([&](const Frame& f, const ReceiveInfo&) { got.push_back(f); });
+  Wire forward({0, 0, 0, 0, 0, 0, 0, 0}), backward({0, 0, 0, 0, 0, 0, 0, 0});
+  uint8_t a[8], b[8], a_in[8], b_in[8];
+  auto run = [&](unsigned cycles) {
+    for (unsigned i = 0; i < cycles; ++i) {
+      pair.initiator.tx_cycle(a, 0);
+      bridge.tx_cycle(b, 0);
+      forward.carry(a, b_in, true);
+      backward.carry(b, a_in, true);
+      bridge.rx_cycle(b_in, 0);
+      pair.initiator.rx_cycle(a_in, 0);
+    }
+  };
+  run(3000);
+  std::mt19937 random(14);
+  Frame frame = data_frame(FrameType::dwdata, 0, 2, random);
+  frame.payload[10] = kIdleWord;
+  pair.initiator.send(frame);
+  run(1000);
+  EXPECT(bridge.counters().bad_frames >= 1);
+  EXPECT_EQ(got.size(), size_t(0));
+}
+
+// A frame kept from the wire and put back: a duplicate in its own epoch, dropped whole
+// with its acknowledge in the next one
+TEST(link_kept_frame_put_back) {
+  Pair pair(8, {0, 1, 2, 3, 3, 2, 1, 0}, {1, 0, 3, 2, 1, 0, 3, 2});
+  pair.run(3000);
+  std::mt19937 random(15);
+  pair.bridge.keep_next([](const Frame& f, uint16_t seq) { return f.type == FrameType::dcpl && seq == 0; });
+  pair.bridge.send(data_frame(FrameType::dcpl, pair.bridge.epoch(), 3, random));
+  pair.bridge.send(data_frame(FrameType::dcpl, pair.bridge.epoch(), 4, random));
+  pair.run(1000);
+  EXPECT(pair.bridge.frame_kept());
+  EXPECT_EQ(pair.bridge.kept_sequence(), 0u);
+  EXPECT_EQ(pair.bridge.kept_frame().tag, 3u);
+  EXPECT_EQ(pair.at_initiator.size(), size_t(2));
+
+  pair.bridge.put_back_kept();
+  pair.run(500);
+  EXPECT_EQ(pair.bridge.counters().frames_put_back, 1u);
+  EXPECT_EQ(pair.initiator.counters().duplicates, 1u);
+  EXPECT_EQ(pair.at_initiator.size(), size_t(2));
+
+  // the new epoch expects sequence 0 again, which the kept frame carries
+  // put back once the bridge trains in the new epoch, so it goes first when the link is up
+  pair.initiator.start_new_epoch();
+  for (unsigned i = 0; i < 20 && pair.bridge.epoch() != pair.initiator.epoch(); ++i) pair.run(100);
+  EXPECT_EQ(pair.bridge.next_sequence(), 0u);
+  pair.bridge.put_back_kept();
+  pair.run(4000);
+  EXPECT(pair.up());
+  EXPECT_EQ(pair.bridge.counters().frames_put_back, 2u);
+  EXPECT_EQ(pair.initiator.counters().other_epoch, 1u);
+  EXPECT_EQ(pair.at_initiator.size(), size_t(2));
+  pair.bridge.send(data_frame(FrameType::dcpl, pair.bridge.epoch(), 5, random));
+  pair.run(1000);
+  EXPECT_EQ(pair.at_initiator.size(), size_t(3));
+  if (pair.at_initiator.size() == 3) EXPECT_EQ(pair.at_initiator[2].tag, 5u);
+}

@@ -284,9 +284,10 @@ TEST(model_abort_outcome) {
   }
 }
 
-// In a read-modify-write D' may land before a failure withdraws P' and Q'. The stripe is
-// then left inconsistent and nothing marks it in doubt, which the end check reports.
-TEST(model_abort_after_data_landed_leaves_stripe_inconsistent) {
+// In a read-modify-write D' may land before a failure withdraws P' and Q'. A write may
+// have landed and not all succeeded, so the stripe stays in doubt and the end check
+// leaves its stale parity alone.
+TEST(model_abort_after_data_landed_leaves_stripe_in_doubt) {
   Rig rig;
   initialize(rig, 0);
   Block fresh = pattern(5);
@@ -304,9 +305,9 @@ TEST(model_abort_after_data_landed_leaves_stripe_inconsistent) {
   rig.done(wp, Status::aborted, true);
   rig.done(wq, Status::aborted, true);
   rig.complete(21, 2, Status::read_error);
-  EXPECT(rig.clean());
   rig.model.finish();
-  EXPECT_EQ(rig.model.errors().size(), size_t(1));
+  EXPECT(rig.clean());
+  EXPECT(rig.model.in_doubt(1, 0));
   EXPECT(!rig.model.stripe_consistent(1, 0));
 }
 
@@ -379,19 +380,20 @@ TEST(model_in_doubt_reconstruct_write) {
       EXPECT(!rig.clean());
       continue;
     }
+    // the writes of D1, P and Q may leave ahead of the reads
+    uint64_t new_d = rig.desc(kOpWrite, 2, 0, 3, false);
+    uint64_t new_p = rig.desc(kOpWrite, 5, 0, 3);
     std::vector<uint64_t> reads{rig.desc(kOpRead, 1, 0, 3, true), rig.desc(kOpRead, 3, 0, 3),
                                 rig.desc(kOpRead, 4, 0, 3)};
+    uint64_t new_q = rig.desc(kOpWrite, 0, 0, 3);
     std::vector<Block> data;
     for (uint64_t r : reads) data.push_back(rig.read(r));
     Block d0 = data[0], d2 = data[1], d3 = data[2];
     Block p = xor_of({d0, second, d2, d3});
     Block q = xor_of({d0, times(2, second), times(4, d2), times(8, d3)});
-    rig.land(rig.desc(kOpWrite, 1, 0, 3), d0);
-    rig.land(rig.desc(kOpWrite, 2, 0, 3), second);
-    rig.land(rig.desc(kOpWrite, 3, 0, 3), d2);
-    rig.land(rig.desc(kOpWrite, 4, 0, 3), d3);
-    rig.land(rig.desc(kOpWrite, 5, 0, 3), p);
-    rig.land(rig.desc(kOpWrite, 0, 0, 3), q);
+    rig.land(new_d, second);
+    rig.land(new_p, p);
+    rig.land(new_q, q);
     rig.complete(41, 3, Status::success);
     rig.model.finish();
     EXPECT(!rig.model.in_doubt(1, 0));
@@ -423,6 +425,216 @@ TEST(model_host_reset_loses_completions) {
 TEST(model_finish_reports_open_command) {
   Rig rig;
   rig.command(kOpRead, 61, 4, 1);
+  rig.model.finish();
+  EXPECT(!rig.clean());
+}
+
+// Reads and writes of a 4 KiB write to host block 2 (D2 on member 3, P on 5, Q on 0).
+struct SmallWrite {
+  uint64_t read_d = 0, read_p = 0, read_q = 0, write_d = 0, write_p = 0, write_q = 0;
+  Block old_d{}, old_p{}, old_q{};
+};
+
+SmallWrite start_small_write(Rig& rig, uint16_t cid, unsigned parent, const Block& fresh) {
+  SmallWrite w;
+  rig.command(kOpWrite, cid, 2, 1, {fresh});
+  rig.model.write_requested(cid, parent, 0, rig.time);
+  w.read_d = rig.desc(kOpRead, 3, 0, parent, true);
+  w.read_p = rig.desc(kOpRead, 5, 0, parent);
+  w.read_q = rig.desc(kOpRead, 0, 0, parent);
+  return w;
+}
+
+// P' and Q' may be queued once their own old blocks have landed, before the old data chunk.
+TEST(model_parity_write_waits_only_for_its_own_read) {
+  Rig rig;
+  initialize(rig, 0);
+  Block fresh = pattern(21);
+  SmallWrite w = start_small_write(rig, 70, 4, fresh);
+  Block old_p = rig.read(w.read_p), old_q = rig.read(w.read_q);
+  w.write_p = rig.desc(kOpWrite, 5, 0, 4);
+  w.write_q = rig.desc(kOpWrite, 0, 0, 4);
+  EXPECT(rig.clean());
+  Block old_d = rig.read(w.read_d);
+  w.write_d = rig.desc(kOpWrite, 3, 0, 4);
+  Block delta = xor_of({old_d, fresh});
+  rig.land(w.write_d, fresh);
+  rig.land(w.write_p, xor_of({old_p, delta}));
+  rig.land(w.write_q, xor_of({old_q, times(4, delta)}));
+  rig.complete(70, 4, Status::success);
+  rig.model.finish();
+  EXPECT(rig.clean());
+  for (const std::string& e : rig.model.errors()) std::printf("    %s\n", e.c_str());
+}
+
+// The P' write may not overtake the read of P itself.
+TEST(model_catches_parity_write_before_its_read) {
+  Rig rig;
+  SmallWrite w = start_small_write(rig, 71, 4, pattern(22));
+  rig.read(w.read_d);
+  rig.read(w.read_q);
+  rig.desc(kOpWrite, 5, 0, 4);
+  EXPECT(!rig.clean());
+}
+
+// A read-modify-write on a stripe whose last write failed after part of it landed.
+// Returns true when the model accepted the reads of a read-modify-write.
+bool next_write_is_rmw_accepted(Rig& rig, uint16_t cid, unsigned parent) {
+  rig.command(kOpWrite, cid, 1, 1, {pattern(40)});  // D1 on member 2
+  rig.model.write_requested(cid, parent, 0, rig.time);
+  size_t before = rig.model.errors().size();
+  rig.desc(kOpRead, 2, 0, parent, true);
+  return rig.model.errors().size() == before;
+}
+
+bool next_write_is_reconstruct_accepted(Rig& rig, uint16_t cid, unsigned parent) {
+  rig.command(kOpWrite, cid, 1, 1, {pattern(40)});
+  rig.model.write_requested(cid, parent, 0, rig.time);
+  size_t before = rig.model.errors().size();
+  rig.desc(kOpRead, 1, 0, parent, true);  // D0, which only a reconstruct-write reads
+  return rig.model.errors().size() == before;
+}
+
+// A member fails Q' after D' and P' landed: in doubt, so the next write reconstructs.
+TEST(model_member_error_on_write_leaves_doubt) {
+  for (bool reconstruct : {true, false}) {
+    Rig rig;
+    initialize(rig, 0);
+    Block fresh = pattern(23);
+    SmallWrite w = start_small_write(rig, 72, 4, fresh);
+    Block old_d = rig.read(w.read_d), old_p = rig.read(w.read_p), old_q = rig.read(w.read_q);
+    w.write_d = rig.desc(kOpWrite, 3, 0, 4);
+    w.write_p = rig.desc(kOpWrite, 5, 0, 4);
+    w.write_q = rig.desc(kOpWrite, 0, 0, 4);
+    rig.land(w.write_d, fresh);
+    rig.land(w.write_p, xor_of({old_p, old_d, fresh}));
+    rig.done(w.write_q, Status::write_fault);
+    rig.complete(72, 4, Status::write_fault);
+    (void)old_q;
+    EXPECT(rig.model.in_doubt(1, 0));
+    if (reconstruct) EXPECT(next_write_is_reconstruct_accepted(rig, 73, 5));
+    else EXPECT(!next_write_is_rmw_accepted(rig, 73, 5));
+  }
+}
+
+// A failed read of P stops the operation before P' and Q' are queued, but D' has landed.
+TEST(model_unqueued_write_did_not_succeed) {
+  Rig rig;
+  initialize(rig, 0);
+  Block fresh = pattern(24);
+  SmallWrite w = start_small_write(rig, 74, 4, fresh);
+  rig.read(w.read_d);
+  rig.read(w.read_q);
+  rig.model.read_executed(w.read_p, uint16_t(Status::read_error), Block{});
+  rig.done(w.read_p, Status::read_error);
+  w.write_d = rig.desc(kOpWrite, 3, 0, 4);
+  rig.land(w.write_d, fresh);
+  rig.complete(74, 4, Status::read_error);
+  EXPECT(rig.clean());
+  EXPECT(rig.model.in_doubt(1, 0));
+  EXPECT(next_write_is_reconstruct_accepted(rig, 75, 5));
+}
+
+// Every write withdrawn and nothing landed: the stripe keeps the state it had.
+TEST(model_withdrawn_writes_leave_stripe_as_before) {
+  Rig rig;
+  initialize(rig, 0);
+  SmallWrite w = start_small_write(rig, 76, 4, pattern(25));
+  rig.read(w.read_d), rig.read(w.read_p), rig.read(w.read_q);
+  rig.model.expect_op_failure(76, 0, Status::read_error);
+  for (unsigned member : {3u, 5u, 0u}) rig.done(rig.desc(kOpWrite, member, 0, 4), Status::aborted, true);
+  rig.complete(76, 4, Status::read_error);
+  EXPECT(!rig.model.in_doubt(1, 0));
+  EXPECT(next_write_is_rmw_accepted(rig, 77, 5));
+}
+
+// D' has landed and completed when a reset of cmd_clk moves both epochs. The operation is
+// lost with its pending mark, which the reset settles.
+TEST(model_reset_settles_pending_mark) {
+  Rig rig;
+  initialize(rig, 0);
+  Block fresh = pattern(26);
+  SmallWrite w = start_small_write(rig, 78, 4, fresh);
+  rig.read(w.read_d), rig.read(w.read_p), rig.read(w.read_q);
+  w.write_d = rig.desc(kOpWrite, 3, 0, 4);
+  rig.land(w.write_d, fresh);
+  rig.model.host_reset(1, rig.time);
+  rig.model.epoch_changed(0, 1, rig.time);
+  rig.model.quiesce_reported(0, rig.time);
+  EXPECT(rig.model.in_doubt(1, 0));
+  EXPECT(!next_write_is_rmw_accepted(rig, 79, 5));
+}
+
+// The write descriptor of D' was at the bridge without data when the drive link dropped.
+// Whether the core had started its data cannot be seen, so either kind may follow.
+TEST(model_open_write_without_data_at_loss_is_undecided) {
+  for (bool reconstruct : {true, false}) {
+    Rig rig;
+    initialize(rig, 0);
+    SmallWrite w = start_small_write(rig, 80, 4, pattern(27));
+    rig.read(w.read_d), rig.read(w.read_p), rig.read(w.read_q);
+    w.write_d = rig.desc(kOpWrite, 3, 0, 4);
+    rig.model.epoch_changed(0, 1, rig.time);
+    rig.model.child_dropped(w.write_d);
+    rig.model.quiesce_reported(0, rig.time);
+    rig.complete(80, 4, Status::not_ready);
+    EXPECT(rig.model.in_doubt(1, 0));
+    if (reconstruct) EXPECT(next_write_is_reconstruct_accepted(rig, 81, 5));
+    else EXPECT(next_write_is_rmw_accepted(rig, 81, 5));
+    // once the kind has shown the table, the model holds to it
+    EXPECT_EQ(rig.model.in_doubt(1, 0), reconstruct);
+  }
+}
+
+// A reconstruct-write queues the writes of the new chunk, P and Q with its reads, so any
+// of them can carry the first flag.
+TEST(model_reconstruct_first_flag_on_a_write) {
+  Rig rig;
+  rig.model.mark_in_doubt(1, 0);
+  Block fresh = pattern(28);
+  rig.command(kOpWrite, 82, 1, 1, {fresh});
+  rig.model.write_requested(82, 6, 0, rig.time);
+  uint64_t write_p = rig.desc(kOpWrite, 5, 0, 6, true);
+  uint64_t write_d = rig.desc(kOpWrite, 2, 0, 6);
+  std::vector<uint64_t> reads{rig.desc(kOpRead, 1, 0, 6), rig.desc(kOpRead, 3, 0, 6), rig.desc(kOpRead, 4, 0, 6)};
+  uint64_t write_q = rig.desc(kOpWrite, 0, 0, 6);
+  std::vector<Block> data;
+  for (uint64_t r : reads) data.push_back(rig.read(r));
+  rig.land(write_d, fresh);
+  rig.land(write_p, xor_of({data[0], fresh, data[1], data[2]}));
+  rig.land(write_q, xor_of({data[0], times(2, fresh), times(4, data[1]), times(8, data[2])}));
+  rig.complete(82, 6, Status::success);
+  rig.model.finish();
+  EXPECT(rig.clean());
+  EXPECT(!rig.model.in_doubt(1, 0));
+  for (const std::string& e : rig.model.errors()) std::printf("    %s\n", e.c_str());
+}
+
+// The core frees a parent number when it sends the CPL, so the next command can use it
+// before that CPL has reached the host bridge.
+TEST(model_parent_number_reused_before_cpl_arrives) {
+  Rig rig;
+  rig.command(kOpRead, 90, 4, 1);  // stripe 1 D0 on member 0
+  rig.command(kOpRead, 91, 9, 1);  // stripe 2 D1, also on member 0
+  uint64_t a = rig.desc(kOpRead, 0, 1, 0, true);
+  Block x = rig.read(a);
+  uint64_t b = rig.desc(kOpRead, 0, 2, 0, true, 2);
+  Block y = rig.read(b);
+  rig.complete(90, 0, Status::success, {x});
+  rig.complete(91, 0, Status::success, {y});
+  rig.model.finish();
+  EXPECT(rig.clean());
+  for (const std::string& e : rig.model.errors()) std::printf("    %s\n", e.c_str());
+}
+
+// A parent number still busy with unfinished children is not taken by another command.
+TEST(model_catches_parent_number_of_busy_command) {
+  Rig rig;
+  rig.command(kOpRead, 92, 4, 2);  // stripe 1 D0 and D1 on members 0 and 1
+  rig.command(kOpRead, 93, 9, 1);  // stripe 2 D1 on member 0
+  uint64_t a = rig.desc(kOpRead, 0, 1, 0, true);
+  rig.read(a);
+  rig.desc(kOpRead, 0, 2, 0, true, 2);  // command 92 still waits for D1, so its number is taken
   rig.model.finish();
   EXPECT(!rig.clean());
 }

@@ -86,11 +86,12 @@ TEST(reconstruct_images_recompute_parity) {
   EXPECT(op.kind == OpKind::reconstruct_write);
   // reads D0, D1, D3; a stale P and Q play no part
   std::vector<Block> old{filled(0x01, 0x53), filled(0x02, 0xCA), filled(0xFF, 0x11)};
+  // writes D2, P and Q only
   std::vector<Block> images = write_images(drive, op, {filled(0x35, 0x00)}, old);
-  EXPECT_EQ(images.size(), size_t(6));
-  EXPECT_EQ(images[4][0], 0xC9);
-  EXPECT_EQ(images[5][0], 0x7A);
-  EXPECT(images[0] == old[0]);
+  EXPECT_EQ(images.size(), size_t(3));
+  EXPECT(images[0] == filled(0x35, 0x00));
+  EXPECT_EQ(images[1][0], 0xC9);
+  EXPECT_EQ(images[2][0], 0x7A);
 }
 
 TEST(placement_left_symmetric) {
@@ -179,11 +180,11 @@ TEST(child_table_every_row) {
               writes.insert(parity_writes.begin(), parity_writes.end());
               EXPECT(members_of(write.reads) == reads);
               EXPECT(members_of(write.writes) == writes);
-              // a stripe in doubt reads the other data chunks and rewrites the whole stripe
+              // a stripe in doubt reads the other data chunks and writes the new ones, P and Q
               PlannedOp rebuild = plan_op(drive, true, stripe, first, k, true, true);
               EXPECT(rebuild.kind == OpKind::reconstruct_write);
               EXPECT_EQ(rebuild.reads.size(), size_t(d - k));
-              EXPECT_EQ(rebuild.writes.size(), size_t(n));
+              EXPECT(members_of(rebuild.writes) == writes);
               for (const PlannedChild& child : rebuild.reads) EXPECT(!data_reads.count({kOpRead, child.chunk.member}));
             }
             for (const PlannedChild& child : write.writes) {
@@ -197,13 +198,15 @@ TEST(child_table_every_row) {
   }
 }
 
-TEST(reconstruct_writes_changed_chunks_when_asked) {
-  PlanOptions options;
-  options.reconstruct_writes_all = false;
+TEST(reconstruct_writes_changed_chunks) {
   VirtualDrive drive = make_drive(Level::raid6, 8);
-  PlannedOp op = plan_op(drive, true, 3, 1, 2, false, true, options);
+  PlannedOp op = plan_op(drive, true, 3, 1, 2, false, true);
   EXPECT_EQ(op.reads.size(), size_t(4));
   EXPECT_EQ(op.writes.size(), size_t(4));
+  VirtualDrive small = make_drive(Level::raid5, 5);
+  PlannedOp single = plan_op(small, true, 2, 3, 1, false, true);
+  EXPECT_EQ(single.reads.size(), size_t(3));
+  EXPECT_EQ(single.writes.size(), size_t(2));
 }
 
 TEST(fua_on_prereads_option) {

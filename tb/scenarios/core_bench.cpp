@@ -22,9 +22,6 @@ void CoreBench::attach(Env& env, const BenchOptions& options) {
   hba::EnvironmentConfig config;
   config.seed = env.seed();
   config.drive.latency_ps = options.drive_latency_ps;
-  // the link specification lets a payload word equal the idle word
-  config.host.link.idle_inside_frame_is_bad = false;
-  config.drive.link.idle_inside_frame_is_bad = false;
   hba_ = std::make_unique<hba::Environment>(config);
   hba_->drive.set_in_flight_policy(options.in_flight);
   env.set_end(Link::host, std::make_unique<HostEnd>(hba_->host));
@@ -33,10 +30,12 @@ void CoreBench::attach(Env& env, const BenchOptions& options) {
 
 bool CoreBench::start(Env& env) {
   if (!bring_up(env)) return false;
-  // The management block holds both bridges in reset for its 100 ms power-on hold, far
-  // beyond any run here, so the bridge models do not follow these pins.
-  env.check(!env.pins().host_bridge_rst_n && !env.pins().drive_bridge_rst_n,
-            "bridge resets held during the power-on hold");
+  // The bridge models do not follow their reset pins. The links train in about 40 us, so
+  // a hold of 500 cycles (10 us) is over by then and the full 100 ms one is not.
+  bool released = env.pins().host_bridge_rst_n && env.pins().drive_bridge_rst_n;
+  if (kPerstHoldNs < env.now_ns()) env.check(released, "bridge resets released after the power-on hold");
+  else env.check(!env.pins().host_bridge_rst_n && !env.pins().drive_bridge_rst_n,
+                 "bridge resets held during the power-on hold");
   return true;
 }
 

@@ -19,6 +19,13 @@ namespace tb {
 // tests that need writes to wait at the bridge use the model's assumed 20 us.
 constexpr uint64_t kAssumedDriveLatencyPs = 20'000'000;
 
+// power-on hold of the bridges and members, shortened in the core bench's build
+#ifdef TB_PERST_HOLD_CYCLES
+constexpr double kPerstHoldNs = TB_PERST_HOLD_CYCLES * 20.0;
+#else
+constexpr double kPerstHoldNs = 100e6;
+#endif
+
 struct BenchOptions {
   uint64_t drive_latency_ps = 2'000'000;
   hba::InFlightPolicy in_flight = hba::InFlightPolicy::carry_out;

@@ -25,6 +25,51 @@ void keep_busy(Env& env, CoreBench& bench, uint64_t region, unsigned commands) {
   }
 }
 
+// A mgmt reset lasts only a few mgmt_clk cycles, because it clears the register that asks
+// for it. No register access can wait across it, since the register bridge answers with
+// the error bit while the far side is in reset. The one mgmt_clk port where a transfer
+// can wait is the error event FIFO, so each try holds the DCPL of a failing read at the
+// drive bridge and lets it go at another time around the reset, until the failure event
+// is waiting when the reset ends. The window is about 60 ns wide, so the steps are 20 ns,
+// and the links are quiet so that each try lands where it is aimed.
+bool mgmt_reset_sweep(Env& env, CoreBench& bench, const std::function<void(uint16_t)>& allow) {
+  const Geometry& g = bench.geometry(1);
+  const unsigned mgmt = 1u << static_cast<unsigned>(Domain::mgmt);
+  for (int offset = -1000; offset <= 2500; offset += 20) {
+    auto before = env.first_cycle_accesses();
+    uint64_t stripe = 620 + static_cast<uint64_t>(offset + 1000) / 20 % 70;
+    unsigned member = data_place(g, stripe, 0).member;
+    auto failing_read = [member, stripe](const hba::Descriptor& desc) {
+      return desc.opcode == hba::kOpRead && desc.member == member && desc.stripe == stripe;
+    };
+    bench.drive().fail_next(failing_read, Status::read_error);
+    bench.drive().hold_completion(failing_read);
+    allow(bench.read(env, 1, stripe * g.data_chunks(), 1));
+    if (!env.wait_until([&] { return bench.drive().completion_hold().taken; }, 50000, "a failing read's DCPL held"))
+      return false;
+
+    if (offset < 0) {
+      bench.drive().release_completion();
+      env.wait_ns(-offset);
+    }
+    bench.post_register_write(reg::kReset, mgmt);
+    if (offset >= 0) {
+      env.wait_ns(offset);
+      bench.drive().release_completion();
+    }
+    env.wait_ns(2500);
+
+    for (const auto& [port, count] : env.first_cycle_accesses()) {
+      auto old = before.find(port);
+      if (port.find("u_mgmt") != std::string::npos && (old == before.end() || old->second < count)) {
+        env.note("the DCPL let go " + std::to_string(offset) + " ns after the reset request put an event at " + port);
+        return true;
+      }
+    }
+  }
+  return false;
+}
+
 // LE-5, and GE-4 for host_rx: one domain reset alone in mid-traffic while commands keep
 // arriving, so that transfers wait at the crossings when the reset ends.
 void reset_run(Env& env, Domain domain) {
@@ -42,12 +87,6 @@ void reset_run(Env& env, Domain domain) {
   };
   for (uint16_t cid : bench.open_cids()) allow_failures(cid);
 
-  // The management domain takes error log events, so reads that fail at the drive keep
-  // events coming while it is in reset.
-  if (domain == Domain::mgmt)
-    bench.drive().fail_next([](const hba::Descriptor& desc) { return desc.opcode == hba::kOpRead; },
-                            Status::read_error, 40);
-
   auto before = env.first_cycle_accesses();
   bench.post_register_write(reg::kReset, 1u << static_cast<unsigned>(domain));
   // commands and register reads keep arriving, so transfers wait when the reset ends
@@ -63,6 +102,8 @@ void reset_run(Env& env, Domain domain) {
   bench.forget_lost(env);
   bench.wait_done(env, 2000000, std::string("commands after the ") + domain_name(domain) + " reset");
   bench.forget_lost(env);
+  if (domain == Domain::mgmt)
+    env.check(mgmt_reset_sweep(env, bench, allow_failures), "an error event waited as a mgmt reset ended");
 
   auto after = env.first_cycle_accesses();
   std::string ports;
@@ -72,6 +113,8 @@ void reset_run(Env& env, Domain domain) {
   }
   env.note(std::string("transfers waiting in the first cycle after the reset:") + (ports.empty() ? " none" : ports));
   env.check(!ports.empty(), "a transfer waited at a crossing in the first cycle after the reset");
+  if (domain == Domain::mgmt)
+    env.check(ports.find("u_mgmt") != std::string::npos, "the transfer waited at a mgmt_clk crossing");
 
   uint32_t resets = bench.read_register(env, reg::kReset);
   env.check(((resets >> 8) & 0x7F) == 0, "no domain left in reset (" + hex(resets) + ")");
@@ -128,9 +171,10 @@ RegisterScenario double_bit(Scenario{
       RegisterResult armed = register_write(env, bench.host(), reg::kDataInject, inject);
       env.check(armed.answered && !armed.error, "injection armed");
 
-      bench.fail_next_write(stripe, Status::read_error);
+      // a double-bit error in a chunk of a write is a write fault
+      bench.fail_next_write(stripe, Status::write_fault);
       uint16_t failing = bench.write(env, 1, stripe * 6, 6);
-      bench.expect_status(failing, Status::read_error);
+      bench.expect_status(failing, Status::write_fault);
       bench.wait_done(env, 800000, "the write with the double-bit error");
       env.check(bench.read_register(env, reg::kDataEccUncorrected) >= 1, "bank 0 counted the double-bit error");
       env.check(env.frames(Dir::core_to_drive, 0xA) >= 1, "ABORT frames reached the drive bridge");

@@ -1,4 +1,8 @@
+`ifdef TB_PERST_HOLD_CYCLES
+  hba_top #(.PERST_HOLD_CYCLES(`TB_PERST_HOLD_CYCLES)) dut (
+`else
   hba_top dut (
+`endif
     .ref_clk_p(ref_clk),
     .host_rx_clk_p(host_rx_clk),
     .host_rx_p(host_rx_data),

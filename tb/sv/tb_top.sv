@@ -56,6 +56,12 @@ module tb_top;
   // flash: the data lines float high when nobody drives them
   assign (weak0, weak1) flash_dq = 4'hF;
 
+  // The flash clock leaves through USRMCLK, which has no pin, so it is taken by name.
+`ifdef TB_FLASH
+  tb_flash u_flash (
+    .csn(flash_csn), .sck(dut.u_flash_clock.mclk), .core_oe(dut.flash_dq_oe), .dq(flash_dq));
+`endif
+
   // start
   initial begin
     void'($value$plusargs("test=%s", test));

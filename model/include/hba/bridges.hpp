@@ -16,6 +16,20 @@
 
 namespace hba {
 
+// Fault hooks that hold one chosen item back. A hold either ends by itself after its
+// extra time or waits for its release call.
+constexpr uint64_t kHoldForever = UINT64_MAX;
+
+struct Hold {
+  bool armed = false;     // waiting for its match
+  bool taken = false;     // an item matched and is held
+  bool released = false;  // the item went on
+  bool lost = false;      // the item was given up at a new epoch while held
+  uint64_t id = 0;        // child serial at the drive bridge, CID at the host bridge
+  uint64_t taken_ps = 0;
+  uint64_t released_ps = 0;
+};
+
 struct HostBridgeConfig {
   LinkConfig link = [] {
     LinkConfig config;
@@ -74,6 +88,16 @@ class HostBridge {
 
   // Completions in arrival order (also reported to observers).
   std::vector<Completion> take_completions();
+
+  // Late host data. The eight WDATA frames of the first WREQ that matches leave
+  // `extra_ps` after the WREQ arrived, or at release_write_data(). They keep the tag and
+  // epoch of that WREQ even if its command has ended meanwhile. Each call arms one more
+  // hold and returns its number.
+  unsigned hold_write_data(std::function<bool(uint16_t cid, unsigned block, uint32_t tag)> match,
+                           uint64_t extra_ps = kHoldForever);
+  void release_write_data(unsigned hold);
+  const Hold& write_data_hold(unsigned hold) const;
+  uint32_t held_write_tag(unsigned hold) const;  // WREQ tag of the held frames
 
   void add_observer(HostObserver* observer);
   const HostCounters& counters() const;
@@ -156,6 +180,23 @@ class DriveBridge {
   void set_member_absent(unsigned member, bool absent);
   bool member_absent(unsigned member) const;
   void set_latency(uint64_t latency_ps);
+
+  // Slow child. The first child that matches runs `extra_ps` longer than the latency, or
+  // until release_child(). It keeps its place among its member's running children.
+  void hold_child(std::function<bool(const Descriptor&)> match, uint64_t extra_ps = kHoldForever);
+  void release_child();
+  const Hold& child_hold() const;
+
+  // Late DCPL. The child that matches finishes as usual, but its DCPL is queued
+  // `extra_ps` after it was due, or at release_completion(). Observers hear of the
+  // completion when the DCPL is queued. A held DCPL of an old epoch is never sent.
+  void hold_completion(std::function<bool(const Descriptor&)> match, uint64_t extra_ps = kHoldForever);
+  void release_completion();
+  const Hold& completion_hold() const;
+
+  // Late quiesce report. The next QREP is queued `delay_ps` after the old epoch is quiet.
+  void delay_next_quiesce(uint64_t delay_ps);
+  uint64_t last_quiesce_ps() const;  // when the last QREP was queued
 
   void add_observer(DriveObserver* observer);
   const DriveCounters& counters() const;

@@ -27,7 +27,8 @@ struct LinkConfig {
   unsigned credit_refresh = 1024;         // cycles without a header before a credit-only ACK
   unsigned training_timeout = 15000;      // cycles to UP before an initiator gives up (100 us)
   unsigned max_skew = 3;                  // cycles of lane-to-lane skew removed
-  bool idle_inside_frame_is_bad = true;   // a payload word equal to the idle word fails the frame
+  // Off by default, because payload words are taken by count and may equal the idle word.
+  bool idle_inside_frame_is_bad = false;
 };
 
 struct LinkCounters {
@@ -50,6 +51,7 @@ struct LinkCounters {
   uint64_t epoch_changes = 0;
   uint64_t training_failures = 0;  // initiator role
   uint64_t frames_corrupted = 0;   // by the fault hook
+  uint64_t frames_put_back = 0;    // kept frames sent again by the fault hook
 };
 
 // Header fields as they travel.
@@ -121,6 +123,17 @@ class LinkEndpoint {
   void corrupt_next(unsigned frames, bool include_ack_frames = false);
   void set_dead(bool dead);  // transmit nothing and stop the forwarded clock
   void force_retrain();
+
+  // Stale frame replay. The wire words of the first new frame that matches are kept as
+  // sent (header, payload and CRC), and put_back_kept() sends them once more, unchanged,
+  // at the next frame boundary after the link is up. Sequence and replay state are not
+  // touched, so the far end sees an old frame of whatever epoch it carried.
+  void keep_next(std::function<bool(const Frame&, uint16_t seq)> match);
+  bool frame_kept() const;
+  const Frame& kept_frame() const;
+  uint16_t kept_sequence() const;
+  void put_back_kept();
+  uint16_t next_sequence() const;  // of the next new frame in this epoch
 
   // initiator role
   void start_new_epoch();    // link loss: flush, next epoch, train

@@ -75,8 +75,7 @@ struct PlannedOp {
 // Choices the specification leaves open. The defaults are the readings in the reference
 // model document.
 struct PlanOptions {
-  bool fua_on_prereads = true;         // reads of a read-modify-write carry the parent's FUA
-  bool reconstruct_writes_all = true;  // a reconstruct-write rewrites every data chunk
+  bool fua_on_prereads = true;  // reads of a read-modify-write carry the parent's FUA
 };
 
 // Front-end conditions at the time a command arrives.

@@ -14,6 +14,8 @@ There are three benches built from the same sources.
 
 Two checkers are bound into the RTL of the core bench: one into the stripe lock manager, which expects the grants of the in-order outcome and never two holders of a key, and one into every dual-clock FIFO and handshake, which fails a side that is ready or valid while in reset and counts transfers waiting in the first cycle after a reset.
 
+The core bench also puts a quad-SPI NOR flash on the configuration pins (`sv/tb_flash.sv` in front of `cpp/flash_model.cpp`). SCK has no pin, so the bench takes it from the USRMCLK model by name. The flash answers the commands the flash manager uses, keeps a sparse 16 MiB array, stays busy after a program or erase, and fails the test on any protocol error it sees (listed in the verification section of the specification). The core bench is built with a power-on hold of 500 mgmt_clk cycles (10 µs) instead of 100 ms, set by `TB_PERST_HOLD` in `tb.mk`, which the scenarios see through the same define.
+
 ## Running
 
 | target | what it does |
@@ -47,14 +49,18 @@ build/tb/core/Vtb_top +test=list
 | `board_reset_ns` | 1000 | board reset at the start |
 | `limit_us` | per scenario | simulated time limit |
 | `trace_frames` | 0 | print every frame seen on the wires |
+| `flash.program_us`, `flash.erase_us` | per flash scenario (0.7 ms and 150 ms when the flash is not set up) | busy time of a page program and of a 64 KiB erase |
 
 Functional scenarios give the drive bridge model a child latency of 2 µs to keep runs short. The rate runs and the tests that need writes to wait at the bridge use the model's assumed 20 µs.
 
 ## Known limits of the bench
 
-* The management block holds both bridges in reset for its 100 ms power-on hold, which no run reaches, and the top level has no parameter to shorten it. The bridge models therefore ignore the bridge reset pins, and the bench only checks that the pins are held low.
+* The bridge models ignore their reset pins. With the hold shortened to 10 µs the pins are released well before the links train, and the bench checks the pins only (`core_mgmt_sideband` times them).
+* The status LED heartbeat (about 2 Hz) is not checked, because no run lasts a quarter of a second.
+* The flash model releases its data lines the moment chip select rises. A real part takes a few nanoseconds, and the core turns DQ0, DQ2 and DQ3 back on in the same cycle after a quad read, so that short overlap is not seen by the contention check.
+* The flash scenarios send each register access once the previous one is answered, because the command front end mixes up requests sent back to back (`core_register_back_to_back`).
 * The RTL does not compile in Icarus (`link_pkg` uses an unpacked array parameter, and `link_rx_train` indexes arrays with loop variables where Icarus wants constants), so `tb-icarus` needs the synthesized netlist through `TB_NETLIST`. `tb-icarus-selftest` runs the real top level and PHY with the PRBS stand-in core.
-* `tb-gate` has not been run, because no netlist has been handed to it yet.
+* `tb-gate` has not been run, because no netlist has been handed to it yet. It leaves out the management and flash scenarios, because the netlist keeps the 100 ms hold and the gate build has no flash model.
 * A failing run ends in `$fatal`, so the coverage build writes its coverage file from the bench's own end-of-test code, and failed tests count towards coverage too.
 
 ## Tests
@@ -83,7 +89,8 @@ Status is that of the last run of this tree.
 | `core_drive_loss_landed` | core | drive link lost with writes at the bridge, some carried out and some dropped, then a 4 KiB write to each stripe; P and Q checked | GE-1, model case `lock_quiesce_old_write` (link-loss variant) | fail (model disagreement) |
 | `core_host_loss_slots` | core | host link lost while four full-stripe writes hold all 32 slots; the same stripes are then written and read | LE-3 | pass |
 | `core_reset_host_rx_slots` | core | lone host_rx reset by register with every slot held | GE-4 | fail (REGRSP of the old epoch) |
-| `core_reset_<domain>` (seven domains) | core | each domain reset alone by register in mid-traffic, commands and register reads still arriving, a transfer waiting in the first cycle after the reset, then the same stripes again | LE-5, GE-4 | fail: six on the model disagreement below (buf reset is also not handled yet, as the specification says), mgmt because no transfer waited in its first cycle |
+| `core_reset_<domain>` (six domains) | core | each domain reset alone by register in mid-traffic, commands and register reads still arriving, a transfer waiting in the first cycle after the reset, then the same stripes again | LE-5, GE-4 | buf, cmd, drive_rx and drive_tx pass. host_rx and host_tx fail: after the reset the write of LBA 100 leaves stripe 16 with P and Q that do not match its data (the bench's own check), and the model says the stripe needed a reconstruct-write where the core did a read-modify-write |
+| `core_reset_mgmt` | core | the same for mgmt_clk, whose reset lasts a few cycles and whose register bridge answers at once while it is in reset. After the reset in mid-traffic, with the links quiet, the DCPL of a failing read is held and let go 20 ns later on each try around a new reset request, until its error event waits at the mgmt_clk event FIFO in the first cycle. The check names that crossing | LE-5 | pass (the event waited with the DCPL let go 120 ns after the reset request) |
 | `core_double_bit` | core | double-bit error planted in bank 0 during a full-stripe write; abort, error completion, the stripe written again | LE-4 | pass (after the register fabric passed offsets) |
 | `core_review_failed_child` | core | a member fails the Q write of a read-modify-write; the stripe is marked in doubt and the next write leaves P and Q right | second review, case 2; model case `lock_doubt_completed_child` (member error) | fail (the model has no in-doubt mark for this case; the bench's own checks pass) |
 | `core_review_starvation` | core | a 4 KiB write finishes while single-chunk reads keep its member busy | second review, case 4 | fail (model ties a reused parent number to the old command; the write itself finished after 327 µs) |
@@ -91,13 +98,27 @@ Status is that of the last run of this tree.
 | `model_link_nak_during_replay` | core | the last two data frames removed whole, the replayed copy corrupted: one NAK, two replays, no retrain | model case `link_nak_during_replay` | pass |
 | `model_lock_doubt_after_reset` | core | D' landed, cmd_clk reset, the stripe stays in doubt and its next write rebuilds P and Q | model case `lock_doubt_after_reset` (cmd variant) | fail (model disagreement) |
 | `model_lock_quiesce_tag_reuse` | core | a read child at the bridge over a cmd_clk reset; no new descriptor before the quiesce report | model case `lock_quiesce_tag_reuse` | pass |
+| `core_review_late_data` | core | a read-modify-write fails on its old chunk while its one block of host data is held at the host bridge; a second write takes the freed slot with a new generation and its data for that slot is held too; the late data is let go first: 8 `WDATA` frames counted unmatched, the second write lands its own data, P and Q right | second review, case 1 | pass |
+| `model_lock_late_host_data` | core | the same, with the late data arriving while the slot is free, then the block written again | model case `lock_late_host_data` | pass |
+| `model_lock_early_release` | core | a read-modify-write fails on its old chunk while the DCPL of its P read is held for 40 µs: no descriptor of the next write to the stripe and no CPL of the failed write before that DCPL, no stale completion counted, the next write then succeeds | model case `lock_early_release` | pass |
+| `model_link_stale_epoch_host`, `_drive` | core | a frame the bridge sent with sequence number 1 in the first epoch is put back on the wire after a link loss, when the core expects sequence number 1 again: `EPOCH_DROPS` counts exactly one frame, no NAK, and traffic goes on | model case `link_stale_epoch` | pass |
+| `model_lock_doubt_double_bit` | core | a two-chunk read-modify-write with D1' landed and completed and D2' held at the host, then a double-bit error planted in D2's bank: the stripe is in doubt, the next write rebuilds P and Q and clears the mark | model case `lock_doubt_completed_child` (double-bit) | fail: `write CID 1 status read error, expected write fault`, and the model says the same. The frame formats specification gives write fault for a double-bit error in a chunk of a write, while the tree manager reports read error for every ECC failure. The in-doubt mark and the rebuilt P and Q are right |
+| `model_lock_doubt_host_loss` | core | the same with the host link lost while D2' is held | model case `lock_doubt_completed_child` (host loss) | pass |
+| `model_lock_doubt_cmd_reset` | core | D' landed and completed, Q' held at its member, cmd_clk reset (the bridge drops Q' at the new epoch): the stripe is in doubt and the next write rebuilds P and Q | model case `lock_doubt_completed_child` (cmd reset) | pass |
+| `core_register_back_to_back` | core | nine register requests sent without waiting for answers; each answer names its own address, reads return the right data | | fail: the answer to each request names the address of the request behind it, and the reads of `ID` and `SCRATCH` that a write follows return 0. The command front end takes the first payload word of the next `REGREQ` (address and write bit) into the request still being served, because it stalls the input only at the frame's last word |
+| `core_mgmt_sideband` | core | bridges and members held from the board reset until 10 µs after it, PERST# released on present members only, `SIDEBAND` holds, `FAULT_LED`, `PRESENT`, `STATUS` and status LEDs 1 and 2, a member pulled and put back, then a mgmt reset: registers to zero, `TIME` restarted, pins held for the hold again | | fail: after the mgmt reset the pins are low for 10,080 ns, where a 16-cycle register reset ahead of the 10 µs hold gives 10,320 ns or more. The register reset of mgmt clears its own request, so it lasts about 4 cycles. Everything else passes (released 10,080 ns after the board reset) |
+| `core_flash_commands` | core | identity and status register, unknown command values, page buffer through `FLASH_DATA`, page reads in single and quad mode, verify match, mismatch and empty, refusals (alignment, order), a command, `FLASH_DATA` and `RELOAD` refused while a verify runs, wrong reload key, reload pulse of 1 µs with the flash idle | | pass (52 s in a smoke run at two jobs, 60 s at three) |
+| `core_flash_update` | core | the six-step update on a 512-byte image: 64 erases from address 0 up, refusals out of turn and outside the region, body verify (empty here), first sector programmed only after it, reload refused during the last program, quad verify of the whole image, read-back, flash contents, golden image, jump and unused area untouched, reload | second review, case 5 (flash contents) | pass (63 to 72 s of wall time, so it stays out of the smoke set) |
+| `core_flash_update_body` | core | the same on a 64.5 KiB image, so two body pages are programmed and verified from 0x010000 before the first sector | second review, case 5 (flash contents) | pass (7 ms simulated, about 9 minutes) |
+| `core_flash_fallback` | core | mgmt reset while the second sector erases; the write is answered with error, the next command waits for the erase still running in the flash, update state idle, programs refused, first sector erased with golden image and jump untouched, reload, then a new erase | second review, case 5 (flash contents) | pass (46 s in a smoke run at two jobs, 75 s at three) |
+| `core_mgmt_log` | core | 150 reads failing at the drive give 300 events, every record read by index (source, code, status, time order), 150 more overflow the log, index `i` then holds the record that was at `i + overflow`, index past the records and above 1023, clear, status LED 3 | | pass (no event dropped at the source, about 4 minutes) |
 | `tb-icarus` | Icarus | no X or Z on any output pin after reset | | not runnable (RTL not accepted by Icarus, no netlist given) |
 | `tb-icarus-selftest` | Icarus | the same on the real top level with the PRBS stand-in core | | pass |
-| `tb-coverage` | core | line coverage of `rtl/` over the 28 functional core scenarios | | fail: 87.0% of 1,630 points against 90%. The flash controller (14%), the SPI engine (9%) and `mgmt_top` (40%) are hardly reached, because no top-level test drives the flash; everything else is above 73% |
+| `tb-coverage` | core | line coverage of `rtl/` over the 43 functional core scenarios | | pass: 94.7% of 1,657 points against 90% (88.4% without the management and flash scenarios). `flash_ctrl` 84.4%, `flash_spi` 87.9%, `mgmt_top` 88.3%, `mgmt_log` 100%. Left at zero there: the flash time-out (it needs the flash busy for 4,000,000 status reads), the read-back of `FLASH_ADDRESS`, `FLASH_LENGTH`, `FLASH_EXPECT`, `FLASH_CONFIG` and `LOG_INDEX`, default branches, and the bodies of two functions (`check` in `flash_ctrl`, `after_dummy` in `flash_spi`) that the refusal and read tests do run but Verilator counts as never reached |
 
 The model disagreements have two causes. The model requires P' and Q' descriptors to reach the drive bridge after every read of their read-modify-write has run, while the command path queues each position's write descriptor once that position's old chunk has landed, as its specification says. And the model expects a read-modify-write where the command path, following its rules for stripes in doubt, does a reconstruct-write. The bench's own write-after-read check finds no write ahead of its block's read in these runs.
 
-Not written yet: the second review's case 1 and the model case `lock_late_host_data` (both need the host bridge to hold back one chunk's data), `lock_early_release` (needs a held DCPL), `link_stale_epoch` (needs a kept frame put back on the wire), the double-bit, host-loss and cmd-reset causes of `lock_doubt_completed_child`, and `link_window_half`, which belongs to the link unit's own testbench.
+Not written here: `link_window_half`, which belongs to the link unit's own testbench.
 
 ## Checks seen to fail
 
@@ -112,3 +133,31 @@ Each check was run once against a planted fault in a copy of the RTL or of the b
 | lock manager checker | compare-stage bypass from W1 removed (`lock_mgr`) | grants out of order and two holders of a key, in the lock unit's own testbench |
 | four-state check | missing reset of a stand-in register | `tb-icarus-selftest` fails |
 | one NAK per loss | receiver NAKs every out-of-order frame | not caught: the transmitter folds repeated NAK requests into one, so the fault does not reach the wire |
+| late host data, slot reused | host-in mover takes a frame without comparing the slot generation (`dp_inbound`) | `core_review_late_data` fails: 0 `WDATA` frames unmatched, the second write's block holds data never written to it, 3 model errors |
+| late host data, slot free | host-in mover takes a frame for a slot that is not open (`dp_inbound`) | `model_lock_late_host_data` fails: the failed write never ends, 0 frames unmatched |
+| lock kept until every child | a failing operation finishes without waiting for its children (`cmd_tree`) | `model_lock_early_release` fails: the write completes ahead of its held DCPL, the next write's descriptor comes first, 2 completions match nothing, the model sees two writers |
+| epoch check on receive | receiver ignores the epoch of a frame (`link_rx_frame`) | `model_link_stale_epoch_drive` and `_host` fail: 0 frames dropped for their epoch, and the new epoch's real frame is then taken as a duplicate, so its writes or register read time out |
+| in-doubt mark at a failure | every operation removes its mark when it ends (`cmd_tree`) | `model_lock_doubt_host_loss` fails: not in doubt, P and Q wrong after the next write. `model_lock_doubt_cmd_reset` passes with this fault, because a cmd_clk reset settles marks on a path of its own |
+| in-doubt marks through a cmd_clk reset | the cmd_clk reset clears the in-doubt table (`cmd_doubt`) | `model_lock_doubt_cmd_reset` fails: not in doubt after the reset, P and Q wrong |
+| mgmt_clk first-cycle check | the reads of the sweep no longer fail at the drive, so no error event is made (a fault in the bench's stimulus) | `core_reset_mgmt` fails: no event waited on any try, no transfer in the first cycle, none at a mgmt_clk crossing. A first version of the sweep, run in mid-traffic, also failed when the write side of the dual-clock FIFO was no longer held in reset with its read side (`async_fifo`). The final version passes with that fault, because the write side then finds the FIFO full after the read side's reset and the event waits all the same |
+| flash erase order | the update erase starts at the second sector (`flash_ctrl`) | `core_flash_update` fails: erase addresses not from 0x000000 up, region not erased, 0x400000 changed, bytes programmed over old data, verify of the whole image misses |
+| flash idle before a command | a command no longer polls the flash first (`flash_ctrl`) | `core_flash_fallback` fails: the flash model sees 0x9F during the erase left running by the mgmt reset |
+| update order | the first sector may be programmed once erased (`flash_ctrl`) | `core_flash_update` fails: first-sector program taken (cause 0, expected 3) and programmed before the body verify |
+| quad read data | nibbles of a quad read swapped (`flash_spi`) | `core_flash_commands` fails on the quad page read, the quad verify and its CRC |
+| flash: write enable | no 0x06 before a page program (`flash_ctrl`) | `core_flash_update` fails: flash model reports page program without write enable |
+| flash: page crossing | 257 bytes per page program (`flash_ctrl`) | `core_flash_update` fails: flash model reports a program crossing the page end |
+| flash: unknown command | erase opcode 0xDC (`flash_ctrl`) | `core_flash_update` fails: flash model reports unknown command 0xDC |
+| flash: protected address | erase starts at 0x800000 (`flash_ctrl`) | `core_flash_update` fails: flash model reports erase of protected sectors |
+| flash: mode 0 | SCK idles high (`flash_spi`) | `core_flash_commands` fails: SCK high as chip select fell |
+| flash: broken command | 31 bits of opcode and address (`flash_spi`) | `core_flash_update` fails: chip select rose inside the address of 0xD8 |
+| flash: clock after the end | 0x06 sent with an address (`flash_ctrl`) | `core_flash_update` fails: clock after the end of 0x06, then erase without write enable |
+| flash: quad enable | the model's quad enable bit cleared (a fault in the bench) | `core_flash_commands` fails: quad output read with the quad enable bit clear |
+| flash: contention | DQ outputs left on for the dummy clocks of a quad read (`flash_spi`) | `core_flash_commands` fails: DQ 1101 driven by the core and the flash at once |
+| flash: chip select high time | gap after a transaction cut from 3 cycles to 1 (`flash_spi`) | not caught, and cannot be: the flash manager adds cycles of its own between transactions, so chip select still stays high for more than 60 ns (120 ns without the fault). Raising the model's limit to 150 ns (a fault in the bench) makes `core_flash_commands` fail on 120 ns |
+| reload pulse | 45 cycles instead of 50 (`mgmt_top`) | `core_flash_commands` fails: reload_n low for 900 ns |
+| reload refused while busy | busy term dropped from the refusal (`mgmt_top`) | `core_flash_commands` fails: RELOAD taken during a verify |
+| log ring | a full log overwrites its newest record (`mgmt_log`) | `core_mgmt_log` fails: 0 of 212 records found at their index after the wrap |
+| PERST# of absent members | PERST# released whether present or not (`mgmt_top`) | `core_mgmt_sideband` fails: PERST# 0xff with member 5 absent, `PRESENT` wrong |
+| power-on hold | hold ends at half its count (`mgmt_top`) | `core_mgmt_sideband` fails: released 5,100 ns after the board and the mgmt reset |
+
+Several of these faults were planted together in one copy, each aimed at a different test, and each test failed on the check aimed at its fault. The bridge-model hooks were checked the same way in copies of the model: with the slow child, the late DCPL, the late QREP, the late host data, the frame put back or the hand-over between two holds switched off, or the idle-word default turned back, the hook's own unit test in `model-test` fails.
