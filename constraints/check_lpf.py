@@ -141,7 +141,7 @@ def top_ports(path):
         fail(f"{path} is missing")
         return {}
     text = path.read_text()
-    match = re.search(r"module\s+hba_top\s*\((.*?)\n\);", text, re.S)
+    match = re.search(r"module\s+hba_top\s*(?:#\s*\(.*?\n\)\s*)?\((.*?)\n\);", text, re.S)
     if not match:
         fail(f"{path.name}: port list of hba_top not found")
         return {}
