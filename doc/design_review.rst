@@ -65,7 +65,7 @@ First review
      - high
      - Link epochs, and no new child leaves until the drive bridge reports the old epoch
        finished or dropped.
-     - ``lock_completion`` model, ``core_drive_loss_rmw`` (fails today, see the known issues)
+     - ``lock_completion`` model, ``core_drive_loss_rmw`` (passes)
    * - LE-3
      - A host link loss strands writes waiting for host data with every slot held.
      - high
@@ -83,7 +83,7 @@ First review
      - high
      - Such a reset aborts every operation, flushes the movers, and moves both links to a
        new epoch.
-     - ``core_reset_buf``, ``core_reset_cmd`` and the other lone resets (fail today, see the known issues)
+     - ``core_reset_buf``, ``core_reset_cmd`` and the other lone resets (pass)
    * - BU-1
      - The budget left out queueing behind other commands' descriptors.
      - high
@@ -109,13 +109,13 @@ First review
      - The units summed to 55,100 LUTs, not 55,000.
      - low
      - The plan states 55,100 (66% of 83,640).
-     - utilization in the first full run record
+     - utilization in the first full and first routed run records (80% of the LUT sites when routed)
    * - GE-1
      - A failed write may still land, so a later read-modify-write computes wrong parity.
      - high
      - Stripes with a write in flight at the loss are marked in doubt and get a
        reconstruct-write.
-     - ``core_drive_loss_landed`` (fails today, see the known issues)
+     - ``core_drive_loss_landed`` (passes)
    * - GE-2
      - ALIGNWD cannot align one lane on its own.
      - medium
@@ -130,7 +130,7 @@ First review
      - A lone host_rx reset strands writes like a host link loss.
      - high
      - As LE-3.
-     - ``core_reset_host_rx`` and ``core_reset_host_rx_slots`` (fail today, see the known issues)
+     - ``core_reset_host_rx`` and ``core_reset_host_rx_slots`` (pass)
 
 Second review
 -------------
@@ -150,7 +150,7 @@ Second review
      - high
      - The ``WREQ`` tag carries a slot generation that changes on every reuse, and the
        host-in mover drops frames whose generation is not the open one.
-     - ``lock_completion`` model (slot generation rule) and the data path unit test of unmatched frames; the top-level test is open, not written yet
+     - ``lock_completion`` model (slot generation rule), the data path unit test of unmatched frames and ``core_review_late_data`` (passes)
    * - 2
      - A write that fails without a drive link loss after part of it landed leaves stale
        parity that is never marked in doubt.
@@ -158,20 +158,20 @@ Second review
      - A stripe is marked in doubt whenever its operation ends with a write possibly
        landed and not every write successful, whatever the cause, and the marks survive
        cmd_clk and buf_clk resets.
-     - ``core_review_failed_child`` (fails today, see the known issues)
+     - ``core_review_failed_child`` (passes)
    * - 3
      - A Gray pointer bus bounded only by one destination period can be sampled as a value
        never written when the source clock is faster.
      - medium
      - The skew of each Gray pointer bus is bounded below one source period, and each
        handshake bus below one destination period.
-     - routed crossing report (open: the design does not route yet)
+     - routed crossing report (open: not yet run on a routed netlist of a commit)
    * - 4
      - A stream of first-child reads starves a write that holds a lock.
      - high
      - After four first children in a row while an ordinary descriptor waits, one
        ordinary descriptor goes, and the budget gains an 80 ns row (1,794 ns).
-     - ``core_review_starvation`` (fails today, see the known issues)
+     - ``core_review_starvation`` (passes)
    * - 5
      - With the golden image at address 0, an installed update never loads at power-up.
      - high

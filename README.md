@@ -37,83 +37,87 @@ rate runs and the bitstream.
 
 ## Status
 
-Test and synthesis figures below come from `.ci/run` on a clean clone of commit bba163c,
-which passed in 1,340 s of wall time (22 minutes, with other jobs on the machine). The
-place-and-route figures come from runs/2026-12-20-first-full-run.md, whose netlist
-predates that commit by a few hours, and the out-of-context figures from the run
-records of each unit.
+Test and synthesis figures below come from `.ci/run` on a clean clone of commit fe8381d,
+which passed in 1,073 s of wall time (18 minutes). The full top-level set and the
+four-state run were run by hand on the RTL of fe69456, which fe8381d does not change. The
+place-and-route figures come from runs/2026-12-21-first-routed-run.md, whose netlist sits
+between commits f32cd71 and de02f38, and the out-of-context figures from the run record of
+each unit.
 
 | item | target | state |
 |---|---|---|
-| protocol models (`make model`) | pass, each under 5 minutes | link replay 2.5 M states 23 s, lock and completion 0.86 M states 44 s, lock pipeline 0.24 M states 26 s, all pass |
-| reference model unit tests | pass | 56 passed, 0 failed |
+| protocol models (`make model`) | pass, each under 5 minutes | link replay 2.5 M states 23 s, lock and completion 0.86 M states 44 s, lock pipeline 0.24 M states 26 s, all pass (runs/2026-12-20-murphi-models.md) |
+| reference model unit tests | pass | 75 passed, 0 failed |
 | unit tests (common, PHY, constraints, link, lock, command, data, management) | pass | pass |
-| top-level 6+2 RAID 6 full-stripe write and read through the pins, against the model | pass | `core_full_stripe` passes, every byte, descriptor and completion order checked; 30 of 45 top-level tests pass (tb/README.md) |
-| command to first descriptor | 2 µs | 873 ns worst over lone full-stripe writes, 1,053 ns over bursts (`core_burst_latency`) |
-| LUTs | about 55,000 (plan 55,100) | 65,278 LUT4 + 3,481 carry + 662 LUT RAM after synthesis; 78,686 of 83,640 LUT sites (94%) in the first full run |
-| block RAMs | 132 (plan) | 122 DP16KD |
-| place and route, every clock met | met on the committed seed and one other | not met: the first full run does not route (94% full) |
-| out of context, a third above each clock | lock 100 MHz, crossbar and lane 133 MHz, link 200 MHz, command path 100 MHz | lock 128/116, bank 171, switch and lane 137/144, link rx 159/156 and tx 174/169, command path 46/41 MHz |
-| short top-level regression in CI | pass | 12 passed, 0 failed at bba163c; `core_volume_setup` and `core_double_bit` joined it after the register fabric fix, passing on a clean clone of 22b4db1 |
+| top-level 6+2 RAID 6 full-stripe write and read through the pins, against the model | pass | `core_full_stripe` passes, every byte, descriptor and completion order checked |
+| every top-level scenario but the two long rate runs | pass | 54 passed, 0 failed |
+| command to first descriptor | 2 µs | 880 ns worst over lone full-stripe writes, 926 ns over bursts (`core_burst_latency`) |
+| full-stripe host payload rate | 276 MB/s | 248.7 MB/s of writes and 277.0 MB/s of reads over an 8-stripe sample with start-up (`core_rate_sample`); the full-length runs were not made |
+| four-state run (Icarus) | no unknown control output after reset | pass: 32,000 samples of the 48 output pins, none unknown |
+| LUTs | about 55,000 (plan 55,100) | 52,364 LUT4 + 2,665 carry + 736 LUT RAM after synthesis; 67,088 of 83,640 LUT sites (80%) in the first routed run, on a netlist before the data path's cut |
+| block RAMs | 132 (plan) | 123 DP16KD |
+| place and route, every clock met | met on the committed seed and one other | routed once with `--timing-allow-fail`, seed 1: host_rx 97.7, host_tx 111.9, drive_rx 123.0, drive_tx 116.9 of 150 MHz, buf 53.0 of 100, cmd 49.6 of 75, mgmt 89.5 of 50 MHz; no hold violation reported |
+| out of context, a third above each clock | lock 100 MHz, crossbar and lane 133 MHz, link 200 MHz, command path 100 MHz | lock 128/116, bank 171, switch and lane 140/142, link rx 168/164 and tx 179/182, command path 54/56 MHz |
+| line coverage of rtl/ over the core scenarios | 90% | 94.7% on a tree a few commits before fe69456 (tb/README.md) |
+| short top-level regression in CI | pass | 21 passed, 0 failed |
 | clock crossings, structural | every crossing through a synchronizer | 202 crossings, 0 violations |
 | planted faults | each caught | 4 of 4 caught, one in the constraints |
-| CI wall time | about 20 minutes | 22 minutes |
+| CI wall time | about 20 minutes | 18 minutes |
 
 ## Known issues
 
 Every missed target, failing test and unbuilt part, with its reason.
 
-1. The design does not route. It fills 94% of the LUT sites, about 17,000 LUTs more than
-   the plan, and both of nextpnr's routers left congestion (runs/2026-12-20-first-full-run.md).
-   The largest excess is the command tree manager, which keeps its operation state in
-   flip-flops.
-2. No clock has been met on a routed design, so the release's timing, hold and routed
-   crossing bounds are not shown. After placement, cmd_clk was estimated at 26 MHz and
-   buf_clk at 57 MHz.
-3. The command path reaches only 41 to 46 MHz out of context against its 100 MHz goal
-   (75 MHz clock). Its worst path creates a stripe operation in one cycle.
-4. The link unit reaches 156 to 174 MHz out of context against its 200 MHz goal. It passes
-   its 150 MHz clock.
-5. The link unit is 5,300 LUT4 against the plan's 3,000, and the data path's port-B switch
-   is larger than planned (runs/2026-12-20-data-ooc.md).
-6. Top-level scenarios that fail today, each kept in the full set (tb/README.md gives the
-   failure of each). The drive link loss in mid read-modify-write and the loss with landed
-   writes, the lone resets of the domains, the second review's failed-child and starvation
-   cases, and the protocol-model case of stripes in doubt after a reset all fail on
-   disagreements between the reference model and the command path, where the command
-   path appears to follow its specification and the model does not yet: the model wants
-   P' and Q' written only after every read of a read-modify-write, keeps no in-doubt mark
-   for a write that failed after part of it landed, and can tie a reused parent number to
-   its old command. Which side is right must be settled in the specification and the
-   other fixed. The mgmt reset scenario cannot make a transfer wait in the first cycle
-   after the reset. After a lone host_rx reset the core answers a register request of the
-   old epoch in the new one, which the specification does not yet decide.
-7. The Icarus four-state run does not pass and is not part of CI, because Icarus 13
-   cannot compile parts of the link RTL (packed arrays indexed by loop variables).
-8. Line coverage of rtl/ over the core scenarios is 87.0% against 90%, because no
-   top-level test drives the flash (flash controller 14%, SPI engine 9%). The smoke test
-   on the synthesized netlist and the full-length rate runs at 276 MB/s and 45,000 small
-   writes a second have not been run. A 16-stripe sample gave 248.7 MB/s of writes and
-   277.6 MB/s of reads (`core_rate_sample`), short of 276 MB/s for writes.
-9. The transmit edge clocks differ from the plan: nextpnr refuses one bridged ECLK0
+1. No clock but mgmt_clk is met on the routed design (figures above, and
+   runs/2026-12-21-first-routed-run.md). On four clocks the worst path starts at the domain
+   reset, which feeds combinational logic across its whole unit from one flip-flop because
+   every port holds its ready low in reset. The buf_clk path runs through 26 levels from the
+   drive-out mover's queue head into the parity queue, and the cmd_clk path through the drive
+   TX take into a queue engine. A reset fan-out tree and a register between the movers and
+   the parity queue are the next fixes. Only seed 1 was run, and only with `--timing-allow-fail`.
+2. The command path reaches 54 to 56 MHz out of context against its 100 MHz goal, below
+   the 75 MHz clock itself. Its worst paths are now the drive TX take into a queue engine
+   and a completion through the outstanding match (runs/2026-12-20-cmd-ooc.md).
+3. The link unit reaches 164 to 182 MHz out of context against its 200 MHz goal. Two of the
+   worst paths are block RAM outputs without their output register, which yosys does not
+   use. A RAM wrapper with the DP16KD output register would bring transmit to about 190 MHz
+   and has not been written (runs/2026-12-20-link-ooc.md).
+4. Sizes against the plan: the command tree manager is about 8,600 LUT4 against 5,500, the
+   drive and host links 3,664 and 3,192 LUT4 against 3,000 each. The whole design is below
+   the plan's 55,100 LUTs in LUT4 cells, and 80% of the LUT sites with carries and LUT RAM.
+5. The routed crossing bounds of the second review's case 3 have not been run on a routed
+   netlist of a commit.
+6. The full-length rate runs at 276 MB/s and 45,000 small writes a second and the smoke test
+   on the synthesized netlist have not been run. The 8-stripe sample gave 248.7 MB/s of
+   writes, short of 276 MB/s, with start-up included. The link loader waits four idle cycles
+   between frames, about 1.5% of the drive link, which the small-write rate may feel.
+7. The 2 µs cap is measured on lone commands and bursts that find free chunk slots. A
+   command that waits for slots held by earlier commands waits longer (410 µs for the last
+   of nine back-to-back reads of 48 chunks in `core_full_stripe`), and the specification
+   does not yet say that the cap excludes that wait.
+8. The transmit edge clocks differ from the plan: nextpnr refuses one bridged ECLK0
    divided on both sides, so bank 3 takes tx_pll directly and bank 6 through
    ECLKBRIDGECS0 (runs/2026-12-20-clock-structure.md).
-10. core_pll takes the 100 MHz reference through general routing, because the reference
+9. core_pll takes the 100 MHz reference through general routing, because the reference
    pins feed only the LRC PLL directly.
-11. nextpnr-ecp5 0.11.1 reports hold violations but no hold slack, so hold is given as a
+10. nextpnr-ecp5 0.11.1 reports hold violations but no hold slack, so hold is given as a
    violation count.
-12. The place of the ECP5 dual-boot jump command in flash follows a partial reading of
+11. The place of the ECP5 dual-boot jump command in flash follows a partial reading of
    Lattice's dual-boot documentation and must be confirmed before the first flash image.
-13. A reset of buf_clk alone is handled by also resetting cmd_clk in the core, because the
+12. A reset of buf_clk alone is handled by also resetting cmd_clk in the core, because the
    command path has no input that tells it the data path forgot its transfers.
-14. Not written yet: the top-level test of the second review's case 1 (late host data of a
-   failed write landing in a reused slot), and top-level tests for the protocol-model
-   counterexamples other than the two link cases, the quiesce tag-reuse case and the
-   in-doubt-after-reset case. The lock pipeline counterexamples are directed cases in the
-   lock manager's unit test. The bridge models need hooks (hold a child, delay a quiesce
-   report, delay one request's write data) before these can be written.
-15. The power-on hold of PERST# (100 ms) is not a parameter of hba_top, so the testbench
-   cannot shorten it and the bridge models ignore the bridge reset pins.
+13. The specification does not say whether a reload may start right after a mgmt reset
+   while the flash may still be erasing inside, and the flash manager accepts it.
+14. The core turns the flash data lines around in the cycle that chip select rises after a
+   quad read, so a real flash may drive them for a few nanoseconds more. The flash model
+   releases at once, so this is not checked. A chip-select gap cut from three cycles to one
+   cannot be seen at the top level either.
+15. A write that was never queued now counts as failed for its stripe's in-doubt mark, a
+   fault found by reading the tree manager. No test reaches that case, which needs an old
+   P read to fail after D' has landed.
 16. The top-level check of one NAK per loss did not catch a planted receiver that NAKs
    every out-of-order frame, because the transmitter folds repeated NAK requests into
    one. The link unit test and the link replay model do catch it.
+17. The protocol-model counterexample `link_window_half` has no test. It needs a replay
+   window of at least half the sequence space, and the link allows at most 511
+   unacknowledged frames of its 1,024 sequence numbers, so the case cannot arise.

@@ -59,13 +59,13 @@ Functional scenarios give the drive bridge model a child latency of 2 µs to kee
 * The status LED heartbeat (about 2 Hz) is not checked, because no run lasts a quarter of a second.
 * The flash model releases its data lines the moment chip select rises. A real part takes a few nanoseconds, and the core turns DQ0, DQ2 and DQ3 back on in the same cycle after a quad read, so that short overlap is not seen by the contention check.
 * The flash scenarios send each register access once the previous one is answered, because the command front end mixes up requests sent back to back (`core_register_back_to_back`).
-* The RTL does not compile in Icarus (`link_pkg` uses an unpacked array parameter, and `link_rx_train` indexes arrays with loop variables where Icarus wants constants), so `tb-icarus` needs the synthesized netlist through `TB_NETLIST`. `tb-icarus-selftest` runs the real top level and PHY with the PRBS stand-in core.
+* `tb-icarus` runs the real RTL. `tb-icarus-selftest` runs the real top level and PHY with the PRBS stand-in core, which shows the check itself failing on a missing reset.
 * `tb-gate` has not been run, because no netlist has been handed to it yet. It leaves out the management and flash scenarios, because the netlist keeps the 100 ms hold and the gate build has no flash model.
 * A failing run ends in `$fatal`, so the coverage build writes its coverage file from the bench's own end-of-test code, and failed tests count towards coverage too.
 
 ## Tests
 
-Status is that of the last run of this tree.
+Status is that of the last run of this tree: every scenario of the full set except the two long rate runs, 54 passed and 0 failed, on the RTL and bench of commit fe69456. The coverage row is from an earlier run of the same scenarios on a tree a few commits older.
 
 | test | bench | checks | answers | status |
 |---|---|---|---|---|
@@ -85,38 +85,38 @@ Status is that of the last run of this tree.
 | `core_rate_full_stripe` | core (full) | 256 stripes written and read at 276 MB/s or more | rates | not run (about 45 ms simulated) |
 | `core_rate_small_write` | core (full) | 4 KiB RAID 6 writes with 8 in flight at 45,000 a second or more, 20 µs drive latency | OP-4, BU-2 | not run (about 18 ms simulated) |
 | `core_corrupt_*` (four directions) | core | single, control-frame and burst corruption under mixed traffic; outcome as the model predicts, no link loss, NAKs bounded | LE-1 | pass |
-| `core_drive_loss_rmw` | core | drive link lost in mid read-modify-write, a write to the same stripe at once, then P and Q rebuilt | LE-2 | fail (model disagreement, see below) |
-| `core_drive_loss_landed` | core | drive link lost with writes at the bridge, some carried out and some dropped, then a 4 KiB write to each stripe; P and Q checked | GE-1, model case `lock_quiesce_old_write` (link-loss variant) | fail (model disagreement) |
+| `core_drive_loss_rmw` | core | drive link lost in mid read-modify-write, a write to the same stripe at once, then P and Q rebuilt | LE-2 | pass |
+| `core_drive_loss_landed` | core | drive link lost with writes at the bridge, some carried out and some dropped, then a 4 KiB write to each stripe; P and Q checked | GE-1, model case `lock_quiesce_old_write` (link-loss variant) | pass |
 | `core_host_loss_slots` | core | host link lost while four full-stripe writes hold all 32 slots; the same stripes are then written and read | LE-3 | pass |
-| `core_reset_host_rx_slots` | core | lone host_rx reset by register with every slot held | GE-4 | fail (REGRSP of the old epoch) |
-| `core_reset_<domain>` (six domains) | core | each domain reset alone by register in mid-traffic, commands and register reads still arriving, a transfer waiting in the first cycle after the reset, then the same stripes again | LE-5, GE-4 | buf, cmd, drive_rx and drive_tx pass. host_rx and host_tx fail: after the reset the write of LBA 100 leaves stripe 16 with P and Q that do not match its data (the bench's own check), and the model says the stripe needed a reconstruct-write where the core did a read-modify-write |
+| `core_reset_host_rx_slots` | core | lone host_rx reset by register with every slot held | GE-4 | pass |
+| `core_reset_<domain>` (six domains) | core | each domain reset alone by register in mid-traffic, commands and register reads still arriving, a transfer waiting in the first cycle after the reset, then the same stripes again | LE-5, GE-4 | pass |
 | `core_reset_mgmt` | core | the same for mgmt_clk, whose reset lasts a few cycles and whose register bridge answers at once while it is in reset. After the reset in mid-traffic, with the links quiet, the DCPL of a failing read is held and let go 20 ns later on each try around a new reset request, until its error event waits at the mgmt_clk event FIFO in the first cycle. The check names that crossing | LE-5 | pass (the event waited with the DCPL let go 120 ns after the reset request) |
 | `core_double_bit` | core | double-bit error planted in bank 0 during a full-stripe write; abort, error completion, the stripe written again | LE-4 | pass (after the register fabric passed offsets) |
-| `core_review_failed_child` | core | a member fails the Q write of a read-modify-write; the stripe is marked in doubt and the next write leaves P and Q right | second review, case 2; model case `lock_doubt_completed_child` (member error) | fail (the model has no in-doubt mark for this case; the bench's own checks pass) |
-| `core_review_starvation` | core | a 4 KiB write finishes while single-chunk reads keep its member busy | second review, case 4 | fail (model ties a reused parent number to the old command; the write itself finished after 327 µs) |
+| `core_review_failed_child` | core | a member fails the Q write of a read-modify-write; the stripe is marked in doubt and the next write leaves P and Q right | second review, case 2; model case `lock_doubt_completed_child` (member error) | pass |
+| `core_review_starvation` | core | a 4 KiB write finishes while single-chunk reads keep its member busy | second review, case 4 | pass |
 | `model_link_nak_per_frame` | core | one corrupted data frame with frames behind it, in each direction of both links: one NAK, one replay, no retrain | model case `link_nak_per_frame` | pass |
 | `model_link_nak_during_replay` | core | the last two data frames removed whole, the replayed copy corrupted: one NAK, two replays, no retrain | model case `link_nak_during_replay` | pass |
-| `model_lock_doubt_after_reset` | core | D' landed, cmd_clk reset, the stripe stays in doubt and its next write rebuilds P and Q | model case `lock_doubt_after_reset` (cmd variant) | fail (model disagreement) |
+| `model_lock_doubt_after_reset` | core | D' landed, cmd_clk reset, the stripe stays in doubt and its next write rebuilds P and Q | model case `lock_doubt_after_reset` (cmd variant) | pass |
 | `model_lock_quiesce_tag_reuse` | core | a read child at the bridge over a cmd_clk reset; no new descriptor before the quiesce report | model case `lock_quiesce_tag_reuse` | pass |
 | `core_review_late_data` | core | a read-modify-write fails on its old chunk while its one block of host data is held at the host bridge; a second write takes the freed slot with a new generation and its data for that slot is held too; the late data is let go first: 8 `WDATA` frames counted unmatched, the second write lands its own data, P and Q right | second review, case 1 | pass |
 | `model_lock_late_host_data` | core | the same, with the late data arriving while the slot is free, then the block written again | model case `lock_late_host_data` | pass |
 | `model_lock_early_release` | core | a read-modify-write fails on its old chunk while the DCPL of its P read is held for 40 µs: no descriptor of the next write to the stripe and no CPL of the failed write before that DCPL, no stale completion counted, the next write then succeeds | model case `lock_early_release` | pass |
 | `model_link_stale_epoch_host`, `_drive` | core | a frame the bridge sent with sequence number 1 in the first epoch is put back on the wire after a link loss, when the core expects sequence number 1 again: `EPOCH_DROPS` counts exactly one frame, no NAK, and traffic goes on | model case `link_stale_epoch` | pass |
-| `model_lock_doubt_double_bit` | core | a two-chunk read-modify-write with D1' landed and completed and D2' held at the host, then a double-bit error planted in D2's bank: the stripe is in doubt, the next write rebuilds P and Q and clears the mark | model case `lock_doubt_completed_child` (double-bit) | fail: `write CID 1 status read error, expected write fault`, and the model says the same. The frame formats specification gives write fault for a double-bit error in a chunk of a write, while the tree manager reports read error for every ECC failure. The in-doubt mark and the rebuilt P and Q are right |
+| `model_lock_doubt_double_bit` | core | a two-chunk read-modify-write with D1' landed and completed and D2' held at the host, then a double-bit error planted in D2's bank: the stripe is in doubt, the next write rebuilds P and Q and clears the mark | model case `lock_doubt_completed_child` (double-bit) | pass |
 | `model_lock_doubt_host_loss` | core | the same with the host link lost while D2' is held | model case `lock_doubt_completed_child` (host loss) | pass |
 | `model_lock_doubt_cmd_reset` | core | D' landed and completed, Q' held at its member, cmd_clk reset (the bridge drops Q' at the new epoch): the stripe is in doubt and the next write rebuilds P and Q | model case `lock_doubt_completed_child` (cmd reset) | pass |
-| `core_register_back_to_back` | core | nine register requests sent without waiting for answers; each answer names its own address, reads return the right data | | fail: the answer to each request names the address of the request behind it, and the reads of `ID` and `SCRATCH` that a write follows return 0. The command front end takes the first payload word of the next `REGREQ` (address and write bit) into the request still being served, because it stalls the input only at the frame's last word |
-| `core_mgmt_sideband` | core | bridges and members held from the board reset until 10 µs after it, PERST# released on present members only, `SIDEBAND` holds, `FAULT_LED`, `PRESENT`, `STATUS` and status LEDs 1 and 2, a member pulled and put back, then a mgmt reset: registers to zero, `TIME` restarted, pins held for the hold again | | fail: after the mgmt reset the pins are low for 10,080 ns, where a 16-cycle register reset ahead of the 10 µs hold gives 10,320 ns or more. The register reset of mgmt clears its own request, so it lasts about 4 cycles. Everything else passes (released 10,080 ns after the board reset) |
+| `core_register_back_to_back` | core | nine register requests sent without waiting for answers; each answer names its own address, reads return the right data | pass |
+| `core_mgmt_sideband` | core | bridges and members held from the board reset until 10 µs after it, PERST# released on present members only, `SIDEBAND` holds, `FAULT_LED`, `PRESENT`, `STATUS` and status LEDs 1 and 2, a member pulled and put back, then a mgmt reset: registers to zero, `TIME` restarted, pins held for the hold again | pass |
 | `core_flash_commands` | core | identity and status register, unknown command values, page buffer through `FLASH_DATA`, page reads in single and quad mode, verify match, mismatch and empty, refusals (alignment, order), a command, `FLASH_DATA` and `RELOAD` refused while a verify runs, wrong reload key, reload pulse of 1 µs with the flash idle | | pass (52 s in a smoke run at two jobs, 60 s at three) |
 | `core_flash_update` | core | the six-step update on a 512-byte image: 64 erases from address 0 up, refusals out of turn and outside the region, body verify (empty here), first sector programmed only after it, reload refused during the last program, quad verify of the whole image, read-back, flash contents, golden image, jump and unused area untouched, reload | second review, case 5 (flash contents) | pass (63 to 72 s of wall time, so it stays out of the smoke set) |
 | `core_flash_update_body` | core | the same on a 64.5 KiB image, so two body pages are programmed and verified from 0x010000 before the first sector | second review, case 5 (flash contents) | pass (7 ms simulated, about 9 minutes) |
 | `core_flash_fallback` | core | mgmt reset while the second sector erases; the write is answered with error, the next command waits for the erase still running in the flash, update state idle, programs refused, first sector erased with golden image and jump untouched, reload, then a new erase | second review, case 5 (flash contents) | pass (46 s in a smoke run at two jobs, 75 s at three) |
 | `core_mgmt_log` | core | 150 reads failing at the drive give 300 events, every record read by index (source, code, status, time order), 150 more overflow the log, index `i` then holds the record that was at `i + overflow`, index past the records and above 1023, clear, status LED 3 | | pass (no event dropped at the source, about 4 minutes) |
-| `tb-icarus` | Icarus | no X or Z on any output pin after reset | | not runnable (RTL not accepted by Icarus, no netlist given) |
+| `tb-icarus` | Icarus | no X or Z on any output pin after reset | pass (32,000 samples of 48 output pins, none unknown) |
 | `tb-icarus-selftest` | Icarus | the same on the real top level with the PRBS stand-in core | | pass |
 | `tb-coverage` | core | line coverage of `rtl/` over the 43 functional core scenarios | | pass: 94.7% of 1,657 points against 90% (88.4% without the management and flash scenarios). `flash_ctrl` 84.4%, `flash_spi` 87.9%, `mgmt_top` 88.3%, `mgmt_log` 100%. Left at zero there: the flash time-out (it needs the flash busy for 4,000,000 status reads), the read-back of `FLASH_ADDRESS`, `FLASH_LENGTH`, `FLASH_EXPECT`, `FLASH_CONFIG` and `LOG_INDEX`, default branches, and the bodies of two functions (`check` in `flash_ctrl`, `after_dummy` in `flash_spi`) that the refusal and read tests do run but Verilator counts as never reached |
 
-The model disagreements have two causes. The model requires P' and Q' descriptors to reach the drive bridge after every read of their read-modify-write has run, while the command path queues each position's write descriptor once that position's old chunk has landed, as its specification says. And the model expects a read-modify-write where the command path, following its rules for stripes in doubt, does a reconstruct-write. The bench's own write-after-read check finds no write ahead of its block's read in these runs.
+The reference model once disagreed with the command path on the order of P' and Q' writes in a read-modify-write and on marks for stripes in doubt. The model now follows the command specification on both, and the scenarios that failed on it pass.
 
 Not written here: `link_window_half`, which belongs to the link unit's own testbench.
 
