@@ -58,7 +58,7 @@ each unit.
 | block RAMs | 132 (plan) | 123 DP16KD |
 | place and route, every clock met | met on the committed seed and one other | routed once with `--timing-allow-fail`, seed 1: host_rx 97.7, host_tx 111.9, drive_rx 123.0, drive_tx 116.9 of 150 MHz, buf 53.0 of 100, cmd 49.6 of 75, mgmt 89.5 of 50 MHz; no hold violation reported |
 | out of context, a third above each clock | lock 100 MHz, crossbar and lane 133 MHz, link 200 MHz, command path 100 MHz | lock 128/116, bank 171, switch and lane 140/142, link rx 168/164 and tx 179/182, command path 54/56 MHz |
-| line coverage of rtl/ over the core scenarios | 90% | 94.7% on a tree a few commits before fe69456 (tb/README.md) |
+| line coverage of rtl/ over the core scenarios | 90% | 94.8% of 1,667 lines from 43 scenarios, all passing (`make tb-coverage` on the RTL of fe69456) |
 | short top-level regression in CI | pass | 21 passed, 0 failed |
 | clock crossings, structural | every crossing through a synchronizer | 202 crossings, 0 violations |
 | planted faults | each caught | 4 of 4 caught, one in the constraints |

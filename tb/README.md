@@ -65,7 +65,7 @@ Functional scenarios give the drive bridge model a child latency of 2 µs to kee
 
 ## Tests
 
-Status is that of the last run of this tree: every scenario of the full set except the two long rate runs, 54 passed and 0 failed, on the RTL and bench of commit fe69456. The coverage row is from an earlier run of the same scenarios on a tree a few commits older.
+Status is that of the last run of this tree: every scenario of the full set except the two long rate runs, 54 passed and 0 failed, on the RTL and bench of commit fe69456.
 
 | test | bench | checks | answers | status |
 |---|---|---|---|---|
@@ -105,16 +105,16 @@ Status is that of the last run of this tree: every scenario of the full set exce
 | `model_lock_doubt_double_bit` | core | a two-chunk read-modify-write with D1' landed and completed and D2' held at the host, then a double-bit error planted in D2's bank: the stripe is in doubt, the next write rebuilds P and Q and clears the mark | model case `lock_doubt_completed_child` (double-bit) | pass |
 | `model_lock_doubt_host_loss` | core | the same with the host link lost while D2' is held | model case `lock_doubt_completed_child` (host loss) | pass |
 | `model_lock_doubt_cmd_reset` | core | D' landed and completed, Q' held at its member, cmd_clk reset (the bridge drops Q' at the new epoch): the stripe is in doubt and the next write rebuilds P and Q | model case `lock_doubt_completed_child` (cmd reset) | pass |
-| `core_register_back_to_back` | core | nine register requests sent without waiting for answers; each answer names its own address, reads return the right data | pass |
-| `core_mgmt_sideband` | core | bridges and members held from the board reset until 10 µs after it, PERST# released on present members only, `SIDEBAND` holds, `FAULT_LED`, `PRESENT`, `STATUS` and status LEDs 1 and 2, a member pulled and put back, then a mgmt reset: registers to zero, `TIME` restarted, pins held for the hold again | pass |
+| `core_register_back_to_back` | core | nine register requests sent without waiting for answers; each answer names its own address, reads return the right data | | pass |
+| `core_mgmt_sideband` | core | bridges and members held from the board reset until 10 µs after it, PERST# released on present members only, `SIDEBAND` holds, `FAULT_LED`, `PRESENT`, `STATUS` and status LEDs 1 and 2, a member pulled and put back, then a mgmt reset: registers to zero, `TIME` restarted, pins held for the hold again | | pass |
 | `core_flash_commands` | core | identity and status register, unknown command values, page buffer through `FLASH_DATA`, page reads in single and quad mode, verify match, mismatch and empty, refusals (alignment, order), a command, `FLASH_DATA` and `RELOAD` refused while a verify runs, wrong reload key, reload pulse of 1 µs with the flash idle | | pass (52 s in a smoke run at two jobs, 60 s at three) |
 | `core_flash_update` | core | the six-step update on a 512-byte image: 64 erases from address 0 up, refusals out of turn and outside the region, body verify (empty here), first sector programmed only after it, reload refused during the last program, quad verify of the whole image, read-back, flash contents, golden image, jump and unused area untouched, reload | second review, case 5 (flash contents) | pass (63 to 72 s of wall time, so it stays out of the smoke set) |
 | `core_flash_update_body` | core | the same on a 64.5 KiB image, so two body pages are programmed and verified from 0x010000 before the first sector | second review, case 5 (flash contents) | pass (7 ms simulated, about 9 minutes) |
 | `core_flash_fallback` | core | mgmt reset while the second sector erases; the write is answered with error, the next command waits for the erase still running in the flash, update state idle, programs refused, first sector erased with golden image and jump untouched, reload, then a new erase | second review, case 5 (flash contents) | pass (46 s in a smoke run at two jobs, 75 s at three) |
 | `core_mgmt_log` | core | 150 reads failing at the drive give 300 events, every record read by index (source, code, status, time order), 150 more overflow the log, index `i` then holds the record that was at `i + overflow`, index past the records and above 1023, clear, status LED 3 | | pass (no event dropped at the source, about 4 minutes) |
-| `tb-icarus` | Icarus | no X or Z on any output pin after reset | pass (32,000 samples of 48 output pins, none unknown) |
+| `tb-icarus` | Icarus | no X or Z on any output pin after reset | | pass (32,000 samples of 48 output pins, none unknown) |
 | `tb-icarus-selftest` | Icarus | the same on the real top level with the PRBS stand-in core | | pass |
-| `tb-coverage` | core | line coverage of `rtl/` over the 43 functional core scenarios | | pass: 94.7% of 1,657 points against 90% (88.4% without the management and flash scenarios). `flash_ctrl` 84.4%, `flash_spi` 87.9%, `mgmt_top` 88.3%, `mgmt_log` 100%. Left at zero there: the flash time-out (it needs the flash busy for 4,000,000 status reads), the read-back of `FLASH_ADDRESS`, `FLASH_LENGTH`, `FLASH_EXPECT`, `FLASH_CONFIG` and `LOG_INDEX`, default branches, and the bodies of two functions (`check` in `flash_ctrl`, `after_dummy` in `flash_spi`) that the refusal and read tests do run but Verilator counts as never reached |
+| `tb-coverage` | core | line coverage of `rtl/` over the 43 functional core scenarios | | pass: 94.8% of 1,667 points against 90%, 43 scenarios all passing, on the RTL of fe69456. `flash_ctrl` 84.4%, `flash_spi` 87.9%, `mgmt_top` 88.3%, `link_crc32` 25% (its loop body counts as one line per bit). Left at zero in the management block: the flash time-out (it needs the flash busy for 4,000,000 status reads), the read-back of `FLASH_ADDRESS`, `FLASH_LENGTH`, `FLASH_EXPECT`, `FLASH_CONFIG` and `LOG_INDEX`, default branches, and the bodies of two functions that the refusal and read tests do run but Verilator counts as never reached |
 
 The reference model once disagreed with the command path on the order of P' and Q' writes in a read-modify-write and on marks for stripes in doubt. The model now follows the command specification on both, and the scenarios that failed on it pass.
 
