@@ -125,6 +125,19 @@ the data of every earlier ``HOST_OUT``. Drive out keeps its jobs in a 32-entry q
 can be searched by child, so a cancel takes a queued job out at once. Its frames cross to
 the drive stream's clock in a 16-beat FIFO.
 
+Events
+------
+
+Each of the five units (the four movers and the parity unit) writes its events into a
+two-entry FIFO of its own. A round-robin merge takes one event a cycle from these FIFOs,
+from the pending ``ECC_CORRECTED`` events and from ``FLUSH_DONE``, and writes it into the
+event FIFO to ``cmd_clk``. The ready that a unit sees and the valid that the merge sees
+both come from a FIFO's count, so no combinational path runs from one unit through the
+merge into another. We added these FIFOs after the first routed run, where such a path
+held ``buf_clk`` to 53 MHz. Every event now takes one more ``buf_clk`` cycle to reach the
+crossing. A unit counts as flushed only when its FIFO is empty as well, which keeps
+``FLUSH_DONE`` behind every cancelled event.
+
 Counters
 --------
 
@@ -252,18 +265,19 @@ testbench       checks
                 cycle the port takes one
 ==============  ======================================================================
 
-``make data-mutants`` plants 19 faults in copies of the sources, and each is caught by the
-check aimed at it: a duplicated SECDED column, the GF polynomial 0x11B, a fold that
-writes Q when it should not, grants out of order in the switch, a wrong frame index in
-``DWDATA`` tags, a completion that overtakes its data, a cancel event for a closed
-transfer, ``FLUSH_DONE`` ahead of its cancels, a queued drive out that a cancel misses,
-an ignored double-bit error, a corrected-error counter that never counts, an injection of
-one bit instead of two, beats dropped under back-pressure, a sender at half rate, a ready
-high in reset, the RAM attribute that keeps the banks in DP16KD, and three faults in the
-counters (a fold that drops the events of its own cycle, a clear that leaves the stored
-total in force, a read in the second fold cycle that misses the fold registers). A first
-fault for the RAM check (18-bit RAMs in the bank) turned out equivalent, because yosys
-still builds eight 2,048 x 9 RAMs from it.
+``make data-mutants`` plants 20 faults in copies of the sources, and each is caught by the
+check aimed at it: a duplicated SECDED column, the GF polynomial 0x11B, a fold that writes
+Q when it should not, grants out of order in the switch, a wrong frame index in ``DWDATA``
+tags, a completion that overtakes its data, a cancel event for a closed transfer,
+``FLUSH_DONE`` ahead of its cancels, a unit counted as flushed while its event FIFO still
+holds a cancel, a queued drive out that a cancel misses, an ignored double-bit error, a
+corrected-error counter that never counts, an injection of one bit instead of two, beats
+dropped under back-pressure, a sender at half rate, a ready high in reset, the RAM
+attribute that keeps the banks in DP16KD, and three faults in the counters (a fold that
+drops the events of its own cycle, a clear that leaves the stored total in force, a read
+in the second fold cycle that misses the fold registers). A first fault for the RAM check
+(18-bit RAMs in the bank) turned out equivalent, because yosys still builds eight
+2,048 x 9 RAMs from it.
 
 Not covered here: line coverage, the four-state Icarus run, the small-write rate at
 45,000 writes a second (only the lane time is measured), a reset of ``drive_rdata_rst``

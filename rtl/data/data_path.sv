@@ -173,7 +173,12 @@ module data_path (
   bank_op_t [7:0]       b_req_op;
   logic [7:0][63:0]     b_rsp_data;
 
+  localparam int UNITS = 5;
   localparam int SOURCES = 7;
+  logic [UNITS-1:0]              unit_idle;
+  logic [UNITS-1:0]              unit_ev_valid;
+  logic [UNITS-1:0]              unit_ev_ready;
+  dp_event_t [UNITS-1:0]         unit_event;
   logic [SOURCES-1:0]            src_valid;
   logic [SOURCES-1:0]            src_ready;
   dp_event_t [SOURCES-1:0]       src_event;
@@ -187,7 +192,7 @@ module data_path (
     .job_ready     (host_in_job_ready),
     .job           (jobs_head),
     .flush         (flushing),
-    .flushed       (unit_flushed[0]),
+    .flushed       (unit_idle[0]),
     .wdata_valid   (host_wdata_in_valid),
     .wdata_ready   (host_wdata_in_ready),
     .wdata         (host_wdata_in),
@@ -198,9 +203,9 @@ module data_path (
     .wr_ready      (a_req_ready[0]),
     .wr_op         (a_req_op[0]),
     .wr_ack        (a_ack_valid[0]),
-    .ev_valid      (src_valid[0]),
-    .ev_ready      (src_ready[0]),
-    .ev            (src_event[0]),
+    .ev_valid      (unit_ev_valid[0]),
+    .ev_ready      (unit_ev_ready[0]),
+    .ev            (unit_event[0]),
     .drop_unmatched(wdata_unmatched),
     .drop_bad      (wdata_bad)
   );
@@ -212,7 +217,7 @@ module data_path (
     .job_ready     (drive_in_job_ready),
     .job           (jobs_head),
     .flush         (flushing),
-    .flushed       (unit_flushed[1]),
+    .flushed       (unit_idle[1]),
     .rdata_clk     (drive_rdata_clk),
     .rdata_rst     (drive_rdata_rst),
     .rdata_valid   (drive_rdata_in_valid),
@@ -222,9 +227,9 @@ module data_path (
     .wr_ready      (a_req_ready[1]),
     .wr_op         (a_req_op[1]),
     .wr_ack        (a_ack_valid[1]),
-    .ev_valid      (src_valid[1]),
-    .ev_ready      (src_ready[1]),
-    .ev            (src_event[1]),
+    .ev_valid      (unit_ev_valid[1]),
+    .ev_ready      (unit_ev_ready[1]),
+    .ev            (unit_event[1]),
     .drop_unmatched(drdata_unmatched),
     .drop_bad      (drdata_bad)
   );
@@ -236,7 +241,7 @@ module data_path (
     .job_ready   (host_out_job_ready),
     .job         (host_out_job),
     .flush       (flushing),
-    .flushed     (unit_flushed[2]),
+    .flushed     (unit_idle[2]),
     .rsp_valid   (host_rsp_out_valid),
     .rsp_ready   (host_rsp_out_ready),
     .rsp         (host_rsp_out),
@@ -246,9 +251,9 @@ module data_path (
     .rd_rsp_valid(a_rsp_valid[2]),
     .rd_rsp_data (a_rsp_data[2]),
     .rd_rsp_error(a_rsp_error[2]),
-    .ev_valid    (src_valid[2]),
-    .ev_ready    (src_ready[2]),
-    .ev          (src_event[2])
+    .ev_valid    (unit_ev_valid[2]),
+    .ev_ready    (unit_ev_ready[2]),
+    .ev          (unit_event[2])
   );
 
   dp_drive_out u_drive_out (
@@ -259,7 +264,7 @@ module data_path (
     .job_cancel  (jobs_head.kind == JOB_DRIVE_OUT_CANCEL),
     .job         (drive_out_job),
     .flush       (flushing),
-    .flushed     (unit_flushed[3]),
+    .flushed     (unit_idle[3]),
     .wdata_clk   (drive_wdata_clk),
     .wdata_rst   (drive_wdata_rst),
     .wdata_valid (drive_wdata_out_valid),
@@ -271,9 +276,9 @@ module data_path (
     .rd_rsp_valid(a_rsp_valid[3]),
     .rd_rsp_data (a_rsp_data[3]),
     .rd_rsp_error(a_rsp_error[3]),
-    .ev_valid    (src_valid[3]),
-    .ev_ready    (src_ready[3]),
-    .ev          (src_event[3])
+    .ev_valid    (unit_ev_valid[3]),
+    .ev_ready    (unit_ev_ready[3]),
+    .ev          (unit_event[3])
   );
 
   dp_parity u_parity (
@@ -283,10 +288,10 @@ module data_path (
     .job_ready(parity_job_ready),
     .job      (parity_job),
     .flush    (flushing),
-    .flushed  (unit_flushed[4]),
-    .ev_valid (src_valid[4]),
-    .ev_ready (src_ready[4]),
-    .ev       (src_event[4]),
+    .flushed  (unit_idle[4]),
+    .ev_valid (unit_ev_valid[4]),
+    .ev_ready (unit_ev_ready[4]),
+    .ev       (unit_event[4]),
     .req_valid(b_req_valid),
     .req_ready(b_req_ready),
     .req_op   (b_req_op),
@@ -382,6 +387,31 @@ module data_path (
       assign bank_rsp_error[p][b] = rsp_error[p];
     end
   end
+
+  // Every unit hands its events to a two-entry FIFO whose ready and valid come from its
+  // count alone. The merge then never closes a path from one unit's state to another's.
+  logic [UNITS-1:0] slice_empty;
+
+  for (genvar u = 0; u < UNITS; u++) begin : g_slice
+    logic [1:0] level;
+
+    dp_fifo #(.WIDTH($bits(dp_event_t)), .DEPTH_LOG2(1)) u_slice (
+      .clk     (buf_clk),
+      .rst     (rst),
+      .wr_valid(unit_ev_valid[u]),
+      .wr_ready(unit_ev_ready[u]),
+      .wr_data (unit_event[u]),
+      .rd_valid(src_valid[u]),
+      .rd_ready(src_ready[u]),
+      .rd_data (src_event[u]),
+      .level   (level)
+    );
+
+    assign slice_empty[u] = level == 2'd0;
+  end
+
+  // A unit counts as flushed once its last cancelled event has left its slice.
+  assign unit_flushed = unit_idle & slice_empty;
 
   // Corrected errors are merged per bank until their event leaves, so a word read over
   // and over cannot flood the event FIFO. The registers keep the exact count.
