@@ -195,6 +195,15 @@ from the cycle its descriptor is given to the link until its completion has matc
 A member takes no further descriptor while it has 16 outstanding children. This limit
 is an assumed figure for the drive bridge, which does not yet state one.
 
+The drive TX chooses the next frame a cycle ahead from registered queue heads and takes
+it in the following cycle. The queue applies the pop one cycle after the take, from a
+register, and shows its head as not valid in that cycle, so a choice made from the old
+head is dropped and no descriptor is sent twice. A member whose head was taken in cycle
+``t`` can be chosen again from cycle ``t + 3``, which costs nothing because the descriptor
+keeps the port busy for ten cycles. A completion from the drive link is compared with the
+outstanding tables in the cycle after it arrives and can be taken from the cycle after
+that, so each completion frame holds ``drive_cpl_in`` for at least two cycles.
+
 The drive TX sends an ``ABORT`` before any descriptor. It then serves the first-child
 queues round robin over the members, except that after four first children in a row
 while an ordinary descriptor waits, it sends one ordinary descriptor. The ordinary
@@ -292,8 +301,11 @@ Drive link loss
 A loss is a ``drive_link_loss`` pulse or a change of ``drive_epoch`` that we did not ask
 for. Each queue engine then reports every child it held at that moment, queued or
 outstanding, as completed with status not ready, and the frames given but not yet on the
-wire are forgotten. The operations fail and complete as above. Completions of the old
-epoch that still arrive are dropped, because they match no outstanding child.
+wire are forgotten. A child taken in the cycle of the loss, or in the cycle before, has
+left its queue even though its pop is still pending. It is reported once, from the
+outstanding table if it was given and as aborted if it was dropped. The operations fail
+and complete as above. Completions of the old epoch that still arrive are dropped,
+because they match no outstanding child.
 
 No descriptor leaves again until a ``QREP`` names the epoch that was current before the
 loss. A second loss before that moves the awaited epoch on, since a report for a later

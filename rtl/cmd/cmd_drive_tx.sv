@@ -125,9 +125,9 @@ module cmd_drive_tx
   // ------------------------------------------------------------------------------------
   // arbiter
   // The next frame is chosen a cycle ahead, with a copy of its queue head, and taken in the
-  // cycle after, which keeps the queues' pop and table logic out of the choice. A choice
-  // made in the cycle its member's head left is stale and dropped, which costs nothing
-  // because a taken descriptor keeps the port busy for ten cycles.
+  // cycle after. A queue applies the pop a cycle after the take and shows no valid head
+  // in between, so a choice made from the old head fails its valid check and is dropped.
+  // That costs nothing because a taken descriptor keeps the port busy for ten cycles.
 
   logic [7:0] first_ok, norm_ok;
   logic [2:0] first_pointer, norm_pointer;
@@ -162,10 +162,6 @@ module cmd_drive_tx
   member_t      choice_member;
   queue_entry_t choice_entry;
 
-  // member whose head left in the last cycle, so that a choice made then is stale
-  logic    taken_valid;
-  member_t taken_member;
-
   // drop reports wait in a register for the completion merge
   logic       drop_q_valid;
   child_cpl_t drop_q;
@@ -180,8 +176,7 @@ module cmd_drive_tx
     pick_first     = choice == C_FIRST;
     pick_member    = choice_member;
     pick_entry     = choice_entry;
-    pick_valid     = (pick_first ? first_valid[pick_member] : norm_valid[pick_member]) &&
-                     !(taken_valid && taken_member == pick_member);
+    pick_valid     = pick_first ? first_valid[pick_member] : norm_valid[pick_member];
     pick_cancelled = cancelled[pick_entry.child] ||
                      (cancel_q_valid && cancel_q_child == pick_entry.child);
     take_abort = choice == C_ABORT && builder_free && !hold && abort_q_valid;
@@ -227,7 +222,6 @@ module cmd_drive_tx
   always_ff @(posedge clk) begin
     if (rst) begin
       choice        <= C_NONE;
-      taken_valid   <= 1'b0;
       first_pointer <= 3'd7;
       norm_pointer  <= 3'd7;
       streak        <= '0;
@@ -253,8 +247,6 @@ module cmd_drive_tx
         choice <= C_NONE;
       end
 
-      taken_valid  <= take_desc || take_drop;
-      taken_member <= pick_member;
       if (take_desc || take_drop) begin
         if (pick_first) begin
           first_pointer <= pick_member;

@@ -359,6 +359,7 @@ module cmd_path
   logic        rx_stale;
   logic [15:0] rx_word0;
   logic        dcpl_hold;
+  logic        dcpl_fresh;
   logic        dcpl_known;
   logic        dcpl_taken;
   logic        rx_take;
@@ -373,9 +374,11 @@ module cmd_path
     if (rst) begin
       rx_count   <= '0;
       dcpl_hold  <= 1'b0;
+      dcpl_fresh <= 1'b0;
       qrep_valid <= 1'b0;
     end else begin
       qrep_valid <= 1'b0;
+      dcpl_fresh <= 1'b0;
       if (rx_take) begin
         if (drive_cpl_in.eof) rx_count <= '0;
         else if (rx_index != 3'd7) rx_count <= rx_index + 3'd1;
@@ -387,6 +390,7 @@ module cmd_path
       end
       if (rx_end && !rx_stale && rx_type == FT_DCPL && rx_index == 3'd3) begin
         dcpl_hold      <= 1'b1;
+        dcpl_fresh     <= 1'b1;
         dcpl.child     <= rx_word0[7:0];
         dcpl.gen       <= rx_word0[14:8];
         dcpl.aborted   <= rx_word0[15];
@@ -396,7 +400,7 @@ module cmd_path
         qrep_valid <= 1'b1;
         qrep_epoch <= drive_cpl_in.data[2:0];
       end
-      if (dcpl_hold && (dcpl_taken || !dcpl_known)) dcpl_hold <= 1'b0;
+      if (dcpl_hold && !dcpl_fresh && (dcpl_taken || !dcpl_known)) dcpl_hold <= 1'b0;
     end
   end
 
@@ -440,7 +444,7 @@ module cmd_path
       merge_valid             = 1'b1;
       merge                   = fail[fail_member];
       fail_ready[fail_member] = merge_ready;
-    end else if (dcpl_hold && dcpl_known) begin
+    end else if (dcpl_hold && !dcpl_fresh && dcpl_known) begin
       merge_valid = 1'b1;
       dcpl_taken  = merge_ready;
       dcpl_take   = merge_ready ? dcpl_match : '0;
@@ -461,7 +465,7 @@ module cmd_path
   logic                          err_dropped;
   logic                          stale_dcpl;
 
-  assign stale_dcpl = dcpl_hold && !dcpl_known;
+  assign stale_dcpl = dcpl_hold && !dcpl_fresh && !dcpl_known;
 
   always_comb begin
     count_event = '0;

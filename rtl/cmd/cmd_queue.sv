@@ -2,8 +2,9 @@
 // Descriptors wait in order in one of two queues, the first children of their parents in
 // a queue of their own. A child given to the link enters the table of outstanding
 // children, which holds at most OUTSTANDING, and leaves it when its completion matches.
-// On a drive link loss every child queued or outstanding at that moment is reported
-// failed, one a cycle, while children queued later stay.
+// A pop from the drive TX is applied a cycle late from a register, and the head reads
+// as not valid until then. On a drive link loss every child queued or outstanding at that
+// moment is reported failed, one a cycle, while children queued later stay.
 module cmd_queue
   import hba_pkg::*;
   import cmd_pkg::*;
@@ -46,6 +47,7 @@ module cmd_queue
   logic [7:0]   first_level;
   logic [9:0]   norm_level;
   logic         flush_first_pop, flush_norm_pop;
+  logic         first_pop_q, norm_pop_q;
 
   // Pushes never find a queue full: every queued child holds one of the 256 child
   // entries, and each queue has room for more than its share.
@@ -57,30 +59,32 @@ module cmd_queue
   cmd_fifo #(.WIDTH($bits(queue_entry_t)), .DEPTH_LOG2(6)) u_first (
     .clk(clk), .rst(rst),
     .in_valid(push_valid && push_first), .in_ready(first_in_ready), .in_data(push_entry),
-    .out_valid(first_out_valid), .out_ready(first_pop || flush_first_pop), .out_data(first_head),
+    .out_valid(first_out_valid), .out_ready(first_pop_q || flush_first_pop), .out_data(first_head),
     .level(first_level));
 
   cmd_fifo #(.WIDTH($bits(queue_entry_t)), .DEPTH_LOG2(8)) u_norm (
     .clk(clk), .rst(rst),
     .in_valid(push_valid && !push_first), .in_ready(norm_in_ready), .in_data(push_entry),
-    .out_valid(norm_out_valid), .out_ready(norm_pop || flush_norm_pop), .out_data(norm_head),
+    .out_valid(norm_out_valid), .out_ready(norm_pop_q || flush_norm_pop), .out_data(norm_head),
     .level(norm_level));
 
   // outstanding children
   logic [OUTSTANDING-1:0]             table_valid;
   child_ref_t [OUTSTANDING-1:0]       table_child;
-  logic [OUTSTANDING-1:0]             match;
+  logic [OUTSTANDING-1:0]             match, match_q;
   logic [SLOT_LOG-1:0]                match_index, free_index;
 
+  // The completion is compared a cycle before it can be taken, so cpl must hold for a
+  // cycle first. A slot given in that cycle was free before, so it cannot match late.
   always_comb begin
     for (int i = 0; i < OUTSTANDING; i++)
       match[i] = table_valid[i] && table_child[i].child == cpl.child && table_child[i].gen == cpl.gen;
     match_index = '0;
-    for (int i = OUTSTANDING - 1; i >= 0; i--) if (match[i]) match_index = SLOT_LOG'(i);
+    for (int i = OUTSTANDING - 1; i >= 0; i--) if (match_q[i]) match_index = SLOT_LOG'(i);
     free_index = '0;
     for (int i = OUTSTANDING - 1; i >= 0; i--) if (!table_valid[i]) free_index = SLOT_LOG'(i);
   end
-  assign cpl_match = |match;
+  assign cpl_match = |match_q;
 
   // flush after a loss
   logic [OUTSTANDING-1:0] flush_table;
@@ -105,12 +109,12 @@ module cmd_queue
       fail_valid = 1'b1;
       fail.child = table_child[flush_index].child;
       fail.gen   = table_child[flush_index].gen;
-    end else if (flush_first_left != '0 && first_out_valid) begin
+    end else if (flush_first_left != '0 && first_out_valid && !first_pop_q) begin
       fail_valid      = 1'b1;
       fail.child      = first_head.child;
       fail.gen        = first_head.gen;
       flush_first_pop = fail_ready;
-    end else if (flush_norm_left != '0 && norm_out_valid) begin
+    end else if (flush_norm_left != '0 && norm_out_valid && !norm_pop_q) begin
       fail_valid     = 1'b1;
       fail.child     = norm_head.child;
       fail.gen       = norm_head.gen;
@@ -120,8 +124,19 @@ module cmd_queue
 
   logic flushing;
   assign flushing    = flush_first_left != '0 || flush_norm_left != '0;
-  assign first_valid = first_out_valid && !flushing;
-  assign norm_valid  = norm_out_valid && !flushing;
+  assign first_valid = first_out_valid && !flushing && !first_pop_q;
+  assign norm_valid  = norm_out_valid && !flushing && !norm_pop_q;
+
+  // Queue levels at a loss leave out a child popped in this cycle or the last one. The
+  // three pops of a queue exclude each other, and the one from the take only selects
+  // between levels computed from registers, which keeps the take off the adders.
+  logic [7:0] first_level_less;
+  logic [9:0] norm_level_less;
+  logic       first_leaving, norm_leaving;
+  assign first_level_less = first_level - 8'd1;
+  assign norm_level_less  = norm_level - 10'd1;
+  assign first_leaving    = first_pop || first_pop_q || flush_first_pop;
+  assign norm_leaving     = norm_pop || norm_pop_q || flush_norm_pop;
 
   // next state of the table, which the flush snapshot and its stale bits follow
   logic [OUTSTANDING-1:0] table_next;
@@ -134,13 +149,19 @@ module cmd_queue
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      first_pop_q      <= 1'b0;
+      norm_pop_q       <= 1'b0;
+      match_q          <= '0;
       room             <= 1'b0;
       table_valid      <= '0;
       flush_table      <= '0;
       flush_first_left <= '0;
       flush_norm_left  <= '0;
     end else begin
+      first_pop_q <= first_pop;
+      norm_pop_q  <= norm_pop;
       table_valid <= table_next;
+      match_q     <= match & table_next;
       // Room lags the table by a cycle, which is safe because a given descriptor keeps the
       // port busy for ten cycles.
       room        <= table_valid != '1;
@@ -148,11 +169,10 @@ module cmd_queue
       if (flush_first_pop) flush_first_left <= flush_first_left - 8'd1;
       if (flush_norm_pop)  flush_norm_left  <= flush_norm_left - 10'd1;
       if (loss) begin
-        // a child given in this very cycle went out in the old epoch too, and a child
-        // leaving the queue in this very cycle is not counted
+        // a child given in this very cycle went out in the old epoch too
         flush_table      <= table_next;
-        flush_first_left <= first_level - {7'b0, first_pop || flush_first_pop};
-        flush_norm_left  <= norm_level - {9'b0, norm_pop || flush_norm_pop};
+        flush_first_left <= first_leaving ? first_level_less : first_level;
+        flush_norm_left  <= norm_leaving ? norm_level_less : norm_level;
       end else begin
         flush_table <= flush_table & table_next;
       end
