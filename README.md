@@ -37,12 +37,12 @@ rate runs and the bitstream.
 
 ## Status
 
-Test and synthesis figures below come from `.ci/run` on a clean clone of commit fe8381d,
-which passed in 1,073 s of wall time (18 minutes). The full top-level set and the
-four-state run were run by hand on the RTL of fe69456, which fe8381d does not change. The
-place-and-route figures come from runs/2026-12-21-first-routed-run.md, whose netlist sits
-between commits f32cd71 and de02f38, and the out-of-context figures from the run record of
-each unit.
+Test and synthesis figures below come from `.ci/run` on a clean clone of commit b7b73b4,
+which passed in 1,095 s of wall time (18 minutes). The full top-level set was run by hand on
+b7b73b4, and the four-state run and the coverage run on the RTL of fe69456, two commits
+earlier. The place-and-route figures come from runs/2026-12-21-first-routed-run.md, whose
+netlist sits between commits f32cd71 and de02f38, and the out-of-context figures from the
+run record of each unit.
 
 | item | target | state |
 |---|---|---|
@@ -54,10 +54,10 @@ each unit.
 | command to first descriptor | 2 µs | 880 ns worst over lone full-stripe writes, 926 ns over bursts (`core_burst_latency`) |
 | full-stripe host payload rate | 276 MB/s | 248.7 MB/s of writes and 277.0 MB/s of reads over an 8-stripe sample with start-up (`core_rate_sample`); the full-length runs were not made |
 | four-state run (Icarus) | no unknown control output after reset | pass: 32,000 samples of the 48 output pins, none unknown |
-| LUTs | about 55,000 (plan 55,100) | 52,364 LUT4 + 2,665 carry + 736 LUT RAM after synthesis; 67,088 of 83,640 LUT sites (80%) in the first routed run, on a netlist before the data path's cut |
+| LUTs | about 55,000 (plan 55,100) | 52,191 LUT4 + 2,738 carry + 771 LUT RAM after synthesis; 67,088 of 83,640 LUT sites (80%) in the first routed run, on a netlist before the data path's cut |
 | block RAMs | 132 (plan) | 123 DP16KD |
 | place and route, every clock met | met on the committed seed and one other | routed once with `--timing-allow-fail`, seed 1: host_rx 97.7, host_tx 111.9, drive_rx 123.0, drive_tx 116.9 of 150 MHz, buf 53.0 of 100, cmd 49.6 of 75, mgmt 89.5 of 50 MHz; no hold violation reported |
-| out of context, a third above each clock | lock 100 MHz, crossbar and lane 133 MHz, link 200 MHz, command path 100 MHz | lock 128/116, bank 171, switch and lane 140/142, link rx 168/164 and tx 179/182, command path 54/56 MHz |
+| out of context, a third above each clock | lock 100 MHz, crossbar and lane 133 MHz, link 200 MHz, command path 100 MHz | lock 128/116, bank 171, switch and lane 140/142, link rx 168/164 and tx 179/182, command path 59/57 MHz |
 | line coverage of rtl/ over the core scenarios | 90% | 94.8% of 1,667 lines from 43 scenarios, all passing (`make tb-coverage` on the RTL of fe69456) |
 | short top-level regression in CI | pass | 21 passed, 0 failed |
 | clock crossings, structural | every crossing through a synchronizer | 202 crossings, 0 violations |
@@ -73,11 +73,16 @@ Every missed target, failing test and unbuilt part, with its reason.
    reset, which feeds combinational logic across its whole unit from one flip-flop because
    every port holds its ready low in reset. The buf_clk path runs through 26 levels from the
    drive-out mover's queue head into the parity queue, and the cmd_clk path through the drive
-   TX take into a queue engine. A reset fan-out tree and a register between the movers and
-   the parity queue are the next fixes. Only seed 1 was run, and only with `--timing-allow-fail`.
-2. The command path reaches 54 to 56 MHz out of context against its 100 MHz goal, below
-   the 75 MHz clock itself. Its worst paths are now the drive TX take into a queue engine
-   and a completion through the outstanding match (runs/2026-12-20-cmd-ooc.md).
+   TX take into a queue engine. Both of those paths were cut after the run (event FIFOs in
+   front of the data path's merge, a registered pop in the queue engines), and their routed
+   effect is not measured. A reset fan-out tree is the next fix. Only seed 1 was run, with
+   `--timing-allow-fail`. A second run on the netlist of fe69456, at 77% of the LUT sites,
+   stalled in router1 with 136,790 arcs unrouted after 47 minutes, so routing at this fill
+   depends on the placement.
+2. The command path reaches 57 to 59 MHz out of context against its 100 MHz goal, below
+   the 75 MHz clock itself. Its worst paths are now in the front end: the rotation's
+   modulo 3, 5 and 7 built as carry chains, and the capacity table after a register write
+   (runs/2026-12-20-cmd-ooc.md).
 3. The link unit reaches 164 to 182 MHz out of context against its 200 MHz goal. Two of the
    worst paths are block RAM outputs without their output register, which yosys does not
    use. A RAM wrapper with the DP16KD output register would bring transmit to about 190 MHz
@@ -112,12 +117,16 @@ Every missed target, failing test and unbuilt part, with its reason.
    quad read, so a real flash may drive them for a few nanoseconds more. The flash model
    releases at once, so this is not checked. A chip-select gap cut from three cycles to one
    cannot be seen at the top level either.
-15. A write that was never queued now counts as failed for its stripe's in-doubt mark, a
+15. The command unit test does not catch two faults planted by hand in the queue engines'
+   pending-pop bookkeeping (the head left valid while its pop is pending, and a pending pop
+   counted at a loss). Both need cases the test lacks, two drops on one member close
+   together and a loss in the cycle after a take.
+16. A write that was never queued now counts as failed for its stripe's in-doubt mark, a
    fault found by reading the tree manager. No test reaches that case, which needs an old
    P read to fail after D' has landed.
-16. The top-level check of one NAK per loss did not catch a planted receiver that NAKs
+17. The top-level check of one NAK per loss did not catch a planted receiver that NAKs
    every out-of-order frame, because the transmitter folds repeated NAK requests into
    one. The link unit test and the link replay model do catch it.
-17. The protocol-model counterexample `link_window_half` has no test. It needs a replay
+18. The protocol-model counterexample `link_window_half` has no test. It needs a replay
    window of at least half the sequence space, and the link allows at most 511
    unacknowledged frames of its 1,024 sequence numbers, so the case cannot arise.

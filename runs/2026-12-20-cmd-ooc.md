@@ -206,3 +206,28 @@ loaded field by field rather than whole. The tree manager is still about 1.6 tim
 estimate of 5,500 LUTs, and the 32-entry in-doubt table still compares all its keys in
 one cycle. Hold was not checked, the ports carry no timing out of context, and the lock
 manager is not part of this run.
+
+## Run 9: registered pop
+
+The queue engines now apply the drive TX's pop a cycle late from a register, with the
+head reading not valid while the pop is pending and the loss accounting leaving a pending
+pop out of the queue count, and the sixteen-entry completion match goes through a register
+before the completion is taken. The seeds ran one after the other.
+
+| run | LUT4 | FF | DP16KD | seed 1 | seed 2 |
+|---|---|---|---|---|---|
+| 8 | 21,336 | 10,424 | 37 | 54.29 MHz | 55.73 MHz |
+| 9 | 21,378 | 10,565 | 37 | 59.13 MHz | 56.66 MHz |
+
+```
+seed 1: u_front.u_rotation.sum_members -> u_front.u_rotation.rotation   16.91 ns (6.56 logic, 10.35 routing)
+seed 2: u_front.reg_addr -> u_front.capacity                            17.65 ns (4.06 logic, 13.59 routing)
+```
+
+The queue engines are off the worst paths, which are now in the front end. The rotation's
+modulo 3, 5 and 7 are built as carry chains and would fit a small lookup table. The unit
+test passed 18 tests with 5,924 checks and the same stage latencies, every one of the 46
+planted faults was caught, and `tb-smoke` passed 21 of 21. Two faults planted by hand in
+the new bookkeeping, a head left valid while its pop is pending and a pending pop counted
+at a loss, were not caught by the unit test, which lacks two drops on one member close
+together and a loss in the cycle after a take. They are not in the plant table.

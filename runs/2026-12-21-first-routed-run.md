@@ -106,6 +106,25 @@ the drive TX take into a queue engine's FIFO, the same path that limits the comm
 out of context at 54 to 56 MHz. The drive_rx path is the lane checker's hunt, which the
 link record names as the next receive path.
 
+## Second run, on the netlist of fe69456
+
+We then ran `make pnr SEED=1 NEXTPNR_EXTRA=--timing-allow-fail` on a clean clone of
+fe69456, which adds the data path's cut and the command path's last fixes. This netlist
+fills only 77% of the LUT sites (64,452), yet its placement routed far worse. router1 still
+had 136,790 of about 280,000 arcs unrouted after 47 minutes, with each batch of 1,000
+iterations taking two minutes and the count no longer falling, and the run was left
+unfinished when the work stopped.
+
+| netlist | LUT sites | placement estimate, cmd_clk / buf_clk (MHz) | arcs left after 47 min of router1 |
+|---|---|---|---|
+| working tree (this record) | 80% | 37.2 / 39.3 | 54,628, routed after 87 min |
+| fe69456 | 77% | 29.3 / 52.2 | 136,790, not routed |
+
+So routability at this fill is marginal and depends on the placement, not only on the
+count of LUTs. The routed congestion sat in the command tree, the banks and the port-B
+switch, and the next runs should try more than one seed side by side before any figure is
+trusted.
+
 ## Not checked
 
 Only seed 1 was run, and only with `--timing-allow-fail`. The routed crossing bounds of
