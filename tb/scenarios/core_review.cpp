@@ -33,6 +33,24 @@ bool landed(CoreBench& bench, const Place& place) {
 // held at the host bridge, so A ends with that data still due and frees its slots. The
 // data then arrives for the free slot, or (reuse) after write B has taken the slot and
 // while B's own data for it is held too. The data path must drop it by its generation.
+// holds the host data of the second chunk of a two-chunk write until D1' has landed
+unsigned hold_second_chunk(Env& env, CoreBench& bench, uint16_t failing, const Place& d1) {
+  unsigned second = bench.host().hold_write_data(
+      [failing](uint16_t cid, unsigned block, uint32_t) { return cid == failing && block == 1; });
+  env.wait_until([&] { return landed(bench, d1) && bench.host().write_data_hold(second).taken; }, 300000,
+                 "D1' landed with D2' held at the host");
+  env.wait_ns(3000);
+  return second;
+}
+
+// the next write of a stripe in doubt rebuilds P and Q and clears the mark
+void rebuild_and_check(Env& env, CoreBench& bench, uint64_t stripe) {
+  bench.write(env, 1, stripe * 6 + 4, 1);
+  bench.wait_done(env, 400000, "the stripe's next write");
+  bench.check_stripe(env, 1, stripe);
+  env.check(bench.read_register(env, reg::kCmdDoubt) == 0, "the mark is gone after the rebuilding write");
+}
+
 void late_data_run(Env& env, bool reuse) {
   CoreBench& bench = CoreBench::get();
   if (!bench.start(env) || !standard_volumes(env, bench)) return;
@@ -241,11 +259,7 @@ RegisterScenario doubt_double_bit(Scenario{
       bench.fail_next_write(stripe, Status::write_fault);
       uint16_t failing = bench.write(env, 1, stripe * 6 + 1, 2);
       bench.expect_status(failing, Status::write_fault);
-      unsigned second = bench.host().hold_write_data(
-          [failing](uint16_t cid, unsigned block, uint32_t) { return cid == failing && block == 1; });
-      env.wait_until([&] { return landed(bench, d1) && bench.host().write_data_hold(second).taken; }, 300000,
-                     "D1' landed with D2' held at the host");
-      env.wait_ns(3000);
+      unsigned second = hold_second_chunk(env, bench, failing, d1);
       env.check(bench.status_of(failing) == 0xFFFF, "the write is still open after D1' completed");
 
       // bits 3 and 5 of the next word written into the bank of D2's slot
@@ -259,10 +273,7 @@ RegisterScenario doubt_double_bit(Scenario{
                 "bank " + std::to_string(bank) + " counted the double-bit error");
       env.check(bench.read_register(env, reg::kCmdDoubt) >= 1, "the stripe is in doubt");
 
-      bench.write(env, 1, stripe * 6 + 4, 1);
-      bench.wait_done(env, 400000, "the stripe's next write");
-      bench.check_stripe(env, 1, stripe);
-      env.check(bench.read_register(env, reg::kCmdDoubt) == 0, "the mark is gone after the rebuilding write");
+      rebuild_and_check(env, bench, stripe);
       bench.finish(env);
     }});
 
@@ -278,11 +289,7 @@ RegisterScenario doubt_host_loss(Scenario{
       Place d1 = data_place(g, stripe, 1);
 
       uint16_t failing = bench.write(env, 1, stripe * 6 + 1, 2);
-      unsigned second = bench.host().hold_write_data(
-          [failing](uint16_t cid, unsigned block, uint32_t) { return cid == failing && block == 1; });
-      env.wait_until([&] { return landed(bench, d1) && bench.host().write_data_hold(second).taken; }, 300000,
-                     "D1' landed with D2' held at the host");
-      env.wait_ns(3000);
+      hold_second_chunk(env, bench, failing, d1);
 
       env.set_bridge_clock(Link::host, false);
       env.wait_ns(5000);
@@ -293,10 +300,7 @@ RegisterScenario doubt_host_loss(Scenario{
       env.wait_until([&] { return bench.drive().open_children() == 0; }, 200000, "the write's children ended");
       env.check(bench.read_register(env, reg::kCmdDoubt) >= 1, "the stripe is in doubt");
 
-      bench.write(env, 1, stripe * 6 + 4, 1);
-      bench.wait_done(env, 400000, "the stripe's next write");
-      bench.check_stripe(env, 1, stripe);
-      env.check(bench.read_register(env, reg::kCmdDoubt) == 0, "the mark is gone after the rebuilding write");
+      rebuild_and_check(env, bench, stripe);
       bench.finish(env);
     }});
 
