@@ -69,8 +69,10 @@ Registers
 ---------
 
 The unit answers addresses 0x0200 to 0x03FF itself. A read of a word that does not exist
-in 0x0300 to 0x03FF is answered with the error bit. Counters are 32 bits wide, wrap
-around, and are cleared by a write of any value.
+in 0x0300 to 0x03FF is answered with the error bit. A write to a read-only word
+(``CAP_LOW``, ``CAP_HIGH``, ``OPEN`` and word 0x1C of a virtual drive, ``STATUS``,
+``OCCUPANCY`` and ``OUTSTANDING``) changes nothing and is answered without the error bit.
+Counters are 32 bits wide, wrap around, and are cleared by a write of any value.
 
 Virtual drive ``v`` (namespace ``v + 1``) has eight words from ``0x0200 + 32v``.
 
@@ -117,7 +119,9 @@ offset  register           content
 0x324   ``DOUBT_FULL``     bit ``v`` set when virtual drive ``v`` is treated as in doubt
                            because the table was full; a write clears the bits that are set
                            in the written value
-0x328   ``STALE``          completions, events and wire pulses that matched nothing
+0x328   ``STALE``          completions, events and wire pulses that matched nothing, the
+                           data path events ignored after a reset of cmd_clk until
+                           ``FLUSH_DONE`` included
 0x32C   ``CORRECTED``      single-bit errors reported by the data path
 0x330   ``ABORTS``         ``ABORT`` frames given to the link
 0x334   ``DRIVE_LOSSES``   drive epoch changes that we did not request
@@ -145,6 +149,9 @@ code  event                info
 0x06  host link loss       bits 2:0 host epoch
 0x07  bad frame            bits 3:0 frame type
 ====  ===================  ==================================================
+
+Only bad frames on the host input are logged. Those on the drive input are counted in
+``BAD_FRAMES`` alone.
 
 Resets
 ------

@@ -92,7 +92,8 @@ offset     name                  access  content
 0x08C      ``DRDATA_MALFORMED``  RC      malformed frames on ``drive_rdata_in``
 =========  ====================  ======  ===============================================
 
-RC counters are 32 bits, stop at 0xFFFFFFFF, and are cleared by a write of any value.
+A write to ``STATUS`` changes nothing and is answered without the error bit. RC counters
+are 32 bits, stop at 0xFFFFFFFF, and are cleared by a write of any value.
 A read counts every event up to the cycle before the request is taken, and the events of
 a clearing write's own cycle are dropped.
 Every read of a buffer word counts, on either bank port, so a bad word read twice counts
@@ -136,8 +137,8 @@ port                     in and after a reset of its logic
 =======================  ===================================================================
 
 A reset of ``buf_clk`` alone gives the command path no event for the transfers it had
-open, so the command path must learn of it from the reset controller and treat every open
-transfer as lost (a ``FLUSH`` is not needed afterwards). A reset of ``cmd_clk`` alone
+open, so the core resets ``cmd_clk`` with it, and every open transfer is lost with the
+command path's own state (a ``FLUSH`` is not needed afterwards). A reset of ``cmd_clk`` alone
 leaves the data path running, with its events for the lost jobs dropped in the crossing,
 and the command path should then send a ``FLUSH`` and ignore every event up to
 ``FLUSH_DONE``.

@@ -127,11 +127,12 @@ offset  register            type  bits    content
 0x4C    ``FLASH_LENGTH``    RW    23:0    bytes to verify, at least 1
 0x50    ``FLASH_EXPECT``    RW    31:0    CRC that a verify must match
 0x54    ``FLASH_CRC``       RO    31:0    CRC of the last verify
-0x58    ``FLASH_RESULT``    RO    23:0    JEDEC identity, or the last status register read in
-                                          bits 7:0
+0x58    ``FLASH_RESULT``    RO    23:0    JEDEC identity with the first byte received in
+                                          bits 23:16 (0xEF4018 for a W25Q128JV), or the
+                                          last status register read in bits 7:0
 0x5C    ``FLASH_INDEX``     RW    5:0     page buffer word for ``FLASH_DATA``
 0x60    ``FLASH_DATA``      RW    31:0    page buffer word at ``FLASH_INDEX``, which then moves
-                                          on by one. Byte ``k`` of the page is bits
+                                          on by one modulo 64. Byte ``k`` of the page is bits
                                           ``[8(k%4)+7:8(k%4)]`` of word ``k/4``. Refused while a
                                           flash command runs.
 0x64    ``FLASH_CONFIG``    RW    0       read with the quad output command (the flash's quad
@@ -142,11 +143,14 @@ offset  register            type  bits    content
                                           while a flash command or reload runs, is refused.
                                           The answer to a reload that is taken may be lost
                                           (Requests that meet, Flash commands and reload).
+                                          Reads as zero.
 ======  ==================  ====  ======  ====================================================
 
 A write to ``RESET`` that resets mgmt itself is never answered, so the register bridge
 ends it with ``error`` set. After the reset every register but ``SIDEBAND`` and
-``FAULT_LED`` is back at zero and the log is empty.
+``FAULT_LED`` is back at zero and the log is empty. The page buffer behind
+``FLASH_DATA`` is not cleared by a mgmt reset and keeps its contents, which are undefined
+after power-up.
 
 Flash commands
 ~~~~~~~~~~~~~~

@@ -199,5 +199,9 @@ a new drive epoch and old children        No descriptor of the new epoch leaves 
                                           QREP for the old one, so an old write never lands
                                           after a new write to its stripe.
 a child tag used again                    Only after its DCPL has arrived, and with the next
-                                          generation.
+                                          generation. A child dropped at a drive epoch
+                                          change, or lost in a cmd_clk reset, needs no DCPL.
+                                          Its tag may be used again, with any generation, in
+                                          a descriptor that leaves after the QREP of its
+                                          epoch.
 ========================================  ====================================================

@@ -393,10 +393,5 @@ doubt until the flag is cleared by a register write.
 Limitations
 -----------
 
-A reset of buf_clk alone is not handled yet. The data path's events of the lost
-transfers never come, so the operations that waited for them stay open. The core needs
-to tell the command path of that reset, which will then fail every operation as on a
-cmd_clk reset.
-
 A child that completes with an error does not make the rest of its command stop early.
 The command's later stripe operations that already exist run to their end.

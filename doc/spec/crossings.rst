@@ -17,7 +17,9 @@ cdc_handshake  an occasional      The word is held in a source register from req
                                   sync_bit, and the destination copies the held word when
                                   it sees the request.
 pulse_sync     a one-cycle pulse  A source toggle crosses through sync_bit and is compared
-                                  with its previous value.
+                                  with its previous value. Source pulses must be at least
+                                  three destination cycles apart, because two toggles
+                                  between samples cancel.
 sync_bit       a level            Two (or more) flip-flops.
 reset_sync     a reset            Asserted asynchronously, released through three
                                   flip-flops. The third is copied once for each load.

@@ -75,7 +75,8 @@ word   bits     field
 =====  =======  ====================================================
 0      7:0      NVMe opcode: ``0x01`` write, ``0x02`` read
 0      10:8     member (drive link member 0 to 7)
-0      11       FUA
+0      11       FUA, set in every child of a command that has it, the
+                reads of a read-modify-write included
 0      12       first child of its parent
 0      23:16    child tag
 0      30:24    child generation

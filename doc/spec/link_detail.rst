@@ -176,9 +176,10 @@ Where acknowledges and credits count   From every good header of the current epo
                                        duplicates, out-of-order frames and ``ACK`` frames
                                        included. The NAK bit is honoured in any header and
                                        sent only in ``ACK`` frames.
-Stale credit limit                     A limit 32 or more behind the one held (modulo 64)
-                                       is stale and ignored. It can come from a far end
-                                       that replays old headers unchanged.
+Stale credit limit                     A limit 0 to 31 ahead of the one held (modulo 64)
+                                       is taken, and one 1 to 32 behind is stale and
+                                       ignored. A stale limit can come from a far end that
+                                       replays old headers unchanged.
 Credit rotation                        A header carries the first class, from a rotating
                                        pointer, whose limit has changed since it was last
                                        sent, or else the pointer's class.

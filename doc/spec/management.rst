@@ -50,8 +50,9 @@ is 50,000 mgmt_clk cycles or 1 ms, and every hold is 100 ticks that start on a t
 * A member's present pin is debounced. A new level is taken on the tenth tick in a row
   that finds it, 9 to 10 ms after the pin settles, and ``PRESENT`` shows the level taken.
 * PERST# of a member is released 100 ticks after the member is taken as present, unless
-  software holds it through ``SIDEBAND``. It is asserted in the cycle after the member is
-  taken as absent, and a member not present is always held in PERST#.
+  software holds it through ``SIDEBAND``. A hold cleared after those 100 ticks releases
+  PERST# at once. It is asserted in the cycle after the member is taken as absent, and a
+  member not present is always held in PERST#.
 
 For example, a member present at power-up leaves PERST# at 110 ms, 10 ms after the
 bridges. A member plugged in later, whose pin bounces for 5 ms, leaves PERST# 109 to

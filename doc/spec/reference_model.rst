@@ -264,8 +264,6 @@ Readings of the specification
 These points are not settled by the specification. The model follows the reading given
 here, and each can be changed in one place if the specification decides otherwise.
 
-* Every child carries the parent's FUA bit, the reads of a read-modify-write included
-  (``PlanOptions::fua_on_prereads``).
 * A payload word equal to the idle word makes a frame bad, as the link specification
   says. Host data or a computed P or Q with that word at a word boundary could then never
   cross the link. Scenarios must keep it out of their data.
