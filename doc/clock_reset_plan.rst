@@ -160,7 +160,9 @@ clock has stopped stays in reset until the clock returns.
 Note that a loss of core_pll lock does not reset the link domains. It stops their divided
 clocks through the start-up sequencers, which run on mgmt_clk, and resets the core
 domains. The link cores then see their cmd_clk side reset, and each learns the link's
-epoch again from its transmitter.
+epoch again from its transmitter. When tx_pll loses lock as well, the transmitters are
+reset too and have no epoch. The link cores keep theirs through the cmd reset, so each
+counts the loss of a link that was up and moves it to the next epoch.
 
 Synchronizers and copies
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -215,8 +217,9 @@ mgmt[2]          management block
 mgmt[3]          ``RESET`` in-reset bit
 ===============  ===========================================================================
 
-Five more synchronizers take a reset of their own. The table of stripes in doubt has a
-cmd_clk synchronizer on the board reset alone (``u_board_cmd``), so a cmd reset keeps it.
+Five more synchronizers take a reset of their own. The table of stripes in doubt and the
+epoch registers of the two link cores have a cmd_clk synchronizer on the board reset
+alone (``u_board_cmd``, one copy for each), so a cmd reset keeps them.
 The register reset hold in ``reset_ctrl`` is reset by the board reset or a loss of
 core_pll lock, and each of the three start-up sequencers is reset by its own request.
 

@@ -68,6 +68,7 @@ port                  dir  width             clock           meaning
 ``src2_*``                                                   as ``src0_*``, source 2 (lowest priority)
 ``core_clk``          in   1                                 control clock (``cmd_clk``)
 ``core_rst``          in   1                 ``core_clk``
+``core_board_rst``    in   1                 ``core_clk``    board reset, which alone clears the epoch
 ``link_up``           out  1                 ``core_clk``    the link is ``UP``
 ``epoch``             out  ``epoch_t``       ``core_clk``    current link epoch
 ``loss``              out  1                 ``core_clk``    one-cycle pulse for every link loss
@@ -186,11 +187,13 @@ reset           effect
 ``tx_rst``      The transmitter forgets its replay buffer, sequence numbers and credits.
                 It is a link loss under the same condition as ``rx_rst``. Frames in the
                 source FIFOs are lost.
-``core_rst``    The unit learns the epoch again from the transmit side, so the link itself
-                stays up. ``LOSSES`` restarts at zero, and the other counters are copied
-                again from the link clocks within about 2 µs. Frames crossing to or from
-                sink A or a source in ``core_clk`` are lost whole, and the core is
-                expected to request ``epoch_advance`` afterwards.
+``core_rst``    The unit keeps its epoch and learns it again from the transmit side, so the
+                link itself stays up. ``LOSSES`` restarts at zero, and the other counters
+                are copied again from the link clocks within about 2 µs. Frames crossing to
+                or from sink A or a source in ``core_clk`` are lost whole, and the core is
+                expected to request ``epoch_advance`` afterwards. When ``tx_rst`` comes
+                with ``core_rst`` after the link was ``UP``, it is a link loss as for
+                ``tx_rst`` alone.
 source or sink  Only that crossing is reset. A frame cut by the reset is never delivered
 reset           or sent in part. Frames for a sink in reset are dropped and counted.
 ==============  ===========================================================================

@@ -160,3 +160,8 @@ lost when training fails or the forwarded clock stops. On loss both ends flush t
 replay buffers and credits, restart sequence numbers, and move to the next epoch
 (modulo 8). The core also moves both links to a new epoch after a reset of cmd_clk or
 buf_clk alone.
+
+The initiator keeps each link's epoch, and whether the link has been ``UP`` in it,
+through every reset except the board reset. A reset of a transmit domain after the link
+was ``UP`` is a loss even when cmd_clk is reset with it, as on a loss of PLL lock, so the
+link moves to the next epoch and the bridge restarts its sequence numbers with ours.

@@ -225,8 +225,14 @@ The transmit domain gets the epoch from the core through a handshake that repeat
 whole command, and passes it on to the receive domain in the same way, so a domain that
 was reset learns it again within a few cycles. A new epoch flushes the replay buffer,
 credits and sequence numbers at both sides, drops committed frames that have not started
-to cross to a sink, and (initiator) restarts training. After a reset of the core domain
-alone, the core takes the epoch back from the transmit domain, so the link stays up.
+to cross to a sink, and (initiator) restarts training.
+
+The epoch register and the flag that the link has been up in it take only the board reset
+(``core_board_rst``). After a reset of the core domain alone, the core takes the epoch
+back from the transmit domain, so the link stays up. When the transmit domain was reset
+too, its first report has no epoch. If the kept flag says the link had been up, the core
+counts a loss and moves to the next epoch, and otherwise training goes on in the kept
+epoch.
 
 Reset copies
 ------------
@@ -297,6 +303,8 @@ scenario             what must hold
 ``reset_tx``         the sources and the sinks offering a transfer in the first cycle
 ``reset_cmd``        after the reset: ports stay quiet in reset, a link clock reset is
 ``reset_buf``        one loss and a new epoch, a core-side reset is none
+``reset_tx_cmd``     the transmit and core domains reset together in mid-traffic: one
+                     loss, the epoch moves by one, the bridge takes it, traffic resumes
 ``stale_epoch``      after a loss, an old-epoch completion of sequence 0 and an old
                      ``ACK`` are dropped silently and free nothing (eight lanes)
 ``first_frame``      after an epoch advance, a frame put right behind the far end's

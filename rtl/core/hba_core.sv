@@ -74,7 +74,7 @@ module hba_core
   logic [BUF_COPIES-1:0]      buf_rst;
   logic [CMD_COPIES-1:0]      cmd_rst;
   logic [MGMT_COPIES-1:0]     mgmt_rst;
-  logic                       board_rst_cmd;
+  logic [2:0]                 board_rst_cmd;
   logic                       board_rst_mgmt;
 
   // link status in cmd_clk
@@ -143,7 +143,7 @@ module hba_core
     .src1_valid(host_wreq_valid), .src1_ready(host_wreq_ready), .src1_data(host_wreq),
     .src2_clk(buf_clk), .src2_rst(buf_rst[1]),
     .src2_valid(host_rsp_valid), .src2_ready(host_rsp_ready), .src2_data(host_rsp),
-    .core_clk(cmd_clk), .core_rst(cmd_rst[2]),
+    .core_clk(cmd_clk), .core_rst(cmd_rst[2]), .core_board_rst(board_rst_cmd[1]),
     .link_up(host_link_up), .epoch(host_epoch), .loss(host_loss_raw),
     .epoch_advance(host_epoch_advance),
     .reg_req_valid(host_reg_req_valid), .reg_req_ready(host_reg_req_ready), .reg_req(slave_req),
@@ -171,7 +171,7 @@ module hba_core
     .src1_valid(1'b0), .src1_ready(unused_src1_ready), .src1_data(unused_src1_data),
     .src2_clk(drive_tx_clk), .src2_rst(drive_tx_rst[TX_LINK]),
     .src2_valid(drive_wdata_valid), .src2_ready(drive_wdata_ready), .src2_data(drive_wdata),
-    .core_clk(cmd_clk), .core_rst(cmd_rst[5]),
+    .core_clk(cmd_clk), .core_rst(cmd_rst[5]), .core_board_rst(board_rst_cmd[2]),
     .link_up(drive_link_up), .epoch(drive_epoch), .loss(drive_loss_raw),
     .epoch_advance(drive_epoch_advance),
     .reg_req_valid(drive_reg_req_valid), .reg_req_ready(drive_reg_req_ready), .reg_req(slave_req),
@@ -180,7 +180,7 @@ module hba_core
 
   // command path
   cmd_path u_cmd (
-    .cmd_clk(cmd_clk), .rst(cmd_rst[6]), .board_rst(board_rst_cmd),
+    .cmd_clk(cmd_clk), .rst(cmd_rst[6]), .board_rst(board_rst_cmd[0]),
     .host_cmd_in_valid(host_cmd_valid), .host_cmd_in_ready(host_cmd_ready), .host_cmd_in(host_cmd),
     .host_regrsp_out_valid(host_regrsp_valid), .host_regrsp_out_ready(host_regrsp_ready),
     .host_regrsp_out(host_regrsp),
@@ -307,8 +307,9 @@ module hba_core
     .buf_rst(buf_rst), .cmd_rst(cmd_rst), .mgmt_rst(mgmt_rst)
   );
 
-  // the table of stripes in doubt and the board sideband take the board reset only
-  reset_sync u_board_cmd (.clk(cmd_clk), .rst_async(!board_rst_n), .rst(board_rst_cmd));
+  // The table of stripes in doubt, the link epochs and the board sideband take the board
+  // reset only.
+  reset_sync #(.COPIES(3)) u_board_cmd (.clk(cmd_clk), .rst_async(!board_rst_n), .rst(board_rst_cmd));
   reset_sync u_board_mgmt (.clk(mgmt_clk), .rst_async(!board_rst_n), .rst(board_rst_mgmt));
 
   // PHY start-up sequencing on the board reset only

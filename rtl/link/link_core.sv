@@ -1,9 +1,11 @@
 // Link control in the core clock: epoch, loss detection and the register port.
-// The epoch lives here and in the transmit domain, and each side learns it from the other
-// after its own reset. A loss is declared when training has not come up within 100 us,
-// and, once the link has been up in the current epoch, when the receive clock stops for
-// 2 us or either link clock domain is reset. Counters are kept in the link clocks and
-// copied here in turn, so a register read never waits for a link clock.
+// The epoch lives here and in the transmit domain. Our copy, and whether the link has been
+// up in it, survive every reset but the board reset, so the transmit side learns the
+// epoch from us after its own reset and we take it back from the transmit side after
+// ours. A loss is declared when training has not come up within 100 us, and, once the
+// link has been up in the current epoch, when the receive clock stops for 2 us or either
+// link clock domain is reset. Counters are kept in the link clocks and copied here in
+// turn, so a register read never waits for a link clock.
 module link_core
   import hba_pkg::*;
   import link_pkg::*;
@@ -13,6 +15,7 @@ module link_core
 ) (
   input  logic          clk,
   input  logic          rst,
+  input  logic          board_rst,
 
   output tx_command_t   tx_command,
   input  logic          tx_report_valid,
@@ -121,6 +124,7 @@ module link_core
   logic        advance_pending;
   logic [13:0] train_timer;
   logic        train_fail, tx_was_reset, rx_was_reset, lost, adopt;
+  logic        resume, resume_lost;
 
   assign link_up = known && tx_report.known && tx_report.state == LS_UP && tx_report.epoch == epoch;
   assign train_fail = train_timer == 14'(TRAIN_LIMIT - 1);
@@ -130,12 +134,42 @@ module link_core
   assign adopt = !INITIATOR && known && tx_report.far_epoch_valid && tx_report.known
                  && tx_report.far_epoch != epoch;
 
+  // The first report after our reset tells whether the transmit side still has the epoch.
+  // If it was reset with us after the link was up, that is a loss.
+  assign resume      = !known && tx_seen;
+  assign resume_lost = resume && !tx_report.known && been_up;
+
+  always_ff @(posedge clk) begin
+    if (board_rst) begin
+      epoch   <= '0;
+      been_up <= 1'b0;
+    end else if (!rst) begin
+      if (resume && tx_report.known) begin
+        epoch   <= tx_report.epoch;
+        been_up <= tx_report.state == LS_UP || (been_up && tx_report.epoch == epoch);
+      end else if (lost || resume_lost) begin
+        been_up <= 1'b0;
+        if (INITIATOR) epoch <= epoch + epoch_t'(1);
+      end else if (known) begin
+        if (link_up) been_up <= 1'b1;
+        if (advance_pending) begin
+          // Only the initiator owns the epoch, so a bridge ignores the request.
+          if (INITIATOR) begin
+            been_up <= 1'b0;
+            epoch   <= epoch + epoch_t'(1);
+          end
+        end else if (adopt) begin
+          been_up <= 1'b0;
+          epoch   <= tx_report.far_epoch;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     loss <= 1'b0;
     if (rst) begin
       known           <= 1'b0;
-      epoch           <= '0;
-      been_up         <= 1'b0;
       restart         <= '0;
       clear_toggle    <= 1'b0;
       advance_pending <= 1'b0;
@@ -143,37 +177,24 @@ module link_core
     end else begin
       if (epoch_advance) advance_pending <= 1'b1;
 
-      // The first report after our reset tells whether the link already has an epoch.
-      if (!known) begin
-        if (tx_seen) begin
-          known   <= 1'b1;
-          epoch   <= tx_report.known ? tx_report.epoch : '0;
-          been_up <= tx_report.known && tx_report.state == LS_UP;
+      if (resume) begin
+        known <= 1'b1;
+        if (resume_lost) begin
+          loss            <= 1'b1;
+          advance_pending <= 1'b0;
         end
-      end else begin
-        if (link_up) been_up <= 1'b1;
-
+      end else if (known) begin
         if (link_up || train_fail) train_timer <= '0;
         else                       train_timer <= train_timer + 14'd1;
 
         if (lost) begin
           loss    <= 1'b1;
-          been_up <= 1'b0;
-          if (INITIATOR) epoch <= epoch + epoch_t'(1);
-          else           restart <= restart + 2'd1;
+          if (!INITIATOR) restart <= restart + 2'd1;
           train_timer <= '0;
           advance_pending <= 1'b0;
         end else if (advance_pending) begin
-          // Only the initiator owns the epoch, so a bridge ignores the request.
-          if (INITIATOR) begin
-            been_up <= 1'b0;
-            epoch <= epoch + epoch_t'(1);
-            train_timer <= '0;
-          end
+          if (INITIATOR) train_timer <= '0;
           advance_pending <= 1'b0;
-        end else if (adopt) begin
-          been_up <= 1'b0;
-          epoch <= tx_report.far_epoch;
         end
       end
 

@@ -52,6 +52,7 @@ module link_top
 
   input  logic               core_clk,
   input  logic               core_rst,
+  input  logic               core_board_rst,
   output logic               link_up,
   output epoch_t             epoch,
   output logic               loss,
@@ -163,7 +164,7 @@ module link_top
 
   // core clock
   link_core #(.INITIATOR(INITIATOR), .CORE_MHZ(CORE_MHZ)) u_core (
-    .clk(core_clk), .rst(core_rst),
+    .clk(core_clk), .rst(core_rst), .board_rst(core_board_rst),
     .tx_command(tx_command), .tx_report_valid(tx_report_valid), .tx_report_data(tx_report_at_core),
     .rx_status_valid(rx_status_valid), .rx_status_data(rx_status_at_core),
     .rx_alive(rx_alive), .rx_rst(rx_rst[RX_RESET_CROSS]),

@@ -114,7 +114,7 @@ module link_phy_tb
     .src1_data(a_src_data[1]),
     .src2_clk(buf_clk), .src2_rst(buf_rst), .src2_valid(a_src_valid[2]), .src2_ready(a_src_ready[2]),
     .src2_data(a_src_data[2]),
-    .core_clk(cmd_clk), .core_rst(cmd_rst), .link_up(a_up), .epoch(a_epoch), .loss(a_loss),
+    .core_clk(cmd_clk), .core_rst(cmd_rst), .core_board_rst(cmd_rst), .link_up(a_up), .epoch(a_epoch), .loss(a_loss),
     .epoch_advance(1'b0), .reg_req_valid(a_req_valid), .reg_req_ready(a_req_ready), .reg_req(a_req),
     .reg_rsp_valid(a_rsp_valid), .reg_rsp(a_rsp)
   );
@@ -133,7 +133,7 @@ module link_phy_tb
     .src1_data(b_src_data[1]),
     .src2_clk(buf_clk), .src2_rst(buf_rst), .src2_valid(b_src_valid[2]), .src2_ready(b_src_ready[2]),
     .src2_data(b_src_data[2]),
-    .core_clk(cmd_clk), .core_rst(cmd_rst), .link_up(b_up), .epoch(b_epoch), .loss(b_loss),
+    .core_clk(cmd_clk), .core_rst(cmd_rst), .core_board_rst(cmd_rst), .link_up(b_up), .epoch(b_epoch), .loss(b_loss),
     .epoch_advance(1'b0), .reg_req_valid(b_req_valid), .reg_req_ready(b_req_ready), .reg_req(b_req),
     .reg_rsp_valid(b_rsp_valid), .reg_rsp(b_rsp)
   );

@@ -23,6 +23,7 @@ module link_tb
   // resets, one per clock domain and instance
   logic a_rx_rst = 1'b1, a_tx_rst = 1'b1, a_cmd_rst = 1'b1, a_buf_rst = 1'b1;
   logic b_rx_rst = 1'b1, b_tx_rst = 1'b1, b_cmd_rst = 1'b1, b_buf_rst = 1'b1;
+  logic board_rst = 1'b1;
 
   // lanes
   logic [4*LANES-1:0] a_tx_nib, b_tx_nib, a_rx_nib, b_rx_nib;
@@ -144,7 +145,7 @@ module link_tb
     .src1_ready(a_src_ready[1]), .src1_data(a_src_data[1]),
     .src2_clk(buf_clk), .src2_rst(a_buf_rst), .src2_valid(a_src_valid[2]),
     .src2_ready(a_src_ready[2]), .src2_data(a_src_data[2]),
-    .core_clk(cmd_clk), .core_rst(a_cmd_rst), .link_up(a_up), .epoch(a_epoch), .loss(a_loss),
+    .core_clk(cmd_clk), .core_rst(a_cmd_rst), .core_board_rst(board_rst), .link_up(a_up), .epoch(a_epoch), .loss(a_loss),
     .epoch_advance(a_advance),
     .reg_req_valid(a_req_valid), .reg_req_ready(a_req_ready), .reg_req(a_req),
     .reg_rsp_valid(a_rsp_valid), .reg_rsp(a_rsp)
@@ -165,7 +166,7 @@ module link_tb
     .src1_ready(b_src_ready[1]), .src1_data(b_src_data[1]),
     .src2_clk(buf_clk), .src2_rst(b_buf_rst), .src2_valid(b_src_valid[2]),
     .src2_ready(b_src_ready[2]), .src2_data(b_src_data[2]),
-    .core_clk(cmd_clk), .core_rst(b_cmd_rst), .link_up(b_up), .epoch(b_epoch), .loss(b_loss),
+    .core_clk(cmd_clk), .core_rst(b_cmd_rst), .core_board_rst(board_rst), .link_up(b_up), .epoch(b_epoch), .loss(b_loss),
     .epoch_advance(b_advance),
     .reg_req_valid(b_req_valid), .reg_req_ready(b_req_ready), .reg_req(b_req),
     .reg_rsp_valid(b_rsp_valid), .reg_rsp(b_rsp)
@@ -362,6 +363,7 @@ module link_tb
     #20000;
     a_rx_rst = 0; a_tx_rst = 0; a_cmd_rst = 0; a_buf_rst = 0;
     b_rx_rst = 0; b_tx_rst = 0; b_cmd_rst = 0; b_buf_rst = 0;
+    board_rst = 0;
     wait_up(100, "power-up");
     if (a_losses != 0 || b_losses != 0) fail("loss during first training");
 
@@ -794,6 +796,36 @@ module link_tb
           fail("a bad frame around the first frame");
         if (u_a.u_rx.u_frame.expected_seq != seq_t'(1))
           fail($sformatf("A expects sequence %0d after the first frame, not 1", u_a.u_rx.u_frame.expected_seq));
+      end
+
+      // The transmit and core domains reset together, as on a loss of PLL lock. The core
+      // must keep the epoch through its reset and count the loss, so the bridge restarts too.
+      "reset_tx_cmd": begin
+        epoch_t epoch_before;
+        sources(1'b1);
+        wait_cycles(3000);
+        strictness(1'b0);
+        epoch_before = a_epoch;
+        u_a_src0.hold_in_reset = 1'b1;
+        u_a_src1.hold_in_reset = 1'b1;
+        u_a_src2.hold_in_reset = 1'b1;
+        u_a_sink_a.hold_in_reset = 1'b1;
+        u_a_sink_b.hold_in_reset = 1'b1;
+        u_a_sink_a.allow_cut = 1'b1;
+        @(posedge cmd_clk) #1;
+        a_tx_rst = 1'b1;
+        a_cmd_rst = 1'b1;
+        repeat (40) @(posedge cmd_clk);
+        #1 a_cmd_rst = 1'b0;
+        a_tx_rst = 1'b0;
+        wait_cycles(750);
+        wait_up(300, "after the transmit and core reset");
+        if (a_losses != 1) fail($sformatf("%0d losses for a transmit and core reset, expected 1", a_losses));
+        if (a_epoch != epoch_t'(epoch_before + 1))
+          fail($sformatf("epoch %0d after a transmit and core reset in epoch %0d", a_epoch, epoch_before));
+        if (b_epoch != a_epoch) fail("bridge did not take the new epoch");
+        wait_cycles(20000);
+        drain(400);
       end
 
       default: fail({"unknown scenario ", scenario});
