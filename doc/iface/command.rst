@@ -43,6 +43,8 @@ port                    dir  type              meaning
 ``drive_link_up``       in   1
 ``drive_epoch``         in   ``epoch_t``
 ``drive_link_loss``     in   1                 pulse for a drive link loss
+``drive_bridge_held``   in   1                 the drive bridge is held in reset, synchronized
+                                               to cmd_clk
 ``epoch_advance_req``   out  1                 one-cycle request for a new epoch on both links,
                                                high in the second cycle after ``rst`` ends
 ``ext_req_valid``       out  1
@@ -63,7 +65,8 @@ The unit assumes that every ``drive_desc_sent`` pulse for a frame given before a
 link loss comes before the loss is signalled, or not at all. It forgets the frames not
 yet on the wire when the loss comes and ignores pulses while ``drive_link_up`` is low.
 It takes a change of an epoch input that it did not request as a loss of that link,
-even without the pulse.
+even without the pulse. Which ``QREP`` ends the wait for a quiesce report, and how
+``drive_bridge_held`` ends it, is given in Command path, Drive link loss.
 
 Registers
 ---------
@@ -158,7 +161,7 @@ reset          effect
                settled. The first job after the reset is
                ``FLUSH``. ``epoch_advance_req`` pulses in the second cycle after the reset. New
                commands are taken once ``FLUSH_DONE`` has come back and both epochs have
-               moved, and no descriptor leaves before the ``QREP`` of the drive epoch that
-               was current at the reset.
+               moved, and no descriptor leaves before a ``QREP`` that covers the drive
+               epoch that was current at the reset.
 ``board_rst``  As ``rst``, and both tables and the slot generations are cleared.
 =============  ==============================================================================

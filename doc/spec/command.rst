@@ -348,10 +348,22 @@ outstanding table if it was given and as aborted if it was dropped. The operatio
 and complete as above. Completions of the old epoch that still arrive are dropped,
 because they match no outstanding child.
 
-No descriptor leaves again until a ``QREP`` names the epoch that was current before the
-loss. A second loss before that moves the awaited epoch on, since a report for a later
-epoch covers the earlier ones. Commands that arrive while the drive link is down
-complete at once with status not ready.
+No descriptor leaves again until the drive bridge reports quiesce. The path awaits the
+last epoch in which a descriptor may have been given, which is the epoch left at the
+loss if the drive TX took a descriptor in it. A ``QREP`` of the awaited epoch, or of any
+later one before the current, ends the wait, because a report covers every earlier
+epoch. A loss in an epoch in which nothing was taken leaves the awaited epoch and the
+wait as they were. This covers a second loss before the report and a training time-out.
+For example, children are open in epoch 2 when the link is lost. The link moves to 3,
+nothing is given there, and a training time-out moves it to 4. The bridge never saw 3,
+so on seeing 4 it reports 2, and that report ends the wait. Commands that arrive while
+the drive link is down complete at once with status not ready.
+
+While the management block holds the drive bridge in reset (the power-on hold or
+``SIDEBAND`` bit 1), the bridge can hold no child and will send no report when it comes
+back. The path therefore ends the wait and counts nothing as given for as long as it
+sees the bridge held. It sees the bridge reset through a two-flop synchronizer on
+cmd_clk, a few cycles after the pin.
 
 Host link loss
 ~~~~~~~~~~~~~~
@@ -371,8 +383,10 @@ A reset of cmd_clk alone loses the tree, the queues and the lock manager's table
 virtual drive table, the in-doubt table and the slot and child generations take only
 the board reset and keep their contents. After the reset the path issues ``FLUSH`` as its first job and takes no new
 command until ``FLUSH_DONE`` has come back and both link epochs have moved on. It raises
-``epoch_advance_req`` for one cycle right after the reset, and no descriptor leaves
-until the ``QREP`` of the epoch before the reset.
+``epoch_advance_req`` for one cycle right after the reset. What was given before the
+reset is unknown, so the epoch current at the reset counts as one in which descriptors
+were given, and no descriptor leaves until a ``QREP`` covers it. The link units keep
+their epochs through this reset, so that epoch is the one the bridge last saw.
 
 Stripes in doubt
 ----------------
@@ -400,3 +414,9 @@ cmd_clk reset.
 
 A child that completes with an error does not make the rest of its command stop early.
 The command's later stripe operations that already exist run to their end.
+
+Epochs count modulo 8. If the drive link moves through eight epochs with nothing given
+while the path waits (a drive cable out for about 800 µs of training time-outs), the
+current epoch comes round to the awaited one and no report can end the wait until the
+next epoch change. If the bridge is then in that same epoch, it sees no change, sends
+no report, and the wait does not end.

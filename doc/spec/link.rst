@@ -59,7 +59,9 @@ header of its quiesce report.
 The initiator owns the epoch of each link. The bridge takes the epoch from the training
 blocks it receives. When the epoch in received blocks differs from the bridge's own, the
 bridge flushes its replay buffer and credits, restarts its sequence numbers, and (drive
-bridge) starts the quiesce report for the old epoch.
+bridge) starts the quiesce report for the old epoch. A bridge that leaves reset has no
+epoch and holds no children. It takes the epoch of the first training block it receives
+and sends no quiesce report.
 
 Training that has not reached ``UP`` within 100 µs is a failure. The initiator counts
 the loss, moves the link to the next epoch, and trains again. The same happens when the

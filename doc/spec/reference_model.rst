@@ -239,6 +239,9 @@ have arrived and lands after the latency. An ABORT of a write still waiting for 
 completes it with ``ST_ABORTED`` and writes nothing, and any other ABORT is ignored. Data
 frames for no open write child are dropped and counted.
 
+After its own reset the bridge has no epoch. It takes the epoch of the first training
+block and sends no QREP, as the link specification requires.
+
 At an epoch change the old epoch's reads and incomplete writes are dropped, and writes
 with all their data are carried out, dropped, or alternately both
 (``set_in_flight_policy``). When no old-epoch child is left the bridge queues a QREP for
@@ -271,4 +274,3 @@ here, and each can be changed in one place if the specification decides otherwis
   cross the link. Scenarios must keep it out of their data.
 * The credit compare needs buffers below 32 frames, which the link specification does not
   state.
-* The bridge takes its epoch from the first training block and sends no QREP at power-up.

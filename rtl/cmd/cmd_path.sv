@@ -2,7 +2,8 @@
 // Completions from the drive link are matched against the outstanding tables of the
 // queue engines and merged with the reports of dropped and failed children for the tree
 // manager. After a drive link loss, and after a reset of this domain, no descriptor
-// leaves until the drive bridge's quiesce report names the epoch before the change.
+// leaves until a quiesce report covers the last drive epoch in which one may have been
+// given, or until the drive bridge is seen held in reset.
 module cmd_path
   import hba_pkg::*;
   import cmd_pkg::*;
@@ -45,6 +46,7 @@ module cmd_path
   input  logic         drive_link_up,
   input  epoch_t       drive_epoch,
   input  logic         drive_link_loss,
+  input  logic         drive_bridge_held,
   output logic         epoch_advance_req,
 
   output logic         ext_req_valid,
@@ -84,6 +86,7 @@ module cmd_path
   logic   drive_change, host_change, drive_loss_event, host_loss_event;
   logic   quiesce_wait, advance_drive, advance_host, after_reset;
   epoch_t quiesce_epoch;
+  logic   given_in_epoch, desc_taken, qrep_covers;
   logic   qrep_valid;
   epoch_t qrep_epoch;
 
@@ -94,12 +97,14 @@ module cmd_path
   assign drive_loss_event = !rst && (drive_link_loss || (drive_change && !advance_drive));
   assign host_loss_event  = !rst && (host_link_loss || (host_change && !advance_host));
 
+  // A report of the awaited epoch or of any later one before the current covers every
+  // child we may have given.
+  assign qrep_covers = epoch_t'(qrep_epoch - quiesce_epoch) < epoch_t'(drive_epoch - quiesce_epoch);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       drive_epoch_q     <= drive_epoch;
       host_epoch_q      <= host_epoch;
-      quiesce_wait      <= 1'b1;
-      quiesce_epoch     <= drive_epoch;
       advance_drive     <= 1'b1;
       advance_host      <= 1'b1;
       after_reset       <= 1'b1;
@@ -111,12 +116,31 @@ module cmd_path
       epoch_advance_req <= after_reset;
       if (drive_change) advance_drive <= 1'b0;
       if (host_change)  advance_host  <= 1'b0;
-      if (drive_link_loss || drive_change) begin
+    end
+  end
+
+  // quiesce wait
+  // What was given before our own reset is unknown, so the epoch current at the reset
+  // counts as one with descriptors given.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      quiesce_wait   <= 1'b1;
+      quiesce_epoch  <= drive_epoch;
+      given_in_epoch <= 1'b1;
+    end else if (drive_bridge_held) begin
+      quiesce_wait   <= 1'b0;
+      given_in_epoch <= 1'b0;
+    end else if (drive_link_loss || drive_change) begin
+      if (given_in_epoch) begin
         quiesce_wait  <= 1'b1;
         quiesce_epoch <= drive_epoch_q;
-      end else if (qrep_valid && qrep_epoch == quiesce_epoch) begin
-        quiesce_wait <= 1'b0;
+      end else if (qrep_valid && qrep_covers) begin
+        quiesce_wait  <= 1'b0;
       end
+      given_in_epoch <= desc_taken;
+    end else begin
+      if (desc_taken) given_in_epoch <= 1'b1;
+      if (qrep_valid && qrep_covers) quiesce_wait <= 1'b0;
     end
   end
 
@@ -316,6 +340,9 @@ module cmd_path
   logic        tx_hold;
 
   assign tx_hold = quiesce_wait || !drive_link_up || flush_wait;
+
+  // A take stamps the descriptor with the epoch of its own cycle.
+  assign desc_taken = |first_pop || |norm_pop;
 
   cmd_drive_tx u_tx (
     .clk                 (clk),

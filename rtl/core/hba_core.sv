@@ -179,6 +179,13 @@ module hba_core
   );
 
   // command path
+  // A drive bridge that we hold in reset has no children left, so the path stops waiting
+  // for its quiesce report.
+  logic drive_bridge_out, drive_bridge_held;
+  sync_bit #(.RESET_VALUE(1'b1)) u_drive_bridge (.clk(cmd_clk), .rst(cmd_rst[6]), .d(drive_bridge_rst_n),
+                                                 .q(drive_bridge_out));
+  assign drive_bridge_held = !drive_bridge_out;
+
   cmd_path u_cmd (
     .cmd_clk(cmd_clk), .rst(cmd_rst[6]), .board_rst(board_rst_cmd[0]),
     .host_cmd_in_valid(host_cmd_valid), .host_cmd_in_ready(host_cmd_ready), .host_cmd_in(host_cmd),
@@ -193,6 +200,7 @@ module hba_core
     .lock_grant_valid(lock_grant_valid), .lock_grant_op(lock_grant_op),
     .host_link_up(host_link_up), .host_epoch(host_epoch), .host_link_loss(host_link_loss),
     .drive_link_up(drive_link_up), .drive_epoch(drive_epoch), .drive_link_loss(drive_link_loss),
+    .drive_bridge_held(drive_bridge_held),
     .epoch_advance_req(cmd_epoch_request),
     .ext_req_valid(ext_req_valid), .ext_req_ready(ext_req_ready), .ext_req(ext_req),
     .ext_rsp_valid(ext_rsp_valid), .ext_rsp(ext_rsp),

@@ -68,6 +68,7 @@ module cmd_path_tb;
   logic        host_link_up = 1'b1, drive_link_up = 1'b1;
   epoch_t      host_epoch = 3'd0, drive_epoch = 3'd0;
   logic        host_link_loss = 1'b0, drive_link_loss = 1'b0;
+  logic        drive_bridge_held = 1'b0;
   logic        epoch_advance_req;
   logic        ext_req_valid, ext_req_ready = 1'b1;
   reg_req_t    ext_req;
@@ -110,6 +111,7 @@ module cmd_path_tb;
     .drive_link_up        (drive_link_up),
     .drive_epoch          (drive_epoch),
     .drive_link_loss      (drive_link_loss),
+    .drive_bridge_held    (drive_bridge_held),
     .epoch_advance_req    (epoch_advance_req),
     .ext_req_valid        (ext_req_valid),
     .ext_req_ready        (ext_req_ready),
@@ -1086,7 +1088,8 @@ module cmd_path_tb;
   end
 
   // the core's answer to an epoch request: both links move on, and the bridge reports
-  // the old drive epoch finished
+  // the old drive epoch finished unless it was held in reset
+  bit advance_qrep = 1'b1;
   always @(posedge clk) begin
     if (!rst && epoch_advance_req) begin
       fork begin
@@ -1096,7 +1099,7 @@ module cmd_path_tb;
         drive_epoch <= drive_epoch + 3'd1;
         host_epoch  <= host_epoch + 3'd1;
         repeat (20) @(posedge clk);
-        send_qrep(old);
+        if (advance_qrep) send_qrep(old);
       end join_none
     end
   end
@@ -1817,6 +1820,9 @@ module cmd_path_tb;
     // ---------------------------------------------------------------- review: start queues
     review_start_queue_tests();
 
+    // ---------------------------------------------------------------- quiesce wait and epochs
+    quiesce_tests();
+
     // ---------------------------------------------------------------- the end
     begin_test("resources returned");
     expect_all_descs_used();
@@ -2236,6 +2242,110 @@ module cmd_path_tb;
     check(walk_loss_cycles[4], "no host loss came in the C cycle of a walk pass");
     check(done_while_head_waits > 0, "no operation-done pass ran while the command at the head waited");
     idle_check("after the host losses in walk passes");
+    end_test();
+  endtask
+  // ------------------------------------------------------------------ quiesce wait and epochs
+  task automatic expect_no_quiesce_wait(string what);
+    logic [31:0] status;
+    reg_read(16'h0300, status);
+    check(!status[2], $sformatf("%s: STATUS %h still waits for a quiesce report", what, status));
+  endtask
+
+  task automatic drive_epoch_step(bit down);
+    drive_link_loss <= 1'b1;
+    if (down) drive_link_up <= 1'b0;
+    drive_epoch <= drive_epoch + 3'd1;
+    @(posedge clk);
+    drive_link_loss <= 1'b0;
+  endtask
+
+  task automatic quiesce_tests();
+    int c1, c2, cid;
+    epoch_t lost_epoch;
+
+    // The bridge is held in reset across our own reset and leaves it with no epoch. It
+    // takes the current one from training and sends no report.
+    begin_test("cmd_clk reset with the drive bridge held");
+    advance_qrep = 1'b0;
+    drive_bridge_held <= 1'b1;
+    drive_link_up     <= 1'b0;
+    repeat (10) @(posedge clk);
+    rst <= 1'b1;
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+    repeat (500) @(posedge clk);
+    drive_bridge_held <= 1'b0;
+    repeat (200) @(posedge clk);
+    drive_link_up <= 1'b1;
+    repeat (50) @(posedge clk);
+    expect_no_quiesce_wait("after the bridge left reset");
+    send_command(1, 1'b0, 3 * 6 + 2, 1, -1, 1'b0, ST_SUCCESS, cid);
+    wait_done(cid, 20000);
+    advance_qrep = 1'b1;
+    end_test();
+
+    // The bridge is held for a while with the link up and idle. The link is lost, and
+    // comes back after a training time-out, with no report from the fresh bridge.
+    begin_test("drive bridge held in reset with the link up");
+    drive_bridge_held <= 1'b1;
+    repeat (30) @(posedge clk);
+    drive_epoch_step(1'b1);
+    repeat (1500) @(posedge clk);
+    drive_bridge_held <= 1'b0;
+    repeat (100) @(posedge clk);
+    drive_epoch_step(1'b0);
+    repeat (50) @(posedge clk);
+    drive_link_up <= 1'b1;
+    repeat (50) @(posedge clk);
+    expect_no_quiesce_wait("after the bridge came back");
+    send_command(1, 1'b0, 4 * 6 + 1, 1, -1, 1'b0, ST_SUCCESS, cid);
+    wait_done(cid, 20000);
+    end_test();
+
+    // Children are open in epoch e when the link is lost. Nothing is given in e+1, a
+    // training time-out moves us to e+2, and the bridge, which never saw e+1, reports e.
+    begin_test("training time-out after a loss, report of the epoch before the loss");
+    bridge_quiet = 1'b1;
+    send_command(1, 1'b0, 40 * 6, 6, -1, 1'b0, ST_NS_NOT_READY, c1);
+    repeat (400) @(posedge clk);
+    check(cmds[c1].descs > 0, "no descriptor left before the loss");
+    lost_epoch = drive_epoch;
+    drive_epoch_step(1'b1);
+    bridge_quiet = 1'b0;
+    wait_done(c1);
+    repeat (200) @(posedge clk);
+    drive_epoch_step(1'b1);
+    repeat (50) @(posedge clk);
+    drive_link_up <= 1'b1;
+    send_command(1, 1'b0, 41 * 6, 1, -1, 1'b0, ST_SUCCESS, cid);
+    repeat (300) @(posedge clk);
+    check(cmds[cid].descs == 0, "a descriptor left before the quiesce report");
+    send_qrep(lost_epoch);
+    wait_done(cid, 20000);
+    end_test();
+
+    // The same, but the bridge saw e+1 and its report of e was lost, so it reports e+1 in
+    // e+2. A report of an epoch before e must not end the wait.
+    begin_test("training time-out after a loss, report of a later epoch");
+    bridge_quiet = 1'b1;
+    send_command(1, 1'b0, 42 * 6, 6, -1, 1'b0, ST_NS_NOT_READY, c1);
+    repeat (400) @(posedge clk);
+    check(cmds[c1].descs > 0, "no descriptor left before the loss");
+    lost_epoch = drive_epoch;
+    drive_epoch_step(1'b1);
+    bridge_quiet = 1'b0;
+    wait_done(c1);
+    repeat (200) @(posedge clk);
+    drive_epoch_step(1'b1);
+    repeat (50) @(posedge clk);
+    drive_link_up <= 1'b1;
+    send_command(1, 1'b0, 43 * 6, 1, -1, 1'b0, ST_SUCCESS, cid);
+    send_qrep(lost_epoch - 3'd1);
+    repeat (300) @(posedge clk);
+    check(cmds[cid].descs == 0, "a report of an epoch before the awaited one ended the wait");
+    send_qrep(lost_epoch + 3'd1);
+    wait_done(cid, 20000);
+    idle_check("after the quiesce reports");
     end_test();
   endtask
 endmodule

@@ -34,6 +34,7 @@ module cmd_lock_ooc
   input  logic         drive_link_up,
   input  epoch_t       drive_epoch,
   input  logic         drive_link_loss,
+  input  logic         drive_bridge_held,
   output logic         epoch_advance_req,
 
   output logic         ext_req_valid,
@@ -91,6 +92,7 @@ module cmd_lock_ooc
     .drive_link_up        (drive_link_up),
     .drive_epoch          (drive_epoch),
     .drive_link_loss      (drive_link_loss),
+    .drive_bridge_held    (drive_bridge_held),
     .epoch_advance_req    (epoch_advance_req),
     .ext_req_valid        (ext_req_valid),
     .ext_req_ready        (ext_req_ready),
