@@ -287,7 +287,8 @@ gearbox reset      PHY                gearbox RST shared with its CLKDIVF, relea
 
 ``make cdc-check`` lists every crossing of the design, one row per destination register,
 with its source and destination domains and kind. On the netlist of e8c27a4 it found 202
-crossings and no violation, and the reset copies added since bring the count to 208.
+crossings and no violation. The reset copies added since, and the synchronizer that
+brings the drive bridge reset to the command path, bring the count to 209.
 
 ==================  =========
 kind                crossings
@@ -297,7 +298,7 @@ fifo data           15
 fifo control        31
 handshake data      14
 handshake control   56
-level               24
+level               25
 reset               12
 gearbox reset       26
 ==================  =========
