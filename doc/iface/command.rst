@@ -161,7 +161,9 @@ reset          effect
                settled. The first job after the reset is
                ``FLUSH``. ``epoch_advance_req`` pulses in the second cycle after the reset. New
                commands are taken once ``FLUSH_DONE`` has come back and both epochs have
-               moved, and no descriptor leaves before a ``QREP`` that covers the drive
-               epoch that was current at the reset.
-``board_rst``  As ``rst``, and both tables and the slot generations are cleared.
+               moved. The quiesce wait keeps its state, so if a descriptor was taken in
+               the drive epoch current at the reset, none leaves before a ``QREP`` that
+               covers that epoch.
+``board_rst``  As ``rst``, both tables and the slot generations are cleared, and the
+               quiesce wait restarts as after a descriptor taken in the current epoch.
 =============  ==============================================================================

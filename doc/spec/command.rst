@@ -383,10 +383,14 @@ A reset of cmd_clk alone loses the tree, the queues and the lock manager's table
 virtual drive table, the in-doubt table and the slot and child generations take only
 the board reset and keep their contents. After the reset the path issues ``FLUSH`` as its first job and takes no new
 command until ``FLUSH_DONE`` has come back and both link epochs have moved on. It raises
-``epoch_advance_req`` for one cycle right after the reset. What was given before the
-reset is unknown, so the epoch current at the reset counts as one in which descriptors
-were given, and no descriptor leaves until a ``QREP`` covers it. The link units keep
-their epochs through this reset, so that epoch is the one the bridge last saw.
+``epoch_advance_req`` for one cycle right after the reset. The quiesce wait, the awaited
+epoch and the record of descriptors taken in the current epoch take only the board reset,
+because what reached the link is still true after a reset of cmd_clk. The link units
+keep their epochs through this reset too. So if descriptors were taken in the epoch
+current at the reset, our advance moves the awaited epoch to it, and no descriptor leaves
+until a ``QREP`` covers it. A wait that was already running when the reset came, for a
+bridge that never saw the current epoch, goes on awaiting the same epoch. After the board
+reset the current epoch counts as one in which descriptors were taken.
 
 Stripes in doubt
 ----------------

@@ -2,8 +2,8 @@
 // Completions from the drive link are matched against the outstanding tables of the
 // queue engines and merged with the reports of dropped and failed children for the tree
 // manager. After a drive link loss, and after a reset of this domain, no descriptor
-// leaves until a quiesce report covers the last drive epoch in which one may have been
-// given, or until the drive bridge is seen held in reset.
+// leaves until a quiesce report covers the last drive epoch in which one was given, or
+// until the drive bridge is seen held in reset.
 module cmd_path
   import hba_pkg::*;
   import cmd_pkg::*;
@@ -120,10 +120,11 @@ module cmd_path
   end
 
   // quiesce wait
-  // What was given before our own reset is unknown, so the epoch current at the reset
-  // counts as one with descriptors given.
+  // The wait takes only the board reset, because what reached the link stays true over a
+  // reset of this domain. A wait for a bridge that never saw the current epoch therefore
+  // keeps its awaited epoch through the reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (board_rst) begin
       quiesce_wait   <= 1'b1;
       quiesce_epoch  <= drive_epoch;
       given_in_epoch <= 1'b1;

@@ -2347,5 +2347,34 @@ module cmd_path_tb;
     wait_done(cid, 20000);
     idle_check("after the quiesce reports");
     end_test();
+
+    // A loss and a time-out as above, then our own reset while the link is still down.
+    // The bridge never saw the epoch current at the reset, so it can only report e.
+    begin_test("cmd_clk reset while waiting for a bridge that missed the epochs");
+    bridge_quiet = 1'b1;
+    send_command(1, 1'b0, 44 * 6, 6, -1, 1'b0, ST_NS_NOT_READY, c1);
+    repeat (400) @(posedge clk);
+    check(cmds[c1].descs > 0, "no descriptor left before the loss");
+    lost_epoch = drive_epoch;
+    drive_epoch_step(1'b1);
+    bridge_quiet = 1'b0;
+    wait_done(c1);
+    repeat (200) @(posedge clk);
+    drive_epoch_step(1'b1);
+    advance_qrep = 1'b0;
+    repeat (10) @(posedge clk);
+    rst <= 1'b1;
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+    repeat (300) @(posedge clk);
+    drive_link_up <= 1'b1;
+    send_command(1, 1'b0, 45 * 6, 1, -1, 1'b0, ST_SUCCESS, cid);
+    repeat (300) @(posedge clk);
+    check(cmds[cid].descs == 0, "a descriptor left before the quiesce report");
+    send_qrep(lost_epoch);
+    wait_done(cid, 20000);
+    advance_qrep = 1'b1;
+    idle_check("after the reset during the wait");
+    end_test();
   endtask
 endmodule
