@@ -160,7 +160,9 @@ clock has stopped stays in reset until the clock returns.
 Note that a loss of core_pll lock does not reset the link domains. It stops their divided
 clocks through the start-up sequencers, which run on mgmt_clk, and resets the core
 domains. The link cores then see their cmd_clk side reset, and each learns the link's
-epoch again from its transmitter.
+epoch again from its transmitter. When tx_pll loses lock as well, the transmitters are
+reset too and have no epoch. The link cores keep theirs through the cmd reset, so each
+counts the loss of a link that was up and moves it to the next epoch.
 
 Synchronizers and copies
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -215,8 +217,9 @@ mgmt[2]          management block
 mgmt[3]          ``RESET`` in-reset bit
 ===============  ===========================================================================
 
-Five more synchronizers take a reset of their own. The table of stripes in doubt has a
-cmd_clk synchronizer on the board reset alone (``u_board_cmd``), so a cmd reset keeps it.
+Five more synchronizers take a reset of their own. The table of stripes in doubt and the
+epoch registers of the two link cores have a cmd_clk synchronizer on the board reset
+alone (``u_board_cmd``, one copy for each), so a cmd reset keeps them.
 The register reset hold in ``reset_ctrl`` is reset by the board reset or a loss of
 core_pll lock, and each of the three start-up sequencers is reset by its own request.
 
@@ -284,7 +287,8 @@ gearbox reset      PHY                gearbox RST shared with its CLKDIVF, relea
 
 ``make cdc-check`` lists every crossing of the design, one row per destination register,
 with its source and destination domains and kind. On the netlist of e8c27a4 it found 202
-crossings and no violation, and the reset copies added since bring the count to 208.
+crossings and no violation. The reset copies added since, and the synchronizer that
+brings the drive bridge reset to the command path, bring the count to 209.
 
 ==================  =========
 kind                crossings
@@ -294,7 +298,7 @@ fifo data           15
 fifo control        31
 handshake data      14
 handshake control   56
-level               24
+level               25
 reset               12
 gearbox reset       26
 ==================  =========

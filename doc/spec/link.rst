@@ -59,7 +59,9 @@ header of its quiesce report.
 The initiator owns the epoch of each link. The bridge takes the epoch from the training
 blocks it receives. When the epoch in received blocks differs from the bridge's own, the
 bridge flushes its replay buffer and credits, restarts its sequence numbers, and (drive
-bridge) starts the quiesce report for the old epoch.
+bridge) starts the quiesce report for the old epoch. A bridge that leaves reset has no
+epoch and holds no children. It takes the epoch of the first training block it receives
+and sends no quiesce report.
 
 Training that has not reached ``UP`` within 100 µs is a failure. The initiator counts
 the loss, moves the link to the next epoch, and trains again. The same happens when the
@@ -160,3 +162,8 @@ lost when training fails or the forwarded clock stops. On loss both ends flush t
 replay buffers and credits, restart sequence numbers, and move to the next epoch
 (modulo 8). The core also moves both links to a new epoch after a reset of cmd_clk or
 buf_clk alone.
+
+The initiator keeps each link's epoch, and whether the link has been ``UP`` in it,
+through every reset except the board reset. A reset of a transmit domain after the link
+was ``UP`` is a loss even when cmd_clk is reset with it, as on a loss of PLL lock, so the
+link moves to the next epoch and the bridge restarts its sequence numbers with ours.
