@@ -75,7 +75,9 @@ lock. The request of the transmit group is tx_phy_rst, or the loss of lock of ei
 A request asserts div_rst at once without a clock, since mgmt_clk may be the clock that
 failed. The divided clock is held low while div_rst is high, so the domain behind it
 sees no edges until step 3, and the domain's own reset synchronizer releases a few
-edges after that.
+edges after that. Each lock loss that requests a group is also a reset cause of the
+domains on that group's clocks, so a loss of core_pll lock resets the four link domains
+as well as the core domains.
 tx_phy_rst restarts both transmitters at once, so the core asserts it only for the
 board reset or a loss of tx_pll lock, never for a reset of host_tx or drive_tx alone.
 

@@ -280,26 +280,27 @@ causes and released through a three-stage synchronizer in the domain, so the rel
 always lands on a clock edge of that domain. The third stage is copied for every unit
 that takes the reset, as the resets and link loss chapter describes.
 
-================  ===================================================================
+================  =======================================================================
 domain            causes
-================  ===================================================================
-host_rx_clk       board reset, ``RESET`` bit 0, host link loss
-drive_rx_clk      board reset, ``RESET`` bit 1, drive link loss
-host_tx_clk       board reset, loss of lock of tx_pll, ``RESET`` bit 2
-drive_tx_clk      board reset, loss of lock of tx_pll, ``RESET`` bit 3
+================  =======================================================================
+host_rx_clk       board reset, loss of lock of core_pll, ``RESET`` bit 0, host link loss
+drive_rx_clk      board reset, loss of lock of core_pll, ``RESET`` bit 1, drive link loss
+host_tx_clk       board reset, loss of lock of either PLL, ``RESET`` bit 2
+drive_tx_clk      board reset, loss of lock of either PLL, ``RESET`` bit 3
 buf_clk           board reset, loss of lock of core_pll, ``RESET`` bit 4
 cmd_clk           board reset, loss of lock of core_pll, ``RESET`` bit 5, buf_clk reset
 mgmt_clk          board reset, loss of lock of core_pll, ``RESET`` bit 6
-================  ===================================================================
+================  =======================================================================
 
-A receive clock comes from the far end of its link, so no PLL of ours can stop it. A
-receive domain whose clock has stopped stays in reset until the clock returns, and then
-leaves it three edges later. The management block passes the bits written to ``RESET``
-to the reset controller for one cycle, and the controller holds each request for 16
-mgmt_clk cycles (320 ns) from that cycle on. The hold is kept there, because a mgmt reset
-clears every register of the block, and ``RESET`` reads back what the controller holds.
-The effect of each reset on the rest of the design is given in the resets and
-link loss chapter. At the management level they are these.
+A receive clock comes from the far end of its link, but its divider is stopped by the
+edge clock start-up sequencer on a loss of core_pll lock, which is why that loss resets
+the receive domains too. A domain whose clock has stopped stays in reset until the clock
+returns, and then leaves it three edges later. The management block passes the bits
+written to ``RESET`` to the reset controller for one cycle, and the controller holds
+each request for 16 mgmt_clk cycles (320 ns) from that cycle on. The hold is kept there,
+because a mgmt reset clears every register of the block, and ``RESET`` reads back what
+the controller holds. The effect of each reset on the rest of the design is given in the
+resets and link loss chapter. At the management level they are these.
 
 ================  ===================================================================
 reset             effect on the management block

@@ -1,7 +1,8 @@
 // One reset per clock domain, asserted at once by any of its causes and released
 // through a synchronizer in that domain, whose last stage is copied for each load. The
-// causes are the board reset, loss of lock of the domain's PLL, the domain's bit in the
-// management reset register, and for a receive domain the loss of its link.
+// causes are the board reset, the domain's bit in the management reset register, every
+// PLL lock loss that stops the domain's clock, and for a receive domain the loss of its
+// link.
 module reset_ctrl #(
   // the core sets this, because its command tree cannot outlive the data path's state
   parameter bit CMD_FOLLOWS_BUF = 1'b0,
@@ -80,17 +81,22 @@ module reset_ctrl #(
   assign request = held | domain_reset_request;
   assign domain_reset_held = request;
 
-  // The receive clocks come from the far end, so no PLL of ours stops them. A receive
-  // domain whose clock has stopped stays in reset until the clock returns.
+  // The edge clock start-up sequencers run on mgmt_clk, so a loss of core_pll lock stops
+  // every divided link clock, the receive clocks included, and must reset those domains
+  // too. A domain whose clock has stopped stays in reset until the clock returns.
   reset_sync #(.COPIES(HOST_RX_COPIES)) u_host_rx (
-    .clk(host_rx_clk), .rst_async(board || request[0] || host_link_loss), .rst(host_rx_rst));
+    .clk(host_rx_clk), .rst_async(board || core_pll_lost || request[0] || host_link_loss),
+    .rst(host_rx_rst));
   reset_sync #(.COPIES(DRIVE_RX_COPIES)) u_drive_rx (
-    .clk(drive_rx_clk), .rst_async(board || request[1] || drive_link_loss), .rst(drive_rx_rst));
+    .clk(drive_rx_clk), .rst_async(board || core_pll_lost || request[1] || drive_link_loss),
+    .rst(drive_rx_rst));
 
   reset_sync #(.COPIES(HOST_TX_COPIES)) u_host_tx (
-    .clk(host_tx_clk), .rst_async(board || tx_pll_lost || request[2]), .rst(host_tx_rst));
+    .clk(host_tx_clk), .rst_async(board || tx_pll_lost || core_pll_lost || request[2]),
+    .rst(host_tx_rst));
   reset_sync #(.COPIES(DRIVE_TX_COPIES)) u_drive_tx (
-    .clk(drive_tx_clk), .rst_async(board || tx_pll_lost || request[3]), .rst(drive_tx_rst));
+    .clk(drive_tx_clk), .rst_async(board || tx_pll_lost || core_pll_lost || request[3]),
+    .rst(drive_tx_rst));
 
   // buf_clk has one copy more, which is the cmd_clk cause
   logic buf_to_cmd;

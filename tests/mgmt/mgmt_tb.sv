@@ -414,7 +414,7 @@ module mgmt_tb;
     check(!err_ready, "no error event while mgmt is in reset");
     board_rst_n = 1;
     #200;
-    check(domain_rst == 7'b1111100, "PLL domains held while their PLLs are unlocked");
+    check(domain_rst == '1, "every domain held while core_pll is unlocked");
     tx_pll_lock = 1;
     core_pll_lock = 1;
 
@@ -521,6 +521,7 @@ module mgmt_tb;
       core_pll_lock = 0;
       #100;
       check(mgmt_rst, "core_pll lock loss resets mgmt");
+      check(domain_rst == '1, "core_pll lock loss resets every domain, the link domains included");
       core_pll_lock = 1;
       wait_mgmt_out_of_reset();
       repeat (2 * DEBOUNCE) @(posedge mgmt_clk);
