@@ -23,6 +23,13 @@ reset_sync     a reset            Asserted asynchronously, released through thre
                                   flip-flops. The third is copied once for each load.
 =============  =================  ===========================================================
 
+The first three blocks also couple the resets of their two sides. Each side has a
+reset_sync of its own, set by the OR of both sides' resets and released in that side's
+clock, and it clears the side's pointers, request, acknowledge or toggle without a clock.
+Either reset therefore empties the crossing at once, even while the other side's clock is
+stopped, and each side starts again on the third edge of its own clock after both resets
+have fallen (Resets and link loss, Ports around a reset).
+
 The first stage of every synchronizer carries the attribute ``(* async_reg = "true" *)``.
 Three rules keep the blocks safe in use, and the structural check below enforces them.
 
@@ -35,7 +42,8 @@ Three rules keep the blocks safe in use, and the structural check below enforces
   asynchronous reset input of reset_sync. That input may combine several reset causes
   from several domains. The combination must be an OR of registered causes, so that a
   glitch can only shorten an assertion, which the synchronizer then stretches again. The
-  reset controller is built that way, and the check does not prove it.
+  reset controller and the reset coupling of the shared blocks are built that way, and
+  the check does not prove it.
 
 Structural check
 ----------------
@@ -84,12 +92,13 @@ kind                register
 ==================  ====================================================================
 fifo pointer        first stage of a Gray pointer in async_fifo
 fifo data           RAM read register of async_fifo
-fifo control        sync_bit in async_fifo (the reset coupling)
+fifo control        sync_bit in async_fifo
 handshake data      destination copy of the held word in cdc_handshake
-handshake control   sync_bit in cdc_handshake (request, acknowledge, reset coupling)
+handshake control   sync_bit in cdc_handshake (request and acknowledge)
 pulse               sync_bit in pulse_sync
 level               sync_bit on its own
-reset               reset_sync fed from a register of another domain
+reset               reset_sync fed from a register of another domain (a domain reset,
+                    or the reset coupling of a shared block)
 gearbox reset       RST of an IDDRX2F or ODDRX2F, shared with its CLKDIVF
 ==================  ====================================================================
 
@@ -177,7 +186,8 @@ the exit status with the expected table kept beside each design.
 =================  ===============================================================
 design             expected
 =================  ===============================================================
-good               one crossing of every kind between three clocks, all accepted
+good               one crossing through each shared block between three clocks, all
+                   accepted
 bad_bus            a counter registered straight into another domain, and a RAM
                    written in one domain and read in another
 bad_logic          an inverter before one sync_bit and a compare across a counter
@@ -201,9 +211,10 @@ What the checks leave out
 -------------------------
 
 The checks prove the structure and the routed delays, not the protocols. That the
-pointers are Gray-coded, that the handshake holds its word until the acknowledge, that the
-PHY start-up sequence stops the edge clock around the divider reset, and the order in
-which resets are released come from the blocks themselves and their unit tests. One bit
+pointers are Gray-coded, that the handshake holds its word until the acknowledge, that
+either reset clears both sides of a crossing, that the PHY start-up sequence stops the
+edge clock around the divider reset, and the order in which resets are released come
+from the blocks themselves and their unit tests. One bit
 taken through two synchronizers into one domain can read differently in the two for a
 cycle, and the check does not look for logic that later combines the two.
 Inputs synchronized straight from pins (the board reset, the quad-SPI data) are not

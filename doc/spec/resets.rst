@@ -3,13 +3,13 @@ Resets and link loss
 
 Each clock domain has its own reset, asserted asynchronously and released through a
 synchronizer in that domain. A domain's reset is caused by the board reset, the loss of
-lock of its PLL, a bit of the management block's reset register, or, for a receive
-domain, the loss of its link. A bit written to the reset register holds its domain in
-reset for at least 16 mgmt_clk cycles. The reset controller keeps that hold itself,
-because a write that resets mgmt_clk also clears the register that asked for it. A port
-whose logic is in reset never accepts a transfer, and each dual-clock FIFO holds the far
-side's ready or valid low while either side is in reset. Both sides of a FIFO are reset
-together.
+lock of any PLL that stops its clock, a bit of the management block's reset register, or,
+for a receive domain, the loss of its link. A bit written to the reset register holds its
+domain in reset for at least 16 mgmt_clk cycles. The reset controller keeps that hold
+itself, because a write that resets mgmt_clk also clears the register that asked for it.
+A port whose logic is in reset never accepts a transfer. Both sides of every dual-clock
+FIFO, handshake and pulse crossing are reset together, whichever side's reset asserts
+and even while the other side's clock is stopped.
 
 A receive domain whose forwarded clock stops cannot release its own reset. The core
 therefore watches a toggle from each receive domain in cmd_clk and declares that link
@@ -64,14 +64,23 @@ edge after the copy falls. Ready and valid therefore drop in the same instant as
 reset, which matters for a reset that asserts between edges (a link loss or a PLL
 losing lock), and they stay low for the first cycle after the reset too. For example, a
 register read offered to the management block in the first mgmt_clk cycle after its
-reset is taken on the second edge. The shared crossing blocks, the register fabric and
-bridges, the lock manager and the management block work this way.
+reset is taken on the second edge. The register fabric and bridges, the lock manager
+and the management block work this way.
 
-In a dual-clock FIFO or handshake, the run flag of each side also waits for the other
-side's reset, which arrives through a two-stage synchronizer, and the flag resets that
-side's pointers and state. A reset of one side therefore reaches the other side's ready
-or valid on the third edge of that side's clock, one edge later than the synchronizer
-alone. Words accepted before that edge are lost with the reset.
+The shared crossing blocks (``async_fifo``, ``cdc_handshake`` and ``pulse_sync``) go one
+step further, because a side whose clock has stopped cannot act on a reset of the other
+side. Each side has a reset synchronizer of its own, set at once by the OR of both sides'
+resets and released on the third edge of its own clock after both have fallen. It clears
+that side's pointers, request, acknowledge or toggle without a clock and holds its ready
+or valid low. A reset of either side therefore drops ready and valid on both sides in the
+same instant and empties the crossing, and the words accepted before it are lost. When a
+stopped clock restarts, its side is still in reset for three edges and then starts empty,
+so nothing from before the reset is delivered again. For example, if a FIFO's write clock
+stops after seven words were written and read, and its read side is then reset, no word
+appears when the write clock returns.
+
+Note that ready and valid on the side that was not reset fall between that side's clock
+edges, as they do for a reset of its own domain.
 
 Effect of each reset alone
 --------------------------
@@ -100,6 +109,16 @@ mgmt          Registers of the management block return to their reset values, a 
               traffic goes on.
 board         Everything.
 ============  ===============================================================================
+
+Loss of PLL lock
+----------------
+
+A loss of tx_pll lock stops both transmit clocks and resets host_tx and drive_tx, so both
+links retrain as after a reset of those domains. A loss of core_pll lock stops the core
+clocks and, through the edge clock start-up sequencers on mgmt_clk, every divided link
+clock, so it resets all seven domains. The core domains leave reset a few edges after
+core_pll locks again, and the link domains about 0.56 µs later, once their divided clocks
+run. Each link then retrains as after a reset of its own domains (above).
 
 Loss of the drive link
 ----------------------

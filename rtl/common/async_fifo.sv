@@ -1,9 +1,8 @@
 // Dual-clock FIFO with Gray-coded pointers and a registered RAM read
-// Either side's reset resets both sides. Each side runs from a local flag that its own
-// reset clears at once and that stays low until the other side has left reset too, and
-// the flag both gates its ready or valid and resets its pointers. Reset pulses must last
-// four cycles of the slower clock. The Gray pointer buses must be routed with less skew
-// than one source period.
+// Either side's reset clears both sides at once, without waiting for a clock, and each
+// side leaves reset through a synchronizer of its own clock once both resets are gone.
+// A side whose clock has stopped therefore keeps no pointer that the other side has
+// forgotten. The Gray pointer buses must be routed with less skew than one source period.
 module async_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH_LOG2 = 4
@@ -27,10 +26,9 @@ module async_fifo #(
   // The pointers never let a read meet a write to the same entry.
   (* no_rw_check *) logic [WIDTH-1:0] mem [DEPTH];
 
-  logic rd_rst_at_wr;
-  logic wr_rst_at_rd;
-  logic wr_run;
-  logic rd_run;
+  logic either_rst;
+  logic wr_side_rst;
+  logic rd_side_rst;
 
   logic [DEPTH_LOG2:0] wr_bin, wr_gray, rd_gray_at_wr, rd_bin_at_wr;
   logic [DEPTH_LOG2:0] rd_bin, rd_gray, wr_gray_at_rd, wr_bin_at_rd;
@@ -47,34 +45,23 @@ module async_fifo #(
   endfunction
 
   // reset coupling
-  sync_bit #(.RESET_VALUE(1'b1)) u_rd_rst (.clk(wr_clk), .rst(wr_rst), .d(rd_rst), .q(rd_rst_at_wr));
-  sync_bit #(.RESET_VALUE(1'b1)) u_wr_rst (.clk(rd_clk), .rst(rd_rst), .d(wr_rst), .q(wr_rst_at_rd));
+  assign either_rst = wr_rst || rd_rst;
 
-  // The side's own reset clears its run flag asynchronously, so that ready or valid
-  // drops in the same cycle as the reset. Its release is synchronous.
-  /* verilator lint_off SYNCASYNCNET */
-  always_ff @(posedge wr_clk or posedge wr_rst) begin
-    if (wr_rst) wr_run <= 1'b0;
-    else        wr_run <= !rd_rst_at_wr;
-  end
-
-  always_ff @(posedge rd_clk or posedge rd_rst) begin
-    if (rd_rst) rd_run <= 1'b0;
-    else        rd_run <= !wr_rst_at_rd;
-  end
-  /* verilator lint_on SYNCASYNCNET */
+  reset_sync u_wr_side (.clk(wr_clk), .rst_async(either_rst), .rst(wr_side_rst));
+  reset_sync u_rd_side (.clk(rd_clk), .rst_async(either_rst), .rst(rd_side_rst));
 
   // write side
   logic write_en;
-  assign wr_ready = wr_run && (wr_gray != {~rd_gray_at_wr[DEPTH_LOG2:DEPTH_LOG2-1], rd_gray_at_wr[DEPTH_LOG2-2:0]});
+  assign wr_ready = !wr_side_rst &&
+                    (wr_gray != {~rd_gray_at_wr[DEPTH_LOG2:DEPTH_LOG2-1], rd_gray_at_wr[DEPTH_LOG2-2:0]});
   assign write_en = wr_valid && wr_ready;
 
   always_ff @(posedge wr_clk) begin
     if (write_en) mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (!wr_run) begin
+  always_ff @(posedge wr_clk or posedge wr_side_rst) begin
+    if (wr_side_rst) begin
       wr_bin  <= '0;
       wr_gray <= '0;
     end else if (write_en) begin
@@ -84,8 +71,8 @@ module async_fifo #(
   end
 
   (* async_reg = "true" *) logic [DEPTH_LOG2:0] rd_gray_meta;
-  always_ff @(posedge wr_clk) begin
-    if (!wr_run) begin
+  always_ff @(posedge wr_clk or posedge wr_side_rst) begin
+    if (wr_side_rst) begin
       rd_gray_meta  <= '0;
       rd_gray_at_wr <= '0;
     end else begin
@@ -102,14 +89,14 @@ module async_fifo #(
   logic out_valid;
 
   assign ram_empty = (rd_gray == wr_gray_at_rd);
-  assign fetch = rd_run && !ram_empty && (!out_valid || rd_ready);
+  assign fetch = !rd_side_rst && !ram_empty && (!out_valid || rd_ready);
 
   always_ff @(posedge rd_clk) begin
     if (fetch) rd_data <= mem[rd_bin[DEPTH_LOG2-1:0]];
   end
 
-  always_ff @(posedge rd_clk) begin
-    if (!rd_run) begin
+  always_ff @(posedge rd_clk or posedge rd_side_rst) begin
+    if (rd_side_rst) begin
       rd_bin    <= '0;
       rd_gray   <= '0;
       out_valid <= 1'b0;
@@ -122,11 +109,11 @@ module async_fifo #(
       else if (rd_ready) out_valid <= 1'b0;
     end
   end
-  assign rd_valid = out_valid && rd_run;
+  assign rd_valid = out_valid;
 
   (* async_reg = "true" *) logic [DEPTH_LOG2:0] wr_gray_meta;
-  always_ff @(posedge rd_clk) begin
-    if (!rd_run) begin
+  always_ff @(posedge rd_clk or posedge rd_side_rst) begin
+    if (rd_side_rst) begin
       wr_gray_meta  <= '0;
       wr_gray_at_rd <= '0;
     end else begin

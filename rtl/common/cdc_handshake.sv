@@ -20,58 +20,54 @@ module cdc_handshake #(
   logic             src_ack_sync;
   logic             dst_req_sync;
   logic             dst_ack;
-  logic             dst_rst_at_src;
-  logic             src_rst_at_dst;
-  logic             src_run;
-  logic             dst_run;
-  logic             dst_pulse;
+  logic             either_rst;
+  logic             src_side_rst;
+  logic             dst_side_rst;
+
+  // Either reset clears the request and acknowledge at once, also on a side whose clock
+  // has stopped, so that no held word is taken again when that clock restarts.
+  assign either_rst = src_rst || dst_rst;
+
+  reset_sync u_src_side (.clk(src_clk), .rst_async(either_rst), .rst(src_side_rst));
+  reset_sync u_dst_side (.clk(dst_clk), .rst_async(either_rst), .rst(dst_side_rst));
 
   // source side
-  sync_bit #(.RESET_VALUE(1'b1)) u_dst_rst (.clk(src_clk), .rst(src_rst), .d(dst_rst), .q(dst_rst_at_src));
-  sync_bit u_ack (.clk(src_clk), .rst(src_rst), .d(dst_ack), .q(src_ack_sync));
+  sync_bit u_ack (.clk(src_clk), .rst(src_side_rst), .d(dst_ack), .q(src_ack_sync));
 
-  // run flags cleared at once by their own side's reset
+  assign src_ready = !src_side_rst && !src_req && !src_ack_sync;
+
   /* verilator lint_off SYNCASYNCNET */
-  always_ff @(posedge src_clk or posedge src_rst) begin
-    if (src_rst) src_run <= 1'b0;
-    else         src_run <= !dst_rst_at_src;
+  always_ff @(posedge src_clk or posedge src_side_rst) begin
+    if (src_side_rst)                 src_req <= 1'b0;
+    else if (src_valid && src_ready)  src_req <= 1'b1;
+    else if (src_ack_sync)            src_req <= 1'b0;
   end
   /* verilator lint_on SYNCASYNCNET */
 
-  assign src_ready = src_run && !src_req && !src_ack_sync;
-
   always_ff @(posedge src_clk) begin
-    if (!src_run) begin
-      src_req <= 1'b0;
-    end else if (src_valid && src_ready) begin
-      src_req  <= 1'b1;
-      src_hold <= src_data;
-    end else if (src_ack_sync) begin
-      src_req <= 1'b0;
-    end
+    if (src_valid && src_ready) src_hold <= src_data;
   end
 
   // destination side
-  sync_bit #(.RESET_VALUE(1'b1)) u_src_rst (.clk(dst_clk), .rst(dst_rst), .d(src_rst), .q(src_rst_at_dst));
-  sync_bit u_req (.clk(dst_clk), .rst(dst_rst), .d(src_req), .q(dst_req_sync));
+  logic dst_pulse;
+
+  sync_bit u_req (.clk(dst_clk), .rst(dst_side_rst), .d(src_req), .q(dst_req_sync));
 
   /* verilator lint_off SYNCASYNCNET */
-  always_ff @(posedge dst_clk or posedge dst_rst) begin
-    if (dst_rst) dst_run <= 1'b0;
-    else         dst_run <= !src_rst_at_dst;
-  end
-  /* verilator lint_on SYNCASYNCNET */
-
-  always_ff @(posedge dst_clk) begin
-    if (!dst_run) begin
+  always_ff @(posedge dst_clk or posedge dst_side_rst) begin
+    if (dst_side_rst) begin
       dst_ack   <= 1'b0;
       dst_pulse <= 1'b0;
     end else begin
       dst_pulse <= dst_req_sync && !dst_ack;
-      if (dst_req_sync && !dst_ack) dst_data <= src_hold;
-      dst_ack <= dst_req_sync;
+      dst_ack   <= dst_req_sync;
     end
   end
+  /* verilator lint_on SYNCASYNCNET */
 
-  assign dst_valid = dst_pulse && dst_run;
+  always_ff @(posedge dst_clk) begin
+    if (!dst_side_rst && dst_req_sync && !dst_ack) dst_data <= src_hold;
+  end
+
+  assign dst_valid = dst_pulse;
 endmodule
