@@ -1,6 +1,6 @@
 # link layer: lint, unit tests, out-of-context timing and planted bugs
 
-LINK_RTL := rtl/common/hba_pkg.sv rtl/link/link_pkg.sv rtl/common/sync_bit.sv \
+LINK_RTL := rtl/common/hba_pkg.sv rtl/link/link_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv \
   rtl/common/async_fifo.sv rtl/common/cdc_handshake.sv rtl/common/ram_sdp_outreg.sv \
   rtl/link/link_crc32.sv rtl/link/link_block_check.sv rtl/link/link_rx_train.sv \
   rtl/link/link_rx_frame.sv rtl/link/link_rx_ring.sv rtl/link/link_rx.sv \
@@ -38,12 +38,17 @@ $(BUILD)/link/load/Vload_tb: rtl/common/hba_pkg.sv rtl/link/link_pkg.sv rtl/link
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module load_tb -Mdir $(@D) \
 	  -o Vload_tb $^ > $(@D).log 2>&1
 
+$(BUILD)/link/ring/Vrx_ring_reset_tb: $(LINK_RTL) tests/link/rx_ring_reset_tb.sv
+	mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module rx_ring_reset_tb -Mdir $(@D) \
+	  -o Vrx_ring_reset_tb $(LINK_RTL) tests/link/rx_ring_reset_tb.sv > $(@D).log 2>&1
+
 # the replay and receive buffers' block RAMs, wired as yosys would infer them, with the output register
 link-ram-check: rtl/common/ram_sdp.sv rtl/common/ram_sdp_outreg.sv tests/link/ram_outreg_check.py
 	python3 tests/link/ram_outreg_check.py $(BUILD)/link/ram_check
 
 # the same pair of links through the PHY wrappers and the primitive models
-LINK_PHY := rtl/common/reset_sync.sv $(sort $(wildcard sim/prims/*.sv)) rtl/phy/phy_clock_sync.sv \
+LINK_PHY := $(sort $(wildcard sim/prims/*.sv)) rtl/phy/phy_clock_sync.sv \
   rtl/phy/phy_rx.sv rtl/phy/phy_tx.sv tests/phy/wire_delay.sv
 $(BUILD)/link/phy8/Vlink_phy_tb: $(LINK_RTL) $(LINK_PHY) $(LINK_TB) tests/link/link_phy_tb.sv
 	mkdir -p $(@D)
@@ -53,9 +58,11 @@ $(BUILD)/link/phy8/Vlink_phy_tb: $(LINK_RTL) $(LINK_PHY) $(LINK_TB) tests/link/l
 	  tests/link/link_phy_tb.sv > $(@D).log 2>&1
 
 link-test: link-ram-check $(BUILD)/link/crc/Vcrc32_tb $(BUILD)/link/load/Vload_tb $(BUILD)/link/tb4/Vlink_tb \
-  $(BUILD)/link/tb8/Vlink_tb $(BUILD)/link/phy8/Vlink_phy_tb
+  $(BUILD)/link/tb8/Vlink_tb $(BUILD)/link/phy8/Vlink_phy_tb $(BUILD)/link/ring/Vrx_ring_reset_tb
 	$(BUILD)/link/crc/Vcrc32_tb +vectors=tests/cases/link/crc32_vectors.txt > $(BUILD)/link/crc.log
 	grep -q '^PASS' $(BUILD)/link/crc.log
+	$(BUILD)/link/ring/Vrx_ring_reset_tb > $(BUILD)/link/ring_run.log 2>&1
+	grep -q '^rx ring reset: [0-9]* passed, 0 failed$$' $(BUILD)/link/ring_run.log
 	$(BUILD)/link/load/Vload_tb > $(BUILD)/link/load_run.log 2>&1
 	grep -q '^PASS load' $(BUILD)/link/load_run.log
 	timeout 900 $(BUILD)/link/phy8/Vlink_phy_tb > $(BUILD)/link/phy8_run.log 2>&1 \

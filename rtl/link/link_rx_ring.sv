@@ -71,8 +71,11 @@ module link_rx_ring
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // The sink's reset is caught without a clock, because the forwarded clock can be
+  // stopped while the sink is reset. A frame it cuts is dropped to its end even when no
+  // word of it leaves during the reset.
   logic sink_in_reset;
-  sync_bit #(.RESET_VALUE(1'b1)) u_sink_rst (.clk(clk), .rst(rst), .d(sink_rst), .q(sink_in_reset));
+  reset_sync u_sink_rst (.clk(clk), .rst_async(rst || sink_rst), .rst(sink_in_reset));
 
   // Words go from ram_q into the crossing FIFO. A word is fetched only while the FIFO,
   // judged two cycles late, holds at most 10 words, which leaves room for the five words
@@ -142,6 +145,7 @@ module link_rx_ring
         if (fetch) read_ptr <= read_ptr + 1'b1;
 
         // frame tracking
+        if (sink_in_reset && mid_frame) dropping <= 1'b1;
         if (pop) begin
           if (ram_q.sof) begin
             frame_type <= ram_q.data[3:0];

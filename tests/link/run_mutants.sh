@@ -12,14 +12,14 @@ if [ "$one" = 0 ] && [ $# -gt 0 ]; then
   rows=$(echo "$rows" | grep -E "^($(IFS='|'; echo "$*")) \|")
 fi
 
-rtl="rtl/common/hba_pkg.sv rtl/link/link_pkg.sv rtl/common/sync_bit.sv rtl/common/async_fifo.sv
-  rtl/common/cdc_handshake.sv rtl/common/ram_sdp_outreg.sv rtl/link/link_crc32.sv
+rtl="rtl/common/hba_pkg.sv rtl/link/link_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv
+  rtl/common/async_fifo.sv rtl/common/cdc_handshake.sv rtl/common/ram_sdp_outreg.sv rtl/link/link_crc32.sv
   rtl/link/link_block_check.sv rtl/link/link_rx_train.sv rtl/link/link_rx_frame.sv
   rtl/link/link_rx_ring.sv rtl/link/link_rx.sv rtl/link/link_tx_load.sv rtl/link/link_tx_send.sv
   rtl/link/link_tx.sv rtl/link/link_core.sv rtl/link/link_top.sv"
 tb="tests/link/link_tb_pkg.sv tests/link/link_tb_channel.sv tests/link/link_tb_source.sv
   tests/link/link_tb_sink.sv tests/link/link_tb.sv"
-phy="rtl/common/reset_sync.sv $(ls sim/prims/*.sv | sort | tr '\n' ' ') rtl/phy/phy_clock_sync.sv
+phy="$(ls sim/prims/*.sv | sort | tr '\n' ' ') rtl/phy/phy_clock_sync.sv
   rtl/phy/phy_rx.sv rtl/phy/phy_tx.sv tests/phy/wire_delay.sv"
 
 run_one() {
