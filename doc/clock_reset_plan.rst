@@ -140,10 +140,10 @@ Causes
 ============  ==============================================================================
 domain        asserted by
 ============  ==============================================================================
-host_rx       board reset, ``RESET`` bit 0, host link loss
-drive_rx      board reset, ``RESET`` bit 1, drive link loss
-host_tx       board reset, loss of tx_pll lock, ``RESET`` bit 2
-drive_tx      board reset, loss of tx_pll lock, ``RESET`` bit 3
+host_rx       board reset, loss of core_pll lock, ``RESET`` bit 0, host link loss
+drive_rx      board reset, loss of core_pll lock, ``RESET`` bit 1, drive link loss
+host_tx       board reset, loss of lock of either PLL, ``RESET`` bit 2
+drive_tx      board reset, loss of lock of either PLL, ``RESET`` bit 3
 buf           board reset, loss of core_pll lock, ``RESET`` bit 4
 cmd           board reset, loss of core_pll lock, ``RESET`` bit 5, the buf reset
 mgmt          board reset, loss of core_pll lock, ``RESET`` bit 6
@@ -157,10 +157,12 @@ receive clock's toggle stops for 2 µs, when training has not come up within 100
 when either link domain is reset after the link was up. A receive domain whose forwarded
 clock has stopped stays in reset until the clock returns.
 
-Note that a loss of core_pll lock does not reset the link domains. It stops their divided
-clocks through the start-up sequencers, which run on mgmt_clk, and resets the core
-domains. The link cores then see their cmd_clk side reset, and each learns the link's
-epoch again from its transmitter.
+The PLL causes follow the edge clock start-up groups above. Every loss of lock that stops
+a domain's clock also resets that domain, so the domain starts from its reset state when
+the clock returns. A loss of core_pll lock therefore resets all seven domains, because
+the start-up sequencers run on mgmt_clk and stop every divided link clock with it. The
+link domains leave reset last, on the third edge of their divided clocks, about 0.56 µs
+after core_pll locks again.
 
 Synchronizers and copies
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -219,6 +221,10 @@ Five more synchronizers take a reset of their own. The table of stripes in doubt
 cmd_clk synchronizer on the board reset alone (``u_board_cmd``), so a cmd reset keeps it.
 The register reset hold in ``reset_ctrl`` is reset by the board reset or a loss of
 core_pll lock, and each of the three start-up sequencers is reset by its own request.
+Every dual-clock FIFO, handshake and pulse crossing also has a ``reset_sync`` on each
+side, set by either side's domain reset, and each receive ring has one on its sink's
+reset (Clock crossings in the specification). These are local to their blocks and are
+not counted as copies.
 
 Note that the routed runs named above predate the copies. In the netlist of e8c27a4 each
 domain reset came from one flip-flop, and its worst link path started there. The copies
@@ -283,19 +289,20 @@ gearbox reset      PHY                gearbox RST shared with its CLKDIVF, relea
 =================  =================  ========================================================
 
 ``make cdc-check`` lists every crossing of the design, one row per destination register,
-with its source and destination domains and kind. On the netlist of e8c27a4 it found 202
-crossings and no violation, and the reset copies added since bring the count to 208.
+with its source and destination domains and kind. On the current design it finds 276
+crossings and no violation. Most of the reset rows are the reset coupling of the crossing
+blocks, two registers on each side of each block, and the rest are the domain resets
+and the sink resets of three receive rings.
 
 ==================  =========
 kind                crossings
 ==================  =========
 fifo pointer        30
 fifo data           15
-fifo control        31
 handshake data      14
-handshake control   56
-level               24
-reset               12
+handshake control   28
+level               21
+reset               142
 gearbox reset       26
 ==================  =========
 

@@ -257,20 +257,22 @@ on the first edge after the reset. Ready is low while either side is in reset.
 Verification
 ------------
 
-``make link-test`` runs four testbenches. A unit test checks the CRC against 29 vectors
+``make link-test`` runs five testbenches. A unit test checks the CRC against 29 vectors
 computed in software. A unit test of the loader puts an epoch flush in exactly the cycle
-in which a frame is chosen, which once wrote a frame's first word before the flush and the
-rest after it, and checks that every frame starts where the one before it ended. The main
-testbench puts an initiator and a bridge-role instance back to back over bit-level lanes,
-each with its own 150 MHz transmit clock (150 ppm apart), whole-bit offsets of 0 to 3 bits
-and up to one nibble of skew per lane, a DELAYF model, and random bit errors where a tap
-samples near a bit edge. Every source sends random frames with pauses, every sink takes
-them with random back-pressure, and the sinks check each word, the order and the sink
-chosen. Payloads include the idle word and
-all ones. The scenarios below run on four and eight lanes with two seeds each. The fourth
-testbench runs the same pair of links through the PHY wrappers and the primitive models
-(ODDRX2F, DELAYF, IDDRX2F with its sampling window) over board traces of different
-lengths.
+in which a frame is chosen, which once wrote a frame's first word before the flush and
+the rest after it, and checks that every frame starts where the one before it ended. A
+unit test of the receive ring resets its sink in the middle of a 40-word frame, once with
+the ring's clock running and once with it stopped through the reset, and checks that the
+sink gets only the whole frames that follow. The main testbench puts an initiator and a
+bridge-role instance back to back over bit-level lanes, each with its own 150 MHz
+transmit clock (150 ppm apart), whole-bit offsets of 0 to 3 bits and up to one nibble of
+skew per lane, a DELAYF model, and random bit errors where a tap samples near a bit edge.
+Every source sends random frames with pauses, every sink takes them with random
+back-pressure, and the sinks check each word, the order and the sink chosen. Payloads
+include the idle word and all ones. The scenarios below run on four and eight lanes with
+two seeds each. The fifth testbench runs the same pair of links through the PHY wrappers
+and the primitive models (ODDRX2F, DELAYF, IDDRX2F with its sampling window) over board
+traces of different lengths.
 
 ===================  ===================================================================
 scenario             what must hold
