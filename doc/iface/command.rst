@@ -72,7 +72,9 @@ The unit answers addresses 0x0200 to 0x03FF itself. A read of a word that does n
 in 0x0300 to 0x03FF is answered with the error bit. A write to a read-only word
 (``CAP_LOW``, ``CAP_HIGH``, ``OPEN`` and word 0x1C of a virtual drive, ``STATUS``,
 ``OCCUPANCY`` and ``OUTSTANDING``) changes nothing and is answered without the error bit.
-Counters are 32 bits wide, wrap around, and are cleared by a write of any value.
+Counters are 32 bits wide, wrap around, and are cleared by a write of any value. A
+counter counts every event, also when two of its events come in one cycle (a bad frame
+ending on each input, for example).
 
 Virtual drive ``v`` (namespace ``v + 1``) has eight words from ``0x0200 + 32v``.
 

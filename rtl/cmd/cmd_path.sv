@@ -471,7 +471,7 @@ module cmd_path
     S_HOST_LOSSES, S_OP_FAILURES, S_ERR_DROPPED, S_BAD_FRAMES, S_DESCRIPTORS, S_OUTSTANDING
   } status_e;
 
-  logic [STATUS_WORDS-1:0]       count_event;
+  logic [STATUS_WORDS-1:0][1:0]  count_event;   // up to three events a cycle
   logic [STATUS_WORDS-1:0][31:0] counter;
   logic                          err_dropped;
   logic                          stale_dcpl;
@@ -480,26 +480,26 @@ module cmd_path
 
   always_comb begin
     count_event = '0;
-    count_event[S_COMMANDS]     = front_command;
-    count_event[S_COMPLETIONS]  = tree_cpl_count;
-    count_event[S_DROPPED]      = tree_dropped;
-    count_event[S_REJECT_DOWN]  = front_reject_down;
-    count_event[S_REJECTED]     = front_reject;
-    count_event[S_STALE]        = tree_stale || stale_dcpl || tx_sent_lost;
-    count_event[S_CORRECTED]    = tree_corrected;
-    count_event[S_ABORTS]       = tx_abort;
-    count_event[S_DRIVE_LOSSES] = drive_change && !advance_drive;
-    count_event[S_HOST_LOSSES]  = host_change && !advance_host;
-    count_event[S_OP_FAILURES]  = tree_op_failed;
-    count_event[S_ERR_DROPPED]  = err_dropped;
-    count_event[S_BAD_FRAMES]   = front_bad || rx_bad;
-    count_event[S_DESCRIPTORS]  = tx_desc;
+    count_event[S_COMMANDS]     = 2'(front_command);
+    count_event[S_COMPLETIONS]  = 2'(tree_cpl_count);
+    count_event[S_DROPPED]      = 2'(tree_dropped);
+    count_event[S_REJECT_DOWN]  = 2'(front_reject_down);
+    count_event[S_REJECTED]     = 2'(front_reject);
+    count_event[S_STALE]        = 2'(tree_stale) + 2'(stale_dcpl) + 2'(tx_sent_lost);
+    count_event[S_CORRECTED]    = 2'(tree_corrected);
+    count_event[S_ABORTS]       = 2'(tx_abort);
+    count_event[S_DRIVE_LOSSES] = 2'(drive_change && !advance_drive);
+    count_event[S_HOST_LOSSES]  = 2'(host_change && !advance_host);
+    count_event[S_OP_FAILURES]  = 2'(tree_op_failed);
+    count_event[S_ERR_DROPPED]  = 2'(err_dropped);
+    count_event[S_BAD_FRAMES]   = 2'(front_bad) + 2'(rx_bad);
+    count_event[S_DESCRIPTORS]  = 2'(tx_desc);
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < STATUS_WORDS; i++) begin
       if (rst || (status_write && status_index == 6'(i))) counter[i] <= '0;
-      else if (count_event[i]) counter[i] <= counter[i] + 32'd1;
+      else counter[i] <= counter[i] + 32'(count_event[i]);
     end
   end
 

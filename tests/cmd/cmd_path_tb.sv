@@ -1817,6 +1817,9 @@ module cmd_path_tb;
     // ---------------------------------------------------------------- review: start queues
     review_start_queue_tests();
 
+    // ---------------------------------------------------------------- outcomes
+    outcome_tests();
+
     // ---------------------------------------------------------------- the end
     begin_test("resources returned");
     expect_all_descs_used();
@@ -2236,6 +2239,50 @@ module cmd_path_tb;
     check(walk_loss_cycles[4], "no host loss came in the C cycle of a walk pass");
     check(done_while_head_waits > 0, "no operation-done pass ran while the command at the head waited");
     idle_check("after the host losses in walk passes");
+    end_test();
+  endtask
+
+  // ------------------------------------------------------------------ outcomes: read errors, loss after a completion, in-doubt table full, counters
+  task automatic bad_frame_burst(int count);
+    frame_header_t h;
+    for (int i = 0; i < count; i++) begin
+      host_words.push_back({2'b10, header0(FT_DCPL, host_epoch)});
+      host_words.push_back({2'b00, header1(2, '0)});
+      host_words.push_back({2'b00, 32'h0});
+      host_words.push_back({2'b01, 32'h0});
+      eof_owner.push_back(0);
+      h = '0;
+      h.frame_type = FT_CMD;
+      h.epoch      = drive_epoch;
+      h.length     = 8'd2;
+      dcpl_words.push_back({2'b10, h[31:0]});
+      dcpl_words.push_back({2'b00, h[63:32]});
+      dcpl_words.push_back({2'b00, 32'h0});
+      dcpl_words.push_back({2'b01, 32'h0});
+    end
+  endtask
+
+  task automatic outcome_tests();
+    int cid, c1, c2, c3, events_before, waited, coincide;
+    logic [31:0] value, value_before, occupancy;
+
+    begin_test("bad frames ending on both inputs in one cycle are each counted");
+    reg_read(16'h0344, value_before);
+    coincide = 0;
+    for (int burst = 0; burst < 4; burst++) begin
+      bad_frame_burst(7);
+      waited = 0;
+      while ((host_words.size() > 0 || dcpl_words.size() > 0) && waited < 2000) begin
+        @(posedge clk);
+        if (dut.front_bad && dut.rx_bad) coincide++;
+        waited++;
+      end
+      repeat (20) @(posedge clk);
+    end
+    reg_read(16'h0344, value);
+    $display("[%0d] bad frames ended on both inputs in one cycle %0d times", cycle, coincide);
+    check(coincide > 0, "no two bad frames ended in one cycle");
+    check(value - value_before == 56, $sformatf("BAD_FRAMES counted %0d of 56 bad frames", value - value_before));
     end_test();
   endtask
 endmodule
