@@ -156,6 +156,10 @@ and frees its slots, only after its last ``HOST_OUT_DONE``. The command's ``HOST
 is issued after that, so the host receives every data frame of a command before its
 completion.
 
+A ``HOST_OUT_DONE`` with status ``ECC_ERROR`` means that the chunk had a double-bit error
+and none of its frames left. The operation then fails with read error, and none of its
+later chunks is sent.
+
 Completion
 ~~~~~~~~~~
 

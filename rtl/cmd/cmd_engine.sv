@@ -1142,6 +1142,12 @@ module cmd_engine
                 cause    = ST_NS_NOT_READY;
               end
             end
+            EV_HOST_OUT_DONE: begin
+              if (p_event.status != DS_OK) begin
+                fail_now = 1'b1;
+                cause    = (p_event.status == DS_ECC_ERROR) ? ST_READ_ERROR : ST_INTERNAL_ERROR;
+              end
+            end
             EV_DRIVE_IN_DONE: begin
               if (p_event.status == DS_OK) begin
                 nm_old_in[p] = 1'b1;

@@ -603,6 +603,7 @@ module cmd_path_tb;
   int          host_in_delay = 40;
   bit          host_in_hold = 1'b0;     // host data never arrives while set
   int          ecc_on_parity = 0;       // fail the next parity passes with a double-bit error
+  int          ecc_on_host_out = 0;     // fail the next HOST_OUT jobs with a double-bit error
   int          flushes_seen = 0;
   int          drive_outs_seen = 0;
   int          host_cpl_parent_outs[int];
@@ -658,6 +659,11 @@ module cmd_path_tb;
       JOB_HOST_OUT: begin
         int cid;
         cid = parent_cid.exists(int'(j.parent)) ? parent_cid[int'(j.parent)] : -1;
+        if (ecc_on_host_out > 0) begin
+          ecc_on_host_out--;
+          events.push_back(make_event(EV_HOST_OUT_DONE, j, DS_ECC_ERROR));
+          return;
+        end
         if (cmds.exists(cid)) begin
           int vd;
           longint lba;
@@ -2265,6 +2271,14 @@ module cmd_path_tb;
   task automatic outcome_tests();
     int cid, c1, c2, c3, events_before, waited, coincide;
     logic [31:0] value, value_before, occupancy;
+
+    begin_test("double-bit error in the chunk of a read");
+    ecc_on_host_out = 1;
+    send_command(1, 1'b0, 3 * 6 + 2, 1, -1, 1'b0, ST_READ_ERROR, c1);
+    wait_done(c1, 20000);
+    check(cmds[c1].host_outs == 0, "read data of a chunk with a double-bit error reached the host");
+    idle_check("after a read with a double-bit error");
+    end_test();
 
     begin_test("bad frames ending on both inputs in one cycle are each counted");
     reg_read(16'h0344, value_before);
