@@ -352,6 +352,18 @@ outstanding table if it was given and as aborted if it was dropped. The operatio
 and complete as above. Completions of the old epoch that still arrive are dropped,
 because they match no outstanding child.
 
+A read child can complete while some of its ``DRDATA`` frames still wait in the link's
+receive buffer, which drains at 400 MB/s against 582 MB/s on the wire, and a loss drops
+those frames. The data path sees no link epoch and would keep such a ``DRIVE_IN`` open
+for good, so the command path ends it. Each ``DRIVE_IN`` is remembered with the drive
+epoch it was issued in, and a change of ``drive_epoch`` makes every operation look at
+its reads. An operation that still has a ``DRIVE_IN`` of an earlier epoch open fails with
+not ready and cancels it. This covers reads, and the old-data reads of a
+read-modify-write or reconstruct-write. An operation whose data had all landed goes on
+and can complete with success. When the last frames do arrive just before the cancel,
+the data path ends the transfer with ``DRIVE_IN_DONE`` and gives no event for the cancel,
+so every transfer still ends exactly once.
+
 No descriptor leaves again until a ``QREP`` names the epoch that was current before the
 loss. A second loss before that moves the awaited epoch on, since a report for a later
 epoch covers the earlier ones. Commands that arrive while the drive link is down

@@ -116,7 +116,7 @@ table                  entries  content                                         
 =====================  =======  =========================================================  ========
 operation record       64       written once by the walk stage when the operation is       5 DP16KD
                                 made (176 bits, listed below)
-context and masks      64       every field the engine changes (134 bits) and the 15       8 DP16KD
+context and masks      64       every field the engine changes (158 bits) and the 15       8 DP16KD
                                 position masks of 8 bits
 positions              64       the 8 position entries of an operation in one word,        9 DP16KD
                                 each read child, generation and slot and write child,
@@ -283,6 +283,13 @@ A progress pass also applies a host link loss. When the parent has lost its host
 that still waits for host data fails with data transfer error and a read is marked
 discard. A ``HOST_OUT`` is also held back in assemble if the host is lost by then.
 
+A drive link loss is applied the same way. The context keeps the drive epoch of each
+position's ``DRIVE_IN``, and a change of ``drive_epoch`` arms every started operation.
+A progress pass of an operation that is not failing and still has a ``DRIVE_IN`` of an
+earlier epoch open fails it with not ready, and the sweep cancels that transfer. The
+choose stage compares the reads with the epoch of that cycle, so a progress pass that
+commits after the epoch has moved again arms itself once more.
+
 A failing operation sweeps once, one item a pass, before any other failing action. The
 items of each position, in order, are:
 
@@ -382,6 +389,11 @@ read descriptor ahead of its            push leaves with its job at the job port
 host loss while a pass is in flight     host-lost flags set in the loss cycle and checked again
                                         in assemble by every pass that issues host work, all
                                         started operations armed
+drive epoch change while a pass is in   all started operations armed, and a progress pass whose
+flight                                  choose stage saw the old epoch armed again at its commit
+``DRIVE_IN_DONE`` crossing the cancel   the data path ends a transfer once and gives no event for
+of a read cut by a drive link loss      a cancel that comes after the end, so either event ends
+                                        the transfer
 walk word read right after its write    written in the last cycle of its pass
 parent number reused under an           a parent is freed only after its last operation is done
 operation
@@ -407,9 +419,10 @@ Failures, link loss and reset
 -----------------------------
 
 A drive link loss reaches the engine as completions with status not ready from the queue
-engines. Each completion pass fails the operation, which sweeps, and its finish releases
-the lock and sends the operation-done message, after which the walk stage completes the
-parent with the worst status. An operation in setup ends its setup at its next setup pass
+engines, and as the epoch change that the progress passes check against the open reads.
+Each completion pass fails the operation, which sweeps, and its finish releases the lock
+and sends the operation-done message, after which the walk stage completes the parent
+with the worst status. An operation in setup ends its setup at its next setup pass
 and then sweeps the children it has made.
 
 A host link loss sets the host-lost flag of every busy parent and clears every walking
@@ -678,3 +691,8 @@ Cases to work through
 #. A drive TX take in the very cycle that the sweep cancels a queued write. The frame's
    first cycle gives the descriptor, the answer of that cycle says given, and the same
    sweep pass sends the ``ABORT``.
+#. A one-chunk read whose ``DCPL`` has arrived while its last ``DRDATA`` frames wait in
+   the link, when the drive link is lost. The epoch change arms the operation, its next
+   progress pass finds the ``DRIVE_IN`` of the old epoch open and fails the operation with
+   not ready, the sweep cancels the ``DRIVE_IN``, and the cancelled ``DRIVE_IN_DONE``
+   ends the last transfer, so the finish frees the slot and the operation.

@@ -116,6 +116,7 @@ module cmd_engine
     logic [7:0]      banks_used;
     slot_t           last_read_slot;
     logic [34:0]     chunk_slots;     // 5 bits for each data chunk
+    logic [23:0]     read_epochs;     // drive epoch of each position's DRIVE_IN
     logic [5:0]      sweep_cursor;    // position and item
     logic [4:0]      finish_cursor;   // position and read-or-write
   } context_t;
@@ -155,7 +156,7 @@ module cmd_engine
 
   typedef enum logic [4:0] {
     A_NONE, A_FLUSH, A_CHILD, A_SETUP_END, A_EVENT, A_CPL, A_WIRE,
-    A_HOST_LOSS, A_SWEEP, A_SWEPT, A_ABORT, A_HOST_OUT, A_PUSH, A_DRIVE_OUT, A_FOLD,
+    A_HOST_LOSS, A_DRIVE_LOSS, A_SWEEP, A_SWEPT, A_ABORT, A_HOST_OUT, A_PUSH, A_DRIVE_OUT, A_FOLD,
     A_GATHER, A_EXTRA, A_FINISH
   } action_e;
 
@@ -173,6 +174,11 @@ module cmd_engine
   end
 
   logic [63:0] started, setup_active, prog_pending;
+
+  epoch_t drive_epoch_q;
+  logic   drive_change;
+  always_ff @(posedge clk) drive_epoch_q <= drive_epoch;
+  assign drive_change = run && drive_epoch != drive_epoch_q;
 
   logic       ev_buf_valid, cpl_buf_valid, sent_buf_valid;
   logic       ev_dead;
@@ -436,6 +442,7 @@ module cmd_engine
   logic       a_read;
   logic [3:0] a_index;
   logic       a_more;
+  epoch_t     a_epoch;
   slot_t      a_slot;
 
   pos_entry_t       pe;
@@ -647,6 +654,13 @@ module cmd_engine
   end
   cmd_first_one #(.GROUPS(2), .GROUP_SIZE(8)) u_finish (.bits(finish_cand), .found(finish_found), .index(finish_index));
 
+  // A DRIVE_IN of an earlier drive epoch that has not landed may have lost its frames with
+  // the link, even when its child completed. Its operation fails and cancels it.
+  logic [7:0] reads_cut;
+  always_comb
+    for (int p = 0; p < 8; p++)
+      reads_cut[p] = m_rd[p] && !m_old_in[p] && ctx.read_epochs[3*p +: 3] != drive_epoch;
+
   // progress
   action_e    prog_act;
   logic [2:0] prog_pos;
@@ -678,6 +692,8 @@ module cmd_engine
       prog_act = A_FINISH;
     end else if (!ctx.failing && lost && (rec.write ? ctx.host_left != '0 : !ctx.discard)) begin
       prog_act = A_HOST_LOSS;
+    end else if (!ctx.failing && reads_cut != '0) begin
+      prog_act = A_DRIVE_LOSS;
     end else if (ctx.failing && !ctx.swept) begin
       if (sweep_found) prog_act = A_SWEEP;
       else             prog_act = A_SWEPT;
@@ -784,8 +800,9 @@ module cmd_engine
 
   always_ff @(posedge clk) begin
     if (stage[2]) begin
-      a_act  <= choose_act;
-      a_pos  <= choose_pos;
+      a_act   <= choose_act;
+      a_pos   <= choose_pos;
+      a_epoch <= drive_epoch;
       a_slot <= slot_pick;
       a_read <= setup_read;
       a_item <= sweep_index[2:0];
@@ -882,6 +899,7 @@ module cmd_engine
   err_event_t   c_err_child_event, c_err_op_event, c_err_doubt_event;
   op_t          c_op;
   queue_e       c_queue;
+  epoch_t       c_epoch;
 
   function automatic dp_job_t job_base(job_kind_e kind, op_t op, epoch_t epoch);
     dp_job_t j;
@@ -923,6 +941,7 @@ module cmd_engine
       ws         = a_slot;
 
       c_op                <= p_op;
+      c_epoch             <= a_epoch;
       c_unreserved        <= unreserved;
       c_queue             <= p_queue;
       c_job_valid         <= 1'b0;
@@ -1023,6 +1042,7 @@ module cmd_engine
             n.children       = ctx.children + 4'd1;
             n.transfers      = ctx.transfers + 5'd1;
             n.last_read_slot = a_slot;
+            n.read_epochs[3*p +: 3] = drive_epoch;
             if (a_data) slots_now[5*a_chunk +: 5] = a_slot;
             c_child <= '{1'b1, offer_gen_q, p_op, p, 1'b0, a_slot};
             took = 1'b1;
@@ -1212,6 +1232,14 @@ module cmd_engine
           end else begin
             n.discard = 1'b1;
           end
+          c_ctx_we     <= 1'b1;
+          c_prog_write <= 1'b1;
+          c_prog_set   <= 1'b1;
+        end
+
+        A_DRIVE_LOSS: begin
+          fail_now = 1'b1;
+          cause    = ST_NS_NOT_READY;
           c_ctx_we     <= 1'b1;
           c_prog_write <= 1'b1;
           c_prog_set   <= 1'b1;
@@ -1547,7 +1575,9 @@ module cmd_engine
         if (c_start)       started[c_op]      <= 1'b1;
         if (c_setup_set)   setup_active[c_op] <= 1'b1;
         if (c_setup_clear) setup_active[c_op] <= 1'b0;
-        if (c_prog_write)  prog_pending[c_op] <= c_prog_set;
+        // a pass that judged its reads against an epoch that has moved on since arms
+        // itself again
+        if (c_prog_write)  prog_pending[c_op] <= c_prog_set || c_epoch != drive_epoch;
         else if (c_prog_set) prog_pending[c_op] <= 1'b1;
         if (c_last) begin
           started[c_op]      <= 1'b0;
@@ -1555,9 +1585,9 @@ module cmd_engine
           prog_pending[c_op] <= 1'b0;
         end
       end
-      // a host link loss arms every operation, including the one committing now
-      if (host_loss) prog_pending <= prog_pending | started |
-                                      ((apply && c_start) ? (64'd1 << c_op) : 64'd0);
+      // a link loss arms every operation, including the one committing now
+      if (host_loss || drive_change) prog_pending <= prog_pending | started |
+                                                     ((apply && c_start) ? (64'd1 << c_op) : 64'd0);
     end
   end
 

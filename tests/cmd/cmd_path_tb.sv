@@ -858,6 +858,7 @@ module cmd_path_tb;
   bit          dcpl_hold = 1'b0;       // completion frames wait at the bridge while set
   bit          bridge_quiet = 1'b0;    // drop every descriptor, as a bridge behind a lost link
   bit          pulse_hold = 1'b0;      // wire pulses wait while set
+  int          drop_read_data = 0;     // complete this many reads without their data
 
   function automatic bit bridge_known(int child, int gen);
     return bchild[child].open && bchild[child].gen == gen;
@@ -1044,7 +1045,8 @@ module cmd_path_tb;
         pending_kind.delete(i);
         if (bchild[child].open) begin
           if (kind == 0) begin
-            deliver_read(child, bchild[child].gen, drive_mem[mem_key(bchild[child].member, bchild[child].lba)]);
+            if (drop_read_data > 0) drop_read_data--;
+            else deliver_read(child, bchild[child].gen, drive_mem[mem_key(bchild[child].member, bchild[child].lba)]);
             schedule(2, child, 4);
           end else if (kind == 1) begin
             if (fail_next_write > 0) begin
@@ -2249,6 +2251,16 @@ module cmd_path_tb;
   endtask
 
   // ------------------------------------------------------------------ outcomes: read errors, loss after a completion, in-doubt table full, counters
+  // a drive link loss with the bridge's answer, after which no child of the old epoch is open
+  task automatic lose_drive_link();
+    drive_link_loss <= 1'b1;
+    drive_link_up   <= 1'b0;
+    @(posedge clk);
+    drive_link_loss <= 1'b0;
+    drive_epoch     <= drive_epoch + 3'd1;
+    drive_link_back();
+  endtask
+
   task automatic bad_frame_burst(int count);
     frame_header_t h;
     for (int i = 0; i < count; i++) begin
@@ -2278,6 +2290,45 @@ module cmd_path_tb;
     wait_done(c1, 20000);
     check(cmds[c1].host_outs == 0, "read data of a chunk with a double-bit error reached the host");
     idle_check("after a read with a double-bit error");
+    end_test();
+
+    begin_test("read data lost with the drive link after the read completed");
+    drop_read_data = 1;
+    send_command(1, 1'b0, 4 * 6 + 1, 1, -1, 1'b0, ST_NS_NOT_READY, c1);
+    waited = 0;
+    while (drop_read_data > 0 && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (100) @(posedge clk);
+    check(!cmds[c1].done, "the read completed without its data");
+    reg_read(16'h0320, occupancy);
+    check(occupancy[14:8] == 1, $sformatf("%0d operations open while the read waits for its data", occupancy[14:8]));
+    lose_drive_link();
+    wait_done(c1, 20000);
+    idle_check("after a read whose data was lost with the link");
+    member_works(vds[0].map[data_position(0, 4, 1)], 36, "after a read whose data was lost with the link");
+    end_test();
+
+    begin_test("old data lost with the drive link after its reads completed");
+    drop_read_data = 3;
+    reg_read(16'h0310, value_before);
+    send_command(1, 1'b1, 5 * 6 + 2, 1, -1, 1'b0, ST_NS_NOT_READY, c1);
+    waited = 0;
+    while (drop_read_data > 0 && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (100) @(posedge clk);
+    check(!cmds[c1].done, "the write completed without its old data");
+    lose_drive_link();
+    wait_done(c1, 20000);
+    reg_read(16'h0310, value);
+    check(value == value_before, "a write that never sent data left its stripe in doubt");
+    idle_check("after a read-modify-write whose old data was lost with the link");
+    send_command(1, 1'b1, 5 * 6 + 2, 1, -1, 1'b0, ST_SUCCESS, c2);
+    wait_done(c2, 20000);
+    check_stripe(0, 5, "after the retried read-modify-write");
     end_test();
 
     begin_test("bad frames ending on both inputs in one cycle are each counted");
