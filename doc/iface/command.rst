@@ -118,9 +118,10 @@ offset  register           content
 0x31C   ``REJECTED``       commands completed at once for any other check
 0x320   ``OCCUPANCY``      bits 6:0 open parents, 14:8 open stripe operations, 21:16 free
                            slots, 31:23 free children (read only)
-0x324   ``DOUBT_FULL``     bit ``v`` set when virtual drive ``v`` is treated as in doubt
-                           because the table was full; a write clears the bits that are set
-                           in the written value
+0x324   ``DOUBT_FULL``     bit ``v`` set when a write to virtual drive ``v`` had to leave its
+                           stripe in doubt and found the in-doubt table full, or was lost in a
+                           reset of cmd_clk while it had no mark. A write clears the bits
+                           that are set in the written value
 0x328   ``STALE``          completions, events and wire pulses that matched nothing, the
                            data path events ignored after a reset of cmd_clk until
                            ``FLUSH_DONE`` included
@@ -146,7 +147,9 @@ code  event                info
 0x01  operation failed     bits 5:0 operation, bits 16:6 status
 0x02  child failed         bits 7:0 child, bits 18:8 status
 0x03  stale completion     bits 7:0 child, bits 14:8 generation
-0x04  in-doubt table full  bits 2:0 virtual drive
+0x04  in-doubt table full  bits 2:0 virtual drive. A stripe operation logs it
+                           once, when its stripe must stay in doubt and no entry
+                           is free
 0x05  drive link loss      bits 2:0 drive epoch
 0x06  host link loss       bits 2:0 host epoch
 0x07  bad frame            bits 3:0 frame type
@@ -164,7 +167,8 @@ reset          effect
 ``rst``        Parents, stripe operations, children, slots, queues and counters are lost.
                The virtual drive table, the in-doubt table and the generations of slots and
                child tags keep their contents, and every pending in-doubt mark becomes
-               settled. The first job after the reset is
+               settled. A write under way without an in-doubt mark sets the
+               ``DOUBT_FULL`` bit of its virtual drive, without a log event. The first job after the reset is
                ``FLUSH``. ``epoch_advance_req`` pulses in the second cycle after the reset. New
                commands are taken once ``FLUSH_DONE`` has come back and both epochs have
                moved, and no descriptor leaves before the ``QREP`` of the drive epoch that

@@ -225,8 +225,10 @@ operations kept for new commands  4      a new command never waits behind a long
 first-child queue per member      64     one first child per parent
 ordinary queue per member         256    one entry per child at most
 outstanding children per member   16     assumed drive bridge figure
-in-doubt table                    32     a write holds at least 3 slots, so at most 10
-                                         writes can hold marks at once
+in-doubt table                    32     pending marks need at most 10, because a write
+                                         holds at least 3 slots. Settled marks stay until
+                                         their stripes are rewritten, so the table can fill
+                                         with them
 frames given and not on the wire  30     the link stores a frame before sending it
 descriptors on the wire not yet   256    one entry per child at most
 seen by the tree manager
@@ -403,8 +405,17 @@ goes back to the state it had before the operation.
 A reset of cmd_clk alone settles every pending mark, because the operation that held it
 is lost with its outcome. A write of fewer than ``d`` chunks to a stripe in doubt is a
 reconstruct-write, and a successful full-stripe write or reconstruct-write removes the
-mark. When a new mark finds the table full, its whole virtual drive is treated as in
-doubt until the flag is cleared by a register write.
+mark.
+
+Settled marks stay until their stripes are rewritten, so failed writes can fill the
+table. A write whose first ``DRIVE_OUT`` finds no free entry goes on without a mark, and
+its outcome decides what happens. If it succeeds, or no write can have landed, it leaves
+nothing behind. If its stripe must stay in doubt, it takes a settled entry when it ends,
+and when there is still no room its whole virtual drive is treated as in doubt
+(``DOUBT_FULL``) until the flag is cleared by a register write. A reset of cmd_clk flags
+the virtual drive of every write that was under way without a mark. For example, with 32
+settled marks of virtual drive 0, a write to virtual drive 1 that succeeds leaves its
+flag clear, and a write to virtual drive 1 whose P child fails sets it.
 
 Limitations
 -----------

@@ -116,7 +116,7 @@ table                  entries  content                                         
 =====================  =======  =========================================================  ========
 operation record       64       written once by the walk stage when the operation is       5 DP16KD
                                 made (176 bits, listed below)
-context and masks      64       every field the engine changes (158 bits) and the 15       8 DP16KD
+context and masks      64       every field the engine changes (159 bits) and the 15       8 DP16KD
                                 position masks of 8 bits
 positions              64       the 8 position entries of an operation in one word,        9 DP16KD
                                 each read child, generation and slot and write child,
@@ -449,7 +449,10 @@ only costs the next write a reconstruct.
 
 In-doubt marks are looked up in the first setup pass of a partial write, marked in the
 progress pass of the first ``DRIVE_OUT``, and settled or removed in the first finish
-pass, with the rules of the stripes-in-doubt section.
+pass, with the rules of the stripes-in-doubt section. A write whose first ``DRIVE_OUT``
+found the table full is counted for its virtual drive in ``cmd_doubt``. Its first finish
+pass takes the count back and, if the stripe must stay in doubt, writes a settled entry
+from that pass's own lookup or flags the virtual drive.
 
 Drive TX take
 -------------

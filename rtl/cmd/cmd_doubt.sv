@@ -3,8 +3,9 @@
 // hit and a free entry are encoded a cycle later. The owner of the stripe's lock then
 // marks, settles or removes an entry by index. The entries survive a reset of cmd_clk
 // alone (only the board reset clears them), so a pending entry left by a lost operation
-// simply becomes settled. A virtual drive whose marks no longer fit is flagged whole
-// until the flag is cleared by a register write.
+// simply becomes settled. A write that finds no free entry is counted for its virtual
+// drive instead, and the drive is flagged whole only when such a write has to settle and
+// still finds no room, or is lost in a reset of cmd_clk. A register write clears the flag.
 module cmd_doubt
   import hba_pkg::*;
 (
@@ -24,6 +25,8 @@ module cmd_doubt
   input  logic [4:0]  mark_index,
   input  logic        mark_free,
   input  logic [4:0]  mark_free_index,
+  input  logic        mark_settle,    // the new entry is settled at once
+  input  logic        unmarked_end,   // a write counted without a mark has finished
   input  logic        update_valid,
   input  logic [4:0]  update_index,
   input  logic        update_remove,  // otherwise settle
@@ -56,21 +59,42 @@ module cmd_doubt
   end
 
   // entries: only the board reset clears them
-  logic mark_new, mark_full;
+  logic       mark_new, mark_full;
+  logic [7:0] vd_bit;
   assign mark_new  = !rst && mark_valid && !mark_hit && mark_free;
   assign mark_full = !rst && mark_valid && !mark_hit && !mark_free;
+  assign vd_bit    = 8'b1 << mark_key[34:32];
+
+  // writes under way without a mark, for each virtual drive
+  logic [7:0][6:0] unmarked;
+  logic [7:0]      unmarked_lost;
+  always_comb
+    for (int v = 0; v < 8; v++) unmarked_lost[v] = unmarked[v] != '0;
 
   always_ff @(posedge clk) begin
     if (board_rst) begin
       valid    <= '0;
       overflow <= '0;
+    end else if (rst) begin
+      overflow <= (overflow | unmarked_lost) & ~overflow_clear;
     end else begin
       if (mark_new) begin
         valid[mark_free_index] <= 1'b1;
         keys[mark_free_index]  <= mark_key;
       end
-      if (!rst && update_valid && update_remove) valid[update_index] <= 1'b0;
-      overflow <= (overflow | (mark_full ? (8'b1 << mark_key[34:32]) : 8'b0)) & ~overflow_clear;
+      if (update_valid && update_remove) valid[update_index] <= 1'b0;
+      overflow <= (overflow | ((mark_full && mark_settle) ? vd_bit : 8'b0)) & ~overflow_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || board_rst) begin
+      unmarked <= '0;
+    end else begin
+      for (int v = 0; v < 8; v++) begin
+        if (mark_full && !mark_settle && vd_bit[v]) unmarked[v] <= unmarked[v] + 7'd1;
+        if (unmarked_end && vd_bit[v])               unmarked[v] <= unmarked[v] - 7'd1;
+      end
     end
   end
 
@@ -78,9 +102,9 @@ module cmd_doubt
     if (rst || board_rst) begin
       pending <= '0;
     end else begin
-      if (mark_valid && mark_hit) pending[mark_index] <= 1'b1;
-      if (mark_new)               pending[mark_free_index] <= 1'b1;
-      if (update_valid)           pending[update_index] <= 1'b0;
+      if (mark_valid && mark_hit && !mark_settle) pending[mark_index] <= 1'b1;
+      if (mark_new && !mark_settle)               pending[mark_free_index] <= 1'b1;
+      if (update_valid)                           pending[update_index] <= 1'b0;
     end
   end
 

@@ -107,6 +107,7 @@ module cmd_engine
     slot_t           p_slot;
     slot_t           q_slot;
     logic            marked;
+    logic            unmarked;        // first DRIVE_OUT found the table full
     logic [4:0]      mark_index;
     logic            mark_before;
     logic            landed;
@@ -900,6 +901,7 @@ module cmd_engine
   op_t          c_op;
   queue_e       c_queue;
   epoch_t       c_epoch;
+  logic         c_mark_settle, c_unmarked_end;
 
   function automatic dp_job_t job_base(job_kind_e kind, op_t op, epoch_t epoch);
     dp_job_t j;
@@ -966,6 +968,8 @@ module cmd_engine
       c_slot_pos          <= p;
       c_reserve_delta     <= '0;
       c_mark              <= 1'b0;
+      c_mark_settle       <= 1'b0;
+      c_unmarked_end      <= 1'b0;
       c_mark_hit          <= doubt_hit;
       c_mark_index        <= doubt_index;
       c_mark_free         <= doubt_free;
@@ -1348,13 +1352,15 @@ module cmd_engine
           c_job_valid <= 1'b1;
           nm_out[p]   = 1'b1;
           n.transfers = ctx.transfers + 5'd1;
-          // the stripe is in doubt from its first data on
-          if (!ctx.marked) begin
+          // The stripe is in doubt from its first data on. A write that finds the table
+          // full goes on without a mark, and only its outcome decides whether the virtual
+          // drive has to be flagged.
+          if (!ctx.marked && !ctx.unmarked) begin
             c_mark        <= 1'b1;
             n.marked      = doubt_hit || doubt_free;
+            n.unmarked    = !doubt_hit && !doubt_free;
             n.mark_index  = doubt_hit ? doubt_index : doubt_free_index;
             n.mark_before = doubt_hit;
-            if (!doubt_hit && !doubt_free) c_err_doubt <= 1'b1;
           end
           c_ctx_we     <= 1'b1;
           c_prog_write <= 1'b1;
@@ -1424,13 +1430,23 @@ module cmd_engine
           c_prog_set   <= 1'b1;
         end
 
-        // The first finish pass releases the lock and settles the in-doubt mark. Each
-        // pass frees one child and its slot, because the tag FIFO takes one a cycle.
+        // The first finish pass releases the lock and settles the in-doubt mark. An
+        // unmarked write that may have landed part of its stripe takes a settled entry
+        // now, or flags its virtual drive if there is still no room. Each pass frees one
+        // child and its slot, because the tag FIFO takes one a cycle.
         A_FINISH: begin
           if (!ctx.finishing) begin
             n.finishing = 1'b1;
             c_release <= rec.write;
             c_update  <= ctx.marked;
+            if (ctx.unmarked) begin
+              c_unmarked_end <= 1'b1;
+              if (ctx.write_bad && ctx.landed) begin
+                c_mark        <= 1'b1;
+                c_mark_settle <= 1'b1;
+                if (!doubt_hit && !doubt_free) c_err_doubt <= 1'b1;
+              end
+            end
           end
           // The mask bit of a freed child is cleared, so that a completion or wire pulse
           // already past the lookup fails the revalidation. A slot that the read and the
@@ -1663,6 +1679,8 @@ module cmd_engine
     .mark_index     (c_mark_index),
     .mark_free      (c_mark_free),
     .mark_free_index(c_mark_free_index),
+    .mark_settle    (c_mark_settle),
+    .unmarked_end   (apply && c_unmarked_end),
     .update_valid   (apply && c_update),
     .update_index   (c_update_index),
     .update_remove  (c_update_remove),

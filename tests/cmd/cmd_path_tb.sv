@@ -2251,6 +2251,9 @@ module cmd_path_tb;
   endtask
 
   // ------------------------------------------------------------------ outcomes: read errors, loss after a completion, in-doubt table full, counters
+  int doubt_full_events = 0;
+  always @(posedge clk) if (!rst && err_valid && err_ready && err.code == 8'h04) doubt_full_events++;
+
   // a drive link loss with the bridge's answer, after which no child of the old epoch is open
   task automatic lose_drive_link();
     drive_link_loss <= 1'b1;
@@ -2329,6 +2332,50 @@ module cmd_path_tb;
     send_command(1, 1'b1, 5 * 6 + 2, 1, -1, 1'b0, ST_SUCCESS, c2);
     wait_done(c2, 20000);
     check_stripe(0, 5, "after the retried read-modify-write");
+    end_test();
+
+    // Writes with a failed child fill the table with settled marks. A write that then
+    // finds no room must flag its virtual drive only if it fails, and log one event.
+    begin_test("a full in-doubt table flags only the virtual drive of a failed write");
+    reg_write(16'h0324, 32'hFF);
+    reg_read(16'h0310, value);
+    for (int st = 20; st < 64 && value < 32; st++) begin
+      if (doubt_model.exists((longint'(1) << 40) | st)) continue;
+      fail_next_write = 1;
+      send_command(2, 1'b1, st * 4 + 1, 1, -1, 1'b0, ST_WRITE_FAULT, cid);
+      wait_done(cid, 20000);
+      doubt_model[(longint'(1) << 40) | st] = 1'b1;
+      repeat (20) @(posedge clk);
+      reg_read(16'h0310, value);
+    end
+    check(value == 32, $sformatf("%0d stripes in doubt after the failed writes, expected 32", value));
+    reg_read(16'h0324, value);
+    check(value == 0, $sformatf("DOUBT_FULL reads %h while the table fills", value));
+    events_before = doubt_full_events;
+    send_command(3, 1'b1, 30 * 2 + 1, 1, -1, 1'b0, ST_SUCCESS, c1);
+    wait_done(c1, 20000);
+    repeat (50) @(posedge clk);
+    reg_read(16'h0324, value);
+    check(value == 0, $sformatf("DOUBT_FULL reads %h after a write that succeeded", value));
+    check(doubt_full_events == events_before,
+          $sformatf("%0d in-doubt-table-full events after a write that succeeded", doubt_full_events - events_before));
+    check_stripe(2, 30, "after a write that found the table full");
+    // still a read-modify-write, which the descriptor check sees
+    send_command(3, 1'b1, 31 * 2, 1, -1, 1'b0, ST_SUCCESS, c2);
+    wait_done(c2, 20000);
+    check_stripe(2, 31, "after the next partial write");
+    fail_next_write = 1;
+    send_command(3, 1'b1, 32 * 2 + 1, 1, -1, 1'b0, ST_WRITE_FAULT, c3);
+    wait_done(c3, 20000);
+    repeat (50) @(posedge clk);
+    reg_read(16'h0324, value);
+    check(value == 32'h4, $sformatf("DOUBT_FULL reads %h after a failed write to vd 3, expected 4", value));
+    check(doubt_full_events == events_before + 1,
+          $sformatf("%0d in-doubt-table-full events for one failed write, expected 1", doubt_full_events - events_before));
+    reg_write(16'h0324, 32'h4);
+    reg_read(16'h0324, value);
+    check(value == 0, $sformatf("DOUBT_FULL reads %h after the clear", value));
+    idle_check("after the writes to a full in-doubt table");
     end_test();
 
     begin_test("bad frames ending on both inputs in one cycle are each counted");
