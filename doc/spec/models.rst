@@ -26,8 +26,8 @@ model            states      rules fired   time    faults per run
 ===============  ==========  ============  ======  =============================================
 link replay      2,478,978   8,102,672     23 s    up to five drops or corruptions, one link loss
 lock completion  855,054     3,188,678     44 s    one, of any kind
-engine passes    2,603,134   6,695,896     124 s   one drive or host link loss
-engine passes,   1,478,272   4,864,992     133 s   one drive or host link loss
+engine passes    3,994,040   10,648,004    239 s   one drive or host link loss
+engine passes,   2,234,475   7,436,182     239 s   one drive or host link loss
 two operations
 ===============  ==========  ============  ======  =============================================
 
@@ -237,8 +237,11 @@ exactly 4 cycles after it accepts an acquire or a release, and the grant loader.
 
 The far side is one state per child. The queue engine and the drive TX put the
 descriptor on the wire, which sends a wire pulse, and the bridge completes the child
-when its data has all arrived (a write), at once with its data (a read), or after an
-``ABORT``. Drive transfers end with one event each. Pulses, completions and events wait
+when its data has all arrived (a write), with its data or ahead of its last data
+frames (a read), or after an ``ABORT``. Drive transfers end with one event each. A drive
+link loss drops the read data still in the link, so a ``DRIVE_IN`` of the old epoch
+that has not landed ends only when it is cancelled. Read data that is late after the
+one fault of a run has come is left out, because it is then only a delay. Pulses, completions and events wait
 in their queues for any number of cycles, so each can be stale when its pass runs.
 
 Every child carries the number of the command it serves, and so does every message about
@@ -298,6 +301,13 @@ Rules for the engine RTL
    no child while one of its transfers is open.
 #. The lookup stage drops a wire pulse of a read child or of another generation. It
    drops nothing else, and a completion or event always reaches its pass.
+#. A drive epoch change arms every live operation, and a progress pass fails an
+   operation that still has a ``DRIVE_IN`` of an earlier drive epoch open, so that its
+   sweep cancels it. The pass judges the reads against the epoch its choose stage saw,
+   and arms itself again at its commit if the epoch has moved since. Without the check a
+   read whose child completed before the loss never finishes
+   (``cmd_pass_no_cut_check``), and without the second arming the check can miss the
+   change (``cmd_pass_no_rearm``).
 #. The live flag is set by the commit of the first setup pass and cleared by the last
    finish pass, with the operation-done message. Every message pass and every progress
    pass checks it before it reads anything else of the operation.

@@ -26,7 +26,9 @@ const
   -- acquire, 4 sends the operation-done message with the first finish pass,
   -- 5 drops the generation compare of wire pulses, 6 leaves the mask bit of a
   -- freed child set, 7 reads the answer of a drive TX cancel in the next sweep
-  -- pass instead of the pass that sent it.
+  -- pass instead of the pass that sent it, 8 leaves out the check of reads cut by
+  -- a drive link loss, 9 does not arm a progress pass again when the drive epoch
+  -- moved while it was in flight.
   Broken: 0;
 
 type
@@ -46,8 +48,10 @@ type
   far_state_t: enum { F_IDLE, F_QUEUED, F_WIRE, F_CLOSED };
 
   -- DRIVE_IN of a read child or DRIVE_OUT of a write child, as the data path
-  -- sees it. X_READY is a DRIVE_IN whose data has all landed.
-  transfer_t: enum { X_IDLE, X_OPEN, X_READY, X_CANCEL, X_LINK };
+  -- sees it. X_READY is a DRIVE_IN whose data has all landed, X_LATE one whose
+  -- child has completed while its last frames are still in the link, and X_CUT
+  -- one whose frames a drive link loss dropped, which only a cancel ends.
+  transfer_t: enum { X_IDLE, X_OPEN, X_LATE, X_READY, X_CANCEL, X_CUT };
 
   record_t: record
     kind: kind_t;
@@ -103,6 +107,7 @@ type
     operation: record_t;
     answer: boolean;
     answer_tag: tag_t;
+    epoch: 0..FaultMax;
   end;
 
   -- queue engine, drive TX, link and drive bridge, as one child sees them
@@ -198,6 +203,8 @@ var
   host_data: array [op_t] of boolean;
   host_lost: array [op_t] of boolean;
   faults: 0..FaultMax;
+  drive_epoch: 0..FaultMax;
+  read_epoch: array [op_t] of array [position_t] of 0..FaultMax;
 
   -- command served by each operation number and tag, for the checks only
   op_command: array [op_t] of command_t;
@@ -334,6 +341,7 @@ begin
   child[t].busy := false;
   child_written := true;
   child_written_tag := t;
+  undefine read_epoch[o][p];
   tag_gen[t] := child[t].gen + 1;
   tag_command[t] := 0;
   free_tags[free_count] := t;
@@ -342,7 +350,9 @@ end;
 
 procedure cancel_transfer(o: op_t; p: position_t);
 begin
-  if transfer[o][p] = X_OPEN then transfer[o][p] := X_CANCEL; endif;
+  if transfer[o][p] = X_OPEN | transfer[o][p] = X_LATE | transfer[o][p] = X_CUT then
+    transfer[o][p] := X_CANCEL;
+  endif;
 end;
 
 -- an ABORT reaches the bridge behind its descriptor, or is dropped after a loss
@@ -436,6 +446,7 @@ begin
   if !write then
     assert transfer[o][p] = X_IDLE "transfer opened twice";
     transfer[o][p] := X_OPEN;
+    read_epoch[o][p] := drive_epoch;
     c.open[p] := true;
   endif;
 
@@ -584,6 +595,15 @@ begin
     did := true;
   endif;
 
+  -- a DRIVE_IN of an earlier drive epoch that is still open fails its operation,
+  -- judged against the epoch that the choose stage saw
+  if !did & !c.failing & Broken != 8 then
+    if exists q: position_t do c.made[q] & !write & c.open[q] & read_epoch[o][q] != pass.epoch endexists then
+      c.failing := true;
+      did := true;
+    endif;
+  endif;
+
   -- DRIVE_OUT or ABORT
   if !did & !c.finishing then
     for q: position_t do
@@ -640,7 +660,7 @@ begin
 
   mark_commit(o);
   context[o] := c;
-  pending[o] := did & live[o];
+  pending[o] := (did | (pass.epoch != drive_epoch & Broken != 9)) & live[o];
 end;
 
 -- The sweep item that cancels a descriptor in the drive TX raises the cancel from
@@ -870,6 +890,9 @@ begin
         pass.operation := operation[pass.op];
       endif;
     endif;
+    if pass.stage = 2 & pass.kind = PROGRESS then
+      pass.epoch := drive_epoch;
+    endif;
     if pass.stage = 3 & cancel_position(cancel_at) then
       cancel_valid := true;
       cancel_tag := position_tag[pass.op][cancel_at];
@@ -1076,6 +1099,8 @@ begin
   undefine wire_queue;
   wire_count := 0;
   faults := 0;
+  drive_epoch := 0;
+  undefine read_epoch;
 
   clear_cycle();
 end;
@@ -1140,12 +1165,16 @@ ruleset t: tag_t do
     endif;
   end;
 
-  -- read data and completion leave the bridge together and reach us in any order
+  -- Read data and completion leave the bridge together and reach us in any order,
+  -- and the last data frames can still be in the link when the completion arrives.
+  -- Once the one fault of the run has come, late data is only a delay.
+  ruleset late: boolean do
   rule "bridge completes the child"
-    far[t].state = F_WIRE & (far[t].write -> (far[t].data | far[t].abort)) ==>
+    far[t].state = F_WIRE & (far[t].write -> (far[t].data | far[t].abort))
+    & (late -> (!far[t].write & faults < FaultMax)) ==>
   begin
     if !far[t].write & transfer[far[t].op][far[t].position] = X_OPEN then
-      transfer[far[t].op][far[t].position] := X_READY;
+      transfer[far[t].op][far[t].position] := late ? X_LATE : X_READY;
     endif;
     far[t].state := F_CLOSED;
     far[t].status := (far[t].write & !far[t].data) ? ABORTED : GOOD;
@@ -1154,6 +1183,7 @@ ruleset t: tag_t do
     else
       deliver_completion(t);
     endif;
+  end;
   end;
 
   rule "completion merge"
@@ -1178,22 +1208,39 @@ begin
   undefine wire_queue[wire_count];
 end;
 
--- The queue engines report every child they hold as not ready, frames not yet on
--- the wire are forgotten, and open drive transfers end with a link status.
+-- The queue engines report every child they hold as not ready, and frames not yet
+-- on the wire are forgotten. Read data still in the link is dropped, and the
+-- DRIVE_IN that waits for it stays open. The epoch change arms every operation.
 rule "drive link loss"
   faults < FaultMax ==>
 begin
   faults := faults + 1;
+  drive_epoch := drive_epoch + 1;
   for t: tag_t do
     if far[t].state = F_QUEUED | far[t].state = F_WIRE then
-      if transfer[far[t].op][far[t].position] = X_OPEN then
-        transfer[far[t].op][far[t].position] := X_LINK;
-      endif;
       far[t].state := F_CLOSED;
       far[t].pending := true;
       far[t].status := FAILED;
     endif;
   endfor;
+  for o: op_t do
+    for p: position_t do
+      if transfer[o][p] = X_LATE
+         | (transfer[o][p] = X_OPEN & operation[o].kind = READ) then
+        transfer[o][p] := X_CUT;
+      endif;
+    endfor;
+    if live[o] then pending[o] := true; endif;
+  endfor;
+end;
+
+-- the last frames of a read that has completed
+ruleset o: op_t; p: position_t do
+  rule "late read data lands"
+    transfer[o][p] = X_LATE ==>
+  begin
+    transfer[o][p] := X_READY;
+  end;
 end;
 
 -- All HOST_IN transfers of a write end together. Their passes are left out, and
@@ -1227,7 +1274,7 @@ ruleset o: op_t; p: position_t; good: boolean do
     & (good -> (transfer[o][p] = X_READY
                 | (operation[o].kind = WRITE
                    & (transfer[o][p] = X_OPEN | transfer[o][p] = X_CANCEL))))
-    & (!good -> (transfer[o][p] = X_CANCEL | transfer[o][p] = X_LINK)) ==>
+    & (!good -> transfer[o][p] = X_CANCEL) ==>
   var
     t: tag_t;
   begin
@@ -1240,8 +1287,6 @@ ruleset o: op_t; p: position_t; good: boolean do
     if good then
       event_input.status := GOOD;
       if operation[o].kind = WRITE & far[t].state = F_WIRE then far[t].data := true; endif;
-    elsif transfer[o][p] = X_LINK then
-      event_input.status := FAILED;
     else
       event_input.status := ABORTED;
     endif;

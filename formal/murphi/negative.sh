@@ -69,5 +69,10 @@ check cmd_pass_answer_next_pass cmd_pass \
     's/^  OpCount: 1;/  OpCount: 2;/; s/^  PositionCount: 2;/  PositionCount: 1;/; s/^  StripeCount: 1;/  StripeCount: 2;/; s/^  Broken: 0;/  Broken: 7;/' \
     'cancel answer read for another child'
 
+check cmd_pass_no_cut_check cmd_pass 's/^  Broken: 0;/  Broken: 8;/' \
+    'liveness property "every command finishes" violated'
+check cmd_pass_no_rearm cmd_pass 's/^  Broken: 0;/  Broken: 9;/' \
+    'liveness property "every command finishes" violated'
+
 echo "model-negative: $failures unexpected results"
 [ $failures -eq 0 ]
