@@ -303,15 +303,9 @@ kind                crossings
 fifo pointer        30
 fifo data           15
 handshake data      14
-<<<<<<< HEAD
-handshake control   56
-level               25
-reset               12
-=======
 handshake control   28
 level               21
 reset               142
->>>>>>> fix-reset
 gearbox reset       26
 ==================  =========
 

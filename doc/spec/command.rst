@@ -156,6 +156,10 @@ and frees its slots, only after its last ``HOST_OUT_DONE``. The command's ``HOST
 is issued after that, so the host receives every data frame of a command before its
 completion.
 
+A ``HOST_OUT_DONE`` with status ``ECC_ERROR`` means that the chunk had a double-bit error
+and none of its frames left. The operation then fails with read error, and none of its
+later chunks is sent.
+
 Completion
 ~~~~~~~~~~
 
@@ -221,8 +225,10 @@ operations kept for new commands  4      a new command never waits behind a long
 first-child queue per member      64     one first child per parent
 ordinary queue per member         256    one entry per child at most
 outstanding children per member   16     assumed drive bridge figure
-in-doubt table                    32     a write holds at least 3 slots, so at most 10
-                                         writes can hold marks at once
+in-doubt table                    32     pending marks need at most 10, because a write
+                                         holds at least 3 slots. Settled marks stay until
+                                         their stripes are rewritten, so the table can fill
+                                         with them
 frames given and not on the wire  30     the link stores a frame before sending it
 descriptors on the wire not yet   256    one entry per child at most
 seen by the tree manager
@@ -348,6 +354,18 @@ outstanding table if it was given and as aborted if it was dropped. The operatio
 and complete as above. Completions of the old epoch that still arrive are dropped,
 because they match no outstanding child.
 
+A read child can complete while some of its ``DRDATA`` frames still wait in the link's
+receive buffer, which drains at 400 MB/s against 582 MB/s on the wire, and a loss drops
+those frames. The data path sees no link epoch and would keep such a ``DRIVE_IN`` open
+for good, so the command path ends it. Each ``DRIVE_IN`` is remembered with the drive
+epoch it was issued in, and a change of ``drive_epoch`` makes every operation look at
+its reads. An operation that still has a ``DRIVE_IN`` of an earlier epoch open fails with
+not ready and cancels it. This covers reads, and the old-data reads of a
+read-modify-write or reconstruct-write. An operation whose data had all landed goes on
+and can complete with success. When the last frames do arrive just before the cancel,
+the data path ends the transfer with ``DRIVE_IN_DONE`` and gives no event for the cancel,
+so every transfer still ends exactly once.
+
 No descriptor leaves again until the drive bridge reports quiesce. The path awaits the
 last epoch in which a descriptor may have been given, which is the epoch left at the
 loss if the drive TX took a descriptor in it. A ``QREP`` of the awaited epoch, or of any
@@ -405,8 +423,17 @@ goes back to the state it had before the operation.
 A reset of cmd_clk alone settles every pending mark, because the operation that held it
 is lost with its outcome. A write of fewer than ``d`` chunks to a stripe in doubt is a
 reconstruct-write, and a successful full-stripe write or reconstruct-write removes the
-mark. When a new mark finds the table full, its whole virtual drive is treated as in
-doubt until the flag is cleared by a register write.
+mark.
+
+Settled marks stay until their stripes are rewritten, so failed writes can fill the
+table. A write whose first ``DRIVE_OUT`` finds no free entry goes on without a mark, and
+its outcome decides what happens. If it succeeds, or no write can have landed, it leaves
+nothing behind. If its stripe must stay in doubt, it takes a settled entry when it ends,
+and when there is still no room its whole virtual drive is treated as in doubt
+(``DOUBT_FULL``) until the flag is cleared by a register write. A reset of cmd_clk flags
+the virtual drive of every write that was under way without a mark. For example, with 32
+settled marks of virtual drive 0, a write to virtual drive 1 that succeeds leaves its
+flag clear, and a write to virtual drive 1 whose P child fails sets it.
 
 Limitations
 -----------

@@ -107,6 +107,7 @@ module cmd_engine
     slot_t           p_slot;
     slot_t           q_slot;
     logic            marked;
+    logic            unmarked;        // first DRIVE_OUT found the table full
     logic [4:0]      mark_index;
     logic            mark_before;
     logic            landed;
@@ -116,6 +117,7 @@ module cmd_engine
     logic [7:0]      banks_used;
     slot_t           last_read_slot;
     logic [34:0]     chunk_slots;     // 5 bits for each data chunk
+    logic [23:0]     read_epochs;     // drive epoch of each position's DRIVE_IN
     logic [5:0]      sweep_cursor;    // position and item
     logic [4:0]      finish_cursor;   // position and read-or-write
   } context_t;
@@ -155,7 +157,7 @@ module cmd_engine
 
   typedef enum logic [4:0] {
     A_NONE, A_FLUSH, A_CHILD, A_SETUP_END, A_EVENT, A_CPL, A_WIRE,
-    A_HOST_LOSS, A_SWEEP, A_SWEPT, A_ABORT, A_HOST_OUT, A_PUSH, A_DRIVE_OUT, A_FOLD,
+    A_HOST_LOSS, A_DRIVE_LOSS, A_SWEEP, A_SWEPT, A_ABORT, A_HOST_OUT, A_PUSH, A_DRIVE_OUT, A_FOLD,
     A_GATHER, A_EXTRA, A_FINISH
   } action_e;
 
@@ -173,6 +175,11 @@ module cmd_engine
   end
 
   logic [63:0] started, setup_active, prog_pending;
+
+  epoch_t drive_epoch_q;
+  logic   drive_change;
+  always_ff @(posedge clk) drive_epoch_q <= drive_epoch;
+  assign drive_change = run && drive_epoch != drive_epoch_q;
 
   logic       ev_buf_valid, cpl_buf_valid, sent_buf_valid;
   logic       ev_dead;
@@ -436,6 +443,7 @@ module cmd_engine
   logic       a_read;
   logic [3:0] a_index;
   logic       a_more;
+  epoch_t     a_epoch;
   slot_t      a_slot;
 
   pos_entry_t       pe;
@@ -647,6 +655,13 @@ module cmd_engine
   end
   cmd_first_one #(.GROUPS(2), .GROUP_SIZE(8)) u_finish (.bits(finish_cand), .found(finish_found), .index(finish_index));
 
+  // A DRIVE_IN of an earlier drive epoch that has not landed may have lost its frames with
+  // the link, even when its child completed. Its operation fails and cancels it.
+  logic [7:0] reads_cut;
+  always_comb
+    for (int p = 0; p < 8; p++)
+      reads_cut[p] = m_rd[p] && !m_old_in[p] && ctx.read_epochs[3*p +: 3] != drive_epoch;
+
   // progress
   action_e    prog_act;
   logic [2:0] prog_pos;
@@ -678,6 +693,8 @@ module cmd_engine
       prog_act = A_FINISH;
     end else if (!ctx.failing && lost && (rec.write ? ctx.host_left != '0 : !ctx.discard)) begin
       prog_act = A_HOST_LOSS;
+    end else if (!ctx.failing && reads_cut != '0) begin
+      prog_act = A_DRIVE_LOSS;
     end else if (ctx.failing && !ctx.swept) begin
       if (sweep_found) prog_act = A_SWEEP;
       else             prog_act = A_SWEPT;
@@ -784,8 +801,9 @@ module cmd_engine
 
   always_ff @(posedge clk) begin
     if (stage[2]) begin
-      a_act  <= choose_act;
-      a_pos  <= choose_pos;
+      a_act   <= choose_act;
+      a_pos   <= choose_pos;
+      a_epoch <= drive_epoch;
       a_slot <= slot_pick;
       a_read <= setup_read;
       a_item <= sweep_index[2:0];
@@ -882,6 +900,8 @@ module cmd_engine
   err_event_t   c_err_child_event, c_err_op_event, c_err_doubt_event;
   op_t          c_op;
   queue_e       c_queue;
+  epoch_t       c_epoch;
+  logic         c_mark_settle, c_unmarked_end;
 
   function automatic dp_job_t job_base(job_kind_e kind, op_t op, epoch_t epoch);
     dp_job_t j;
@@ -923,6 +943,7 @@ module cmd_engine
       ws         = a_slot;
 
       c_op                <= p_op;
+      c_epoch             <= a_epoch;
       c_unreserved        <= unreserved;
       c_queue             <= p_queue;
       c_job_valid         <= 1'b0;
@@ -947,6 +968,8 @@ module cmd_engine
       c_slot_pos          <= p;
       c_reserve_delta     <= '0;
       c_mark              <= 1'b0;
+      c_mark_settle       <= 1'b0;
+      c_unmarked_end      <= 1'b0;
       c_mark_hit          <= doubt_hit;
       c_mark_index        <= doubt_index;
       c_mark_free         <= doubt_free;
@@ -1023,6 +1046,7 @@ module cmd_engine
             n.children       = ctx.children + 4'd1;
             n.transfers      = ctx.transfers + 5'd1;
             n.last_read_slot = a_slot;
+            n.read_epochs[3*p +: 3] = drive_epoch;
             if (a_data) slots_now[5*a_chunk +: 5] = a_slot;
             c_child <= '{1'b1, offer_gen_q, p_op, p, 1'b0, a_slot};
             took = 1'b1;
@@ -1142,6 +1166,12 @@ module cmd_engine
                 cause    = ST_NS_NOT_READY;
               end
             end
+            EV_HOST_OUT_DONE: begin
+              if (p_event.status != DS_OK) begin
+                fail_now = 1'b1;
+                cause    = (p_event.status == DS_ECC_ERROR) ? ST_READ_ERROR : ST_INTERNAL_ERROR;
+              end
+            end
             EV_DRIVE_IN_DONE: begin
               if (p_event.status == DS_OK) begin
                 nm_old_in[p] = 1'b1;
@@ -1206,6 +1236,14 @@ module cmd_engine
           end else begin
             n.discard = 1'b1;
           end
+          c_ctx_we     <= 1'b1;
+          c_prog_write <= 1'b1;
+          c_prog_set   <= 1'b1;
+        end
+
+        A_DRIVE_LOSS: begin
+          fail_now = 1'b1;
+          cause    = ST_NS_NOT_READY;
           c_ctx_we     <= 1'b1;
           c_prog_write <= 1'b1;
           c_prog_set   <= 1'b1;
@@ -1314,13 +1352,15 @@ module cmd_engine
           c_job_valid <= 1'b1;
           nm_out[p]   = 1'b1;
           n.transfers = ctx.transfers + 5'd1;
-          // the stripe is in doubt from its first data on
-          if (!ctx.marked) begin
+          // The stripe is in doubt from its first data on. A write that finds the table
+          // full goes on without a mark, and only its outcome decides whether the virtual
+          // drive has to be flagged.
+          if (!ctx.marked && !ctx.unmarked) begin
             c_mark        <= 1'b1;
             n.marked      = doubt_hit || doubt_free;
+            n.unmarked    = !doubt_hit && !doubt_free;
             n.mark_index  = doubt_hit ? doubt_index : doubt_free_index;
             n.mark_before = doubt_hit;
-            if (!doubt_hit && !doubt_free) c_err_doubt <= 1'b1;
           end
           c_ctx_we     <= 1'b1;
           c_prog_write <= 1'b1;
@@ -1390,13 +1430,23 @@ module cmd_engine
           c_prog_set   <= 1'b1;
         end
 
-        // The first finish pass releases the lock and settles the in-doubt mark. Each
-        // pass frees one child and its slot, because the tag FIFO takes one a cycle.
+        // The first finish pass releases the lock and settles the in-doubt mark. An
+        // unmarked write that may have landed part of its stripe takes a settled entry
+        // now, or flags its virtual drive if there is still no room. Each pass frees one
+        // child and its slot, because the tag FIFO takes one a cycle.
         A_FINISH: begin
           if (!ctx.finishing) begin
             n.finishing = 1'b1;
             c_release <= rec.write;
             c_update  <= ctx.marked;
+            if (ctx.unmarked) begin
+              c_unmarked_end <= 1'b1;
+              if (ctx.write_bad && ctx.landed) begin
+                c_mark        <= 1'b1;
+                c_mark_settle <= 1'b1;
+                if (!doubt_hit && !doubt_free) c_err_doubt <= 1'b1;
+              end
+            end
           end
           // The mask bit of a freed child is cleared, so that a completion or wire pulse
           // already past the lookup fails the revalidation. A slot that the read and the
@@ -1541,7 +1591,9 @@ module cmd_engine
         if (c_start)       started[c_op]      <= 1'b1;
         if (c_setup_set)   setup_active[c_op] <= 1'b1;
         if (c_setup_clear) setup_active[c_op] <= 1'b0;
-        if (c_prog_write)  prog_pending[c_op] <= c_prog_set;
+        // a pass that judged its reads against an epoch that has moved on since arms
+        // itself again
+        if (c_prog_write)  prog_pending[c_op] <= c_prog_set || c_epoch != drive_epoch;
         else if (c_prog_set) prog_pending[c_op] <= 1'b1;
         if (c_last) begin
           started[c_op]      <= 1'b0;
@@ -1549,9 +1601,9 @@ module cmd_engine
           prog_pending[c_op] <= 1'b0;
         end
       end
-      // a host link loss arms every operation, including the one committing now
-      if (host_loss) prog_pending <= prog_pending | started |
-                                      ((apply && c_start) ? (64'd1 << c_op) : 64'd0);
+      // a link loss arms every operation, including the one committing now
+      if (host_loss || drive_change) prog_pending <= prog_pending | started |
+                                                     ((apply && c_start) ? (64'd1 << c_op) : 64'd0);
     end
   end
 
@@ -1627,6 +1679,8 @@ module cmd_engine
     .mark_index     (c_mark_index),
     .mark_free      (c_mark_free),
     .mark_free_index(c_mark_free_index),
+    .mark_settle    (c_mark_settle),
+    .unmarked_end   (apply && c_unmarked_end),
     .update_valid   (apply && c_update),
     .update_index   (c_update_index),
     .update_remove  (c_update_remove),

@@ -605,6 +605,7 @@ module cmd_path_tb;
   int          host_in_delay = 40;
   bit          host_in_hold = 1'b0;     // host data never arrives while set
   int          ecc_on_parity = 0;       // fail the next parity passes with a double-bit error
+  int          ecc_on_host_out = 0;     // fail the next HOST_OUT jobs with a double-bit error
   int          flushes_seen = 0;
   int          drive_outs_seen = 0;
   int          host_cpl_parent_outs[int];
@@ -660,6 +661,11 @@ module cmd_path_tb;
       JOB_HOST_OUT: begin
         int cid;
         cid = parent_cid.exists(int'(j.parent)) ? parent_cid[int'(j.parent)] : -1;
+        if (ecc_on_host_out > 0) begin
+          ecc_on_host_out--;
+          events.push_back(make_event(EV_HOST_OUT_DONE, j, DS_ECC_ERROR));
+          return;
+        end
         if (cmds.exists(cid)) begin
           int vd;
           longint lba;
@@ -854,6 +860,7 @@ module cmd_path_tb;
   bit          dcpl_hold = 1'b0;       // completion frames wait at the bridge while set
   bit          bridge_quiet = 1'b0;    // drop every descriptor, as a bridge behind a lost link
   bit          pulse_hold = 1'b0;      // wire pulses wait while set
+  int          drop_read_data = 0;     // complete this many reads without their data
 
   function automatic bit bridge_known(int child, int gen);
     return bchild[child].open && bchild[child].gen == gen;
@@ -1040,7 +1047,8 @@ module cmd_path_tb;
         pending_kind.delete(i);
         if (bchild[child].open) begin
           if (kind == 0) begin
-            deliver_read(child, bchild[child].gen, drive_mem[mem_key(bchild[child].member, bchild[child].lba)]);
+            if (drop_read_data > 0) drop_read_data--;
+            else deliver_read(child, bchild[child].gen, drive_mem[mem_key(bchild[child].member, bchild[child].lba)]);
             schedule(2, child, 4);
           end else if (kind == 1) begin
             if (fail_next_write > 0) begin
@@ -1822,6 +1830,8 @@ module cmd_path_tb;
 
     // ---------------------------------------------------------------- quiesce wait and epochs
     quiesce_tests();
+    // ---------------------------------------------------------------- outcomes
+    outcome_tests();
 
     // ---------------------------------------------------------------- the end
     begin_test("resources returned");
@@ -2375,6 +2385,152 @@ module cmd_path_tb;
     wait_done(cid, 20000);
     advance_qrep = 1'b1;
     idle_check("after the reset during the wait");
+
+  // ------------------------------------------------------------------ outcomes: read errors, loss after a completion, in-doubt table full, counters
+  int doubt_full_events = 0;
+  always @(posedge clk) if (!rst && err_valid && err_ready && err.code == 8'h04) doubt_full_events++;
+
+  // a drive link loss with the bridge's answer, after which no child of the old epoch is open
+  task automatic lose_drive_link();
+    drive_link_loss <= 1'b1;
+    drive_link_up   <= 1'b0;
+    @(posedge clk);
+    drive_link_loss <= 1'b0;
+    drive_epoch     <= drive_epoch + 3'd1;
+    drive_link_back();
+  endtask
+
+  task automatic bad_frame_burst(int count);
+    frame_header_t h;
+    for (int i = 0; i < count; i++) begin
+      host_words.push_back({2'b10, header0(FT_DCPL, host_epoch)});
+      host_words.push_back({2'b00, header1(2, '0)});
+      host_words.push_back({2'b00, 32'h0});
+      host_words.push_back({2'b01, 32'h0});
+      eof_owner.push_back(0);
+      h = '0;
+      h.frame_type = FT_CMD;
+      h.epoch      = drive_epoch;
+      h.length     = 8'd2;
+      dcpl_words.push_back({2'b10, h[31:0]});
+      dcpl_words.push_back({2'b00, h[63:32]});
+      dcpl_words.push_back({2'b00, 32'h0});
+      dcpl_words.push_back({2'b01, 32'h0});
+    end
+  endtask
+
+  task automatic outcome_tests();
+    int cid, c1, c2, c3, events_before, waited, coincide;
+    logic [31:0] value, value_before, occupancy;
+
+    begin_test("double-bit error in the chunk of a read");
+    ecc_on_host_out = 1;
+    send_command(1, 1'b0, 3 * 6 + 2, 1, -1, 1'b0, ST_READ_ERROR, c1);
+    wait_done(c1, 20000);
+    check(cmds[c1].host_outs == 0, "read data of a chunk with a double-bit error reached the host");
+    idle_check("after a read with a double-bit error");
+    end_test();
+
+    begin_test("read data lost with the drive link after the read completed");
+    drop_read_data = 1;
+    send_command(1, 1'b0, 4 * 6 + 1, 1, -1, 1'b0, ST_NS_NOT_READY, c1);
+    waited = 0;
+    while (drop_read_data > 0 && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (100) @(posedge clk);
+    check(!cmds[c1].done, "the read completed without its data");
+    reg_read(16'h0320, occupancy);
+    check(occupancy[14:8] == 1, $sformatf("%0d operations open while the read waits for its data", occupancy[14:8]));
+    lose_drive_link();
+    wait_done(c1, 20000);
+    idle_check("after a read whose data was lost with the link");
+    member_works(vds[0].map[data_position(0, 4, 1)], 36, "after a read whose data was lost with the link");
+    end_test();
+
+    begin_test("old data lost with the drive link after its reads completed");
+    drop_read_data = 3;
+    reg_read(16'h0310, value_before);
+    send_command(1, 1'b1, 5 * 6 + 2, 1, -1, 1'b0, ST_NS_NOT_READY, c1);
+    waited = 0;
+    while (drop_read_data > 0 && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (100) @(posedge clk);
+    check(!cmds[c1].done, "the write completed without its old data");
+    lose_drive_link();
+    wait_done(c1, 20000);
+    reg_read(16'h0310, value);
+    check(value == value_before, "a write that never sent data left its stripe in doubt");
+    idle_check("after a read-modify-write whose old data was lost with the link");
+    send_command(1, 1'b1, 5 * 6 + 2, 1, -1, 1'b0, ST_SUCCESS, c2);
+    wait_done(c2, 20000);
+    check_stripe(0, 5, "after the retried read-modify-write");
+    end_test();
+
+    // Writes with a failed child fill the table with settled marks. A write that then
+    // finds no room must flag its virtual drive only if it fails, and log one event.
+    begin_test("a full in-doubt table flags only the virtual drive of a failed write");
+    reg_write(16'h0324, 32'hFF);
+    reg_read(16'h0310, value);
+    for (int st = 20; st < 64 && value < 32; st++) begin
+      if (doubt_model.exists((longint'(1) << 40) | st)) continue;
+      fail_next_write = 1;
+      send_command(2, 1'b1, st * 4 + 1, 1, -1, 1'b0, ST_WRITE_FAULT, cid);
+      wait_done(cid, 20000);
+      doubt_model[(longint'(1) << 40) | st] = 1'b1;
+      repeat (20) @(posedge clk);
+      reg_read(16'h0310, value);
+    end
+    check(value == 32, $sformatf("%0d stripes in doubt after the failed writes, expected 32", value));
+    reg_read(16'h0324, value);
+    check(value == 0, $sformatf("DOUBT_FULL reads %h while the table fills", value));
+    events_before = doubt_full_events;
+    send_command(3, 1'b1, 30 * 2 + 1, 1, -1, 1'b0, ST_SUCCESS, c1);
+    wait_done(c1, 20000);
+    repeat (50) @(posedge clk);
+    reg_read(16'h0324, value);
+    check(value == 0, $sformatf("DOUBT_FULL reads %h after a write that succeeded", value));
+    check(doubt_full_events == events_before,
+          $sformatf("%0d in-doubt-table-full events after a write that succeeded", doubt_full_events - events_before));
+    check_stripe(2, 30, "after a write that found the table full");
+    // still a read-modify-write, which the descriptor check sees
+    send_command(3, 1'b1, 31 * 2, 1, -1, 1'b0, ST_SUCCESS, c2);
+    wait_done(c2, 20000);
+    check_stripe(2, 31, "after the next partial write");
+    fail_next_write = 1;
+    send_command(3, 1'b1, 32 * 2 + 1, 1, -1, 1'b0, ST_WRITE_FAULT, c3);
+    wait_done(c3, 20000);
+    repeat (50) @(posedge clk);
+    reg_read(16'h0324, value);
+    check(value == 32'h4, $sformatf("DOUBT_FULL reads %h after a failed write to vd 3, expected 4", value));
+    check(doubt_full_events == events_before + 1,
+          $sformatf("%0d in-doubt-table-full events for one failed write, expected 1", doubt_full_events - events_before));
+    reg_write(16'h0324, 32'h4);
+    reg_read(16'h0324, value);
+    check(value == 0, $sformatf("DOUBT_FULL reads %h after the clear", value));
+    idle_check("after the writes to a full in-doubt table");
+    end_test();
+
+    begin_test("bad frames ending on both inputs in one cycle are each counted");
+    reg_read(16'h0344, value_before);
+    coincide = 0;
+    for (int burst = 0; burst < 4; burst++) begin
+      bad_frame_burst(7);
+      waited = 0;
+      while ((host_words.size() > 0 || dcpl_words.size() > 0) && waited < 2000) begin
+        @(posedge clk);
+        if (dut.front_bad && dut.rx_bad) coincide++;
+        waited++;
+      end
+      repeat (20) @(posedge clk);
+    end
+    reg_read(16'h0344, value);
+    $display("[%0d] bad frames ended on both inputs in one cycle %0d times", cycle, coincide);
+    check(coincide > 0, "no two bad frames ended in one cycle");
+    check(value - value_before == 56, $sformatf("BAD_FRAMES counted %0d of 56 bad frames", value - value_before));
     end_test();
   endtask
 endmodule
