@@ -24,10 +24,11 @@ An access to an address outside these ranges is answered with the error bit of
 ``REGRSP`` set. Every register is 32 bits wide at an address that is a multiple of 4,
 and every block refuses an access whose address has bit 0 or bit 1 set. Such an access
 is answered with the error bit set and zero read data, and changes nothing. It never
-reaches the register at the aligned address below it. Register accesses are carried out
-one at a time in the order the ``REGREQ`` frames arrive, so two writes to one register
-take effect in that order. What an access meets in a domain reset, and how it is ordered
-against commands, is given in Requests that meet.
+reaches the register at the aligned address below it. The accesses to one block are
+carried out one at a time in the order the ``REGREQ`` frames arrive, so two writes to one
+register take effect in that order, and the ``REGRSP`` frames leave in that order. What an
+access meets in a domain reset, and how it is ordered against commands and across blocks,
+is given in Requests that meet.
 
 Lock manager status
 -------------------

@@ -67,9 +67,12 @@ WDATA for an ended request or a reused slot  Dropped and counted (WDATA_UNMATCHE
 Register requests
 -----------------
 
-Register accesses are carried out one at a time in the order their ``REGREQ`` frames
-arrive, and each ``REGRSP`` carries the request number of its ``REGREQ``. Commands are not
-held behind a register access, which gives these outcomes.
+An access to the command path's own registers (0x0200 to 0x03FF) is carried out as soon
+as its ``REGREQ`` frame has arrived, in order with the ``CMD`` frames around it. Every
+other access is forwarded to its block one at a time, in the order the ``REGREQ`` frames
+arrive. The ``REGRSP`` frames leave in that order too, and each carries the request number
+of its ``REGREQ``. Commands are not held behind a register access, which gives these
+outcomes.
 
 ===========================================  ====================================================
 meeting                                      outcome
@@ -80,6 +83,14 @@ a local write and a CMD behind it            A write to 0x0200 to 0x03FF takes e
 any other write and a CMD behind it          No order. A host that needs the write in force first
                                              (INJECT before a write command, for example) must
                                              wait for its REGRSP.
+a forwarded access and an own-range access   The own-range access can take effect first, because
+behind it                                    it does not wait for the register bus. Its REGRSP
+                                             still leaves second. A host that needs the forwarded
+                                             write in force first (a RESET bit before a read of
+                                             STATUS, for example) must wait for its REGRSP.
+a REGREQ behind 16 waiting requests          Held on the host link until the oldest waiting
+                                             request goes into service. The CMD frames behind it
+                                             wait with it, and nothing is dropped.
 a geometry write and open commands           Ignored under the rule of the virtual drive table
                                              (Command path unit, Registers), with no error bit,
                                              so software reads the entry back to see whether

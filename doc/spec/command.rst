@@ -41,11 +41,23 @@ residues modulo 3, 5 and 7 that are summed from the quotient bits as they come o
 because 4 is 1 modulo 3, 16 is 1 modulo 5 and 8 is 1 modulo 7. The checked command waits
 in a queue of four for the tree manager.
 
-Register requests in 0x0200 to 0x03FF are answered by the front end. Every other address
+Register requests in 0x0200 to 0x03FF are answered by the front end, which carries each
+one out in the two cycles after its frame ends. A write to the virtual drive table
+therefore takes effect in order with the command frames around it. Every other address
 is forwarded on the register bus, one request at a time. A forwarded request that gets
 no answer within 4,095 cycles is answered with the error bit. Every ``REGREQ`` gets
-exactly one ``REGRSP``. A command frame may follow a register request that is still
-waiting for its answer, but a second register request waits for the first.
+exactly one ``REGRSP``, and the answers leave in the order of the requests.
+
+Requests wait for the register bus and for their answers in a queue of 16, and the input
+takes the next frame as soon as a ``REGREQ`` has ended. Take eight reads of ``SCRATCH``
+that the host sends back to back, followed by a ``CMD``. The reads go to the management
+block one after the other, while the command is checked and queued as it streams in and
+reaches the tree manager without waiting for any of their answers.
+
+A ``REGREQ`` that arrives while 16 requests wait behind the one in service is held at its
+last word until the oldest of them goes into service. The frames behind it wait with it,
+as behind any sink that holds its ready low (Link unit, Sinks). Nothing is dropped, and
+below that point no command word is held for register traffic.
 
 Tree manager
 ------------
@@ -305,6 +317,8 @@ subtracts these waits, each counted only while it holds the first child back:
   link while the drive bridge gives no descriptor credit;
 * the path takes no new work (cmd_clk in reset, epochs not yet advanced, reset flush,
   drive link down, or quiesce report awaited);
+* a ``REGREQ`` ahead of the command is held at the input because 16 register requests
+  already wait (Front end);
 * once the path takes work again, the drive TX is giving a descriptor that was already
   queued when the hold ended, counted for the ten cmd_clk cycles that the port takes for
   each of them;

@@ -476,9 +476,10 @@ written. The capacity of an entry follows the write over three more cycles, one 
 addition a cycle. The range check of a command adds the block count in payload word 13
 and compares with the capacity in word 14. The earliest command after a register request
 frame checks its range 12 cycles after the capacity is written and its namespace 2 cycles
-after the entry is, and a register request that follows a write is served at least 2
-cycles after the capacity is written, because the write's answer takes 4 cycles. No check
-or read therefore sees a table entry or capacity mid-update.
+after the entry is. A register request that follows a write ends 4 cycles after it at the
+earliest and reads its answer 2 cycles after its own end, which is the first cycle in
+which the new capacity can be read. No check or read therefore sees a table entry or
+capacity mid-update.
 
 Logic depth
 -----------

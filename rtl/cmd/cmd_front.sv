@@ -2,8 +2,10 @@
 // Command frames are parsed as they stream in. The starting block is divided by the
 // data chunk count of its virtual drive while the rest of the frame arrives, and the
 // checked command goes to the tree manager through a short queue in the cycle its
-// rotation is ready. Register requests are answered here for the command path's own
-// range and forwarded on the register bus for every other address, one at a time.
+// rotation is ready. A register request for the command path's own range is carried out
+// as its frame ends, in order with the commands around it, and every other one is
+// forwarded on the register bus one at a time. Answers leave in request order from a
+// queue of 16, so register traffic never holds a command frame.
 module cmd_front
   import hba_pkg::*;
   import cmd_pkg::*;
@@ -114,22 +116,22 @@ module cmd_front
   cmd_t        cmd_new;
 
   // register request
-  logic        reg_pending;
   logic        reg_write;
   logic [15:0] reg_addr;
   logic [31:0] reg_wdata;
   logic [17:0] reg_tag;
   epoch_t      reg_epoch;
+  logic        reg_full;
 
-  // stall rules: a command may not start its division while the previous one still waits,
-  // and a register request holds at its first payload word until the previous one has
-  // been answered, because its address and data words overwrite the request in service
+  // Stall rules. A command may not start its division while the previous one still waits.
+  // A register request holds at its last word only while 16 requests wait for their
+  // answers, and that flag is registered to keep the queue level off the ready path.
   logic stall;
   always_comb begin
     stall = 1'b0;
     if (word_index >= 5'd2 && type_now == FT_CMD && payload_index >= 5'd11 && pending)
       stall = 1'b1;
-    if (word_index >= 5'd2 && type_now == FT_REGREQ && reg_pending)
+    if (word_index == 5'd3 && frame_type == FT_REGREQ && reg_full)
       stall = 1'b1;
   end
   assign host_cmd_in_ready = run && !stall;
@@ -374,12 +376,30 @@ module cmd_front
   end
 
   // register requests
-  typedef enum logic [2:0] {R_IDLE, R_LOCAL, R_WRITE, R_EXT_REQ, R_EXT_WAIT, R_SEND} reg_state_e;
-  reg_state_e  reg_state;
-  logic [31:0] reg_rdata;
-  logic        reg_error;
-  logic [11:0] ext_timer;
-  logic [1:0]  send_index;
+  typedef struct packed {
+    logic        answered;
+    logic        write;
+    logic [15:0] addr;
+    logic [31:0] data;
+    logic        error;
+    logic [17:0] tag;
+    epoch_t      epoch;
+  } reg_entry_t;
+
+  // The two intake cycles after a REGREQ ends read the parse registers, which the next
+  // REGREQ can overwrite from its third word on.
+  logic reg_decode, reg_store, reg_push;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reg_decode <= 1'b0;
+      reg_store  <= 1'b0;
+      reg_push   <= 1'b0;
+    end else begin
+      reg_decode <= frame_end_reg;
+      reg_store  <= reg_decode;
+      reg_push   <= reg_store;
+    end
+  end
 
   logic local_range;
   logic local_aligned;
@@ -436,7 +456,7 @@ module cmd_front
   endfunction
 
   // A table write takes two cycles. The entry, its lock and the duplicate search of its
-  // map are registered in R_LOCAL, and the new entry is written in R_WRITE.
+  // map are registered in the decode cycle, and the new entry is written in the store cycle.
   logic        local_write;
   vd_entry_t   entry_new;
   logic        geometry_locked;
@@ -444,11 +464,11 @@ module cmd_front
   logic        write_locked;
   logic [15:0] write_distinct;
   logic        geometry_ok;
-  assign local_write     = reg_state == R_WRITE && reg_write && local_aligned && !reg_addr[8];
+  assign local_write     = reg_store && local_range && reg_write && local_aligned && !reg_addr[8];
   assign geometry_locked = table_q[table_index].enable || vd_busy[table_index] || front_busy;
 
   always_ff @(posedge clk) begin
-    if (reg_state == R_LOCAL) begin
+    if (reg_decode) begin
       write_old      <= table_q[table_index];
       write_locked   <= geometry_locked;
       write_distinct <= map_distinct(table_q[table_index].map);
@@ -514,52 +534,99 @@ module cmd_front
     else if (cap_store) capacity[cap_index] <= cap_sum;
   end
 
-  assign status_write = reg_state == R_LOCAL && reg_write && local_aligned && reg_addr[8];
+  assign status_write = reg_decode && local_range && reg_write && local_aligned && reg_addr[8];
   assign status_index = status_word;
   assign status_wdata = reg_wdata;
+
+  // Own-range answers are read in the store cycle, because a capacity written by the
+  // REGREQ just ahead is visible from that cycle on.
+  reg_entry_t intake;
+  always_ff @(posedge clk) begin
+    if (reg_store) begin
+      intake.answered <= local_range;
+      intake.write    <= reg_write;
+      intake.addr     <= reg_addr;
+      intake.data     <= !local_range ? reg_wdata : reg_write ? 32'b0 : local_rdata;
+      intake.error    <= local_range && local_error;
+      intake.tag      <= reg_tag;
+      intake.epoch    <= reg_epoch;
+    end
+  end
+
+  // answer queue
+  typedef enum logic [1:0] {R_IDLE, R_EXT_REQ, R_EXT_WAIT, R_SEND} reg_state_e;
+  reg_state_e  reg_state;
+  reg_entry_t  queue_head;
+  // the answered flag is read at the queue head only
+  /* verilator lint_off UNUSEDSIGNAL */
+  reg_entry_t  service;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        queue_valid, queue_pop;
+  logic        queue_ready_unused;
+  logic [5:0]  queue_level_unused;
+  logic [4:0]  reg_waiting;
+  logic [11:0] ext_timer;
+  logic [1:0]  send_index;
+
+  assign queue_pop = queue_valid && reg_state == R_IDLE;
+
+  cmd_fifo #(.WIDTH($bits(reg_entry_t)), .DEPTH_LOG2(4)) u_reg_queue (
+    .clk      (clk),
+    .rst      (rst),
+    .clear    (1'b0),
+    .in_valid (reg_push),
+    .in_ready (queue_ready_unused),
+    .in_data  (intake),
+    .out_valid(queue_valid),
+    .out_ready(queue_pop),
+    .out_data (queue_head),
+    .level    (queue_level_unused)
+  );
+
+  // Requests are counted from their decode cycle, which keeps the input handshake off
+  // this adder. The next REGREQ ends three cycles later at the earliest, so it still sees
+  // the count, and a taken REGREQ always finds room in the queue.
+  logic [4:0] waiting_next;
+  assign waiting_next = reg_waiting + {4'b0, reg_decode} - {4'b0, queue_pop};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reg_waiting <= '0;
+      reg_full    <= 1'b0;
+    end else begin
+      reg_waiting <= waiting_next;
+      reg_full    <= waiting_next == 5'd16;
+    end
+  end
 
   // register request sequence
   always_ff @(posedge clk) begin
     if (rst) begin
-      reg_state   <= R_IDLE;
-      reg_pending <= 1'b0;
+      reg_state <= R_IDLE;
     end else begin
       case (reg_state)
-        R_IDLE: if (frame_end_reg) begin
-          reg_pending <= 1'b1;
-          reg_state   <= R_LOCAL;
-        end
-        R_LOCAL: begin
-          if (local_range) begin
-            reg_rdata <= reg_write ? 32'b0 : local_rdata;
-            reg_error <= local_error;
-            reg_state <= R_WRITE;
-          end else begin
-            reg_state <= R_EXT_REQ;
-          end
+        R_IDLE: if (queue_valid) begin
+          service    <= queue_head;
+          reg_state  <= queue_head.answered ? R_SEND : R_EXT_REQ;
           send_index <= '0;
           ext_timer  <= '0;
         end
-        R_WRITE: reg_state <= R_SEND;
         R_EXT_REQ: if (ext_req_valid && ext_req_ready) reg_state <= R_EXT_WAIT;
         R_EXT_WAIT: begin
           ext_timer <= ext_timer + 12'd1;
           if (ext_rsp_valid) begin
-            reg_rdata <= reg_write ? 32'b0 : ext_rsp.rdata;
-            reg_error <= ext_rsp.error;
-            reg_state <= R_SEND;
+            service.data  <= service.write ? 32'b0 : ext_rsp.rdata;
+            service.error <= ext_rsp.error;
+            reg_state     <= R_SEND;
           end else if (ext_timer == 12'(EXT_TIMEOUT)) begin
-            reg_rdata <= '0;
-            reg_error <= 1'b1;
-            reg_state <= R_SEND;
+            service.data  <= '0;
+            service.error <= 1'b1;
+            reg_state     <= R_SEND;
           end
         end
         R_SEND: if (host_regrsp_out_valid && host_regrsp_out_ready) begin
           send_index <= send_index + 2'd1;
-          if (send_index == 2'd3) begin
-            reg_state   <= R_IDLE;
-            reg_pending <= 1'b0;
-          end
+          if (send_index == 2'd3) reg_state <= R_IDLE;
         end
         default: reg_state <= R_IDLE;
       endcase
@@ -567,7 +634,7 @@ module cmd_front
   end
 
   assign ext_req_valid = run && reg_state == R_EXT_REQ;
-  assign ext_req       = '{reg_write, reg_addr, reg_wdata};
+  assign ext_req       = '{service.write, service.addr, service.data};
 
   // response frame
   frame_header_t header;
@@ -576,17 +643,17 @@ module cmd_front
     header.frame_type = FT_REGRSP;
     // An answer carries the epoch of its request, so the link drops it if the host link
     // moved on meanwhile and the host never sees an old request answered in a new epoch.
-    header.epoch      = reg_epoch;
+    header.epoch      = service.epoch;
     header.length     = frame_words(FT_REGRSP);
-    header.tag        = reg_tag;
+    header.tag        = service.tag;
     host_regrsp_out_valid = run && reg_state == R_SEND;
     host_regrsp_out.sof   = send_index == 2'd0;
     host_regrsp_out.eof   = send_index == 2'd3;
     case (send_index)
       2'd0:    host_regrsp_out.data = header[31:0];
       2'd1:    host_regrsp_out.data = header[63:32];
-      2'd2:    host_regrsp_out.data = {15'b0, reg_error, reg_addr};
-      default: host_regrsp_out.data = reg_rdata;
+      2'd2:    host_regrsp_out.data = {15'b0, service.error, service.addr};
+      default: host_regrsp_out.data = service.data;
     endcase
   end
 endmodule
