@@ -1817,6 +1817,9 @@ module cmd_path_tb;
     // ---------------------------------------------------------------- review: start queues
     review_start_queue_tests();
 
+    // ---------------------------------------------------------------- register queue
+    register_queue_tests();
+
     // ---------------------------------------------------------------- the end
     begin_test("resources returned");
     expect_all_descs_used();
@@ -2236,6 +2239,215 @@ module cmd_path_tb;
     check(walk_loss_cycles[4], "no host loss came in the C cycle of a walk pass");
     check(done_while_head_waits > 0, "no operation-done pass ran while the command at the head waited");
     idle_check("after the host losses in walk passes");
+    end_test();
+  endtask
+
+  // ------------------------------------------------------------------ register queue
+  // A forwarded register slave that holds ready low for ext_hold cycles after each take,
+  // so the register bus is slower than the command stream.
+  int ext_hold = 0;
+  int ext_hold_left = 0;
+  int ext_open = 0;
+  always @(posedge clk) begin
+    if (ext_req_valid && ext_req_ready) begin
+      check(ext_open == 0, "a forwarded request was given while another one was open");
+      ext_open++;
+      if (ext_hold > 0) begin
+        ext_req_ready <= 1'b0;
+        ext_hold_left = ext_hold;
+      end
+    end else if (ext_hold_left > 0) begin
+      ext_hold_left--;
+      if (ext_hold_left == 0) ext_req_ready <= 1'b1;
+    end
+    if (ext_rsp_valid) ext_open--;
+  end
+
+  // answers in the order they leave, and the input stream held at each kind of frame
+  int          answer_tags[$];
+  logic [31:0] answer_words[$];
+  logic [3:0]  in_type;
+  int          held_at_register = 0;
+  int          held_at_other = 0;
+  int          register_frames_taken = 0;
+  always @(posedge clk) begin
+    if (host_regrsp_out_valid && host_regrsp_out_ready) begin
+      if (host_regrsp_out.sof) answer_words = {};
+      answer_words.push_back(host_regrsp_out.data);
+      if (host_regrsp_out.eof && answer_words.size() == 4) begin
+        frame_header_t h;
+        h = {answer_words[1], answer_words[0]};
+        answer_tags.push_back(int'(h.tag));
+      end
+    end
+    if (host_cmd_in_valid) begin
+      logic [3:0] word_type;
+      word_type = host_cmd_in.sof ? host_cmd_in.data[3:0] : in_type;
+      if (host_cmd_in.sof && host_cmd_in_ready) in_type <= host_cmd_in.data[3:0];
+      if (!host_cmd_in_ready && !rst) begin
+        if (word_type == FT_REGREQ) held_at_register++;
+        else held_at_other++;
+      end
+      if (host_cmd_in_ready && host_cmd_in.eof && word_type == FT_REGREQ) register_frames_taken++;
+    end
+  end
+
+  task automatic post_register(bit write, logic [15:0] addr, logic [31:0] wdata, output int tag);
+    tag = reg_tag++;
+    host_words.push_back({2'b10, header0(FT_REGREQ, host_epoch)});
+    host_words.push_back({2'b00, header1(2, 18'(tag))});
+    host_words.push_back({2'b00, write, 15'b0, addr});
+    host_words.push_back({2'b01, wdata});
+    eof_owner.push_back(0);
+  endtask
+
+  // Every posted request must be answered once, in the order posted, with its own data.
+  task automatic expect_answers(int tags[$], logic [31:0] data[$], bit errors_expected[$], string what);
+    int waited;
+    waited = 0;
+    while (answer_tags.size() < tags.size() && waited < 40000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(answer_tags.size() == tags.size(),
+          $sformatf("%s: %0d answers for %0d requests", what, answer_tags.size(), tags.size()));
+    foreach (tags[i]) begin
+      if (i >= answer_tags.size()) break;
+      check(answer_tags[i] == tags[i], $sformatf("%s: answer %0d names request %0d, expected %0d",
+                                                 what, i, answer_tags[i], tags[i]));
+      if (reg_rsp_data.exists(tags[i])) begin
+        check(reg_rsp_data[tags[i]] == data[i], $sformatf("%s: request %0d answered %h, expected %h",
+                                                          what, tags[i], reg_rsp_data[tags[i]], data[i]));
+        check(reg_rsp_error[tags[i]] == errors_expected[i],
+              $sformatf("%s: request %0d error bit %0b", what, tags[i], reg_rsp_error[tags[i]]));
+      end
+    end
+    answer_tags = {};
+  endtask
+
+  task automatic register_queue_tests();
+    int tags[$];
+    logic [31:0] data[$];
+    bit errors_expected[$];
+    int tag, cid, sent, words_ahead;
+    logic [31:0] control, value, commands_before;
+
+    host_gaps = 1'b0;
+    reg_read(16'h0200, control);
+
+    // Eight forwarded reads that the slave answers slowly, then a one-block read. The
+    // command frame must not wait behind them.
+    begin_test("command behind eight forwarded register reads");
+    ext_hold = 20;
+    tags = {};
+    data = {};
+    errors_expected = {};
+    answer_tags = {};
+    held_at_other = 0;
+    for (int i = 0; i < 8; i++) begin
+      post_register(1'b0, 16'h0100 + 16'(4 * i), '0, tag);
+      tags.push_back(tag);
+      data.push_back({16'hE0E0, 16'h0100 + 16'(4 * i)});
+      errors_expected.push_back(1'b0);
+    end
+    words_ahead = 8 * 4;
+    sent = cycle;
+    send_command(1, 1'b0, 40 * 6 + 2, 1, -1, 1'b0, ST_SUCCESS, cid);
+    wait_done(cid, 20000);
+    check(cmds[cid].t_eof >= 0 && cmds[cid].t_eof - sent <= words_ahead + 18 + 2,
+          $sformatf("command frame ended %0d cycles after it was sent behind %0d register words",
+                    cmds[cid].t_eof - sent, words_ahead));
+    $display("[%0d] behind eight forwarded reads: frame end %0d cycles and first descriptor %0d cycles after the send",
+             cycle, cmds[cid].t_eof - sent, cmds[cid].t_desc - sent);
+    measure(cid);
+    check(cmds[cid].t_desc - sent <= words_ahead + 18 + 2 + 31,
+          $sformatf("first descriptor %0d cycles after the command was sent", cmds[cid].t_desc - sent));
+    expect_answers(tags, data, errors_expected, "eight forwarded reads");
+    check(held_at_other == 0, $sformatf("command words held for %0d cycles", held_at_other));
+    end_test();
+
+    // An own-range write behind slow forwarded requests takes effect before the command
+    // behind it is checked, and that command is not held either.
+    begin_test("enable cleared behind forwarded requests, command behind it");
+    tags = {};
+    data = {};
+    errors_expected = {};
+    answer_tags = {};
+    held_at_other = 0;
+    for (int i = 0; i < 4; i++) begin
+      post_register(1'b0, 16'h0140 + 16'(4 * i), '0, tag);
+      tags.push_back(tag);
+      data.push_back({16'hE0E0, 16'h0140 + 16'(4 * i)});
+      errors_expected.push_back(1'b0);
+    end
+    post_register(1'b1, 16'h0200, control & ~32'd1, tag);
+    tags.push_back(tag);
+    data.push_back('0);
+    errors_expected.push_back(1'b0);
+    post_register(1'b0, 16'h0200, '0, tag);
+    tags.push_back(tag);
+    data.push_back(control & ~32'd1);
+    errors_expected.push_back(1'b0);
+    words_ahead = 6 * 4;
+    sent = cycle;
+    send_command(1, 1'b0, 41 * 6, 1, -1, 1'b1, ST_INVALID_NS, cid);
+    wait_done(cid, 20000);
+    check(cmds[cid].status == ST_INVALID_NS,
+          $sformatf("command behind the enable clear completed with status %h", cmds[cid].status));
+    check(cmds[cid].t_eof >= 0 && cmds[cid].t_eof - sent <= words_ahead + 18 + 2,
+          $sformatf("rejected command frame ended %0d cycles after it was sent", cmds[cid].t_eof - sent));
+    expect_answers(tags, data, errors_expected, "enable clear");
+    reg_write(16'h0200, control);
+    reg_read(16'h0200, value);
+    check(value == control, $sformatf("control of vd 1 reads %h after it was enabled again", value));
+    check(held_at_other == 0, $sformatf("command words held for %0d cycles", held_at_other));
+    end_test();
+
+    // With the slave stalled, 18 requests are taken (one answered, one in service and 16
+    // waiting) and the 19th waits at the input. The rest and a command follow once room
+    // frees.
+    begin_test("register queue full");
+    ext_hold = 400;
+    held_at_register = 0;
+    register_frames_taken = 0;
+    tags = {};
+    data = {};
+    errors_expected = {};
+    answer_tags = {};
+    held_at_other = 0;
+    for (int i = 0; i < 24; i++) begin
+      post_register(1'b0, 16'h0500 + 16'(4 * (i % 4)), '0, tag);
+      tags.push_back(tag);
+      data.push_back({16'hE0E0, 16'h0500 + 16'(4 * (i % 4))});
+      errors_expected.push_back(1'b0);
+    end
+    post_register(1'b0, 16'h0200, '0, tag);
+    tags.push_back(tag);
+    data.push_back(control);
+    errors_expected.push_back(1'b0);
+    send_command(1, 1'b0, 42 * 6 + 1, 1, -1, 1'b0, ST_SUCCESS, cid);
+    repeat (200) @(posedge clk);
+    check(register_frames_taken == 18, $sformatf("%0d register requests taken with the slave stalled",
+                                                 register_frames_taken));
+    check(held_at_register > 50, $sformatf("input held %0d cycles at a register request", held_at_register));
+    ext_hold = 20;
+    wait_done(cid, 40000);
+    measure(cid);
+    expect_answers(tags, data, errors_expected, "queue full");
+    check(held_at_other == 0, $sformatf("command words held for %0d cycles", held_at_other));
+    end_test();
+
+    // Only own-range writes reach the command path's counters.
+    begin_test("forwarded writes leave the command counters alone");
+    ext_hold = 0;
+    reg_read(16'h0304, commands_before);
+    check(commands_before != 0, "no command counted before the forwarded writes");
+    reg_write(16'h0104, 32'h1);
+    reg_write(16'h0124, 32'hFF);
+    reg_write(16'h0504, 32'h1);
+    reg_read(16'h0304, value);
+    check(value == commands_before, $sformatf("COMMANDS reads %0d after forwarded writes, %0d before",
+                                              value, commands_before));
     end_test();
   endtask
 endmodule
