@@ -153,7 +153,9 @@ offset  register           bits   content
                                   bit 7 set when the last search found no good tap
 0x0C    ``TAP_HIGH``       31:0   the same for lanes 4 to 7 (zero on a four-lane link)
 0x10    ``LANE_ERR_LOW``   31:0   byte ``i``: training blocks with an error on lane ``i``
-                                  (0 to 3) after word alignment, stopping at 255
+                                  (0 to 3) after word alignment, stopping at 255. The idle
+                                  word that ends training is not an error, so a clean lane
+                                  reads 0.
 0x14    ``LANE_ERR_HIGH``  31:0   the same for lanes 4 to 7
 0x18    ``CRC_ERRORS``     15:0   received frames with a bad CRC
 0x1C    ``FRAME_ERRORS``   15:0   other bad received frames (unknown type, wrong length,

@@ -133,7 +133,9 @@ Training runs in these steps on every lane at once.
    been received, the first idle word at a block boundary switches the receiver to link
    words. That idle word goes to the deframer as the first link word, so a frame right
    behind it is taken. Our own transmitter likewise starts a frame or an ``ACK`` in the
-   word slot after its first idle word when one is due.
+   word slot after its first idle word when one is due. The lane checkers flag that idle
+   word as a missing marker a cycle before the switch, so lane errors are counted a cycle
+   late and the one in the cycle of the switch is left out.
 
 With both ends starting together the link is ``UP`` about 40 µs after reset, both in the
 bit-level testbench and over the PHY primitive models. A block check that fails four
@@ -302,6 +304,9 @@ scenario             what must hold
 ``first_frame``      after an epoch advance, a frame put right behind the far end's
                      first idle word is delivered within 2 µs of link-up with no NAK,
                      and the expected sequence number moves to 1
+``lane_errors``      every lane of both ends reads 0 in ``LANE_ERR`` after power-up, and
+                     after an epoch advance one nibble inverted on one lane of A, while
+                     A's receiver is aligned, counts on that lane and on no other
 ===================  ===================================================================
 
 ``make link-mutants`` builds a copy of the unit with each planted bug listed in the

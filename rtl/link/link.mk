@@ -9,7 +9,7 @@ LINK_RTL := rtl/common/hba_pkg.sv rtl/link/link_pkg.sv rtl/common/sync_bit.sv \
 LINK_TB := tests/link/link_tb_pkg.sv tests/link/link_tb_channel.sv \
   tests/link/link_tb_source.sv tests/link/link_tb_sink.sv tests/link/link_tb.sv
 LINK_SCENARIOS := basic corrupt nak_once clockstop clockstop_reset advance credit pass reset_rx reset_tx \
-  reset_cmd reset_buf first_frame
+  reset_cmd reset_buf first_frame lane_errors
 LINK_SCENARIOS_8 := $(LINK_SCENARIOS) stale_epoch
 LINK_SEEDS ?= 1 2
 

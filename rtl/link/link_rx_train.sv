@@ -216,6 +216,15 @@ module link_rx_train
   assign enter_link = step == RX_ALIGNED && boundary_now && idle_half && own_ready && far_ready
                       && !all_marker;
 
+  // Lane faults are counted a cycle late, in step with enter_link, because the checkers
+  // flag the idle word that takes the place of the last marker a cycle before it.
+  logic [LANES-1:0] lane_fault_q;
+  logic             counting;
+  always_ff @(posedge clk) begin
+    lane_fault_q <= lane_fault;
+    counting     <= !sequence_reset && (step == RX_CHECK || step == RX_ALIGNED);
+  end
+
   // a tap is good when the lane showed a whole block and no error
   logic [LANES-1:0] lane_tap_good;
   assign lane_tap_good = seen_good & ~seen_error;
@@ -352,6 +361,7 @@ module link_rx_train
     end else begin
       timer <= timer + 6'd1;
       boundary_count <= boundary_count + 4'd1;
+      if (counting && !enter_link) lane_error <= lane_fault_q;
 
       // The phase counts only in the tap search and tap set, and waits at PH_LOAD
       // everywhere else, so that a return to the search starts there.
@@ -510,7 +520,6 @@ module link_rx_train
 
         // four whole blocks in a row on every lane at once
         RX_CHECK: begin
-          lane_error <= lane_fault;
           if (all_good && status_agree) begin
             good_blocks <= good_blocks + 3'd1;
             timer <= '0;
@@ -533,7 +542,6 @@ module link_rx_train
 
         // read the far end's status and wait for its first idle word
         RX_ALIGNED: begin
-          if (!enter_link) lane_error <= lane_fault;
           if (all_good && status_agree) begin
             boundary_count  <= 4'd15;
             missed          <= '0;

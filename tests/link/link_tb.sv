@@ -796,6 +796,54 @@ module link_tb
           fail($sformatf("A expects sequence %0d after the first frame, not 1", u_a.u_rx.u_frame.expected_seq));
       end
 
+      // Training on clean lanes leaves every lane error count at zero, and one nibble
+      // inverted on one lane between the word alignment and link words counts on that
+      // lane alone. Four wire bits in a row always break the block, wherever they fall.
+      "lane_errors": begin
+        logic [31:0] low, high;
+        int lane, waited;
+        // the counters reach the register port within about 2 us
+        wait_cycles(300);
+        for (int b = 0; b < 2; b++) begin
+          read_reg(b[0], 6'h10, low);
+          read_reg(b[0], 6'h14, high);
+          if (low != 0 || high != 0)
+            fail($sformatf("%s lane errors %08x %08x after training on clean lanes", b ? "B" : "A", high, low));
+        end
+
+        reg_access(1'b0, 1'b1, 6'h3C, 32'd1, low, high[0]);
+        reg_access(1'b1, 1'b1, 6'h3C, 32'd1, low, high[0]);
+        lane = $urandom_range(0, LANES - 1);
+        @(posedge cmd_clk) #1 a_advance = 1'b1;
+        @(posedge cmd_clk) #1 a_advance = 1'b0;
+        waited = 0;
+        while (u_a.u_rx.u_train.step != RX_ALIGNED && waited < 100 * 75) begin
+          @(posedge cmd_clk);
+          waited++;
+        end
+        if (u_a.u_rx.u_train.step != RX_ALIGNED) fail("A's receiver never aligned after the advance");
+        u_ba.flip_nibble = 1'b1;
+        u_ba.flip_bits[lane] = 1;
+        wait_cycles(20);
+        if (u_a.u_rx.u_train.step != RX_ALIGNED) fail("A's receiver left the aligned step before the error");
+        wait_up(200, "after the epoch advance");
+        wait_cycles(300);
+        for (int b = 0; b < 2; b++) begin
+          read_reg(b[0], 6'h10, low);
+          read_reg(b[0], 6'h14, high);
+          for (int l = 0; l < LANES; l++) begin
+            int count;
+            count = l < 4 ? int'(low[8 * l +: 8]) : int'(high[8 * (l - 4) +: 8]);
+            if (b == 0 && l == lane && count == 0)
+              fail($sformatf("A lane %0d counts no error for the nibble inverted on it", l));
+            if ((b != 0 || l != lane) && count != 0)
+              fail($sformatf("%s lane %0d counts %0d errors without one", b ? "B" : "A", l, count));
+          end
+        end
+        run_frames(50, 2000);
+        drain(400);
+      end
+
       default: fail({"unknown scenario ", scenario});
     endcase
 

@@ -22,9 +22,11 @@ module link_tb_channel #(
   int tap [LANES];
   logic [LANES-1:0] move_q;
 
-  // faults: flip_bits[l] bits of lane l still to be flipped, one per flip_gap cycles
+  // faults: flip_bits[l] bits of lane l still to be flipped, one per flip_gap cycles, or
+  // with flip_nibble set the whole nibble each time
   int flip_bits [LANES];
   int flip_gap = 1;
+  bit flip_nibble = 1'b0;
   int flip_wait [LANES];
   int flipped = 0;
 
@@ -86,7 +88,8 @@ module link_tb_channel #(
         if (flip_wait[l] == 0) begin
           int bit_index;
           bit_index = $urandom_range(0, 3);
-          out[bit_index] = !out[bit_index];
+          if (flip_nibble) out = ~out;
+          else             out[bit_index] = !out[bit_index];
           flip_bits[l] <= flip_bits[l] - 1;
           flip_wait[l] <= flip_gap - 1;
           flipped <= flipped + 1;
