@@ -121,7 +121,9 @@ two when it comes within the last six word slots of one.
 The unit stores each frame whole before it sends it, so a source may pause inside a
 frame. The other sources wait meanwhile, except a frame that passes a data frame, so a
 source must give the rest of a frame once it has given the first word, without waiting
-for anything outside the link. ``src0_sent`` pulses once for each frame of source 0 when
+for anything outside the link. A source that cannot finish a frame must be reset. A new
+epoch also gives up every frame that is only partly taken, and words of it given later
+are dropped without being counted. ``src0_sent`` pulses once for each frame of source 0 when
 it goes on the wire for the first time, in the order the frames were given. A frame that
 is dropped never gives a pulse.
 

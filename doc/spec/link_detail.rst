@@ -105,6 +105,12 @@ rest of a frame once it has given its first word, without waiting for anything o
 link. A frame cut by a source reset is dropped, and so is a frame that starts inside
 another one (after a reset too short to be seen), together with the frame it cut.
 
+A flush gives up the frames in hand at once, the one loading and one that was passed, and
+does not wait for their last words. This matters when a source is cut by a reset that the
+link does not see, because the rest of its frame then never comes. When the rest does
+come, its words arrive without ``sof`` and are taken and dropped at the next pick. They
+are not counted as a malformed frame.
+
 Each frame of source 0 that goes on the wire for the first time gives one pulse on
 ``src0_sent``, in order, in source 0's clock. The command path uses it to know that a
 descriptor has left. The pulses cross through a small FIFO, because two short frames
@@ -259,10 +265,14 @@ on the first edge after the reset. Ready is low while either side is in reset.
 Verification
 ------------
 
-``make link-test`` runs four testbenches. A unit test checks the CRC against 29 vectors
+``make link-test`` runs five testbenches. A unit test checks the CRC against 29 vectors
 computed in software. A unit test of the loader puts an epoch flush in exactly the cycle
 in which a frame is chosen, which once wrote a frame's first word before the flush and the
-rest after it, and checks that every frame starts where the one before it ended. The main
+rest after it, and checks that every frame starts where the one before it ended. A second
+loader test gives frames that stop short with no source reset, a data frame alone and a
+descriptor that passed one. After a flush, frames of the other sources and then of the
+same sources must be committed within 200 cycles, the rest of a frame given up must be
+dropped, and no source frame may be counted as dropped. The main
 testbench puts an initiator and a bridge-role instance back to back over bit-level lanes,
 each with its own 150 MHz transmit clock (150 ppm apart), whole-bit offsets of 0 to 3 bits
 and up to one nibble of skew per lane, a DELAYF model, and random bit errors where a tap

@@ -93,6 +93,20 @@ link-ooc: $(LINK_RTL) tests/link/link_ooc.py tests/link/link_ooc_clocks.py
 	  cat $(BUILD)/link/ooc/summary.md; exit $$status
 
 # planted bugs: every row must make its test fail
-link-mutants: $(LINK_RTL) $(LINK_TB) tests/link/load_tb.sv tests/link/mutants.txt \
+link-mutants: $(LINK_RTL) $(LINK_TB) tests/link/load_tb.sv tests/link/load_cut_tb.sv tests/link/mutants.txt \
   tests/link/run_mutants.sh tests/link/plant_mutant.py
 	tests/link/run_mutants.sh $(BUILD)/link/mutants
+
+# loader alone: a flush frees it from frames that their sources cut without a reset
+$(BUILD)/link/load_cut/Vload_cut_tb: rtl/common/hba_pkg.sv rtl/link/link_pkg.sv rtl/link/link_tx_load.sv \
+  tests/link/load_cut_tb.sv
+	mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module load_cut_tb -Mdir $(@D) \
+	  -o Vload_cut_tb $^ > $(@D).log 2>&1
+
+.PHONY: link-load-cut
+link-load-cut: $(BUILD)/link/load_cut/Vload_cut_tb
+	$(BUILD)/link/load_cut/Vload_cut_tb > $(BUILD)/link/load_cut_run.log 2>&1 \
+	  && grep -q '^PASS load_cut' $(BUILD)/link/load_cut_run.log \
+	  || { echo "link-test: loader cut-frame run failed"; tail -5 $(BUILD)/link/load_cut_run.log; exit 1; }
+link-test: link-load-cut

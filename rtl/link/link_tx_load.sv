@@ -6,7 +6,7 @@
 // loading or waiting, the frame of a higher source in another class is loaded behind it in
 // the buffer and committed first, so a descriptor waits only for a data frame that is on
 // the wire or about to be. Frames of another epoch, and frames whose marks or length do
-// not fit their type, are taken and dropped.
+// not fit their type, are taken and dropped. A flush gives up the frames in hand at once.
 module link_tx_load
   import hba_pkg::*;
   import link_pkg::*;
@@ -73,6 +73,10 @@ module link_tx_load
   logic [REPLAY_LOG2:0] park_start;
   logic         inserted;
 
+  // Sources whose frame a flush gave up. Words without sof at the head of such a source are
+  // the rest of that frame, and are dropped without being counted.
+  logic [2:0]   given_up;
+
   // Frame table, indexed by sequence number: {free from, from source 0, start, payload
   // length}. A frame loaded behind a parked one starts after it but is older, so the
   // space that its acknowledge frees ends at the oldest frame still uncommitted (head_ptr).
@@ -91,7 +95,7 @@ module link_tx_load
   always_comb begin
     pending = '0;
     if (state == LD_LOAD || state == LD_HOLD || commit) pending[load_class] = 1'b1;
-    if (parked && park_state != LD_DROP) pending[CC_DATA] = 1'b1;
+    if (parked) pending[CC_DATA] = 1'b1;
   end
   always_ff @(posedge clk) pending_q <= pending;
 
@@ -209,6 +213,7 @@ module link_tx_load
   logic [1:0]  chosen_source, chosen_action, head_class;
   logic [7:0]  head_length;
   logic        head_eof;
+  logic        head_tail;
   logic [REPLAY_LOG2:0] chosen_fill;
   logic        running;
   logic        pick_valid, insert_pick, commit_hold;
@@ -228,6 +233,7 @@ module link_tx_load
     head_class    <= judged_class[pick_source];
     head_length   <= judged_length[pick_source];
     head_eof      <= source_data[pick_source].eof;
+    head_tail     <= given_up[pick_source] && !source_data[pick_source].sof;
     chosen_fill   <= judged_fill[pick_source];
   end
 
@@ -310,12 +316,9 @@ module link_tx_load
       load_class <= '0;
       parked     <= 1'b0;
       inserted   <= 1'b0;
+      given_up   <= '0;
     end else begin
-      // A flush empties a waiting data frame at once. One still arriving is drained.
-      if (parked && flush) begin
-        if (park_state == LD_HOLD) parked <= 1'b0;
-        else                       park_state <= LD_DROP;
-      end
+      if (parked && flush) parked <= 1'b0;
       if (parked && source_reset[park_source]) park_cut <= 1'b1;
 
       if (take_pick) begin
@@ -332,6 +335,7 @@ module link_tx_load
           park_start  <= frame_start;
         end
         inserted    <= state != LD_PICK;
+        given_up[chosen_source] <= 1'b0;
         source      <= chosen_source;
         source_hot  <= 3'b001 << chosen_source;
         word_index  <= 8'd1;
@@ -351,7 +355,7 @@ module link_tx_load
             state <= load_e'(head_eof ? LD_PICK : LD_DROP);
           end
           default: begin
-            source_drop <= 1'b1;
+            source_drop <= !head_tail;
             state <= load_e'(head_eof ? LD_PICK : LD_DROP);
           end
         endcase
@@ -359,7 +363,7 @@ module link_tx_load
         case (state)
           // back to the parked frame once the one behind it is in
           LD_PICK: begin
-            if (parked) begin
+            if (parked && !flush) begin
               parked      <= 1'b0;
               source      <= park_source;
               source_hot  <= park_hot;
@@ -370,9 +374,7 @@ module link_tx_load
               last_word   <= park_last;
               frame_start <= park_start;
               if (park_state == LD_HOLD) begin
-                state <= load_e'(flush ? LD_PICK : LD_HOLD);
-              end else if (park_state == LD_DROP || flush) begin
-                state <= LD_DROP;
+                state <= LD_HOLD;
               end else if (park_cut) begin
                 state <= LD_PICK;
                 source_drop <= 1'b1;
@@ -383,9 +385,9 @@ module link_tx_load
             end
           end
 
-          // A source reset cuts the frame, and an epoch change drops the rest of it. A frame
-          // start inside a frame means a reset that was too short to be seen, and then the
-          // new frame is dropped as well, because its first word is already taken.
+          // A source reset cuts the frame. A frame start inside a frame means a reset that
+          // was too short to be seen, and then the new frame is dropped as well, because its
+          // first word is already taken.
           LD_LOAD: begin
             if (cut) begin
               state <= LD_PICK;
@@ -409,11 +411,7 @@ module link_tx_load
                     abandon = !parked;
                   end
                 end
-              end else if (flush) begin
-                state <= LD_DROP;
               end
-            end else if (flush) begin
-              state <= LD_DROP;
             end
             if (length_bad) load_bad <= 1'b1;
           end
@@ -431,6 +429,20 @@ module link_tx_load
             end
           end
         endcase
+      end
+
+      // A flush never waits for the rest of a frame, because a source whose far side was
+      // reset may never give it.
+      if (flush) begin
+        if (state == LD_LOAD || state == LD_DROP) begin
+          state <= LD_PICK;
+          if (!cut) given_up[source] <= 1'b1;
+        end
+        if (parked && park_state == LD_LOAD && !park_cut && !source_reset[park_source])
+          given_up[park_source] <= 1'b1;
+      end
+      for (int s = 0; s < 3; s++) begin
+        if (source_reset[s]) given_up[s] <= 1'b0;
       end
     end
 

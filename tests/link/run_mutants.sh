@@ -55,6 +55,12 @@ run_one() {
         tests/link/load_tb.sv > "$build_log" 2>&1 || { echo "MUTANT $name: does not build"; return 1; }
       "$dir/obj/run" > "$run_log" 2>&1 && status=0 || status=$?
       ;;
+    load_cut)
+      verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module load_cut_tb -Mdir "$dir/obj" -o run \
+        rtl/common/hba_pkg.sv "$dir/src/rtl/link/link_pkg.sv" "$dir/src/rtl/link/link_tx_load.sv" \
+        tests/link/load_cut_tb.sv > "$build_log" 2>&1 || { echo "MUTANT $name: does not build"; return 1; }
+      "$dir/obj/run" > "$run_log" 2>&1 && status=0 || status=$?
+      ;;
     phy)
       verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --timescale 1ns/1ps \
         --top-module link_phy_tb -GLANES=8 -Mdir "$dir/obj" -o run $sources $phy \
