@@ -129,9 +129,10 @@ port                     in and after a reset of its logic
 ``host_wreq_out``,       valid low during ``rst``. A frame cut by the reset is not finished.
 ``host_rsp_out``
 ``drive_wdata_out``      valid low during either reset. A frame cut by ``rst`` is not
-                         finished. After ``drive_wdata_rst`` the stream restarts at the next
-                         frame boundary, and the data path waits while the far side is in
-                         reset.
+                         finished, so the consumer must be reset with ``rst`` too (the drive
+                         link's write-data source is). After ``drive_wdata_rst`` the stream
+                         restarts at the next frame boundary, and the data path waits while
+                         the far side is in reset.
 ``reg_req``              ready low during ``rst``. Counters and ``INJECT`` clear.
 =======================  ===================================================================
 

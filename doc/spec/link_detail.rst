@@ -109,7 +109,11 @@ A flush gives up the frames in hand at once, the one loading and one that was pa
 does not wait for their last words. This matters when a source is cut by a reset that the
 link does not see, because the rest of its frame then never comes. When the rest does
 come, its words arrive without ``sof`` and are taken and dropped at the next pick. They
-are not counted as a malformed frame.
+are not counted as a malformed frame. On the drive link we also reset the write-data
+source (source 2) with buf_clk, through a synchronizer of its own in drive_tx_clk. A
+buf_clk reset cuts the data path's ``DWDATA`` frame, and the source reset lets the loader
+drop that frame at once instead of holding the other sources until the flush of the new
+epoch.
 
 Each frame of source 0 that goes on the wire for the first time gives one pulse on
 ``src0_sent``, in order, in source 0's clock. The command path uses it to know that a

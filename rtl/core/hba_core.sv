@@ -155,6 +155,13 @@ module hba_core
   logic        unused_src1_ready;
   assign unused_src1_data = '0;
 
+  // The write-data source is reset with buf_clk as well, because a buf_clk reset cuts the
+  // data path's DWDATA frame and the link drops a cut frame only at a source reset.
+  logic drive_wdata_src_rst;
+  reset_sync u_drive_wdata_src_rst (
+    .clk(drive_tx_clk), .rst_async(drive_tx_rst[TX_LINK] || buf_rst[2]), .rst(drive_wdata_src_rst)
+  );
+
   link_top #(.LANES(8)) u_drive_link (
     .rx_clk(drive_rx_clk), .rx_rst(drive_rx_rst[0 +: RX_LINK]), .rx_nib(drive_rx_nib),
     .rx_dly_loadn(drive_rx_dly_loadn), .rx_dly_move(drive_rx_dly_move),
@@ -169,7 +176,7 @@ module hba_core
     .src0_sent(drive_desc_sent),
     .src1_clk(buf_clk), .src1_rst(buf_rst[2]),
     .src1_valid(1'b0), .src1_ready(unused_src1_ready), .src1_data(unused_src1_data),
-    .src2_clk(drive_tx_clk), .src2_rst(drive_tx_rst[TX_LINK]),
+    .src2_clk(drive_tx_clk), .src2_rst(drive_wdata_src_rst),
     .src2_valid(drive_wdata_valid), .src2_ready(drive_wdata_ready), .src2_data(drive_wdata),
     .core_clk(cmd_clk), .core_rst(cmd_rst[5]),
     .link_up(drive_link_up), .epoch(drive_epoch), .loss(drive_loss_raw),
