@@ -122,7 +122,9 @@ two when it comes within the last six word slots of one.
 The unit stores each frame whole before it sends it, so a source may pause inside a
 frame. The other sources wait meanwhile, except a frame that passes a data frame, so a
 source must give the rest of a frame once it has given the first word, without waiting
-for anything outside the link. ``src0_sent`` pulses once for each frame of source 0 when
+for anything outside the link. A source that cannot finish a frame must be reset. A new
+epoch also gives up every frame that is only partly taken, and words of it given later
+are dropped without being counted. ``src0_sent`` pulses once for each frame of source 0 when
 it goes on the wire for the first time, in the order the frames were given. A frame that
 is dropped never gives a pulse.
 
@@ -154,7 +156,9 @@ offset  register           bits   content
                                   bit 7 set when the last search found no good tap
 0x0C    ``TAP_HIGH``       31:0   the same for lanes 4 to 7 (zero on a four-lane link)
 0x10    ``LANE_ERR_LOW``   31:0   byte ``i``: training blocks with an error on lane ``i``
-                                  (0 to 3) after word alignment, stopping at 255
+                                  (0 to 3) after word alignment, stopping at 255. The idle
+                                  word that ends training is not an error, so a clean lane
+                                  reads 0.
 0x14    ``LANE_ERR_HIGH``  31:0   the same for lanes 4 to 7
 0x18    ``CRC_ERRORS``     15:0   received frames with a bad CRC
 0x1C    ``FRAME_ERRORS``   15:0   other bad received frames (unknown type, wrong length,

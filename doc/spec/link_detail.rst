@@ -105,6 +105,16 @@ rest of a frame once it has given its first word, without waiting for anything o
 link. A frame cut by a source reset is dropped, and so is a frame that starts inside
 another one (after a reset too short to be seen), together with the frame it cut.
 
+A flush gives up the frames in hand at once, the one loading and one that was passed, and
+does not wait for their last words. This matters when a source is cut by a reset that the
+link does not see, because the rest of its frame then never comes. When the rest does
+come, its words arrive without ``sof`` and are taken and dropped at the next pick. They
+are not counted as a malformed frame. On the drive link we also reset the write-data
+source (source 2) with buf_clk, through a synchronizer of its own in drive_tx_clk. A
+buf_clk reset cuts the data path's ``DWDATA`` frame, and the source reset lets the loader
+drop that frame at once instead of holding the other sources until the flush of the new
+epoch.
+
 Each frame of source 0 that goes on the wire for the first time gives one pulse on
 ``src0_sent``, in order, in source 0's clock. The command path uses it to know that a
 descriptor has left. The pulses cross through a small FIFO, because two short frames
@@ -133,7 +143,9 @@ Training runs in these steps on every lane at once.
    been received, the first idle word at a block boundary switches the receiver to link
    words. That idle word goes to the deframer as the first link word, so a frame right
    behind it is taken. Our own transmitter likewise starts a frame or an ``ACK`` in the
-   word slot after its first idle word when one is due.
+   word slot after its first idle word when one is due. The lane checkers flag that idle
+   word as a missing marker a cycle before the switch, so lane errors are counted a cycle
+   late and the one in the cycle of the switch is left out.
 
 With both ends starting together the link is ``UP`` about 40 µs after reset, both in the
 bit-level testbench and over the PHY primitive models. A block check that fails four
@@ -267,7 +279,11 @@ Verification
 ``make link-test`` runs five testbenches. A unit test checks the CRC against 29 vectors
 computed in software. A unit test of the loader puts an epoch flush in exactly the cycle
 in which a frame is chosen, which once wrote a frame's first word before the flush and
-the rest after it, and checks that every frame starts where the one before it ended. A
+the rest after it, and checks that every frame starts where the one before it ended. A second
+loader test gives frames that stop short with no source reset, a data frame alone and a
+descriptor that passed one. After a flush, frames of the other sources and then of the
+same sources must be committed within 200 cycles, the rest of a frame given up must be
+dropped, and no source frame may be counted as dropped. A
 unit test of the receive ring resets its sink in the middle of a 40-word frame, once with
 the ring's clock running and once with it stopped through the reset, and checks that the
 sink gets only the whole frames that follow. The main testbench puts an initiator and a
@@ -313,6 +329,9 @@ scenario             what must hold
 ``first_frame``      after an epoch advance, a frame put right behind the far end's
                      first idle word is delivered within 2 µs of link-up with no NAK,
                      and the expected sequence number moves to 1
+``lane_errors``      every lane of both ends reads 0 in ``LANE_ERR`` after power-up, and
+                     after an epoch advance one nibble inverted on one lane of A, while
+                     A's receiver is aligned, counts on that lane and on no other
 ===================  ===================================================================
 
 ``make link-mutants`` builds a copy of the unit with each planted bug listed in the
