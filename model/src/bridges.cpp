@@ -400,6 +400,8 @@ struct DriveBridge::State {
   uint64_t quiesce_ready_ps = 0;
   uint64_t last_quiesce_ps = 0;
 
+  bool in_reset = false;
+
   explicit State(const DriveBridgeConfig& c) : config(c), link(c.link) {}
 
   bool completion_waiting() const {
@@ -612,7 +614,7 @@ struct DriveBridge::State {
 
   void drop(uint64_t serial) {
     Child& child = children[serial];
-    ++counters.old_epoch_dropped;
+    if (!in_reset) ++counters.old_epoch_dropped;
     if (child_hold.taken && serial == child_hold.id && !child_hold.released) child_hold.lost = true;
     for (DriveObserver* observer : observers) observer->child_dropped(serial);
     if (child.phase == Phase::running) --running[child.desc.member];
@@ -654,6 +656,27 @@ struct DriveBridge::State {
     qrep_pending = true;
     qrep_unsent = false;
     qrep_epoch = old_epoch;
+  }
+
+  void enter_reset() {
+    ++counters.resets;
+    for (DriveObserver* observer : observers) observer->bridge_reset(now_ps);
+    by_tag.clear();
+    after_data.clear();
+    pending_completion.clear();
+    completion_frames.clear();
+    if (completion_serial && !completion_hold.released) {
+      completion_hold.lost = true;
+      completion_serial = 0;
+    }
+    std::vector<uint64_t> open;
+    for (const auto& [serial, child] : children) open.push_back(serial);
+    for (uint64_t serial : open) drop(serial);
+    for (auto& queue : waiting) queue.clear();
+    running.fill(0);
+    qrep_pending = false;
+    qrep_unsent = false;
+    link.reset();
   }
 
   void cycle() {
@@ -730,16 +753,32 @@ DriveBridge::~DriveBridge() = default;
 
 void DriveBridge::rx_cycle(const uint8_t* nibbles, uint64_t time_ps) {
   state_->now_ps = std::max(state_->now_ps, time_ps);
+  if (state_->in_reset) return;
   state_->link.rx_cycle(nibbles, time_ps);
 }
 
 void DriveBridge::tx_cycle(uint8_t* nibbles, uint64_t time_ps) {
   state_->now_ps = std::max(state_->now_ps, time_ps);
+  if (state_->in_reset) {
+    for (unsigned lane = 0; lane < state_->config.link.lanes; ++lane) nibbles[lane] = 0;
+    return;
+  }
   state_->cycle();
   state_->link.tx_cycle(nibbles, time_ps);
 }
 
-bool DriveBridge::clock_running() const { return state_->link.clock_running(); }
+bool DriveBridge::clock_running() const { return !state_->in_reset && state_->link.clock_running(); }
+
+void DriveBridge::set_reset(bool asserted) {
+  State& s = *state_;
+  if (asserted && !s.in_reset) {
+    s.in_reset = true;
+    s.enter_reset();
+  }
+  s.in_reset = asserted;
+}
+
+bool DriveBridge::in_reset() const { return state_->in_reset; }
 LinkEndpoint& DriveBridge::link() { return state_->link; }
 
 Block DriveBridge::block(unsigned member, uint64_t lba) const { return state_->read_media(member, lba); }

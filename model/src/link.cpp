@@ -103,6 +103,7 @@ struct LinkEndpoint::State {
   LinkCounters counters;
   LinkState state = LinkState::train;
   uint8_t epoch = 0;
+  bool has_epoch = false;  // bridge role: an epoch taken from the far end
   bool dead = false;
 
   std::function<void(const Frame&, const ReceiveInfo&)> receive_handler;
@@ -249,7 +250,15 @@ struct LinkEndpoint::State {
       if (field(lane, 4) != status || field(lane, 5) != far_epoch) return;
     far_aligned = far_aligned || (status & 1);
     if (status & 2) far_ready = true;
-    if (config.role == LinkRole::bridge && uint8_t(far_epoch) != epoch) adopt_epoch(uint8_t(far_epoch));
+    if (config.role != LinkRole::bridge) return;
+    // a bridge fresh from power-up or reset has no old epoch to report
+    if (!has_epoch) {
+      has_epoch = true;
+      epoch = uint8_t(far_epoch);
+      flush();
+    } else if (uint8_t(far_epoch) != epoch) {
+      adopt_epoch(uint8_t(far_epoch));
+    }
   }
 
   void rx_step(const uint8_t* nibbles, uint64_t time_ps) {
@@ -828,5 +837,22 @@ uint16_t LinkEndpoint::next_sequence() const { return state_->next_seq; }
 void LinkEndpoint::set_dead(bool dead) { state_->dead = dead; }
 void LinkEndpoint::force_retrain() { state_->enter_train(true); }
 void LinkEndpoint::start_new_epoch() { state_->new_epoch(); }
+
+void LinkEndpoint::assume_epoch(uint8_t epoch) {
+  state_->epoch = epoch & 7;
+  state_->has_epoch = true;
+}
+
+void LinkEndpoint::reset() {
+  auto fresh = std::make_unique<State>(state_->config);
+  fresh->counters = state_->counters;
+  fresh->dead = state_->dead;
+  fresh->next_id = state_->next_id;
+  fresh->receive_handler = std::move(state_->receive_handler);
+  fresh->sent_handler = std::move(state_->sent_handler);
+  fresh->acknowledged_handler = std::move(state_->acknowledged_handler);
+  fresh->epoch_handler = std::move(state_->epoch_handler);
+  state_ = std::move(fresh);
+}
 
 }  // namespace hba

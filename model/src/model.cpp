@@ -999,6 +999,12 @@ void Model::epoch_changed(uint8_t /*old_epoch*/, uint8_t /*new_epoch*/, uint64_t
   }
 }
 
+// A bridge reset cuts every open child as a loss does, and leaves nothing to wait for.
+void Model::bridge_reset(uint64_t time_ps) {
+  epoch_changed(0, 0, time_ps);
+  state_->quiesced = true;
+}
+
 void Model::finish() {
   State& s = *state_;
   s.resolve_pending();

@@ -589,3 +589,60 @@ TEST(drive_new_hold_ends_the_earlier) {
   EXPECT(bench.bridge.completion_hold().armed);
   EXPECT(bench.bridge.violations().empty());
 }
+
+TEST(drive_power_up_takes_first_epoch) {
+  Bench<DriveBridge> bench(8, {0, 1, 2, 3, 5, 6, 7, 9});
+  DriveLog log;
+  bench.bridge.add_observer(&log);
+  bench.core.start_new_epoch();
+  bench.run(6000);
+  EXPECT(bench.core.state() == LinkState::up);
+  EXPECT_EQ(bench.bridge.link().epoch(), 1u);
+  EXPECT_EQ(bench.take(FrameType::qrep).size(), size_t(0));
+  EXPECT_EQ(bench.bridge.counters().quiesce_reports, 0u);
+  EXPECT(log.events.empty());
+}
+
+TEST(drive_reset_forgets_children_and_epoch) {
+  DriveBench bench;
+  DriveLog log;
+  bench.bridge.add_observer(&log);
+  bench.desc(kOpWrite, 1, 20, 4);
+  bench.data(4, pattern(5));
+  bench.run(2500);
+  EXPECT_EQ(bench.take(FrameType::dcpl).size(), size_t(1));
+
+  // a read and a write with half its data open at the reset
+  bench.bridge.set_latency(30'000'000);
+  bench.desc(kOpRead, 2, 50, 1);
+  bench.desc(kOpWrite, 3, 60, 2);
+  bench.run(100);
+  bench.data(2, pattern(6), 0, 4);
+  bench.run(800);
+  bench.bridge.set_reset(true);
+  EXPECT(!bench.bridge.clock_running());
+  bench.run(3000);
+  EXPECT_EQ(bench.bridge.open_children(), size_t(0));
+  bench.core.start_new_epoch();
+  bench.bridge.set_reset(false);
+  bench.run(6000);
+  EXPECT(bench.core.state() == LinkState::up);
+  EXPECT_EQ(bench.bridge.link().epoch(), 1u);
+  EXPECT_EQ(bench.take(FrameType::qrep).size(), size_t(0));
+  EXPECT_EQ(bench.bridge.counters().resets, 1u);
+  EXPECT(bench.bridge.block(1, 20) == pattern(5));
+  std::vector<std::string> expected{"desc 1", "landed 1", "done 1 0", "desc 2", "desc 3", "dropped 2", "dropped 3"};
+  EXPECT(log.events == expected);
+  if (log.events != expected)
+    for (const std::string& e : log.events) std::printf("    %s\n", e.c_str());
+
+  // the new epoch starts from sequence 0 and the same tag is free again
+  bench.bridge.set_latency(2'000'000);
+  bench.received.clear();
+  bench.desc(kOpRead, 2, 50, 1, 1);
+  bench.run(2500);
+  EXPECT_EQ(bench.take(FrameType::drdata).size(), size_t(8));
+  EXPECT_EQ(bench.take(FrameType::dcpl).size(), size_t(1));
+  EXPECT(bench.bridge.violations().empty());
+  for (const std::string& text : bench.bridge.violations()) std::printf("    %s\n", text.c_str());
+}

@@ -151,6 +151,7 @@ struct DriveCounters {
   uint64_t old_epoch_carried = 0;
   uint64_t old_epoch_dropped = 0;
   uint64_t quiesce_reports = 0;
+  uint64_t resets = 0;
 };
 
 // The drive side: eight sparse members behind one link.
@@ -193,6 +194,13 @@ class DriveBridge {
   void hold_completion(std::function<bool(const Descriptor&)> match, uint64_t extra_ps = kHoldForever);
   void release_completion();
   const Hold& completion_hold() const;
+
+  // Reset pin. While it is asserted the bridge sends nothing, stops its forwarded clock
+  // and ignores its receive lanes. It forgets its children, epoch, sequence numbers and
+  // credits but keeps the media, and once released takes its epoch from the first
+  // training block and sends no QREP.
+  void set_reset(bool asserted);
+  bool in_reset() const;
 
   // Late quiesce report. The next QREP is queued `delay_ps` after the old epoch is quiet.
   void delay_next_quiesce(uint64_t delay_ps);

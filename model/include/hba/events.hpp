@@ -68,6 +68,10 @@ class DriveObserver {
 
   // A QREP for this epoch was queued.
   virtual void quiesce_reported(uint8_t /*epoch*/, uint64_t /*time_ps*/) {}
+
+  // The bridge went into reset. Its open children follow as dropped, and nothing of an
+  // earlier epoch runs after this, so no QREP will follow for them.
+  virtual void bridge_reset(uint64_t /*time_ps*/) {}
 };
 
 }  // namespace hba

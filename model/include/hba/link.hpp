@@ -135,6 +135,13 @@ class LinkEndpoint {
   void put_back_kept();
   uint16_t next_sequence() const;  // of the next new frame in this epoch
 
+  // Power-up state: untrained, nothing queued or unacknowledged, and (bridge role) no
+  // epoch until the first training block. Counters, handlers and fault hooks are kept.
+  void reset();
+  // Bridge role: hold `epoch` as if taken from the far end, so that a first block of
+  // another epoch is an epoch change (and, on the drive bridge, a QREP).
+  void assume_epoch(uint8_t epoch);
+
   // initiator role
   void start_new_epoch();    // link loss: flush, next epoch, train
 

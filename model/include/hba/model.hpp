@@ -174,6 +174,7 @@ class Model : public HostObserver, public DriveObserver {
   void child_dropped(uint64_t serial) override;
   void epoch_changed(uint8_t old_epoch, uint8_t new_epoch, uint64_t time_ps) override;
   void quiesce_reported(uint8_t epoch, uint64_t time_ps) override;
+  void bridge_reset(uint64_t time_ps) override;
 
   // End of run: every command completed or was lost with the host link, no child open,
   // every written stripe's P and Q as predicted.
