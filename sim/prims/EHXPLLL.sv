@@ -135,15 +135,19 @@ module EHXPLLL #(
     end
   end
 
-  // Reference lost: outputs stop and LOCK falls
+  // Reference lost: outputs stop and LOCK falls. The last edge is forgotten, because the
+  // gap to the first edge after the reference returns is no period, and the VCO would
+  // otherwise spread one PFD period of edges over the whole gap.
   initial forever begin
     /* verilator lint_off ZERODLY */
     #(pfd_period > 0.0 ? pfd_period : 10.0);
     /* verilator lint_on ZERODLY */
     if (running && ($realtime - pfd_time) > 2.5 * pfd_period) begin
-      running = 1'b0;
-      steady  = 0;
-      LOCK    = 1'b0;
+      running    = 1'b0;
+      steady     = 0;
+      LOCK       = 1'b0;
+      pfd_time   = 0.0;
+      pfd_period = 0.0;
     end
   end
 

@@ -184,6 +184,15 @@ module prims_tb;
     expect_true(tx_lock && core_lock, "both PLLs relock");
     check_ratios("after relock", 50);
 
+    // a stop of 5 us, as long as the reference may be gone on the board
+    ref_run = 1'b0;
+    #5000.0;
+    expect_true(!tx_lock && !core_lock, "lock falls in a 5 us stop");
+    ref_run = 1'b1;
+    #1000.0;
+    expect_true(tx_lock && core_lock, "both PLLs relock after 5 us");
+    check_ratios("1 us after a 5 us stop", 50);
+
     // delay: 25 ps a tap, saturating at 127, reload on LOADN
     measure(delay);
     expect_true(delay < 0.0005, $sformatf("tap 0 adds no delay (%0.3f ns)", delay));
