@@ -101,6 +101,7 @@ Env::Env(const std::string& test, uint32_t seed)
     params_[l + ".hold_ps"] = 200;
   }
   params_["board_reset_ns"] = 1000;
+  params_["drive.power_up_qrep"] = 0;
 }
 
 Env::~Env() = default;
@@ -420,7 +421,7 @@ void Env::sink(Link link, double now_ps, uint32_t raw) {
   s.delay.erase(s.delay.begin());
   sniff_post(s, out);
   LinkEnd* end = end_[static_cast<int>(link)].get();
-  if (end) end->receive(out.bits, out.pin_ps[0]);
+  if (end && core_reach_[static_cast<int>(link)]) end->receive(out.bits, out.pin_ps[0]);
 }
 
 uint32_t Env::tick(double now_ps, uint32_t sideband) {
@@ -431,6 +432,8 @@ uint32_t Env::tick(double now_ps, uint32_t sideband) {
   pins_.drive_bridge_rst_n = (sideband >> 17) & 1;
   pins_.reload_n = (sideband >> 18) & 1;
   pins_.status_led = (sideband >> 19) & 0xF;
+  if (end_[0]) end_[0]->reset_pin(!pins_.host_bridge_rst_n);
+  if (end_[1]) end_[1]->reset_pin(!pins_.drive_bridge_rst_n);
 
   resume_scenario();
 
@@ -439,6 +442,7 @@ uint32_t Env::tick(double now_ps, uint32_t sideband) {
   control |= board_reset_ ? 0 : 1u;
   control |= clock_run_[0] && (!end_[0] || end_[0]->clock_on()) ? 2u : 0;
   control |= clock_run_[1] && (!end_[1] || end_[1]->clock_on()) ? 4u : 0;
+  control |= reference_run_ ? 8u : 0;
   control |= uint32_t{drive_present_n_} << 8;
   control |= done ? (1u << 16) : 0;
   return control;

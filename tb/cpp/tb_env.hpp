@@ -28,6 +28,7 @@ class LinkEnd {
   virtual uint32_t transmit(double now_ps) = 0;
   virtual void receive(uint32_t raw, double now_ps) = 0;
   virtual bool clock_on() const { return true; }
+  virtual void reset_pin(bool /*asserted*/) {}
 };
 
 // Sideband pins of the top level as the bridges and board see them.
@@ -87,6 +88,11 @@ class Env {
   // board
   void set_board_reset(bool asserted) { board_reset_ = asserted; }
   void set_bridge_clock(Link link, bool run) { clock_run_[static_cast<int>(link)] = run; }
+  // the core's transmit pins and forwarded clock no longer reach the bridge (cable
+  // pulled); the sniffer stays at the core's pins
+  void set_core_to_bridge(Link link, bool connected) { core_reach_[static_cast<int>(link)] = connected; }
+  // the 100 MHz board reference at the core's pin; the bench keeps its own time
+  void set_reference_clock(bool run) { reference_run_ = run; }
   void set_drive_present_n(uint8_t value) { drive_present_n_ = value; }
   const Pins& pins() const { return pins_; }
 
@@ -233,6 +239,8 @@ class Env {
   Pins pins_;
   bool board_reset_ = true;
   bool clock_run_[2] = {true, true};
+  bool core_reach_[2] = {true, true};
+  bool reference_run_ = true;
   uint8_t drive_present_n_ = 0;
 
   std::unique_ptr<Fiber> fiber_;

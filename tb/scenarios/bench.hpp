@@ -23,13 +23,17 @@ class HostEnd : public LinkEnd {
 
 class DriveEnd : public LinkEnd {
  public:
-  explicit DriveEnd(hba::DriveBridge& bridge) : bridge_(bridge) {}
+  DriveEnd(hba::DriveBridge& bridge, bool follow_reset = false) : bridge_(bridge), follow_reset_(follow_reset) {}
   uint32_t transmit(double pin_ps) override;
   void receive(uint32_t raw, double pin_ps) override;
   bool clock_on() const override { return bridge_.clock_running(); }
+  void reset_pin(bool asserted) override {
+    if (follow_reset_) bridge_.set_reset(asserted);
+  }
 
  private:
   hba::DriveBridge& bridge_;
+  bool follow_reset_;
 };
 
 // Releases the board reset and waits until both links carry link words both ways.

@@ -26,21 +26,25 @@ void CoreBench::attach(Env& env, const BenchOptions& options) {
   hba_ = std::make_unique<hba::Environment>(config);
   hba_->drive.set_in_flight_policy(options.in_flight);
   env.set_end(Link::host, std::make_unique<HostEnd>(hba_->host));
-  env.set_end(Link::drive, std::make_unique<DriveEnd>(hba_->drive));
+  // The netlist keeps the 100 ms power-on hold, so there the drive bridge ignores its
+  // reset pin, as the host bridge always does.
+  env.set_end(Link::drive, std::make_unique<DriveEnd>(hba_->drive, kPerstHoldNs < 1e6));
+}
+
+bool CoreBench::power_up(Env& env) {
+  if (env.param("drive.power_up_qrep") != 0) drive().link().assume_epoch(0);
+  return bring_up(env);
 }
 
 bool CoreBench::start(Env& env) {
-  if (!bring_up(env)) return false;
-  // The bridge models do not follow their reset pins. The links train in about 40 us, so
-  // a hold of 500 cycles (10 us) is over by then and the full 100 ms one is not.
+  if (!power_up(env)) return false;
   bool released = env.pins().host_bridge_rst_n && env.pins().drive_bridge_rst_n;
   if (kPerstHoldNs < env.now_ns()) env.check(released, "bridge resets released after the power-on hold");
   else env.check(!env.pins().host_bridge_rst_n && !env.pins().drive_bridge_rst_n,
                  "bridge resets held during the power-on hold");
 
-  // The command path holds new commands until the drive bridge has reported the quiesce of
-  // the first epoch, a few microseconds after the links are up. Scenarios start after that,
-  // so that their first command is not charged for the wait.
+  // The drive bridge leaves reset with no epoch and sends no QREP, so the command path must
+  // not wait for one. Scenarios start once STATUS shows nothing held.
   bool ready = env.wait_until(
       [&] {
         if (!status_request_) status_request_ = post_register_read(reg::kCmdStatus);

@@ -55,6 +55,8 @@ class CoreBench {
   hba::DriveBridge& drive() { return hba_->drive; }
   hba::Model& model() { return hba_->model; }
 
+  // board reset released and both links up; start() also waits for the command path
+  bool power_up(Env& env);
   bool start(Env& env);
 
   // virtual drives, programmed over the host link and told to the model and monitors

@@ -9,7 +9,7 @@ module tb_top;
   real limit_us;
 
   // board pins
-  logic       ref_clk = 1'b0;
+  logic       ref_clk;
   logic       board_rst_n = 1'b0;
   logic       host_rx_clk, drive_rx_clk;
   logic [3:0] host_rx_data;
@@ -24,8 +24,13 @@ module tb_top;
   logic       flash_csn;
   wire  [3:0] flash_dq;
 
-  // board reference, exact
-  always #5000.0 ref_clk = ~ref_clk;
+  // board reference, exact. The bench runs on its own copy, so that a scenario can stop
+  // the pin, and the gate moves only while the clock is low to avoid a short pulse.
+  logic bench_clk = 1'b0;
+  logic reference_run = 1'b1, reference_enable = 1'b1;
+  always #5000.0 bench_clk = ~bench_clk;
+  always @(negedge bench_clk) reference_enable <= reference_run;
+  assign ref_clk = bench_clk & reference_enable;
 
   // bridge transmit clocks, each drifting on its own
   logic host_bridge_run = 1'b0, drive_bridge_run = 1'b0;
@@ -78,7 +83,7 @@ module tb_top;
   end
 
   // scenario turns and sideband, every reference cycle
-  always @(posedge ref_clk) begin
+  always @(posedge bench_clk) begin
     int unsigned sideband;
     int unsigned control;
     sideband = {9'b0, status_led, reload_n, drive_bridge_rst_n, host_bridge_rst_n, drive_fault_led, drive_perst_n};
@@ -86,6 +91,7 @@ module tb_top;
     board_rst_n <= control[0];
     host_bridge_run <= control[1];
     drive_bridge_run <= control[2];
+    reference_run <= control[3];
     drive_present_n <= control[15:8];
     if (control[16] || (limit_us > 0.0 && $realtime > limit_us * 1.0e6)) begin
       if (tb_finish(control[16] ? 0 : 1) != 0) $fatal(1, "test %s failed", test);

@@ -14,9 +14,11 @@ There are three benches built from the same sources.
 
 Three checkers are bound into the RTL of the core bench: one into the stripe lock manager, which expects the grants of the in-order outcome and never two holders of a key, one into every dual-clock FIFO and handshake, which fails a side that is ready or valid while in reset and counts transfers waiting in the first cycle after a reset, and one into each link receiver, which fails a second NAK request before a frame has been delivered or the receiver flushed and counts the requests for the scenarios. The transmitter folds NAK requests that come close together into one NAK, so a receiver that asks too often does not show on the wire. The link bench carries the NAK checker too.
 
-A probe bound into the core (`sv/tb_wait_probe.sv`) reads the command path by name and reports how long each command's first child waited for a parent or operation entry, a held lock, chunk slots or drive credits, when the path was held after a reset or a drive link loss, and how long the first child then waited while the drive TX gave the descriptors queued during the hold. At the end of every core scenario the bench takes these waits, and any replay of the descriptor on the drive link, off each command's latency and checks the rest against 2 µs. It prints the median, 90%, 99% and worst rest and the longest wait of each kind, and for every command over the cap the times of its first child's steps (operation, lock request, grant, push, give to the link, sent pulse, pins). Scenarios start once the command path's `STATUS` shows both links up and nothing held, so that no first command waits for the quiesce report of bring-up.
+A probe bound into the core (`sv/tb_wait_probe.sv`) reads the command path by name and reports how long each command's first child waited for a parent or operation entry, a held lock, chunk slots or drive credits, when the path was held after a reset or a drive link loss, and how long the first child then waited while the drive TX gave the descriptors queued during the hold. At the end of every core scenario the bench takes these waits, and any replay of the descriptor on the drive link, off each command's latency and checks the rest against 2 µs. It prints the median, 90%, 99% and worst rest and the longest wait of each kind, and for every command over the cap the times of its first child's steps (operation, lock request, grant, push, give to the link, sent pulse, pins). Scenarios start once the command path's `STATUS` shows both links up and nothing held.
 
 The core bench also puts a quad-SPI NOR flash on the configuration pins (`sv/tb_flash.sv` in front of `cpp/flash_model.cpp`). SCK has no pin, so the bench takes it from the USRMCLK model by name. The flash answers the commands the flash manager uses, keeps a sparse 16 MiB array, stays busy after a program or erase, and fails the test on any protocol error it sees (listed in the verification section of the specification). The core bench is built with a power-on hold of 500 mgmt_clk cycles (10 µs) instead of 100 ms, set by `TB_PERST_HOLD` in `tb.mk`, which the scenarios see through the same define.
+
+The drive bridge model follows its reset pin in the core bench. While the pin is low it sends nothing, stops its forwarded clock and ignores its lanes. It forgets its children, epoch, sequence numbers and credits, keeps its media, and after the release takes the epoch of the first training block it receives and sends no QREP, as at power-up (reference model, Readings of the specification). The bench's reference clock can be stopped at the pin while the bench keeps its own time, and the core's drive or host transmit pins and forwarded clock can be cut off from the bridge, as a pulled cable does.
 
 ## Running
 
@@ -51,6 +53,7 @@ build/tb/core/Vtb_top +test=list
 | `host.offset_ppm`, `host.swing_ppm`, `host.swing_period_ps` | random offset within ±100 ppm, swing up to 200 ppm in all, period 20 to 60 µs | drift of the bridge clock (same for `drive.`) |
 | `host.sample_delay_ps`, `host.setup_ps`, `host.hold_ps` | half a bit, 200, 200 | the bridge receiver's sample point and window |
 | `board_reset_ns` | 1000 | board reset at the start |
+| `drive.power_up_qrep` | 0 | 1 makes the drive bridge hold epoch 0 from power-up, so that it reports QREP(0) when the core's first epoch arrives. This is not the reading of the reference model. It lets a scenario pass bring-up on a design that waits for that report |
 | `limit_us` | per scenario | simulated time limit |
 | `trace_frames` | 0 | print every frame seen on the wires |
 | `flash.program_us`, `flash.erase_us` | per flash scenario (0.7 ms and 150 ms when the flash is not set up) | busy time of a page program and of a 64 KiB erase |
@@ -59,7 +62,7 @@ Functional scenarios give the drive bridge model a child latency of 2 µs to kee
 
 ## Known limits of the bench
 
-* The bridge models ignore their reset pins. With the hold shortened to 10 µs the pins are released well before the links train, and the bench checks the pins only (`core_mgmt_sideband` times them).
+* The host bridge model ignores its reset pin, because `core_mgmt_sideband` holds it through `SIDEBAND` and reads the register back over the host link. The gate bench keeps the 100 ms hold of the netlist, so there the drive bridge ignores its pin too.
 * The status LED heartbeat (about 2 Hz) is not checked, because no run lasts a quarter of a second.
 * A chip-select gap in the shifter that is too short cannot be seen here, because the flash manager adds three cycles between commands. The management unit test catches it on a shifter of its own.
 * The flash scenarios send each register access once the previous one is answered, because the command front end mixes up requests sent back to back (`core_register_back_to_back`).
