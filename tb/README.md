@@ -74,6 +74,8 @@ Functional scenarios give the drive bridge model a child latency of 2 µs to kee
 
 Status is that of the last run of the full set, `make tb-full` on the RTL and bench of 508d758, seed 1: every scenario except the three long rate runs, 59 passed and 0 failed, with the 2 µs check on every command (worst rest 1,690 ns in `core_overlap`). The drive link transmitter now lets a descriptor pass a data frame that has not started, which was the cause of every command over the cap before (runs/2026-12-21-descriptor-pass.md), so `core_corrupt_core_to_host` is back in the smoke set.
 
+Since the drive bridge follows its reset pin and sends no QREP at power-up, every core scenario waits at bring-up on the RTL of 8fc64fa, because its command path waits for QREP(0) (`STATUS` 0x1107, `core_epoch_power_up`). The statuses in the table below are from before that change, except for the rows of the new scenarios. Those were run on the RTL of 8fc64fa with `drive.power_up_qrep=1` to reach their own case, and their wall times are at two jobs.
+
 | test | bench | checks | answers | status |
 |---|---|---|---|---|
 | `bench_unit` | unit | CRC vectors, alignment under skew of up to 14 bits, framing with idle-valued payload words, receiver rules, P and Q byte vectors, left-symmetric placement, each monitor on good and bad frame sequences | | pass |
@@ -95,6 +97,12 @@ Status is that of the last run of the full set, `make tb-full` on the RTL and be
 | `core_corrupt_*` (four directions) | core | single, control-frame and burst corruption under mixed traffic; outcome as the model predicts, no link loss, NAKs bounded | LE-1 | **fail** on the latency cap for `core_to_drive` (5 commands, rest up to 2,531 ns) and `core_to_host` (3, up to 2,318 ns), each after a slot wait and behind a second data frame on the drive link; every other check passes. `host_to_core` run once on the RTL of e86107b, seed 1: **fail** on the cap for 4 commands (rest 2,038 to 2,318 ns after slot waits, cause not traced), every other check passes; `drive_to_core` not run again |
 | `core_drive_loss_rmw` | core | drive link lost in mid read-modify-write, a write to the same stripe at once, then P and Q rebuilt | LE-2 | pass |
 | `core_drive_loss_landed` | core | drive link lost with writes at the bridge, some carried out and some dropped, then a 4 KiB write to each stripe; P and Q checked | GE-1, model case `lock_quiesce_old_write` (link-loss variant) | pass |
+| `core_epoch_power_up` | core | the drive bridge leaves reset after the power-on hold, takes the core's first epoch and sends no QREP; `STATUS` shows nothing held, a one-block read gets its descriptor and succeeds, `OCCUPANCY` all free | quiesce reports, case a | **fail**: `STATUS` 0x1107 for good, the read never gets a descriptor (91 s at the time limit) |
+| `core_epoch_bridge_hold` | core | `SIDEBAND` bit 1 for 20 µs with the links idle; the drive link is lost, the bridge sends no QREP after its reset, the path is free again in a new epoch, a read and a read-modify-write succeed, `OCCUPANCY` all free | quiesce reports, case b | **fail**: `STATUS` 0x1207 for good (144 s at the time limit) |
+| `core_epoch_cable_pull` | core | three reads and a read-modify-write at the bridge, then the drive cable pulled both ways (forwarded clock stopped and the core's lanes cut off) until the core is in epoch e+2, then back; the bridge reports QREP(e), every open command ends not ready, the path is free, new commands succeed | quiesce reports, case c | **fail**: `STATUS` 0x1307 for good (170 s at the time limit) |
+| `core_drive_loss_read_tail` | core | a one-block read whose DCPL has left the bridge, forwarded clock stopped 100, 300 and 500 ns later for 3 µs; each read completes with success or not ready and `OCCUPANCY` shows every resource back, then new commands | drive link loss after a DCPL, read | **fail**: the cut at 100 ns passes, the reads cut at 300 and 500 ns never complete (`OCCUPANCY` 0x7f9f0101, then 0x7f1e0202) (124 s at the time limit) |
+| `core_drive_loss_rmw_tail` | core | the same after the last of the three old-data reads of a one-block RAID 6 write, then the stripe written again and P and Q checked | drive link loss after a DCPL, read-modify-write | pass (95 s). The case is not reached here: the write descriptor of each position is queued once its old block has landed and waits for the whole stripe's data, so the operation always holds a write child at the loss and fails through it |
+| `core_pll_lock_loss` | core | the reference stopped for 5 µs with four commands open, so both PLLs lose lock and relock; both links in new epochs, `ID` and `TIME` answered (`TIME` restarted), the path free, the commands forgotten or ended with an allowed error, a read and a write succeed, `OCCUPANCY` all free | PLL lock loss | **fail**: both links come back in epoch 1 and no register read is answered (176 s at the time limit) |
 | `core_host_loss_slots` | core | host link lost while four full-stripe writes hold all 32 slots; the same stripes are then written and read | LE-3 | pass |
 | `core_reset_host_rx_slots` | core | lone host_rx reset by register with every slot held | GE-4 | pass |
 | `core_reset_<domain>` (six domains) | core | each domain reset alone by register in mid-traffic, commands and register reads still arriving, no sideband pin changing (sampled every 10 ns for 30 µs), a transfer waiting in the first cycle after the reset, then the same stripes again | LE-5, GE-4 | pass; `core_reset_cmd` run again **fails** on the latency cap (4 commands, rest up to 2,295 ns after slot waits, each behind a second data frame on the drive link; the reads sent during the reset pass once the backlog of the hold is counted), the others not run again |
@@ -178,5 +186,7 @@ Each check was run once against a planted fault in a copy of the RTL or of the b
 | log ring | a full log overwrites its newest record (`mgmt_log`) | `core_mgmt_log` fails: 0 of 212 records found at their index after the wrap |
 | PERST# of absent members | PERST# released whether present or not (`mgmt_top`) | `core_mgmt_sideband` fails: PERST# 0xff with member 5 absent, `PRESENT` wrong |
 | power-on hold | hold ends at half its count (`mgmt_top`) | `core_mgmt_sideband` fails: released 5,100 ns after the board and the mgmt reset |
+| drive bridge epoch at power-up and after reset | the bridge model starts in a known epoch 0 again (`model/src/link.cpp`) | `model-test` fails `drive_power_up_takes_first_epoch` and `drive_reset_forgets_children_and_epoch` on a QREP(0) |
+| PLL model after a long reference stop | the last reference edge kept through a stop (`EHXPLLL`) | the prims testbench of `phy-test` fails: 0 or 1 edges of tx_pll, buf_clk, cmd_clk and mgmt_clk in the first 1 µs after a 5 µs stop, with `LOCK` already high |
 
 Several of these faults were planted together in one copy, each aimed at a different test, and each test failed on the check aimed at its fault. The bridge-model hooks were checked the same way in copies of the model: with the slow child, the late DCPL, the late QREP, the late host data, the frame put back or the hand-over between two holds switched off, or the idle-word default turned back, the hook's own unit test in `model-test` fails.
