@@ -18,3 +18,16 @@ $(BUILD)/common/fifo_tb/Vasync_fifo_tb: $(COMMON_RTL) tests/common/async_fifo_tb
 	mkdir -p $(BUILD)/common
 	verilator --binary --timing -Wno-fatal -O2 --top-module async_fifo_tb \
 	  -Mdir $(BUILD)/common/fifo_tb $(COMMON_RTL) tests/common/async_fifo_tb.sv $(COMMON_TB_DEFINES) >/dev/null
+
+# pulse crossing and FIFO clock-stop benches
+COMMON_TESTS := pulse_sync_tb async_fifo_stop_tb
+common-test: $(addprefix common-test-,$(COMMON_TESTS))
+
+common-test-%: $(BUILD)/common/%/Vtb
+	$< | tee $(BUILD)/common/$*.log
+	grep -q '^[a-z_]*: [0-9]* passed, 0 failed$$' $(BUILD)/common/$*.log
+
+$(BUILD)/common/%/Vtb: $(COMMON_RTL) tests/common/%.sv
+	mkdir -p $(BUILD)/common
+	verilator --binary --timing -Wno-fatal -Wno-TIMESCALEMOD -O2 --top-module $* -o Vtb \
+	  -Mdir $(BUILD)/common/$* $(COMMON_RTL) tests/common/$*.sv >/dev/null
