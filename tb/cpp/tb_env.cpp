@@ -264,6 +264,11 @@ void Env::pass_through(Side& s, uint32_t bits, const std::vector<double>& pin_ps
     uint32_t mask = s.lanes == 8 ? 0xFFFFFFFFu : 0xFFFFu;
     bits ^= static_cast<uint32_t>(random_()) & mask;
   }
+  if (s.flip_lane >= 0) {
+    bits ^= 1u << (4 * s.flip_lane);
+    s.flip_lane = -1;
+    s.lane_flips++;
+  }
   s.delay.push_back(Side::Cycle{s.cycles_in++, bits, pin_ps});
 
   // find frames before the delay line and flip one bit of the third word of a chosen frame

@@ -114,6 +114,9 @@ class Env {
   unsigned drops_done(Dir dir) const { return side_[static_cast<int>(dir)].dropped; }
   // flip random bits on every lane for a while, so the receiver cannot train
   void garble(Dir dir, double until_ns) { side_[static_cast<int>(dir)].garble_until_ps = until_ns * 1000.0; }
+  // flip the next bit of one lane that enters the delay line
+  void flip_lane_bit(Dir dir, unsigned lane) { side_[static_cast<int>(dir)].flip_lane = static_cast<int>(lane); }
+  unsigned lane_flips_done(Dir dir) const { return side_[static_cast<int>(dir)].lane_flips; }
 
   // monitors
   StripeWriteMonitor& stripe_writes() { return stripe_writes_; }
@@ -192,6 +195,8 @@ class Env {
     unsigned blank_words = 0;
     std::vector<WordAligner::Word> frame_head;  // header words of the frame being read
     double garble_until_ps = -1;
+    int flip_lane = -1;
+    unsigned lane_flips = 0;
     // results
     bool idle_seen = false;
     bool ever_up = false;
