@@ -284,13 +284,15 @@ struct Model::State {
 
   Doubt doubt_of(unsigned nsid, uint64_t stripe) const { return doubt_before(nsid, stripe, nullptr); }
 
-  // A new mark that finds the table full marks the whole virtual drive.
-  void note_overflow(unsigned nsid) {
-    if (doubt_overflow.count(nsid) || writers.size() < kDoubtEntries) return;
-    unsigned possible = 0;
+  // A mark that must stay and finds the table full of other stripes marks the whole
+  // virtual drive. Only a write that did not succeed can leave a mark.
+  void note_overflow(unsigned nsid, uint64_t stripe) {
+    if (doubt_overflow.count(nsid) || writers.size() <= kDoubtEntries) return;
+    if (!doubt_of(nsid, stripe).held) return;
+    unsigned others = 0;
     for (const auto& [key, list] : writers)
-      if (doubt_of(key.first, key.second).held) ++possible;
-    if (possible >= kDoubtEntries) doubt_overflow.insert(nsid);
+      if (key != std::make_pair(nsid, stripe) && doubt_of(key.first, key.second).held) ++others;
+    if (others >= kDoubtEntries) doubt_overflow.insert(nsid);
   }
 
   std::string name(const Command& cmd) const {
@@ -373,7 +375,6 @@ struct Model::State {
     op.kind_decided = true;
     if (op.candidates.size() < 2) return;
     unsigned nsid = commands[command_index].command.nsid;
-    note_overflow(nsid);
     Doubt state = doubt_before(nsid, op.stripe, &op);
     bool overflow = doubt_overflow.count(nsid) != 0;
     op.allowed[0] = state.clear && !overflow;  // read-modify-write
@@ -877,6 +878,9 @@ void Model::command_completed(const Completion& completion) {
 
   if (cmd.command.opcode == kOpRead && got == Status::success) s.check_read_data(cmd, completion);
   s.check_first_flags(cmd);
+
+  if (cmd.command.opcode == kOpWrite && got != Status::success)
+    for (const State::Op& op : cmd.ops) s.note_overflow(cmd.command.nsid, op.stripe);
 
   cmd.completed = true;
   ++s.completed;
