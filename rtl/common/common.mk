@@ -25,3 +25,15 @@ $(BUILD)/common/reset_tb/Vreset_coupling_tb: $(COMMON_RTL) tests/common/reset_co
 	mkdir -p $(BUILD)/common
 	verilator --binary --timing -Wno-fatal -O2 --top-module reset_coupling_tb \
 	  -Mdir $(BUILD)/common/reset_tb $(COMMON_RTL) tests/common/reset_coupling_tb.sv >/dev/null
+# pulse crossing and FIFO clock-stop benches
+COMMON_TESTS := pulse_sync_tb async_fifo_stop_tb
+common-test: $(addprefix common-test-,$(COMMON_TESTS))
+
+common-test-%: $(BUILD)/common/%/Vtb
+	$< | tee $(BUILD)/common/$*.log
+	grep -q '^[a-z_]*: [0-9]* passed, 0 failed$$' $(BUILD)/common/$*.log
+
+$(BUILD)/common/%/Vtb: $(COMMON_RTL) tests/common/%.sv
+	mkdir -p $(BUILD)/common
+	verilator --binary --timing -Wno-fatal -Wno-TIMESCALEMOD -O2 --top-module $* -o Vtb \
+	  -Mdir $(BUILD)/common/$* $(COMMON_RTL) tests/common/$*.sv >/dev/null
