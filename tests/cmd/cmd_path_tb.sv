@@ -1830,8 +1830,10 @@ module cmd_path_tb;
 
     // ---------------------------------------------------------------- quiesce wait and epochs
     quiesce_tests();
+
     // ---------------------------------------------------------------- outcomes
     outcome_tests();
+
     // ---------------------------------------------------------------- register queue
     register_queue_tests();
 
@@ -2387,6 +2389,8 @@ module cmd_path_tb;
     wait_done(cid, 20000);
     advance_qrep = 1'b1;
     idle_check("after the reset during the wait");
+    end_test();
+  endtask
 
   // ------------------------------------------------------------------ outcomes: read errors, loss after a completion, in-doubt table full, counters
   int doubt_full_events = 0;
@@ -2533,6 +2537,8 @@ module cmd_path_tb;
     $display("[%0d] bad frames ended on both inputs in one cycle %0d times", cycle, coincide);
     check(coincide > 0, "no two bad frames ended in one cycle");
     check(value - value_before == 56, $sformatf("BAD_FRAMES counted %0d of 56 bad frames", value - value_before));
+    end_test();
+  endtask
 
   // ------------------------------------------------------------------ register queue
   // A forwarded register slave that holds ready low for ext_hold cycles after each take,
