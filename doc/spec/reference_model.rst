@@ -92,7 +92,9 @@ the core that the scenario announces (``expect_op_failure``, for a double-bit er
 lost host data). The order is that of the status table, read error being the worst. A
 child still open at a drive link loss counts as not ready. A child whose DCPL was queued
 but not yet acknowledged at the loss counts as either its own status or not ready, so the
-model accepts every status that such choices can give. A stripe operation whose children
+model accepts every status that such choices can give. A read child of a command that
+was live at a loss counts the same way even when its DCPL had arrived, because its data
+can still wait in the receive buffer and be dropped with the loss. A stripe operation whose children
 did not all appear is accepted only when the operation failed or a loss cut it.
 
 Stripes in doubt

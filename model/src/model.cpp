@@ -630,7 +630,10 @@ struct Model::State {
           definite.push_back(Status::not_ready);
           failed = true;
         } else if (child.completed && (child.acknowledged || !child.unacknowledged_at_loss)) {
-          definite.push_back(status);
+          // A read's data can still wait in the receive buffer behind its DCPL, and a loss
+          // drops it, so a read of a command live at a loss may also end with not ready.
+          if (cmd.link_affected && child.desc.opcode == kOpRead) choices.push_back({status, Status::not_ready});
+          else definite.push_back(status);
         } else if (child.completed) {
           choices.push_back({status, Status::not_ready});
           failed = true;
