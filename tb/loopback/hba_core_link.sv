@@ -48,7 +48,7 @@ module hba_core
 );
   logic [link_pkg::RX_RESETS-1:0] host_rx_rst, drive_rx_rst;
   logic [link_pkg::TX_RESETS-1:0] host_tx_rst, drive_tx_rst;
-  logic cmd_rst, mgmt_rst;
+  logic cmd_rst, board_cmd_rst, mgmt_rst;
   reset_sync #(.COPIES(link_pkg::RX_RESETS)) u_host_rx_rst (
     .clk(host_rx_clk), .rst_async(!board_rst_n), .rst(host_rx_rst));
   reset_sync #(.COPIES(link_pkg::RX_RESETS)) u_drive_rx_rst (
@@ -58,6 +58,7 @@ module hba_core
   reset_sync #(.COPIES(link_pkg::TX_RESETS)) u_drive_tx_rst (
     .clk(drive_tx_clk), .rst_async(!board_rst_n || !tx_pll_lock), .rst(drive_tx_rst));
   reset_sync u_cmd_rst (.clk(cmd_clk), .rst_async(!board_rst_n || !core_pll_lock), .rst(cmd_rst));
+  reset_sync u_board_cmd_rst (.clk(cmd_clk), .rst_async(!board_rst_n), .rst(board_cmd_rst));
   reset_sync u_mgmt_rst (.clk(mgmt_clk), .rst_async(!board_rst_n || !core_pll_lock), .rst(mgmt_rst));
 
   // link units
@@ -85,7 +86,7 @@ module hba_core
     .src0_data(host_src_data),
     .src1_clk(cmd_clk), .src1_rst(cmd_rst), .src1_valid(1'b0), .src1_ready(), .src1_data('0),
     .src2_clk(cmd_clk), .src2_rst(cmd_rst), .src2_valid(1'b0), .src2_ready(), .src2_data('0),
-    .core_clk(cmd_clk), .core_rst(cmd_rst), .link_up(host_up), .epoch(host_epoch), .loss(),
+    .core_clk(cmd_clk), .core_rst(cmd_rst), .core_board_rst(board_cmd_rst), .link_up(host_up), .epoch(host_epoch), .loss(),
     .epoch_advance(1'b0), .reg_req_valid(host_reg_valid), .reg_req_ready(host_reg_ready), .reg_req(link_req),
     .reg_rsp_valid(host_rsp_valid), .reg_rsp(host_rsp));
 
@@ -102,7 +103,7 @@ module hba_core
     .src0_data(drive_src_data),
     .src1_clk(cmd_clk), .src1_rst(cmd_rst), .src1_valid(1'b0), .src1_ready(), .src1_data('0),
     .src2_clk(cmd_clk), .src2_rst(cmd_rst), .src2_valid(1'b0), .src2_ready(), .src2_data('0),
-    .core_clk(cmd_clk), .core_rst(cmd_rst), .link_up(drive_up), .epoch(drive_epoch), .loss(),
+    .core_clk(cmd_clk), .core_rst(cmd_rst), .core_board_rst(board_cmd_rst), .link_up(drive_up), .epoch(drive_epoch), .loss(),
     .epoch_advance(1'b0), .reg_req_valid(drive_reg_valid), .reg_req_ready(drive_reg_ready), .reg_req(link_req),
     .reg_rsp_valid(drive_rsp_valid), .reg_rsp(drive_rsp));
   /* verilator lint_on PINCONNECTEMPTY */

@@ -825,6 +825,9 @@ module link_tb
           fail($sformatf("epoch %0d after a transmit and core reset in epoch %0d", a_epoch, epoch_before));
         if (b_epoch != a_epoch) fail("bridge did not take the new epoch");
         wait_cycles(20000);
+        drain(400);
+      end
+
       // Training on clean lanes leaves every lane error count at zero, and one nibble
       // inverted on one lane between the word alignment and link words counts on that
       // lane alone. Four wire bits in a row always break the block, wherever they fall.

@@ -37,6 +37,8 @@ rate runs and the bitstream.
 
 ## Status
 
+The RTL of f378110 mends the faults found at the pins: the drive-link quiesce wait (it follows the last epoch with descriptors given and ends while the drive bridge is held in reset), link epochs kept through domain resets, the crossing blocks' reset coupling and the core PLL's lock loss resetting the link domains, read status on a double-bit error, reads cut by a drive link loss after their completion, the loader at a flush and the write-data source reset with buf_clk, lane error counts after training, register requests queued instead of holding commands, in-doubt marks flagging a drive only for a failed write, and counters that take every event of a cycle. Each has a test that failed on 8fc64fa and passes on f378110 (tb/README.md). The synthesis and four-seed place and route of f378110 with the committed flow were still routing when these figures were written, so every place-and-route, timing and routed-crossing figure below comes from the older netlists it names, not from the mended RTL (known issue 1).
+
 Figures name the commit or run they come from. CI figures come from `.ci/run` on a clean
 checkout of commit f679c3e, which passed in 1,308 s of wall time (22 minutes, with a place and route, the coverage run and the rate runs sharing the machine; 508d758 passed in 950 s beside a place and route alone); the commits after it change the README and run records, and e877b83 writes the command FIFO's room condition once and drops a check from tb-gate that the scenario runner makes, run with lint, the command unit tests and the smoke set but not with the whole CI. The top-level
 set and the rate runs were run with `make tb-full` on 508d758 (62 passed, 1 failed, the small-write rate), whose RTL differs from
@@ -67,7 +69,7 @@ out-of-context figures come from the run record of each unit.
 | block RAMs | 132 (plan) | 134 DP16KD (e9ae746) |
 | place and route, every clock met, setup and hold | on the committed seed and one other, all four reported | not met: see the table below and known issue 1 |
 | out of context, a third above each clock | lock 100, data path 133, link 200, command path 100 MHz | lock 128/116; data path buf_clk 121.9/110.6 with its other three clocks met (277b7b4); link rx 188.5/190.4 and tx 187.1/182.3 (95c5d32); command path with the lock manager 62.82/67.23 (02c86bc), best 70.08 |
-| clock crossings, structural | every crossing through a synchronizer | 208 crossings, 0 violations, 0 untraced (CI) |
+| clock crossings, structural | every crossing through a synchronizer | 279 crossings, 0 violations, 0 untraced on f378110 (the new rows are the crossing blocks' reset coupling) |
 | clock crossings, routed | Gray skew below a source period, handshake delay below a destination period | 44 buses within bounds on seed 2 of 508d758: worst skew 0.623 ns, worst delay 1.428 ns, smallest bound 6.667 ns (runs/2026-12-21-four-seeds-508d758.md); the same on seeds 1 and 4 of 37e04dd |
 | reset copies | one per unit, kept by synthesis | 73 copies over seven domains, one per link sub-block and per data path sub-block, each its own flip-flop (CI) |
 | planted faults | each caught | 4 of 4 caught, one in the constraints (CI) |

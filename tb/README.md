@@ -65,7 +65,7 @@ Functional scenarios give the drive bridge model a child latency of 2 µs to kee
 * The host bridge model ignores its reset pin, because `core_mgmt_sideband` holds it through `SIDEBAND` and reads the register back over the host link. The gate bench keeps the 100 ms hold of the netlist, so there the drive bridge ignores its pin too.
 * The status LED heartbeat (about 2 Hz) is not checked, because no run lasts a quarter of a second.
 * A chip-select gap in the shifter that is too short cannot be seen here, because the flash manager adds three cycles between commands. The management unit test catches it on a shifter of its own.
-* The flash scenarios send each register access once the previous one is answered, because the command front end mixes up requests sent back to back (`core_register_back_to_back`).
+* The flash scenarios still send each register access once the previous one is answered. The command front end now queues register requests, so back-to-back requests are neither mixed up nor held, but those scenarios were not changed to post them back to back.
 * `tb-icarus` runs the real RTL. `tb-icarus-selftest` runs the real top level and PHY with the PRBS stand-in core, which shows the check itself failing on a missing reset.
 * `tb-gate` leaves out the management and flash scenarios, because the netlist keeps the 100 ms hold and the gate build has no flash model. It has no bound checker and no wait probe, so the latency split is not checked there. On the netlist of e86107b all 14 scenarios pass, and 13 of them print exactly what the RTL prints apart from the latency split (runs/2026-12-21-gate-smoke-2.md).
 * A failing run ends in `$fatal`, so the coverage build writes its coverage file from the bench's own end-of-test code, and failed tests count towards coverage too.
@@ -74,7 +74,7 @@ Functional scenarios give the drive bridge model a child latency of 2 µs to kee
 
 Status is that of the last run of the full set, `make tb-full` on the RTL and bench of 508d758, seed 1: every scenario except the three long rate runs, 59 passed and 0 failed, with the 2 µs check on every command (worst rest 1,690 ns in `core_overlap`). The drive link transmitter now lets a descriptor pass a data frame that has not started, which was the cause of every command over the cap before (runs/2026-12-21-descriptor-pass.md), so `core_corrupt_core_to_host` is back in the smoke set.
 
-Since the drive bridge follows its reset pin and sends no QREP at power-up, every core scenario waits at bring-up on the RTL of 8fc64fa, because its command path waits for QREP(0) (`STATUS` 0x1107, `core_epoch_power_up`). The statuses in the table below are from before that change, except for the rows of the new scenarios. Those were run on the RTL of 8fc64fa with `drive.power_up_qrep=1` to reach their own case, and their wall times are at two jobs.
+Since the drive bridge follows its reset pin and sends no QREP at power-up, every core scenario waits at bring-up on the RTL of 8fc64fa, because its command path waits for QREP(0) (`STATUS` 0x1107, `core_epoch_power_up`). The merged RTL of f378110 mends that wait, and the rows of the new scenarios give their results there, seed 1, beside what they printed on 8fc64fa (run with `drive.power_up_qrep=1` to reach their own case). The other rows are from before the change; the smoke set passes on f378110 (23 of 23 before the new scenarios joined it).
 
 | test | bench | checks | answers | status |
 |---|---|---|---|---|
@@ -97,12 +97,18 @@ Since the drive bridge follows its reset pin and sends no QREP at power-up, ever
 | `core_corrupt_*` (four directions) | core | single, control-frame and burst corruption under mixed traffic; outcome as the model predicts, no link loss, NAKs bounded | LE-1 | **fail** on the latency cap for `core_to_drive` (5 commands, rest up to 2,531 ns) and `core_to_host` (3, up to 2,318 ns), each after a slot wait and behind a second data frame on the drive link; every other check passes. `host_to_core` run once on the RTL of e86107b, seed 1: **fail** on the cap for 4 commands (rest 2,038 to 2,318 ns after slot waits, cause not traced), every other check passes; `drive_to_core` not run again |
 | `core_drive_loss_rmw` | core | drive link lost in mid read-modify-write, a write to the same stripe at once, then P and Q rebuilt | LE-2 | pass |
 | `core_drive_loss_landed` | core | drive link lost with writes at the bridge, some carried out and some dropped, then a 4 KiB write to each stripe; P and Q checked | GE-1, model case `lock_quiesce_old_write` (link-loss variant) | pass |
-| `core_epoch_power_up` | core | the drive bridge leaves reset after the power-on hold, takes the core's first epoch and sends no QREP; `STATUS` shows nothing held, a one-block read gets its descriptor and succeeds, `OCCUPANCY` all free | quiesce reports, case a | **fail**: `STATUS` 0x1107 for good, the read never gets a descriptor (91 s at the time limit) |
-| `core_epoch_bridge_hold` | core | `SIDEBAND` bit 1 for 20 µs with the links idle; the drive link is lost, the bridge sends no QREP after its reset, the path is free again in a new epoch, a read and a read-modify-write succeed, `OCCUPANCY` all free | quiesce reports, case b | **fail**: `STATUS` 0x1207 for good (144 s at the time limit) |
-| `core_epoch_cable_pull` | core | three reads and a read-modify-write at the bridge, then the drive cable pulled both ways (forwarded clock stopped and the core's lanes cut off) until the core is in epoch e+2, then back; the bridge reports QREP(e), every open command ends not ready, the path is free, new commands succeed | quiesce reports, case c | **fail**: `STATUS` 0x1307 for good (170 s at the time limit) |
-| `core_drive_loss_read_tail` | core | a one-block read whose DCPL has left the bridge, forwarded clock stopped 100, 300 and 500 ns later for 3 µs; each read completes with success or not ready and `OCCUPANCY` shows every resource back, then new commands | drive link loss after a DCPL, read | **fail**: the cut at 100 ns passes, the reads cut at 300 and 500 ns never complete (`OCCUPANCY` 0x7f9f0101, then 0x7f1e0202) (124 s at the time limit) |
+| `core_epoch_power_up` | core | the drive bridge leaves reset after the power-on hold, takes the core's first epoch and sends no QREP; `STATUS` shows nothing held, a one-block read gets its descriptor and succeeds, `OCCUPANCY` all free | quiesce reports, case a | pass on the merged RTL of f378110 (21 s); on 8fc64fa it failed with `STATUS` 0x1107 for good, the read never getting a descriptor |
+| `core_epoch_bridge_hold` | core | `SIDEBAND` bit 1 for 20 µs with the links idle; the drive link is lost, the bridge sends no QREP after its reset, the path is free again in a new epoch, a read and a read-modify-write succeed, `OCCUPANCY` all free | quiesce reports, case b | pass on f378110 (74 s); on 8fc64fa `STATUS` 0x1207 for good |
+| `core_epoch_cable_pull` | core | three reads and a read-modify-write at the bridge, then the drive cable pulled both ways (forwarded clock stopped and the core's lanes cut off) until the core is in epoch e+2, then back; the bridge reports QREP(e), every open command ends not ready, the path is free, new commands succeed | quiesce reports, case c | pass on f378110 (65 s); on 8fc64fa `STATUS` 0x1307 for good |
+| `core_drive_loss_read_tail` | core | a one-block read whose DCPL has left the bridge, forwarded clock stopped 100, 300 and 500 ns later for 3 µs; each read completes with success or not ready and `OCCUPANCY` shows every resource back, then new commands | drive link loss after a DCPL, read | pass on f378110 with the reference model reading of b32be80 (77 s); on 8fc64fa the reads cut at 300 and 500 ns never completed |
 | `core_drive_loss_rmw_tail` | core | the same after the last of the three old-data reads of a one-block RAID 6 write, then the stripe written again and P and Q checked | drive link loss after a DCPL, read-modify-write | pass (95 s). The case is not reached here: the write descriptor of each position is queued once its old block has landed and waits for the whole stripe's data, so the operation always holds a write child at the loss and fails through it |
-| `core_pll_lock_loss` | core | the reference stopped for 5 µs with four commands open, so both PLLs lose lock and relock; both links in new epochs, `ID` and `TIME` answered (`TIME` restarted), the path free, the commands forgotten or ended with an allowed error, a read and a write succeed, `OCCUPANCY` all free | PLL lock loss | **fail**: both links come back in epoch 1 and no register read is answered (176 s at the time limit) |
+| `core_read_double_bit` | core | a one-block read on an idle RAID 6 set with two bits of its chunk's bank armed by `INJECT` before the data lands; the CPL carries read error and no `RDATA` leaves | read status on a double-bit error | pass on f378110 (16 s); on 8fc64fa it completed with success and no data |
+| `core_reset_buf_write_data` | core | two full-stripe RAID 6 writes, `RESET` bit 4 written at four points while their `DWDATA` frames leave; after the recovery a one-block read completes | buf_clk reset in write data | pass on f378110 (225 s); on 8fc64fa the read never completed at the first point |
+| `core_register_ahead_of_command` | core | eight `REGREQ` reads of `SCRATCH` back to back, then a one-block read: its first descriptor within 2 µs of the command's end, every `REGRSP` right and in order | register requests ahead of commands | pass on f378110 (22 s); on 8fc64fa 2,465 ns |
+| `core_doubt_full_success` | core | 32 one-block writes to vdrive 0 with their P children failed, then a successful write to vdrive 1: `DOUBT_FULL` bit 1 clear and the next partial write to vdrive 1 an ordinary read-modify-write (three pre-reads) | in-doubt table full | pass on f378110 (259 s); on 8fc64fa `DOUBT_FULL` 0x2 and five pre-reads |
+| `core_bad_frames_both_inputs` | core | four bursts of seven bad frames on the host and drive inputs at once: `BAD_FRAMES` counts 56 | counters | pass on f378110 (15 s); on 8fc64fa 48 of 56 (the overlap depends on timing, so a seed without it would pass on the old RTL too) |
+| `core_lane_errors` | core | `LANE_ERR` zero on every lane after training on clean lanes, non-zero on one lane after one wire bit flipped on it | lane errors after training | pass on f378110 (20 s); on 8fc64fa 0x01 on every lane |
+| `core_pll_lock_loss` | core | the reference stopped for 5 µs with four commands open, so both PLLs lose lock and relock; both links in new epochs, `ID` and `TIME` answered (`TIME` restarted), the path free, the commands forgotten or ended with an allowed error, a read and a write succeed, `OCCUPANCY` all free | PLL lock loss | pass on f378110 (60 s); on 8fc64fa both links came back in epoch 1 and no register read was answered |
 | `core_host_loss_slots` | core | host link lost while four full-stripe writes hold all 32 slots; the same stripes are then written and read | LE-3 | pass |
 | `core_reset_host_rx_slots` | core | lone host_rx reset by register with every slot held | GE-4 | pass |
 | `core_reset_<domain>` (six domains) | core | each domain reset alone by register in mid-traffic, commands and register reads still arriving, no sideband pin changing (sampled every 10 ns for 30 µs), a transfer waiting in the first cycle after the reset, then the same stripes again | LE-5, GE-4 | pass; `core_reset_cmd` run again **fails** on the latency cap (4 commands, rest up to 2,295 ns after slot waits, each behind a second data frame on the drive link; the reads sent during the reset pass once the backlog of the hold is counted), the others not run again |
