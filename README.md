@@ -37,7 +37,7 @@ rate runs and the bitstream.
 
 ## Status
 
-The RTL of f378110 mends the faults found at the pins: the drive-link quiesce wait (it follows the last epoch with descriptors given and ends while the drive bridge is held in reset), link epochs kept through domain resets, the crossing blocks' reset coupling and the core PLL's lock loss resetting the link domains, read status on a double-bit error, reads cut by a drive link loss after their completion, the loader at a flush and the write-data source reset with buf_clk, lane error counts after training, register requests queued instead of holding commands, in-doubt marks flagging a drive only for a failed write, and counters that take every event of a cycle. Each has a test that failed on 8fc64fa and passes on f378110 (tb/README.md). The synthesis and four-seed place and route of f378110 with the committed flow were still routing when these figures were written, so every place-and-route, timing and routed-crossing figure below comes from the older netlists it names, not from the mended RTL (known issue 1).
+The RTL of f378110 mends the faults found at the pins: the drive-link quiesce wait (it follows the last epoch with descriptors given and ends while the drive bridge is held in reset), link epochs kept through domain resets, the crossing blocks' reset coupling and the core PLL's lock loss resetting the link domains, read status on a double-bit error, reads cut by a drive link loss after their completion, the loader at a flush and the write-data source reset with buf_clk, lane error counts after training, register requests queued instead of holding commands, in-doubt marks flagging a drive only for a failed write, and counters that take every event of a cycle. Each has a test that failed on 8fc64fa and passes on f378110 (tb/README.md). The four-seed place and route of f378110 with the committed flow (runs/2026-12-22-four-seeds-f378110.md) routed seeds 3 and 4 before this stop; seeds 1 and 2 were still routing. Seed 4 meets host_rx_clk 163.9, host_tx_clk 151.1, drive_rx_clk 162.7, buf_clk 101.4 and mgmt_clk 83.6 MHz and misses drive_tx_clk (143.4 of 150) and cmd_clk (59.1 of 75); seed 3 meets only buf_clk (100.6) and mgmt_clk. Neither has a hold violation, 87.6% of the LUT sites are used, and the routed crossing bounds hold on seed 4 (44 of 44 buses). The bitstream, gate-level smoke, coverage, full set and rate runs were not run on f378110, so those rows of the table below, and the e86107b table, come from the older commits they name (known issue 1).
 
 Figures name the commit or run they come from. CI figures come from `.ci/run` on a clean
 checkout of commit f679c3e, which passed in 1,308 s of wall time (22 minutes, with a place and route, the coverage run and the rate runs sharing the machine; 508d758 passed in 950 s beside a place and route alone); the commits after it change the README and run records, and e877b83 writes the command FIFO's room condition once and drops a check from tb-gate that the scenario runner makes, run with lint, the command unit tests and the smoke set but not with the whole CI. The top-level
