@@ -74,7 +74,7 @@ out-of-context figures come from the run record of each unit.
 | reset copies | one per unit, kept by synthesis | 73 copies over seven domains, one per link sub-block and per data path sub-block, each its own flip-flop (CI) |
 | planted faults | each caught | 4 of 4 caught, one in the constraints (CI) |
 | flash layout against ecpmulti | jump, golden and next-boot addresses as the flash manager's constants | 16 of 16 checks pass (CI) |
-| CI wall time | about 20 minutes | 22 minutes on a loaded machine, 16 minutes (950 s) on 508d758 |
+| CI wall time | about 20 minutes | 1,640 s (27 minutes) on a clean checkout of 9cb880e, smoke set 32 of 32, with two place-and-route seeds sharing the machine; 950 s on 508d758 |
 
 Place and route of e86107b with the committed flow (`--placer static`, router1, no
 `--timing-allow-fail`), MHz after routing, no hold violation on any seed:
