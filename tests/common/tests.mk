@@ -1,0 +1,2 @@
+# more benches of common-test
+common-test: common-test-crossing_reset_tb
