@@ -861,6 +861,7 @@ module cmd_path_tb;
   bit          bridge_quiet = 1'b0;    // drop every descriptor, as a bridge behind a lost link
   bit          pulse_hold = 1'b0;      // wire pulses wait while set
   int          drop_read_data = 0;     // complete this many reads without their data
+  bit          stray_pulse = 1'b0;     // one wire pulse with no frame behind it, at the next edge
 
   function automatic bit bridge_known(int child, int gen);
     return bchild[child].open && bchild[child].gen == gen;
@@ -1033,6 +1034,10 @@ module cmd_path_tb;
       void'(pulse_due.pop_front());
       child = frames_given.pop_front();
       if (child >= 0 && bchild[child].open) bchild[child].sent = 1'b1;
+      drive_desc_sent <= drive_link_up;
+    end
+    if (stray_pulse) begin
+      stray_pulse = 1'b0;
       drive_desc_sent <= drive_link_up;
     end
 
@@ -1834,6 +1839,9 @@ module cmd_path_tb;
     // ---------------------------------------------------------------- outcomes
     outcome_tests();
 
+    // ---------------------------------------------------------------- counters
+    counter_tests();
+
     // ---------------------------------------------------------------- register queue
     register_queue_tests();
 
@@ -2406,27 +2414,8 @@ module cmd_path_tb;
     drive_link_back();
   endtask
 
-  task automatic bad_frame_burst(int count);
-    frame_header_t h;
-    for (int i = 0; i < count; i++) begin
-      host_words.push_back({2'b10, header0(FT_DCPL, host_epoch)});
-      host_words.push_back({2'b00, header1(2, '0)});
-      host_words.push_back({2'b00, 32'h0});
-      host_words.push_back({2'b01, 32'h0});
-      eof_owner.push_back(0);
-      h = '0;
-      h.frame_type = FT_CMD;
-      h.epoch      = drive_epoch;
-      h.length     = 8'd2;
-      dcpl_words.push_back({2'b10, h[31:0]});
-      dcpl_words.push_back({2'b00, h[63:32]});
-      dcpl_words.push_back({2'b00, 32'h0});
-      dcpl_words.push_back({2'b01, 32'h0});
-    end
-  endtask
-
   task automatic outcome_tests();
-    int cid, c1, c2, c3, events_before, waited, coincide;
+    int cid, c1, c2, c3, events_before, waited;
     logic [31:0] value, value_before, occupancy;
 
     begin_test("double-bit error in the chunk of a read");
@@ -2519,24 +2508,154 @@ module cmd_path_tb;
     check(value == 0, $sformatf("DOUBT_FULL reads %h after the clear", value));
     idle_check("after the writes to a full in-doubt table");
     end_test();
+  endtask
+
+  // ------------------------------------------------------------------ counters with several events in one cycle
+  // The tests queue their frames and events between edges, so every stand-in starts on
+  // the same edge and each source reaches its counter after a fixed number of cycles.
+  bit watch_bad   = 1'b0;
+  bit watch_stale = 1'b0;
+  int bad_events = 0, bad_pairs = 0;
+  int stale_cycles[4];
+  int stale_last[3];       // cycle of the last count from the tree, an unknown DCPL, a wire pulse
+
+  always @(posedge clk) begin
+    if (watch_bad) begin
+      bad_events += int'(dut.front_bad) + int'(dut.rx_bad);
+      if (dut.front_bad && dut.rx_bad) bad_pairs++;
+    end
+    if (watch_stale) begin
+      stale_cycles[int'(dut.tree_stale) + int'(dut.stale_dcpl) + int'(dut.tx_sent_lost)]++;
+      if (dut.tree_stale)   stale_last[0] = cycle;
+      if (dut.stale_dcpl)   stale_last[1] = cycle;
+      if (dut.tx_sent_lost) stale_last[2] = cycle;
+    end
+  end
+
+  task automatic wait_streams_idle();
+    while (host_words.size() > 0 || dcpl_words.size() > 0 || events.size() > 0 ||
+           host_cmd_in_valid || drive_cpl_in_valid || event_valid)
+      @(posedge clk);
+    @(negedge clk);
+  endtask
+
+  // DCPL-typed frames on the command input and CMD-typed frames on the completion input,
+  // so that both ends of the command path count a bad frame
+  task automatic queue_bad_frames(int host_frames, int host_length, int drive_frames, int drive_length);
+    frame_header_t h;
+    for (int i = 0; i < host_frames; i++) begin
+      host_words.push_back({2'b10, header0(FT_DCPL, host_epoch)});
+      host_words.push_back({2'b00, header1(host_length - 2, '0)});
+      for (int w = 2; w < host_length - 1; w++) host_words.push_back({2'b00, 32'h0});
+      host_words.push_back({2'b01, 32'h0});
+      eof_owner.push_back(0);
+    end
+    h = '0;
+    h.frame_type = FT_CMD;
+    h.epoch      = drive_epoch;
+    h.length     = 8'(drive_length - 2);
+    for (int i = 0; i < drive_frames; i++) begin
+      dcpl_words.push_back({2'b10, h[31:0]});
+      dcpl_words.push_back({2'b00, h[63:32]});
+      for (int w = 2; w < drive_length - 1; w++) dcpl_words.push_back({2'b00, 32'h0});
+      dcpl_words.push_back({2'b01, 32'h0});
+    end
+  endtask
+
+  // the three kinds of stale event, each from its own port
+  task automatic queue_stale(int source);
+    case (source)
+      0: begin
+        dp_event_t e;
+        e = '0;
+        e.kind = EV_HOST_IN_DONE;
+        e.op   = op_t'(41);
+        events.push_back(e);
+      end
+      1: begin
+        frame_header_t h;
+        h = '0;
+        h.frame_type = FT_DCPL;
+        h.epoch      = drive_epoch;
+        h.length     = 8'd2;
+        h.tag        = {7'd5, 8'd250, 3'b0};
+        dcpl_words.push_back({2'b10, h[31:0]});
+        dcpl_words.push_back({2'b00, h[63:32]});
+        dcpl_words.push_back({2'b00, 15'b0, 1'b0, 1'b0, 7'd5, 8'd250});
+        dcpl_words.push_back({2'b01, 21'b0, ST_SUCCESS});
+      end
+      default: stray_pulse = 1'b1;
+    endcase
+  endtask
+
+  task automatic counter_tests();
+    logic [31:0] value, value_before;
+    int latency[3];
+    int shots[$] = '{7, 7, 7, 3, 3, 5, 5, 6, 6};
+    string source_name[3] = '{"data path event of an idle operation", "DCPL of no outstanding child",
+                              "wire pulse with no frame given"};
 
     begin_test("bad frames ending on both inputs in one cycle are each counted");
     reg_read(16'h0344, value_before);
-    coincide = 0;
-    for (int burst = 0; burst < 4; burst++) begin
-      bad_frame_burst(7);
-      waited = 0;
-      while ((host_words.size() > 0 || dcpl_words.size() > 0) && waited < 2000) begin
-        @(posedge clk);
-        if (dut.front_bad && dut.rx_bad) coincide++;
-        waited++;
-      end
-      repeat (20) @(posedge clk);
-    end
+    wait_streams_idle();
+    bad_events = 0;
+    bad_pairs  = 0;
+    watch_bad  = 1'b1;
+    // eight pairs of four-word frames, every pair ending in one cycle
+    queue_bad_frames(8, 4, 8, 4);
+    wait_streams_idle();
+    // five-word against four-word frames, 20 words each side, so only the last ones meet
+    queue_bad_frames(4, 5, 5, 4);
+    wait_streams_idle();
+    repeat (4) @(posedge clk);
+    watch_bad = 1'b0;
     reg_read(16'h0344, value);
-    $display("[%0d] bad frames ended on both inputs in one cycle %0d times", cycle, coincide);
-    check(coincide > 0, "no two bad frames ended in one cycle");
-    check(value - value_before == 56, $sformatf("BAD_FRAMES counted %0d of 56 bad frames", value - value_before));
+    $display("[%0d] bad frames: %0d ends seen, %0d cycles with one on each input, BAD_FRAMES up by %0d",
+             cycle, bad_events, bad_pairs, value - value_before);
+    check(bad_pairs == 9, $sformatf("%0d cycles with a bad frame ending on both inputs, expected 9", bad_pairs));
+    check(bad_events == 25, $sformatf("%0d bad frame ends seen, expected 25", bad_events));
+    check(value - value_before == 25, $sformatf("BAD_FRAMES counted %0d of 25 bad frames", value - value_before));
+    end_test();
+
+    // Each source is first timed alone, then two or three are started so that their
+    // counts land in one cycle.
+    begin_test("stale events of the tree, the completion input and the wire pulses in one cycle");
+    reg_read(16'h0328, value_before);
+    wait_streams_idle();
+    stale_cycles = '{0, 0, 0, 0};
+    watch_stale  = 1'b1;
+    for (int source = 0; source < 3; source++) begin
+      int start;
+      stale_last[source] = -1;
+      start = cycle;
+      queue_stale(source);
+      repeat (40) @(negedge clk);
+      latency[source] = stale_last[source] - start;
+      check(stale_last[source] >= 0, $sformatf("a %s was not counted as stale", source_name[source]));
+    end
+    $display("[%0d] stale count latency: tree %0d, DCPL %0d, wire pulse %0d cycles",
+             cycle, latency[0], latency[1], latency[2]);
+    foreach (shots[i]) begin
+      int target, latest;
+      latest = 0;
+      for (int source = 0; source < 3; source++) if (latency[source] > latest) latest = latency[source];
+      target = cycle + latest + 2;
+      while (cycle <= target) begin
+        for (int source = 0; source < 3; source++)
+          if (shots[i][source] && cycle == target - latency[source]) queue_stale(source);
+        @(negedge clk);
+      end
+      repeat (40) @(negedge clk);
+    end
+    watch_stale = 1'b0;
+    reg_read(16'h0328, value);
+    $display("[%0d] stale: %0d cycles with one event, %0d with two, %0d with three, STALE up by %0d",
+             cycle, stale_cycles[1], stale_cycles[2], stale_cycles[3], value - value_before);
+    check(stale_cycles[3] == 3, $sformatf("%0d cycles with three stale events, expected 3", stale_cycles[3]));
+    check(stale_cycles[2] == 6, $sformatf("%0d cycles with two stale events, expected 6", stale_cycles[2]));
+    check(stale_cycles[1] == 3, $sformatf("%0d cycles with one stale event, expected 3", stale_cycles[1]));
+    check(value - value_before == 24, $sformatf("STALE counted %0d of 24 stale events", value - value_before));
+    idle_check("after the stale events");
     end_test();
   endtask
 
