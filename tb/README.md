@@ -106,7 +106,7 @@ Since the drive bridge follows its reset pin and sends no QREP at power-up, ever
 | `core_reset_buf_write_data` | core | two full-stripe RAID 6 writes, `RESET` bit 4 written at four points while their `DWDATA` frames leave; after the recovery a one-block read completes | buf_clk reset in write data | pass on f378110 (225 s); on 8fc64fa the read never completed at the first point |
 | `core_register_ahead_of_command` | core | eight `REGREQ` reads of `SCRATCH` back to back, then a one-block read: its first descriptor within 2 µs of the command's end, every `REGRSP` right and in order | register requests ahead of commands | pass on f378110 (22 s); on 8fc64fa 2,465 ns |
 | `core_doubt_full_success` | core | 32 one-block writes to vdrive 0 with their P children failed, then a successful write to vdrive 1: `DOUBT_FULL` bit 1 clear and the next partial write to vdrive 1 an ordinary read-modify-write (three pre-reads) | in-doubt table full | pass on f378110 (259 s); on 8fc64fa `DOUBT_FULL` 0x2 and five pre-reads |
-| `core_bad_frames_both_inputs` | core | four bursts of seven bad frames on the host and drive inputs at once: `BAD_FRAMES` counts 56 | counters | pass on f378110 (15 s); on 8fc64fa 48 of 56 (the overlap depends on timing, so a seed without it would pass on the old RTL too) |
+| `core_bad_frames_both_inputs` | core | four bursts of seven bad frames on the host and drive inputs at once: `BAD_FRAMES` counts 56 | counters | pass on f378110 (15 s); on 8fc64fa 48 of 56 (the overlap depends on timing, so a seed without it would pass on the old RTL too, and the command unit test below makes it by construction) |
 | `core_lane_errors` | core | `LANE_ERR` zero on every lane after training on clean lanes, non-zero on one lane after one wire bit flipped on it | lane errors after training | pass on f378110 (20 s); on 8fc64fa 0x01 on every lane |
 | `core_pll_lock_loss` | core | the reference stopped for 5 µs with four commands open, so both PLLs lose lock and relock; both links in new epochs, `ID` and `TIME` answered (`TIME` restarted), the path free, the commands forgotten or ended with an allowed error, a read and a write succeed, `OCCUPANCY` all free | PLL lock loss | pass on f378110 (60 s); on 8fc64fa both links came back in epoch 1 and no register read was answered |
 | `core_host_loss_slots` | core | host link lost while four full-stripe writes hold all 32 slots; the same stripes are then written and read | LE-3 | pass |
@@ -148,6 +148,18 @@ The stripe write monitor once kept the read of a child that failed without data,
 The reference model once disagreed with the command path on the order of P' and Q' writes in a read-modify-write and on marks for stripes in doubt. The model now follows the command specification on both, and the scenarios that failed on it pass.
 
 Not written here: `link_window_half`, which belongs to the link unit's own testbench.
+
+## Unit checks behind the scenarios
+
+A top-level scenario cannot always force the case it is about, so three checks of the unit benches make it by construction. They were run on the RTL of f378110 with the benches of bf0fe88 (`make cmd-test` and `make common-test`).
+
+| check | target | checks | status |
+|---|---|---|---|
+| bad frames ending on both inputs in one cycle | `cmd-test` | Bad frames are queued on the command and completion inputs of `cmd_path` between two edges, so both stand-ins start them on the same edge. Eight pairs of four-word frames end together, then four five-word frames run against five four-word ones and only the last pair meets. The bench counts `front_bad` and `rx_bad` each cycle and requires 25 ends, 9 cycles with both, and `BAD_FRAMES` up by exactly 25 | pass (25, 9 and 25) |
+| stale events of the tree, the completion input and the wire pulses in one cycle | `cmd-test` | Each stale source is driven from its own port: a data path event for an operation that has not started (counted by the tree), a DCPL of a child that no queue engine holds, and a wire pulse with no frame given. Each is first timed alone, then the three are started so that all three meet in one cycle three times and each pair meets twice. The bench requires 3, 6 and 3 cycles with three, two and one event and `STALE` up by exactly 24 | pass (the counts come 3, 6 and 1 cycles after the tree event, the DCPL and the pulse are started) |
+| `crossing_reset_tb` | `common-test` | `async_fifo` and `cdc_handshake`, with the far side on either side and the clocks at 150 and 100 MHz both ways, eight families in all. Words flow with random stalls, and the far side's reset asserts from 0.1 ns to eight of the slower periods after a word is accepted, in steps of 0.45 ns, for 0.3 or 4 far periods (356 cases a family). Every word carries its number and the complement of it. A case fails if a word is delivered torn, twice or out of order, if a word accepted before the reset is delivered after it, if a word is lost with no reset after its acceptance, or if a word is accepted while the far side is in reset. It also fails if ready or valid on either side is high 10 ps after the reset asserts, if the write side is ready on the second edge of its clock after the reset falls or not ready on the third, if the word offered in the cycle after that is not taken, or if a word accepted after the reset is never delivered | pass, 2,848 of 2,848 cases. From 105 to 2,438 words a family were lost, each to a reset that came after it was accepted |
+
+The crossing bench keeps every reset edge at least 3 ps from every clock edge, because the order of two events in one instant of the simulation says nothing about the hardware. It does not cover `pulse_sync` or the link receive rings, and it found no case that breaks Resets and link loss, Ports around a reset.
 
 ## Checks seen to fail
 
@@ -193,6 +205,12 @@ Each check was run once against a planted fault in a copy of the RTL or of the b
 | PERST# of absent members | PERST# released whether present or not (`mgmt_top`) | `core_mgmt_sideband` fails: PERST# 0xff with member 5 absent, `PRESENT` wrong |
 | power-on hold | hold ends at half its count (`mgmt_top`) | `core_mgmt_sideband` fails: released 5,100 ns after the board and the mgmt reset |
 | drive bridge epoch at power-up and after reset | the bridge model starts in a known epoch 0 again (`model/src/link.cpp`) | `model-test` fails `drive_power_up_takes_first_epoch` and `drive_reset_forgets_children_and_epoch` on a QREP(0) |
+| BAD_FRAMES with two events a cycle | one count a cycle, `front_bad \|\| rx_bad` (`cmd_path`, plant `bad_frames_one_a_cycle` of `make cmd-plant`) | the command unit test fails: `BAD_FRAMES` counted 16 of 25 bad frames |
+| STALE with two or three events a cycle | one count a cycle for the three sources (`cmd_path`, plant `stale_one_a_cycle`) | the command unit test fails: `STALE` counted 12 of 24 stale events |
+| far-side reset of a FIFO | each side's reset synchronizer set by its own reset only (`async_fifo`) | `crossing_reset_tb` fails all 1,424 FIFO cases: words from before the reset delivered after it, words delivered again, words lost with no reset, ready still high after the far reset and words accepted during it |
+| far-side reset of a handshake | the same in `cdc_handshake` | `crossing_reset_tb` fails 941 of the 1,424 handshake cases: words from before the reset delivered after it or again, and the source side not ready on the third edge after the reset |
+| ready at a far-side reset | write ready no longer held low by its side's reset (`async_fifo`) | `crossing_reset_tb` fails all 1,424 FIFO cases: ready high 10 ps after the far reset, words accepted during it and lost with no reset seen |
+| valid at a far-side reset | destination pulse cleared on a clock edge instead of at once (`cdc_handshake`) | `crossing_reset_tb` fails 146 of the 1,424 handshake cases: valid high 10 ps after the reset, and the word behind it delivered after the reset |
 | PLL model after a long reference stop | the last reference edge kept through a stop (`EHXPLLL`) | the prims testbench of `phy-test` fails: 0 or 1 edges of tx_pll, buf_clk, cmd_clk and mgmt_clk in the first 1 µs after a 5 µs stop, with `LOCK` already high |
 
 Several of these faults were planted together in one copy, each aimed at a different test, and each test failed on the check aimed at its fault. The bridge-model hooks were checked the same way in copies of the model: with the slow child, the late DCPL, the late QREP, the late host data, the frame put back or the hand-over between two holds switched off, or the idle-word default turned back, the hook's own unit test in `model-test` fails.
