@@ -82,7 +82,7 @@ module crossing_reset_family #(
   int   last_delivered = -1;
   int   lost = 0;              // words accepted and dropped by a reset
   bit   sending = 1'b0;
-  bit   eager = 1'b0;            // offer a word on every edge
+  bit   eager = 1'b0;          // offer a word on every edge
   event accepted;
 
   // write side
