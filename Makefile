@@ -15,7 +15,6 @@ help:
 
 # area fragments
 include rtl/common/common.mk
-include tests/common/tests.mk
 -include flow/flow.mk
 -include constraints/constraints.mk
 -include rtl/phy/phy.mk

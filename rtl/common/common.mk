@@ -25,8 +25,8 @@ $(BUILD)/common/reset_tb/Vreset_coupling_tb: $(COMMON_RTL) tests/common/reset_co
 	mkdir -p $(BUILD)/common
 	verilator --binary --timing -Wno-fatal -O2 --top-module reset_coupling_tb \
 	  -Mdir $(BUILD)/common/reset_tb $(COMMON_RTL) tests/common/reset_coupling_tb.sv >/dev/null
-# pulse crossing and FIFO clock-stop benches
-COMMON_TESTS := pulse_sync_tb async_fifo_stop_tb
+# pulse crossing, FIFO clock-stop and crossing reset benches
+COMMON_TESTS := pulse_sync_tb async_fifo_stop_tb crossing_reset_tb
 common-test: $(addprefix common-test-,$(COMMON_TESTS))
 
 common-test-%: $(BUILD)/common/%/Vtb

@@ -1,2 +1,0 @@
-# more benches of common-test
-common-test: common-test-crossing_reset_tb
