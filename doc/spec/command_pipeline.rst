@@ -525,15 +525,19 @@ pickers                             6       mask, first-one of 64
 drive TX take                       4       head valid, builder free, report register free
 ==================================  ======  ==================================================
 
-Out of context with the lock manager the command path reached 70.08 MHz at best, and
-62.82 MHz (seed 1) and 67.23 MHz (seed 2) at commit 02c86bc, with routing four fifths of
-the worst paths. The walk stage's completion queue and the front end's register write over
-two cycles took the earlier worst paths off. The worst paths left are ones that the table
-leaves out. A queue engine offers a failed child from its flush table to the completion
-merge, which picks the lowest-numbered member, and the ready it sends back decides in the
-same cycle what leaves the table and what the flush snapshot keeps. The drive TX's choice
-among the queue heads reads each queue's room and flush flag in one cycle. The engine
-alone reached 77.64 MHz before its last changes, in its assemble stage.
+Out of context with the lock manager the command path reaches 68.78 MHz (seed 1),
+68.27 MHz (seed 2), 66.64 MHz (seed 3) and 62.45 MHz (seed 4) at commit f378110, and
+routing is three quarters to four fifths of each worst path. None of these paths is a
+row of the table. Seeds 2 and 3 end in the loop between the queue engines and the
+completion merge. After a drive link loss the queue engines offer their failed children
+to the merge, which picks the lowest-numbered member that offers one, and the ready it
+sends back pops the chosen engine's descriptor FIFO in the same cycle. Seed 1 ends in the walk
+stage's make cycle, where the host-lost flag of the parent, read through a 64-way select,
+decides whether an operation is made, and the pop of its number reaches the level count
+of the operation free list. Seed 4 runs from the front end's input ready through a bad
+frame's error event and the error log's drop check into the 32-bit adder of the dropped
+event counter. The status counters add the number of events of each cycle, so every
+event flag is an addend on a carry chain rather than a counter enable.
 
 Load
 ----
@@ -608,32 +612,38 @@ Size
 ----
 
 Figures come from synthesizing each unit alone with ``synth_ecp5 -nowidelut``
-(``make cmd-size``), in LUT4s with carry cells and LUT RAM left out, as in the command
-path run records.
+(``make cmd-size``) on the RTL of f378110. LUT4s leave out carry cells and LUT RAM, as in
+the command path run records, and LUT RAM is counted in 16 by 4 cells.
 
-====================================  =======  =======  ===========
-stage                                 LUT4     DP16KD   plan
-====================================  =======  =======  ===========
-front end and register bus            3,474    0        4,500 / 10
-walk stage                            3,316    3
-operation engine, with the in-doubt   6,916    25
+====================================  =======  =====  ========  =======  ===========
+stage                                 LUT4     FF     LUT RAM   DP16KD   plan
+====================================  =======  =====  ========  =======  ===========
+front end and register bus            3,484    2,554  42        0        4,500 / 10
+walk stage                            3,315    1,277  25        3
+operation engine, with the in-doubt   6,650    4,396  44        25
 table
-in-doubt table alone                  1,803    0
-tree manager (walk stage and engine)  10,232   28       5,500 / 12
-queue engine, each                    975      2        1,400 / 2
-drive TX                              2,477    4
-====================================  =======  =======  ===========
+in-doubt table alone                  1,921    1,298  0         0
+tree manager (walk stage and engine)  9,965    5,673  69        28       5,500 / 12
+queue engine, each                    1,021    404    0         2        1,400 / 2
+drive TX                              2,480    786    16        4
+====================================  =======  =====  ========  =======  ===========
 
-The tree manager is 1.9 times its plan and 1.2 times the single-sequencer tree it
+The tree manager is 1.8 times its plan and 1.15 times the single-sequencer tree it
 replaces (8,641 LUT4s and 17 block RAMs), against an estimate of 6,050 LUT4s and 20 block
 RAMs. The walk stage came out about twice its estimate of 1,600, and the engine without
 the in-doubt table 1.8 times its 2,570. The stage registers, the decision logic that each
 pass kind carries, the per-position multiplexers of the record and the word of eight
-position entries (7 block RAMs) are where the difference lies. The eight queue engines
-and the drive TX together take 10,277 LUT4s against the 11,200 of the plan's queue engine
-row. The RAMs are mostly 64-entry tables that need more width than depth, which the device
-can spare (the whole design used 123 of 208 in its first routed run, against LUT sites at
-80%).
+position entries (7 block RAMs) are where the difference lies. The in-doubt table is
+close to its estimate of 1,880 and holds a 7-bit count of unmarked writes for each
+virtual drive next to its 32 keys. The front end keeps its 16 register answers in 18 of
+its LUT RAM cells. The eight queue engines and the drive TX together take 10,648 LUT4s
+against the 11,200 of the plan's queue engine row. The RAMs are mostly 64-entry tables that need more width than depth, which the
+device can spare (the whole design used 123 of 208 in its first routed run, against LUT
+sites at 80%).
+
+Synthesized together with the lock manager (``make cmd-ooc``), the command path takes
+27,141 LUT4s, 1,464 carry cells, 16,536 flip-flops, 143 LUT RAM cells and 48 block RAMs
+at f378110.
 
 Before the RTL
 --------------
