@@ -525,19 +525,20 @@ pickers                             6       mask, first-one of 64
 drive TX take                       4       head valid, builder free, report register free
 ==================================  ======  ==================================================
 
-Out of context with the lock manager the command path reaches 68.78 MHz (seed 1),
-68.27 MHz (seed 2), 66.64 MHz (seed 3) and 62.45 MHz (seed 4) at commit f378110, and
-routing is three quarters to four fifths of each worst path. None of these paths is a
-row of the table. Seeds 2 and 3 end in the loop between the queue engines and the
-completion merge. After a drive link loss the queue engines offer their failed children
-to the merge, which picks the lowest-numbered member that offers one, and the ready it
-sends back pops the chosen engine's descriptor FIFO in the same cycle. Seed 1 ends in the walk
-stage's make cycle, where the host-lost flag of the parent, read through a 64-way select,
-decides whether an operation is made, and the pop of its number reaches the level count
-of the operation free list. Seed 4 runs from the front end's input ready through a bad
-frame's error event and the error log's drop check into the 32-bit adder of the dropped
-event counter. The status counters add the number of events of each cycle, so every
-event flag is an addend on a carry chain rather than a counter enable.
+Out of context with the lock manager the command path reaches 68.78 MHz (seed 1), 68.27
+MHz (seed 2), 66.64 MHz (seed 3) and 62.45 MHz (seed 4) at commit f378110, and routing is
+three quarters to four fifths of each worst path. Seeds 2 to 4 end in logic that the
+table leaves out, and seed 1 in a part of walk stage C that its row does not count. Seeds
+2 and 3 end in the loop between the queue engines and the completion merge. After a drive
+link loss the queue engines offer their failed children to the merge, which picks the
+lowest-numbered member that offers one, and the ready it sends back pops the chosen
+engine's descriptor FIFO in the same cycle. In seed 1 the host-lost flag of the parent,
+read in C through a 64-way select, decides whether an operation is made, and the pop of
+its number reaches the entry count of the operation free list. Seed 4 runs from the front
+end's input ready through a bad frame's error event and the error log's drop check into
+the 32-bit adder of the dropped event counter. The status counters add the number of
+events of each cycle, so every event flag is an addend on a carry chain rather than a
+counter enable.
 
 Load
 ----
