@@ -529,9 +529,9 @@ Out of context with the lock manager the command path reaches 68.78 MHz (seed 1)
 MHz (seed 2), 66.64 MHz (seed 3) and 62.45 MHz (seed 4) at commit f378110, and routing is
 three quarters to four fifths of each worst path. Seeds 2 to 4 end in logic that the
 table leaves out, and seed 1 in a part of walk stage C that its row does not count. Seeds
-2 and 3 end in the loop between the queue engines and the completion merge. After a drive
-link loss the queue engines offer their failed children to the merge, which picks the
-lowest-numbered member that offers one, and the ready it sends back pops the chosen
+2 and 3 run through the loop between the queue engines and the completion merge. After a
+drive link loss the queue engines offer their failed children to the merge, which picks
+the lowest-numbered member that offers one, and the ready it sends back pops the chosen
 engine's descriptor FIFO in the same cycle. In seed 1 the host-lost flag of the parent,
 read in C through a 64-way select, decides whether an operation is made, and the pop of
 its number reaches the entry count of the operation free list. Seed 4 runs from the front
@@ -638,9 +638,9 @@ position entries (7 block RAMs) are where the difference lies. The in-doubt tabl
 close to its estimate of 1,880 and holds a 7-bit count of unmarked writes for each
 virtual drive next to its 32 keys. The front end keeps its 16 register answers in 18 of
 its LUT RAM cells. The eight queue engines and the drive TX together take 10,648 LUT4s
-against the 11,200 of the plan's queue engine row. The RAMs are mostly 64-entry tables that need more width than depth, which the
-device can spare (the whole design used 123 of 208 in its first routed run, against LUT
-sites at 80%).
+against the 11,200 of the plan's queue engine row. The RAMs are mostly 64-entry tables
+that need more width than depth, which the device can spare (the whole design used 123 of
+208 in its first routed run, against LUT sites at 80%).
 
 Synthesized together with the lock manager (``make cmd-ooc``), the command path takes
 27,141 LUT4s, 1,464 carry cells, 16,536 flip-flops, 143 LUT RAM cells and 48 block RAMs
