@@ -68,7 +68,7 @@ out-of-context figures come from the run record of each unit.
 | LUTs | about 55,000 (plan 55,100) | 57,340 LUT4, 3,067 CCU2C carries and 1,101 LUT RAM after synthesis in CI (e9ae746); 67,451 of 83,640 LUT sites (80.6%) after placement of e86107b |
 | block RAMs | 132 (plan) | 134 DP16KD (e9ae746) |
 | place and route, every clock met, setup and hold | on the committed seed and one other, all four reported | not met: see the table below and known issue 1 |
-| out of context, a third above each clock | lock 100, data path 133, link 200, command path 100 MHz | lock 128/116; data path buf_clk 121.9/110.6 with its other three clocks met (277b7b4); link rx 188.5/190.4 and tx 187.1/182.3 (95c5d32); command path with the lock manager 62.82/67.23 (02c86bc), best 70.08 |
+| out of context, a third above each clock | lock 100, data path 133, link 200, command path 100 MHz | lock 128/116; data path buf_clk 121.9/110.6 with its other three clocks met (277b7b4); link rx 188.5/190.4 and tx 187.1/182.3 (95c5d32); command path with the lock manager 68.78/68.27/66.64/62.45 on seeds 1 to 4 of f378110, best 70.08 |
 | clock crossings, structural | every crossing through a synchronizer | 279 crossings, 0 violations, 0 untraced on f378110 (the new rows are the crossing blocks' reset coupling) |
 | clock crossings, routed | Gray skew below a source period, handshake delay below a destination period | 44 buses within bounds on seed 2 of 508d758: worst skew 0.623 ns, worst delay 1.428 ns, smallest bound 6.667 ns (runs/2026-12-21-four-seeds-508d758.md); the same on seeds 1 and 4 of 37e04dd |
 | reset copies | one per unit, kept by synthesis | 73 copies over seven domains, one per link sub-block and per data path sub-block, each its own flip-flop (CI) |
@@ -104,15 +104,20 @@ Every missed target, failing test and unbuilt part, with its reason.
    MHz, from the source FIFOs into the loader's take; buf_clk (90.7 MHz) ends in a parity
    lane's result count and cmd_clk (51.7 MHz) in the host epoch compare reaching the walk
    stage (runs/2026-12-21-four-seeds-508d758.md).
-2. The command path with the lock manager reaches 62.82 and 67.23 MHz out of context
-   (02c86bc) against its 100 MHz goal, below the 75 MHz clock; the best figure is 70.08
-   MHz (runs/2026-12-21-cmd-pipeline.md). The single sequencer was replaced by a walk
+2. The command path with the lock manager reaches 68.78, 68.27, 66.64 and 62.45 MHz out
+   of context on seeds 1 to 4 of f378110 against its 100 MHz goal, below the 75 MHz
+   clock; the best figure of any run is 70.08 MHz (runs/2026-12-21-cmd-pipeline.md,
+   runs/2026-12-22-cmd-figures-f378110.md). The single sequencer was replaced by a walk
    stage and a one-pass operation engine, the front end got the one-nibble divider,
    residue rotation and a two-cycle register write, and six attempts followed on the
-   paths each run showed. What limits it now is the loop between the queue engines and
-   the completion merge: the merge's ready decides in the same cycle what leaves a queue
-   engine's table. A registered offer in each queue engine comes next, then the drive
-   TX's choice among the queue heads.
+   paths each run showed. Seeds 2 and 3 end in the loop between the queue engines and the
+   completion merge, whose ready pops a queue engine's descriptor FIFO in the same cycle.
+   Seed 1 ends in walk stage C at the parent's host-lost flag. Seed 4 ends in the status
+   counters, which since f378110 add each cycle's event count through a 32-bit carry
+   chain fed from the front end's input ready. A registered offer in each queue engine
+   and registered counter events come next. The netlist's longest LUT chains in the
+   engine's choose and assemble stages are 15 levels, against the 8 and 6 of the design's
+   logic depth table.
 3. The link unit reaches 188.5 and 190.4 MHz receiving and 187.1 and 182.3 MHz
    transmitting out of context on 95c5d32 against its 200 MHz goal
    (runs/2026-12-21-link-reset-copies.md). The worst transmit paths run from a source
@@ -143,11 +148,12 @@ Every missed target, failing test and unbuilt part, with its reason.
    management and flash scenarios are not in the netlist build, because they need the
    RTL hierarchy or the shortened power-on hold.
 8. Sizes against the plan: the whole design is 57,340 LUT4 (e9ae746) after synthesis against about
-   55,000, and 134 DP16KD against 132. The command path with the lock manager is 26,775
-   LUT4 and 48 DP16KD out of context against 26,200 and 36 in the plan (front end, tree
-   manager, eight queue engines, lock manager), the data path 21,335 LUT4 against 20,400,
-   and the drive link 4,334 LUT4 against 3,000. The tree manager takes 28 block RAMs
-   against 12, mostly for the operation record and position words. Nothing was padded
+   55,000, and 134 DP16KD against 132. The command path with the lock manager is 27,141
+   LUT4 and 48 DP16KD out of context on f378110 against 26,200 and 44 in the plan (front
+   end, tree manager, eight queue engines, lock manager), the data path 21,335 LUT4
+   against 20,400, and the drive link 4,334 LUT4 against 3,000. The tree manager takes
+   9,965 LUT4 and 28 block RAMs against 5,500 and 12, mostly for the operation record and
+   position words. Nothing was padded
    or cut to approach the estimates.
 9. Routing time depends on the placement, the fill and the machine's load. On e86107b
    router1 took 103 to 219 minutes per seed with the machine fully loaded, against 67 to
@@ -162,7 +168,9 @@ Every missed target, failing test and unbuilt part, with its reason.
    divided on both sides, so bank 3 takes tx_pll directly and bank 6 through
    ECLKBRIDGECS0 (runs/2026-12-20-clock-structure.md).
 12. core_pll takes the 100 MHz reference through general routing, because the reference
-   pins feed only the LRC PLL directly. No scenario covers a PLL losing lock.
+   pins feed only the LRC PLL directly. The loss of lock is simulated only with our
+   behavioural EHXPLLL model (`core_pll_lock_loss`), which drops lock when the reference
+   stops and forgets its last reference edge.
 13. nextpnr-ecp5 0.11.1 reports hold violations but no hold slack, so hold is given as a
    violation count.
 14. The installed ecpmulti crashes when given a golden image without an address, so the
