@@ -43,4 +43,4 @@ ci: test docs-check synth pack-check reset-copies-check constraints-check cdc-te
 docs-check:
 	python3 scripts/check_docs.py
 
-release: ci release-pnr release-reports cdc-routed coverage tb-full tb-gate tb-icarus rates bitstream
+release: ci release-pnr release-reports cdc-routed coverage tb-full tb-gate tb-icarus tb-icarus-gate rates bitstream

@@ -20,7 +20,7 @@ PNR_JOBS      ?= 4
 # Only the first full run may add --timing-allow-fail here, and its record says so
 NEXTPNR_EXTRA ?=
 
-.PHONY: synth pack-check pnr pack bitstream report release-pnr clock-structure ooc
+.PHONY: synth pack-check pnr pack bitstream report release-pnr release-reports clock-structure ooc
 
 # synthesis, with the stack raised because opt_clean recurses past 8 MB on this design
 synth:
@@ -71,6 +71,12 @@ release-pnr: synth
 	  echo "seed $$seed: $$(cat $(FLOW_DIR)/seed$$seed/status 2>/dev/null || echo 'no result')"; done; \
 	  case " $$passed " in *" $(PNR_SEED) "*) ;; *) echo "release-pnr: committed seed $(PNR_SEED) failed"; exit 1;; esac; \
 	  others=$$(echo $$passed | wc -w); if [ $$others -lt 2 ]; then echo "release-pnr: no other seed passed"; exit 1; fi
+
+# the per-clock tables of every seed, from what each run left behind
+release-reports:
+	@for seed in $(RELEASE_SEEDS); do \
+	  test -f $(FLOW_DIR)/seed$$seed/report.json || { echo "release-reports: seed $$seed has no report"; exit 1; }; \
+	  python3 flow/report.py --run $(FLOW_DIR)/seed$$seed --title "hba_top, seed $$seed" || exit 1; done
 
 flow-seed-%:
 	@rm -f $(FLOW_DIR)/seed$*/status

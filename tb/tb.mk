@@ -36,7 +36,7 @@ define tb_verilate
 	  || { tail -40 $(1)/verilate.log; exit 1; }
 endef
 
-.PHONY: tb-build tb-unit tb-smoke tb-full rates coverage tb-icarus tb-icarus-selftest tb-gate tb-gate-rams tb-coverage tb-coverage-link
+.PHONY: tb-build tb-unit tb-smoke tb-full rates coverage tb-icarus tb-icarus-gate tb-icarus-selftest tb-gate tb-gate-rams tb-coverage tb-coverage-link
 tb-build: $(TB_BUILD)/wiring/Vtb_top $(TB_BUILD)/link/Vtb_top $(if $(TB_REAL_CORE),$(TB_BUILD)/core/Vtb_top,)
 
 $(TB_BUILD)/wiring/Vtb_top: $(TB_DEPS)
@@ -92,15 +92,17 @@ tb-smoke: tb-build $(TB_BUILD)/unit/bench_test
 # Smoke scenarios of the core bench on the netlist of `make synth`, with yosys's ECP5 cell
 # models and our own models of the I/O and clock primitives, which yosys leaves as black
 # boxes. The netlist keeps the 100 ms power-on hold and the gate build has no flash model,
-# so the management and flash scenarios stay out. The bound checkers and the wait probe
-# need the RTL hierarchy, so they are not in this build.
+# so the management and flash scenarios stay out. With the long hold the drive bridge
+# model ignores its reset pin, so the two epoch scenarios that hold and release the bridge
+# stay out too. The bound checkers and the wait probe need the RTL hierarchy, so they are
+# not in this build.
 TB_GATE_NETLIST = $(or $(TB_NETLIST),$(FLOW_DIR)/hba_top_netlist.v)
 # yosys's cells_sim.v declares DP16KD as an empty black box, which reads zero from every
 # block RAM, so we take the files it includes and our own DP16KD from sim/prims. The flash
 # data pins stay yosys tri-state cells ($$_TBUF_), modelled in simcells.v.
 TB_YOSYS_DATDIR := $(shell yosys-config --datdir)
 TB_GATE_CELLS = $(or $(TB_CELL_MODELS),$(addprefix $(TB_YOSYS_DATDIR)/,ecp5/common_sim.vh ecp5/ccu2c_sim.vh simcells.v))
-TB_GATE_SMOKE = $(filter-out core_mgmt_% core_flash_%,$(TB_SMOKE))
+TB_GATE_SMOKE = $(filter-out core_mgmt_% core_flash_% core_epoch_power_up core_epoch_bridge_hold,$(TB_SMOKE))
 TB_GATE_TIMEOUT := 14400
 
 # The netlist verilates into about 87 MB of C++, which gcc at -Os could not compile in
@@ -209,6 +211,17 @@ $(TB_BUILD)/icarus/tb_icarus.vvp: tb/icarus/tb_icarus.sv tb/sv/tb_dut.svh $(TB_D
 tb-icarus: $(TB_BUILD)/icarus/tb_icarus.vvp
 	cd $(TB_BUILD)/icarus && vvp -n tb_icarus.vvp | tee run.log
 	grep -q '^1 passed, 0 failed$$' $(TB_BUILD)/icarus/run.log
+
+# The RTL of the command engine and the parity lanes does not compile in Icarus 13, so the
+# release also runs the netlist. yosys's flip-flop model starts at its reset value, as the
+# device does after configuration, so this run finds unknowns only from RAM, I/O and
+# undriven nets.
+TB_ICARUS_GATE_CELLS = -I$(TB_YOSYS_DATDIR)/ecp5/ -I$(TB_YOSYS_DATDIR)/ \
+  $(addprefix $(TB_YOSYS_DATDIR)/,ecp5/common_sim.vh ecp5/ccu2c_sim.vh simcells.v)
+
+tb-icarus-gate: $(if $(TB_NETLIST),,synth)
+	$(MAKE) --no-print-directory tb-icarus TB_BUILD=$(TB_BUILD)/icarus-gate \
+	  TB_NETLIST=$(TB_GATE_NETLIST) TB_CELL_MODELS="$(TB_ICARUS_GATE_CELLS)"
 
 tb-icarus-selftest:
 	mkdir -p $(TB_BUILD)/icarus_selftest

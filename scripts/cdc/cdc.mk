@@ -26,7 +26,10 @@ cdc-check:
 	python3 scripts/cdc/cdc_check.py $(CDC_BUILD)/netlist.json --top $(CDC_TOP) \
 	  $(addprefix --clock ,$(CDC_CLOCKS)) --table $(CDC_BUILD)/crossings.txt --buses $(CDC_BUILD)/buses.json
 
-# CDC_ROUTED is the routed JSON written by nextpnr and CDC_NETLIST the synthesized JSON it read.
+# CDC_ROUTED is the routed JSON written by nextpnr and CDC_NETLIST the synthesized JSON it
+# read, by default those of the committed seed.
+CDC_ROUTED ?= $(FLOW_DIR)/seed$(PNR_SEED)/routed.json
+CDC_NETLIST ?= $(FLOW_DIR)/hba_top.json
 cdc-routed: cdc-check
 	@test -f "$(CDC_ROUTED)" || { echo "cdc-routed: set CDC_ROUTED to a routed JSON"; exit 1; }
 	@test -f "$(CDC_NETLIST)" || { echo "cdc-routed: set CDC_NETLIST to the netlist nextpnr read"; exit 1; }
