@@ -30,6 +30,7 @@ The drive bridge model follows its reset pin in the core bench. While the pin is
 | `make tb-full` | every scenario, including the long rate runs |
 | `make tb-icarus` | four-state run of the top level through reset with idle links; fails on any X or Z output |
 | `make tb-icarus-selftest` | the same run on the top level with the PRBS stand-in core |
+| `make tb-icarus-gate` | the same run on the netlist of `make synth` with yosys's cell models and `sim/prims` |
 | `make tb-gate` | smoke scenarios of the core bench on the netlist of `make synth` (run first when needed), with yosys's ECP5 and tri-state cell models and `sim/prims`; `TB_NETLIST` and `TB_CELL_MODELS` override both. It runs `tb-gate-rams` first, and the build stops if a cell of the netlist has no model or an empty one. It fails when a name of the set is no scenario of the bench, or when a core scenario of the set did not run |
 | `make tb-gate-rams` | the block RAM shapes of the design (`tests/gate`) synthesized as `make synth` does and run beside their RTL for 20,000 cycles of two unrelated clocks, every output compared after each edge |
 | `make rates` | the three full-length rate runs side by side (25 to 100 minutes each) |
@@ -66,7 +67,7 @@ Functional scenarios give the drive bridge model a child latency of 2 µs to kee
 * The status LED heartbeat (about 2 Hz) is not checked, because no run lasts a quarter of a second.
 * A chip-select gap in the shifter that is too short cannot be seen here, because the flash manager adds three cycles between commands. The management unit test catches it on a shifter of its own.
 * The flash scenarios still send each register access once the previous one is answered. The command front end now queues register requests, so back-to-back requests are neither mixed up nor held, but those scenarios were not changed to post them back to back.
-* `tb-icarus` runs the real RTL. `tb-icarus-selftest` runs the real top level and PHY with the PRBS stand-in core, which shows the check itself failing on a missing reset.
+* `tb-icarus` runs the real RTL, which no longer compiles in Icarus 13: the command engine assigns to part selects of struct members and indexes arrays with variables where Icarus wants constants, and so does the parity lane. `tb-icarus-gate` runs the netlist instead. yosys's flip-flop model starts at its reset value, as the device does after configuration, so the netlist run finds unknowns only from RAM, I/O and undriven nets, and says nothing about a missing reset. `tb-icarus-selftest` runs the real top level and PHY with the PRBS stand-in core, which shows the check itself failing on a missing reset.
 * `tb-gate` leaves out the management and flash scenarios, because the netlist keeps the 100 ms hold and the gate build has no flash model. It has no bound checker and no wait probe, so the latency split is not checked there. On the netlist of e86107b all 14 scenarios pass, and 13 of them print exactly what the RTL prints apart from the latency split (runs/2026-12-21-gate-smoke-2.md).
 * A failing run ends in `$fatal`, so the coverage build writes its coverage file from the bench's own end-of-test code, and failed tests count towards coverage too.
 
@@ -139,9 +140,10 @@ Since the drive bridge follows its reset pin and sends no QREP at power-up, ever
 | `core_flash_update_body` | core | the same on a 64.5 KiB image, so two body pages are programmed and verified from 0x010000 before the first sector | second review, case 5 (flash contents) | pass (7 ms simulated, about 9 minutes) |
 | `core_flash_fallback` | core | mgmt reset while the second sector erases; the write is answered with error, the next command waits for the erase still running in the flash, update state idle, programs refused, first sector erased with golden image and jump untouched, reload, then a new erase | second review, case 5 (flash contents) | pass (46 s in a smoke run at two jobs, 75 s at three) |
 | `core_mgmt_log` | core | 150 reads failing at the drive give 300 events, every record read by index (source, code, status, time order), 150 more overflow the log, index `i` then holds the record that was at `i + overflow`, index past the records and above 1023, clear, status LED 3 | | pass (no event dropped at the source, about 4 minutes) |
-| `tb-icarus` | Icarus | no X or Z on any output pin after reset | | pass (32,000 samples of 48 output pins, none unknown) |
+| `tb-icarus` | Icarus | no X or Z on any output pin after reset | | fails to compile on the RTL of f378110 (listed in the README's known issues); passed on a4ba7c9 (32,000 samples of 48 output pins, none unknown) |
+| `tb-icarus-gate` | Icarus | the same on the netlist | | pass on the netlist of f378110: 32,000 samples of 48 output bits, none unknown |
 | `tb-icarus-selftest` | Icarus | the same on the real top level with the PRBS stand-in core | | pass |
-| `tb-coverage` | core | coverage points of `rtl/` over the 44 functional core scenarios | | pass: 90.2% of 2,505 points (2,259 hit) against 90%, 44 scenarios all passing, on the RTL of e8c27a4. Counted by line as before, the same runs give 94.7% of 1,670 lines, because 780 lines hold more than one point and 138 of them have an arm not hit. Lowest: `link_crc32` 22.2% (its loop body gives a point per bit), `cmd_rotation` 68.4%, `hba_core` 72.7%, `dp_host_out` 76.9%, `reg_fabric` 78.8%, `link_tx_load` 79.2%. The report lists every point not hit and every file under `rtl/` left out, with its reason |
+| `tb-coverage` | core | coverage points of `rtl/` over every core scenario but the three rate runs | | pass: 92.3% of 2,934 points (2,708 hit) against 90%, 61 scenarios all passing, on the RTL of f378110. Lowest: `link_crc32` 22.2% (its loop body gives a point per bit), `cmd_rotation` 43.5%, `cmd_start_queue` 66.7%, `hba_core` and `dp_host_out` 76.9%, `dp_drive_out` 79.5%, `reg_fabric` 80.6%. The report lists every point not hit and every file under `rtl/` left out, with its reason |
 
 The stripe write monitor once kept the read of a child that failed without data, and took the next write of a stripe operation that got the same number for a write ahead of its read (`core_doubt_unqueued_write`). It now drops a read at its DCPL.
 
