@@ -68,14 +68,14 @@ Functional scenarios give the drive bridge model a child latency of 2 µs to kee
 * A chip-select gap in the shifter that is too short cannot be seen here, because the flash manager adds three cycles between commands. The management unit test catches it on a shifter of its own.
 * The flash scenarios still send each register access once the previous one is answered. The command front end now queues register requests, so back-to-back requests are neither mixed up nor held, but those scenarios were not changed to post them back to back.
 * `tb-icarus` runs the real RTL, which no longer compiles in Icarus 13: the command engine assigns to part selects of struct members and indexes arrays with variables where Icarus wants constants, and so does the parity lane. `tb-icarus-gate` runs the netlist instead. yosys's flip-flop model starts at its reset value, as the device does after configuration, so the netlist run finds unknowns only from RAM, I/O and undriven nets, and says nothing about a missing reset. `tb-icarus-selftest` runs the real top level and PHY with the PRBS stand-in core, which shows the check itself failing on a missing reset.
-* `tb-gate` leaves out the management and flash scenarios, because the netlist keeps the 100 ms hold and the gate build has no flash model. It has no bound checker and no wait probe, so the latency split is not checked there. On the netlist of e86107b all 14 scenarios pass, and 13 of them print exactly what the RTL prints apart from the latency split (runs/2026-12-21-gate-smoke-2.md).
+* `tb-gate` leaves out the management and flash scenarios, because the netlist keeps the 100 ms hold and the gate build has no flash model. With that hold the drive bridge model ignores its reset pin, so `core_epoch_power_up` and `core_epoch_bridge_hold`, which check that the bridge is held and released, are left out too. It has no bound checker and no wait probe, so the latency split is not checked there. On the netlist of f378110 the 23 other scenarios pass and those two failed, before they left the set (runs/2026-12-22-signoff-f378110.md). On the netlist of e86107b all 14 scenarios of the set then passed, and 13 of them printed exactly what the RTL prints apart from the latency split (runs/2026-12-21-gate-smoke-2.md).
 * A failing run ends in `$fatal`, so the coverage build writes its coverage file from the bench's own end-of-test code, and failed tests count towards coverage too.
 
 ## Tests
 
-Status is that of the last run of the full set, `make tb-full` on the RTL and bench of 508d758, seed 1: every scenario except the three long rate runs, 59 passed and 0 failed, with the 2 µs check on every command (worst rest 1,690 ns in `core_overlap`). The drive link transmitter now lets a descriptor pass a data frame that has not started, which was the cause of every command over the cap before (runs/2026-12-21-descriptor-pass.md), so `core_corrupt_core_to_host` is back in the smoke set.
+The last run of the full set was `make tb-full` on the RTL and bench of f378110 (8a680ce), seed 1: 74 passed and 1 failed, the failure being the small-write rate run (44,288 writes a second against 45,000). Every other scenario passed with the 2 µs check on every command (worst rest 1,690 ns in `core_overlap`, runs/2026-12-22-signoff-f378110.md). The status column of the older rows still gives the figures of the run that first recorded them (508d758 or earlier), and the rows of the scenarios new with f378110 give their results beside what they printed on 8fc64fa. The drive link transmitter lets a descriptor pass a data frame that has not started, which was the cause of every command over the cap before (runs/2026-12-21-descriptor-pass.md), so `core_corrupt_core_to_host` is in the smoke set.
 
-Since the drive bridge follows its reset pin and sends no QREP at power-up, every core scenario waits at bring-up on the RTL of 8fc64fa, because its command path waits for QREP(0) (`STATUS` 0x1107, `core_epoch_power_up`). The merged RTL of f378110 mends that wait, and the rows of the new scenarios give their results there, seed 1, beside what they printed on 8fc64fa (run with `drive.power_up_qrep=1` to reach their own case). The other rows are from before the change; the smoke set passes on f378110 (23 of 23 before the new scenarios joined it).
+Since the drive bridge follows its reset pin and sends no QREP at power-up, every core scenario waits at bring-up on the RTL of 8fc64fa, because its command path waits for QREP(0) (`STATUS` 0x1107, `core_epoch_power_up`). The merged RTL of f378110 mends that wait, and the rows of the new scenarios give their results there, seed 1, beside what they printed on 8fc64fa (run with `drive.power_up_qrep=1` to reach their own case). Nine of the twelve are in the smoke set; `core_drive_loss_rmw_tail`, `core_reset_buf_write_data` and `core_doubt_full_success` run only in the full set.
 
 | test | bench | checks | answers | status |
 |---|---|---|---|---|
