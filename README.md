@@ -37,73 +37,83 @@ rate runs and the bitstream.
 
 ## Status
 
-The RTL of f378110 mends the faults found at the pins: the drive-link quiesce wait (it follows the last epoch with descriptors given and ends while the drive bridge is held in reset), link epochs kept through domain resets, the crossing blocks' reset coupling and the core PLL's lock loss resetting the link domains, read status on a double-bit error, reads cut by a drive link loss after their completion, the loader at a flush and the write-data source reset with buf_clk, lane error counts after training, register requests queued instead of holding commands, in-doubt marks flagging a drive only for a failed write, and counters that take every event of a cycle. Each has a test that failed on 8fc64fa and passes on f378110 (tb/README.md). The four-seed place and route of f378110 with the committed flow (runs/2026-12-22-four-seeds-f378110.md) routed seeds 3 and 4 before this stop; seeds 1 and 2 were still routing. Seed 4 meets host_rx_clk 163.9, host_tx_clk 151.1, drive_rx_clk 162.7, buf_clk 101.4 and mgmt_clk 83.6 MHz and misses drive_tx_clk (143.4 of 150) and cmd_clk (59.1 of 75); seed 3 meets only buf_clk (100.6) and mgmt_clk. Neither has a hold violation, 87.6% of the LUT sites are used, and the routed crossing bounds hold on seed 4 (44 of 44 buses). The bitstream, gate-level smoke, coverage, full set and rate runs were not run on f378110, so those rows of the table below, and the e86107b table, come from the older commits they name (known issue 1).
+The RTL of f378110 mends the faults found at the pins: the drive-link quiesce wait (it
+follows the last epoch with descriptors given and ends while the drive bridge is held in
+reset), link epochs kept through domain resets, the crossing blocks' reset coupling and
+the core PLL's lock loss resetting the link domains, read status on a double-bit error,
+reads cut by a drive link loss after their completion, the loader at a flush and the
+write-data source reset with buf_clk, lane error counts after training, register requests
+queued instead of holding commands, in-doubt marks flagging a drive only for a failed
+write, and counters that take every event of a cycle. Each has a test that failed on
+8fc64fa and passes on f378110 (tb/README.md). The RTL has not changed since.
 
-Figures name the commit or run they come from. CI figures come from `.ci/run` on a clean
-checkout of commit f679c3e, which passed in 1,308 s of wall time (22 minutes, with a place and route, the coverage run and the rate runs sharing the machine; 508d758 passed in 950 s beside a place and route alone); the commits after it change the README and run records, and e877b83 writes the command FIFO's room condition once and drops a check from tb-gate that the scenario runner makes, run with lint, the command unit tests and the smoke set but not with the whole CI. The top-level
-set and the rate runs were run with `make tb-full` on 508d758 (62 passed, 1 failed, the small-write rate), whose RTL differs from
-this commit's only in the link receiver's first word after training (runs/2026-12-21-link-first-frame.md).
-The place-and-route table comes from runs/2026-12-21-four-seeds-e86107b.md, whose netlist
-has neither the pipelined command path nor the link and data path changes after it. Of
-the four-seed run of 508d758 (runs/2026-12-21-four-seeds-508d758.md) only seed 2
-finished routing: host_rx_clk 155.7 and host_tx_clk 157.2 MHz
-met, drive_rx_clk 148.6, drive_tx_clk 145.7, buf_clk 90.7 and cmd_clk 51.7 MHz missed,
-mgmt_clk met, no hold violation, 86.7% of the LUT sites. The
-out-of-context figures come from the run record of each unit.
+The sign-off of f378110 ran on a clean clone with the committed flow
+(runs/2026-12-22-signoff-f378110.md). Seeds 3 and 4 of the four-seed place and route
+routed with no hold violation at 87.6% of the LUT sites. Seed 4 meets host_rx_clk 163.9,
+host_tx_clk 151.1, drive_rx_clk 162.7, buf_clk 101.4 and mgmt_clk 83.6 MHz and misses
+drive_tx_clk (143.4 of 150) and cmd_clk (59.1 of 75). Seed 3 meets only buf_clk (100.6)
+and mgmt_clk. Seeds 1 and 2 were still routing when this was written, after about 125 minutes of router1, with 18,022 and 95,776 arcs left to route; the earlier run of the same netlist and seeds had 18,246 and 97,591 left after about 240 minutes. No routed seed meets every clock, so the release is not met
+(known issue 1). The routed crossing bounds hold on seeds 3 and 4 (44 of 44 buses
+each), the routed configurations of both pack into bitstreams, and the table below gives
+the rest of the sign-off on f378110. No script or patch of the flow is tied to an earlier
+netlist, and every step of `make release` runs on the committed files.
+
+Figures name the commit or run they come from. CI figures come from `.ci/run` on a clean checkout of 9cb880e, which passed in 1,640 s with two place-and-route seeds sharing the machine. The out-of-context figures come
+from the run record of each unit.
 
 | item | target | state |
 |---|---|---|
-| protocol models (`make model`) | pass, each under 5 minutes | all five pass on a4ba7c9: link replay 2.48 M states 32 s, lock and completion 0.86 M states 56 s, lock pipeline 0.24 M states 43 s, command engine passes 2.60 M states 131 s and, with two operations, 1.48 M states 159 s |
+| protocol models (`make model`) | pass, each under 5 minutes | all five pass on the models of f378110 with rumur 2025.02.02 on two threads: link replay 2.48 M states 26 s, lock and completion 0.86 M states 43 s, lock pipeline 0.24 M states 22 s, command engine passes 3.99 M states 150 s and, with two operations, 2.23 M states 161 s |
 | reference model unit tests | pass | 75 passed, 0 failed |
 | unit tests (common, PHY, constraints, link, lock, command with its queue engine bench, data, management) | pass | pass in CI |
-| every top-level scenario but the long rate runs | pass | 59 passed, 0 failed on 508d758, seed 1, with the 2 µs check on every command (runs/2026-12-21-full-set-508d758.md) |
-| short top-level regression in CI | pass | 23 passed, 0 failed (CI) |
-| full-stripe host payload rate, RAID 6 6+2 | 276 MB/s | 290.8 MB/s of writes (1,151.5 to 20,619.5 µs) and 290.8 MB/s of reads (22,929.5 to 42,399.5 µs), each over 5% to 95% of its phase on 508d758; the 10% to 90% windows move them by 0.02% and 0.00% |
-| full-stripe write rate, RAID 5 7+1 | 276 MB/s | 290.9 MB/s over 5% to 95% of the run (859.5 to 15,052.5 µs) on 508d758; the 10% to 90% window moves it by 0.01% |
-| 4 KiB RAID 6 writes | 45,000 a second | 44,298 a second over 5% to 95% of the run (1,059 to 17,313 µs) on 508d758, 1.6% short (known issue 5) |
-| command to first descriptor, every command, waits for held resources taken off | 2 µs | none over on 508d758: 1,921 commands in 44 scenarios with the three rate runs, worst 1,690 ns; under the small-write load median 1,251 ns, 99% 1,645 ns, worst 1,681 ns over 800 commands (known issue 6) |
-| gate-level smoke (`make tb-gate`) | pass | 14 of 14 core smoke scenarios pass on the netlist of e86107b with our DP16KD model; the same netlist with yosys's empty DP16KD fails all 14 (runs/2026-12-21-gate-smoke-2.md) |
-| four-state run (Icarus) | no unknown control output after reset | pass on a4ba7c9: 32,000 samples of the 48 output pins, none unknown |
-| coverage of rtl/ over the core scenarios | 90% | 91.6% of 2,880 Verilator coverage points, each counted once, over 49 core scenarios on e9ae746 (runs/2026-12-21-coverage-e9ae746.md) |
-| LUTs | about 55,000 (plan 55,100) | 57,340 LUT4, 3,067 CCU2C carries and 1,101 LUT RAM after synthesis in CI (e9ae746); 67,451 of 83,640 LUT sites (80.6%) after placement of e86107b |
-| block RAMs | 132 (plan) | 134 DP16KD (e9ae746) |
+| every top-level scenario but the long rate runs | pass | 71 scenarios and the bench unit test passed, 0 failed, on f378110, seed 1, with the 2 µs check on every command (`make tb-full`, runs/2026-12-22-signoff-f378110.md) |
+| short top-level regression in CI | pass | 32 passed, 0 failed (CI) |
+| full-stripe host payload rate, RAID 6 6+2 | 276 MB/s | 290.8 MB/s of writes (1,161.2 to 20,629.2 µs) and 290.8 MB/s of reads (22,939.2 to 42,409.2 µs), each over 5% to 95% of its phase on f378110; the 10% to 90% windows move them by 0.02% and 0.00% |
+| full-stripe write rate, RAID 5 7+1 | 276 MB/s | 290.9 MB/s over 5% to 95% of the run (869.5 to 15,062.5 µs) on f378110; the 10% to 90% window moves it by 0.01% |
+| 4 KiB RAID 6 writes | 45,000 a second | 44,288 a second over 5% to 95% of the run (1,068.8 to 17,326.0 µs) on f378110, 1.6% short (known issue 5) |
+| command to first descriptor, every command, waits for held resources taken off | 2 µs | none over on f378110: 1,983 commands in 54 core scenarios with the three rate runs, worst 1,690 ns; under the small-write load median 1,275 ns, 99% 1,647 ns, worst 1,674 ns over 800 commands (known issue 6) |
+| gate-level smoke (`make tb-gate`) | pass | 23 of 25 core smoke scenarios pass on the netlist of f378110; the two epoch scenarios that hold and release the drive bridge fail there because the bench's bridge model ignores its reset pin under the netlist's 100 ms hold, and the set now leaves them out (known issue 7) |
+| four-state run (Icarus) | no unknown control output after reset | the RTL of f378110 no longer compiles in Icarus 13 (known issue 21); on its netlist 32,000 samples of the 48 output pins, none unknown |
+| coverage of rtl/ over the core scenarios | 90% | 92.3% of 2,934 Verilator coverage points, each counted once, over 61 core scenarios on f378110, all passing |
+| LUTs | about 55,000 (plan 55,100) | 57,567 LUT4, 3,120 CCU2C carries and 1,119 LUT RAM after synthesis of f378110; 73,271 of 83,640 LUT sites (87.6%) after placement |
+| block RAMs | 132 (plan) | 134 DP16KD (f378110) |
 | place and route, every clock met, setup and hold | on the committed seed and one other, all four reported | not met: see the table below and known issue 1 |
-| out of context, a third above each clock | lock 100, data path 133, link 200, command path 100 MHz | lock 128/116; data path buf_clk 121.9/110.6 with its other three clocks met (277b7b4); link rx 188.5/190.4 and tx 187.1/182.3 (95c5d32); command path with the lock manager 68.78/68.27/66.64/62.45 on seeds 1 to 4 of f378110, best 70.08 |
-| clock crossings, structural | every crossing through a synchronizer | 279 crossings, 0 violations, 0 untraced on f378110 (the new rows are the crossing blocks' reset coupling) |
-| clock crossings, routed | Gray skew below a source period, handshake delay below a destination period | 44 buses within bounds on seed 2 of 508d758: worst skew 0.623 ns, worst delay 1.428 ns, smallest bound 6.667 ns (runs/2026-12-21-four-seeds-508d758.md); the same on seeds 1 and 4 of 37e04dd |
+| out of context, a third above each clock | lock 100, data path 133, link 200, command path 100 MHz | lock 128/116; data path buf_clk 121.9/110.6 with its other three clocks met (277b7b4); link rx 188.5/190.4 and tx 187.1/182.3 (95c5d32), tx 184.7/175.1 after the loader's flush mend; command path with the lock manager 68.78/68.27/66.64/62.45 on seeds 1 to 4 of f378110, best 70.08 |
+| clock crossings, structural | every crossing through a synchronizer | 279 crossings, 0 violations, 0 untraced on f378110 |
+| clock crossings, routed | Gray skew below a source period, handshake delay below a destination period | 44 of 44 buses within bounds on seeds 3 and 4 of f378110: worst skew 0.873 ns, worst handshake delay 1.805 ns, smallest bound 6.667 ns |
 | reset copies | one per unit, kept by synthesis | 73 copies over seven domains, one per link sub-block and per data path sub-block, each its own flip-flop (CI) |
 | planted faults | each caught | 4 of 4 caught, one in the constraints (CI) |
 | flash layout against ecpmulti | jump, golden and next-boot addresses as the flash manager's constants | 16 of 16 checks pass (CI) |
 | CI wall time | about 20 minutes | 1,640 s (27 minutes) on a clean checkout of 9cb880e, smoke set 32 of 32, with two place-and-route seeds sharing the machine; 950 s on 508d758 |
 
-Place and route of e86107b with the committed flow (`--placer static`, router1, no
-`--timing-allow-fail`), MHz after routing, no hold violation on any seed:
+Place and route of f378110 with the committed flow (`--placer static`, router1, no
+`--timing-allow-fail`), MHz after routing, no hold violation on a routed seed:
 
 | clock | target | seed 1 (committed) | seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|---|
-| host_rx_clk | 150 | 134.4 | 127.1 | 134.8 | 115.9 |
-| host_tx_clk | 150 | 144.2 | 128.9 | 148.2 | 136.4 |
-| drive_rx_clk | 150 | 147.5 | 116.9 | 112.2 | 134.8 |
-| drive_tx_clk | 150 | 142.4 | 110.8 | 137.3 | 130.1 |
-| buf_clk | 100 | 87.3 | 97.2 | 94.1 | 91.4 |
-| cmd_clk | 75 | 48.0 | 50.0 | 54.7 | 55.8 |
-| mgmt_clk | 50 | 88.0 | 91.5 | 95.7 | 93.6 |
+| host_rx_clk | 150 | not routed | not routed | 136.2 | **163.9** |
+| host_tx_clk | 150 | | | 146.8 | **151.1** |
+| drive_rx_clk | 150 | | | 139.2 | **162.7** |
+| drive_tx_clk | 150 | | | 133.5 | 143.4 |
+| buf_clk | 100 | | | **100.6** | **101.4** |
+| cmd_clk | 75 | | | 61.5 | 59.1 |
+| mgmt_clk | 50 | | | **93.7** | **83.6** |
 
 ## Known issues
 
 Every missed target, failing test and unbuilt part, with its reason.
 
-1. Timing is not closed on the whole device. On the four seeds of e86107b only mgmt_clk
-   meets its target: the link clocks reach 110.8 to 148.2 MHz against 150, buf_clk 87.3
-   to 97.2 MHz against 100 and cmd_clk 48.0 to 55.8 MHz against 75, with no hold
-   violation (runs/2026-12-21-four-seeds-e86107b.md). Routing is 75% to 85% of every
-   worst path. The link paths there start at the one reset copy per link, and buf_clk
-   ends in the data path's event merge and host-in table. On seed 2 of 508d758, with the
-   pipelined command path, the link reset copies per sub-block and the second data path
-   pass, both host link clocks meet 150 MHz and the drive link reaches 148.6 and 145.7
-   MHz, from the source FIFOs into the loader's take; buf_clk (90.7 MHz) ends in a parity
-   lane's result count and cmd_clk (51.7 MHz) in the host epoch compare reaching the walk
-   stage (runs/2026-12-21-four-seeds-508d758.md).
+1. Timing is not closed on the whole device. On f378110 (runs/2026-12-22-signoff-f378110.md)
+   cmd_clk reaches 59.1 to 61.5 MHz against 75 on every routed seed, and drive_tx_clk
+   133.5 to 143.4 MHz against 150. Seed 4 meets the other five clocks, and seed 3 only
+   buf_clk and mgmt_clk. Seeds 1 and 2 had not routed when this was written (known issue 9). The cmd_clk paths are command-path loops that the
+   out-of-context runs name too (known issue 2): on seed 3 the host link's epoch through
+   the host-change compare and the walk stage's decision into the operation free list,
+   on seed 4 a queue engine's completion match through the completion merge into the
+   error log, each with three quarters of its delay in routing. drive_tx_clk ends in the
+   loader's state register, from the reset copy of a drive link source through the pause
+   and take logic and the end-of-frame decision, ten LUT levels. The loader's give-up of
+   a frame cut by its source's reset added that reset to the take path.
 2. The command path with the lock manager reaches 68.78, 68.27, 66.64 and 62.45 MHz out
    of context on seeds 1 to 4 of f378110 against its 100 MHz goal, below the 75 MHz
    clock; the best figure of any run is 70.08 MHz (runs/2026-12-21-cmd-pipeline.md,
@@ -122,13 +132,15 @@ Every missed target, failing test and unbuilt part, with its reason.
    transmitting out of context on 95c5d32 against its 200 MHz goal
    (runs/2026-12-21-link-reset-copies.md). The worst transmit paths run from a source
    FIFO's valid through the loader's take. The receive figure moved between 165.7 and
-   203.5 MHz over five runs of unchanged receive RTL.
+   203.5 MHz over five runs of unchanged receive RTL. After the loader's flush mend
+   (f378110) the transmitter reaches 184.7 and 175.1 MHz.
 4. The whole data path reaches 121.9 and 110.6 MHz of buf_clk out of context on 277b7b4
    against its 133 MHz goal (runs/2026-12-21-data-path-ooc.md). On seed 2 a parity lane
    spreads over more than 50 rows and its result queue pop crosses that distance; on seed
    1 the host-in table engine runs from its decision through the read address into its
    LUT RAM.
-5. 4 KiB RAID 6 writes reach 44,298 a second against 45,000 on 508d758, with no command
+5. 4 KiB RAID 6 writes reach 44,288 a second against 45,000 on f378110 (44,298 on
+   508d758), with no command
    waiting for slots since each partial write reserves 4 chunk slots. The drive link
    carried 541.9 MB/s of payload each way over the run. A 4 KiB write sends 24 data
    frames of 131 words and 6 descriptors of 10 words to the drives, so with one idle word
@@ -138,24 +150,29 @@ Every missed target, failing test and unbuilt part, with its reason.
    What holds the rest back (the bridge model's latency with 8 writes in flight, or the
    acknowledgement traffic) is not traced (runs/2026-12-21-cmd-pipeline-top-level.md,
    runs/2026-12-21-rate-runs.md).
-6. The 2 µs check passes on every command of the top-level set on 508d758. A command
+6. The 2 µs check passes on every command of the top-level set on f378110. A command
    that waits behind a setup queue head short of slots is counted as waiting for slots,
    because the engine starts operations in queue order (Command tree pipeline, start
    queues), where the old tree let any operation that fit go first. The closest margins
    are 1,690 ns in `core_overlap` and 1,630 ns in the lone host link resets.
-7. The gate-level run covers the 14 core smoke scenarios, seed 1, in two-state
-   simulation without delays. The latency split, the lock, port and NAK monitors and the
-   management and flash scenarios are not in the netlist build, because they need the
-   RTL hierarchy or the shortened power-on hold.
-8. Sizes against the plan: the whole design is 57,340 LUT4 (e9ae746) after synthesis against about
-   55,000, and 134 DP16KD against 132. The command path with the lock manager is 27,141
+7. The gate-level run covers 23 core smoke scenarios, seed 1, in two-state simulation
+   without delays. The latency split, the lock, port and NAK monitors and the management
+   and flash scenarios are not in the netlist build, because they need the RTL hierarchy
+   or the shortened power-on hold. `core_epoch_power_up` and `core_epoch_bridge_hold` are
+   out too: under the netlist's 100 ms hold the bench's drive bridge model ignores its
+   reset pin, and both failed on the netlist of f378110 for that reason.
+8. Sizes against the plan: the whole design is 57,567 LUT4 (f378110) after synthesis
+   against about 55,000, and 134 DP16KD against 132. The command path with the lock manager is 27,141
    LUT4 and 48 DP16KD out of context on f378110 against 26,200 and 44 in the plan (front
    end, tree manager, eight queue engines, lock manager), the data path 21,335 LUT4
    against 20,400, and the drive link 4,334 LUT4 against 3,000. The tree manager takes
    9,965 LUT4 and 28 block RAMs against 5,500 and 12, mostly for the operation record and
    position words. Nothing was padded
    or cut to approach the estimates.
-9. Routing time depends on the placement, the fill and the machine's load. On e86107b
+9. Routing time depends on the placement, the fill and the machine's load. On f378110,
+   at 87.6% of the LUT sites, router1 took 64 and 86 minutes on seeds 3 and 4 with about
+   twelve other jobs on the machine, and 125 and 170 minutes on a fully loaded one.
+   Seeds 1 and 2 of the same netlist had not finished after 125 minutes on this machine nor after 240 on the loaded one. On e86107b
    router1 took 103 to 219 minutes per seed with the machine fully loaded, against 67 to
    126 on 37e04dd. On 508d758, at 86.7% of the LUT sites, seed 2 routed in 81 minutes
    while seeds 1, 3 and 4 still had 62,427, 23,811 and 46,953 overused arcs after more
@@ -199,4 +216,18 @@ Every missed target, failing test and unbuilt part, with its reason.
    reset, before their run flag raises ready, because the child queues push without a
    ready; and the command review row CT-8's holding register into the first-start queue
    cannot be reached, because a direct grant and the next command's C cycle are at least
-   two cycles apart.
+   two cycles apart. `core_drive_loss_rmw_tail` passes on the RTL before the mend of
+   reads cut by a loss too, because a read-modify-write always holds a write child at the
+   loss and fails through it, so the old-data reads' part of that mend has no test that
+   reaches it. Epochs count modulo 8, so a quiesce wait across eight or more empty epoch
+   changes can await an epoch the bridge cannot tell from the current one (Command path,
+   Limitations). A reset of a transmit domain together with cmd_clk counts one more link
+   loss than happened. A register access to the command path's own range can take effect
+   ahead of an earlier request forwarded to another unit, and register answers come two
+   to three cycles later than before the request queue.
+21. The RTL no longer compiles in Icarus 13, which rejects the operation engine's
+   assignments to part selects of struct members and the variable indexes of the engine
+   and the parity lane. The four-state check runs on the netlist instead
+   (`make tb-icarus-gate`), where yosys's flip-flop model starts at its reset value as the
+   device does after configuration, so a missing reset is no longer found at the top
+   level. `make tb-icarus` stays in the release and fails.
