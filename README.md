@@ -48,17 +48,20 @@ write, and counters that take every event of a cycle. Each has a test that faile
 8fc64fa and passes on f378110 (tb/README.md). The RTL has not changed since.
 
 The sign-off of f378110 ran on a clean clone with the committed flow
-(runs/2026-12-22-signoff-f378110.md). Seeds 3 and 4 of the four-seed place and route
-routed with no hold violation at 87.6% of the LUT sites. Seed 4 meets host_rx_clk 163.9,
+(runs/2026-12-22-signoff-f378110.md). Seeds 1, 3 and 4 of the four-seed place and route
+routed with no hold violation at 87.6% of the LUT sites; seed 2 had not finished after
+150 minutes of router1 with about 90,000 arcs left. Seed 4 meets host_rx_clk 163.9,
 host_tx_clk 151.1, drive_rx_clk 162.7, buf_clk 101.4 and mgmt_clk 83.6 MHz and misses
-drive_tx_clk (143.4 of 150) and cmd_clk (59.1 of 75). Seed 3 meets only buf_clk (100.6)
-and mgmt_clk. Seeds 1 and 2 were still routing when this was written, after about 125 minutes of router1, with 18,022 and 95,776 arcs left to route; the earlier run of the same netlist and seeds had 18,246 and 97,591 left after about 240 minutes. No routed seed meets every clock, so the release is not met
-(known issue 1). The routed crossing bounds hold on seeds 3 and 4 (44 of 44 buses
-each), the routed configurations of both pack into bitstreams, and the table below gives
-the rest of the sign-off on f378110. No script or patch of the flow is tied to an earlier
-netlist, and every step of `make release` runs on the committed files.
+drive_tx_clk (143.4 of 150) and cmd_clk (59.1 of 75). The committed seed 1 meets both
+host link clocks and mgmt_clk, misses buf_clk by 0.1% (99.9 MHz) and reaches cmd_clk
+64.2, the best of the three. Seed 3 meets only buf_clk (100.6) and mgmt_clk. No routed
+seed meets every clock, so the release is not met (known issue 1). The routed crossing
+bounds hold on seeds 1, 3 and 4 (44 of 44 buses each), the routed configurations of all
+three pack into bitstreams, and the table below gives the rest of the sign-off on
+f378110. No script or patch of the flow is tied to an earlier netlist, and every step of
+`make release` runs on the committed files.
 
-Figures name the commit or run they come from. CI figures come from `.ci/run` on a clean checkout of 9cb880e, which passed in 1,640 s with two place-and-route seeds sharing the machine. The out-of-context figures come
+Figures name the commit or run they come from. CI figures come from `.ci/run` on a clean checkout of e506cc9, which passed in 905 s with two place-and-route seeds sharing the machine; the commits after it change the README and run records. The out-of-context figures come
 from the run record of each unit.
 
 | item | target | state |
@@ -80,37 +83,41 @@ from the run record of each unit.
 | place and route, every clock met, setup and hold | on the committed seed and one other, all four reported | not met: see the table below and known issue 1 |
 | out of context, a third above each clock | lock 100, data path 133, link 200, command path 100 MHz | lock 128/116; data path buf_clk 121.9/110.6 with its other three clocks met (277b7b4); link rx 188.5/190.4 and tx 187.1/182.3 (95c5d32), tx 184.7/175.1 after the loader's flush mend; command path with the lock manager 68.78/68.27/66.64/62.45 on seeds 1 to 4 of f378110, best 70.08 |
 | clock crossings, structural | every crossing through a synchronizer | 279 crossings, 0 violations, 0 untraced on f378110 |
-| clock crossings, routed | Gray skew below a source period, handshake delay below a destination period | 44 of 44 buses within bounds on seeds 3 and 4 of f378110: worst skew 0.873 ns, worst handshake delay 1.805 ns, smallest bound 6.667 ns |
+| clock crossings, routed | Gray skew below a source period, handshake delay below a destination period | 44 of 44 buses within bounds on seeds 1, 3 and 4 of f378110: worst skew 0.873 ns, worst handshake delay 3.126 ns, smallest bound 6.667 ns |
 | reset copies | one per unit, kept by synthesis | 73 copies over seven domains, one per link sub-block and per data path sub-block, each its own flip-flop (CI) |
 | planted faults | each caught | 4 of 4 caught, one in the constraints (CI) |
 | flash layout against ecpmulti | jump, golden and next-boot addresses as the flash manager's constants | 16 of 16 checks pass (CI) |
-| CI wall time | about 20 minutes | 1,640 s (27 minutes) on a clean checkout of 9cb880e, smoke set 32 of 32, with two place-and-route seeds sharing the machine; 950 s on 508d758 |
+| CI wall time | about 20 minutes | 905 s (15 minutes) on a clean checkout of e506cc9, smoke set 32 of 32, with two place-and-route seeds sharing the machine |
 
 Place and route of f378110 with the committed flow (`--placer static`, router1, no
-`--timing-allow-fail`), MHz after routing, no hold violation on a routed seed:
+`--timing-allow-fail`), MHz after routing, no hold violation on a routed seed; seed 2
+had not routed:
 
 | clock | target | seed 1 (committed) | seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|---|
-| host_rx_clk | 150 | not routed | not routed | 136.2 | **163.9** |
-| host_tx_clk | 150 | | | 146.8 | **151.1** |
-| drive_rx_clk | 150 | | | 139.2 | **162.7** |
-| drive_tx_clk | 150 | | | 133.5 | 143.4 |
-| buf_clk | 100 | | | **100.6** | **101.4** |
-| cmd_clk | 75 | | | 61.5 | 59.1 |
-| mgmt_clk | 50 | | | **93.7** | **83.6** |
+| host_rx_clk | 150 | **156.6** | not routed | 136.2 | **163.9** |
+| host_tx_clk | 150 | **152.8** | not routed | 146.8 | **151.1** |
+| drive_rx_clk | 150 | 134.8 | not routed | 139.2 | **162.7** |
+| drive_tx_clk | 150 | 138.9 | not routed | 133.5 | 143.4 |
+| buf_clk | 100 | 99.9 | not routed | **100.6** | **101.4** |
+| cmd_clk | 75 | 64.2 | not routed | 61.5 | 59.1 |
+| mgmt_clk | 50 | **85.3** | not routed | **93.7** | **83.6** |
 
 ## Known issues
 
 Every missed target, failing test and unbuilt part, with its reason.
 
 1. Timing is not closed on the whole device. On f378110 (runs/2026-12-22-signoff-f378110.md)
-   cmd_clk reaches 59.1 to 61.5 MHz against 75 on every routed seed, and drive_tx_clk
-   133.5 to 143.4 MHz against 150. Seed 4 meets the other five clocks, and seed 3 only
-   buf_clk and mgmt_clk. Seeds 1 and 2 had not routed when this was written (known issue 9). The cmd_clk paths are command-path loops that the
-   out-of-context runs name too (known issue 2): on seed 3 the host link's epoch through
-   the host-change compare and the walk stage's decision into the operation free list,
-   on seed 4 a queue engine's completion match through the completion merge into the
-   error log, each with three quarters of its delay in routing. drive_tx_clk ends in the
+   cmd_clk reaches 59.1 to 64.2 MHz against 75 on the three routed seeds, and
+   drive_tx_clk 133.5 to 143.4 MHz against 150. Seed 4 meets the other five clocks, seed
+   1 misses buf_clk by 0.1% (a bank's syndrome into its uncorrectable flag) and
+   drive_rx_clk (134.8, in the training timer), and seed 3 meets only buf_clk and
+   mgmt_clk. Seed 2 did not route (known issue 9). The cmd_clk paths are command-path
+   loops that the out-of-context runs name too (known issue 2): on seeds 1 and 4 a
+   queue engine's flush table or completion match through the completion merge into
+   another queue engine or the error log, on seed 3 the host link's epoch through the
+   host-change compare and the walk stage's decision into the operation free list, each
+   with three quarters of its delay in routing. drive_tx_clk ends in the
    loader's state register, from the reset copy of a drive link source through the pause
    and take logic and the end-of-frame decision, ten LUT levels. The loader's give-up of
    a frame cut by its source's reset added that reset to the take path.
@@ -170,9 +177,10 @@ Every missed target, failing test and unbuilt part, with its reason.
    position words. Nothing was padded
    or cut to approach the estimates.
 9. Routing time depends on the placement, the fill and the machine's load. On f378110,
-   at 87.6% of the LUT sites, router1 took 64 and 86 minutes on seeds 3 and 4 with about
-   twelve other jobs on the machine, and 125 and 170 minutes on a fully loaded one.
-   Seeds 1 and 2 of the same netlist had not finished after 125 minutes on this machine nor after 240 on the loaded one. On e86107b
+   at 87.6% of the LUT sites, router1 took 141, 64 and 86 minutes on seeds 1, 3 and 4
+   with about twelve other jobs on the machine, where a fully loaded one took 125 and 170
+   minutes on seeds 3 and 4. Seed 2 still had about 90,000 arcs to route after 150
+   minutes, and 97,591 after 240 on the loaded machine. On e86107b
    router1 took 103 to 219 minutes per seed with the machine fully loaded, against 67 to
    126 on 37e04dd. On 508d758, at 86.7% of the LUT sites, seed 2 routed in 81 minutes
    while seeds 1, 3 and 4 still had 62,427, 23,811 and 46,953 overused arcs after more
@@ -201,7 +209,10 @@ Every missed target, failing test and unbuilt part, with its reason.
    `queue_unit_head_valid_in_pop`), and `flush-slice` by the data path bench since the
    units' idle flags are registered (it needs a flush with more cancels than the event
    crossing holds while the event port is held). The command unit's planted-fault table
-   (`make cmd-plant`) and the data path's (`make data-mutants`) run outside CI.
+   (`make cmd-plant`), the link's (`make link-mutants`) and the data path's
+   (`make data-mutants`) run outside CI. On f378110 the command table caught 68 of 69,
+   missing only `queue_head_valid_in_pop`, the link table 22 of 22 and the data path table
+   30 of 31, missing only `flush-slice`.
 18. The protocol-model counterexample `link_window_half` has no test. It needs a replay
    window of at least half the sequence space, and the link allows at most 511
    unacknowledged frames of its 1,024 sequence numbers, so the case cannot arise.

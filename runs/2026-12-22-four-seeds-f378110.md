@@ -40,3 +40,7 @@ and the rate runs were not run on f378110.
 `make cdc-routed` on the routed netlist of seed 4: 44 buses, 44 within bounds, 0 failed
 (worst handshake word delay 1.429 ns, `u_core.u_mgmt_regs.u_rsp.dst_data`, against a
 13.333 ns bound).
+
+The machine of this run was replaced before seeds 1 and 2 finished. The same netlist
+and seeds ran again in runs/2026-12-22-signoff-f378110.md, where seeds 3 and 4 gave the
+same figures and seed 1 routed.
