@@ -269,7 +269,11 @@ Four-state run and coverage
 A reduced bench without the models runs the top level in Icarus through reset with the
 links idle and fails if any output pin is X or Z afterwards. The board reset pin starts
 unknown and then goes low, so every asynchronous reset sees an edge while some clocks
-are still stopped.
+are still stopped. Icarus 13 does not take the RTL of the operation engine and the
+parity lanes, so the same bench also runs on the synthesized netlist with yosys's cell
+models. There every flip-flop starts at its reset value, as in the device after
+configuration, so the netlist run finds unknowns from RAM, I/O and undriven nets but
+not a missing reset.
 
 Line coverage comes from a build of the core bench with Verilator's line coverage,
 merged over every scenario. The figure counts coverage points, not source lines. A
