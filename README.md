@@ -53,16 +53,18 @@ routed with no hold violation at 87.6% of the LUT sites; seed 2 had not finished
 150 minutes of router1 with about 90,000 arcs left. Seed 4 meets host_rx_clk 163.9,
 host_tx_clk 151.1, drive_rx_clk 162.7, buf_clk 101.4 and mgmt_clk 83.6 MHz and misses
 drive_tx_clk (143.4 of 150) and cmd_clk (59.1 of 75). The committed seed 1 meets both
-host link clocks and mgmt_clk, misses buf_clk by 0.1% (99.9 MHz) and reaches cmd_clk
-64.2, the best of the three. Seed 3 meets only buf_clk (100.6) and mgmt_clk. No routed
+host link clocks and mgmt_clk and misses buf_clk by 0.1% (99.9 MHz), drive_rx_clk
+(134.8), drive_tx_clk (138.9) and cmd_clk (64.2, the best of the three). Seed 3 meets only buf_clk (100.6) and mgmt_clk. No routed
 seed meets every clock, so the release is not met (known issue 1). The routed crossing
 bounds hold on seeds 1, 3 and 4 (44 of 44 buses each), the routed configurations of all
 three pack into bitstreams, and the table below gives the rest of the sign-off on
 f378110. No script or patch of the flow is tied to an earlier netlist, and every step of
 `make release` runs on the committed files.
 
-Figures name the commit or run they come from. CI figures come from `.ci/run` on a clean checkout of e506cc9, which passed in 905 s with two place-and-route seeds sharing the machine; the commits after it change the README and run records. The out-of-context figures come
-from the run record of each unit.
+Figures name the commit or run they come from. CI figures come from `.ci/run` on a clean
+checkout of 352cf93, which passed in 870 s with one place-and-route seed sharing the
+machine (e506cc9 passed in 905 s beside two); the commits after it change the README
+only. The out-of-context figures come from the run record of each unit.
 
 | item | target | state |
 |---|---|---|
@@ -87,7 +89,7 @@ from the run record of each unit.
 | reset copies | one per unit, kept by synthesis | 73 copies over seven domains, one per link sub-block and per data path sub-block, each its own flip-flop (CI) |
 | planted faults | each caught | 4 of 4 caught, one in the constraints (CI) |
 | flash layout against ecpmulti | jump, golden and next-boot addresses as the flash manager's constants | 16 of 16 checks pass (CI) |
-| CI wall time | about 20 minutes | 905 s (15 minutes) on a clean checkout of e506cc9, smoke set 32 of 32, with two place-and-route seeds sharing the machine |
+| CI wall time | about 20 minutes | 870 s (15 minutes) on a clean checkout of 352cf93, smoke set 32 of 32, with a place-and-route seed sharing the machine |
 
 Place and route of f378110 with the committed flow (`--placer static`, router1, no
 `--timing-allow-fail`), MHz after routing, no hold violation on a routed seed; seed 2

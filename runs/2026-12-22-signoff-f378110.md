@@ -135,7 +135,7 @@ minutes, missing `flush-slice` as before.
 ## CI
 
 `.ci/run` on a clean clone of e506cc9 passed in 905 s, with the smoke set 32 of 32, while
-seeds 1 and 2 were still routing.
+seeds 1 and 2 were still routing, and on 352cf93 in 870 s beside seed 2.
 
 ## Not run or not met
 
