@@ -2591,6 +2591,7 @@ module cmd_path_tb;
   task automatic counter_tests();
     logic [31:0] value, value_before;
     int latency[3];
+    int latest;
     int shots[$] = '{7, 7, 7, 3, 3, 5, 5, 6, 6};
     string source_name[3] = '{"data path event of an idle operation", "DCPL of no outstanding child",
                               "wire pulse with no frame given"};
@@ -2635,10 +2636,10 @@ module cmd_path_tb;
     end
     $display("[%0d] stale count latency: tree %0d, DCPL %0d, wire pulse %0d cycles",
              cycle, latency[0], latency[1], latency[2]);
+    latest = 0;
+    for (int source = 0; source < 3; source++) if (latency[source] > latest) latest = latency[source];
     foreach (shots[i]) begin
-      int target, latest;
-      latest = 0;
-      for (int source = 0; source < 3; source++) if (latency[source] > latest) latest = latency[source];
+      int target;
       target = cycle + latest + 2;
       while (cycle <= target) begin
         for (int source = 0; source < 3; source++)

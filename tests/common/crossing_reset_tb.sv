@@ -226,22 +226,15 @@ module crossing_reset_tb;
   int cases [FAMILIES];
   int failed [FAMILIES];
 
-  crossing_reset_family #(.HANDSHAKE(0), .FAR_WRITE(0), .RUN_HALF(3333), .FAR_HALF(5000))
-    u_fifo_read_slow (done[0], cases[0], failed[0]);
-  crossing_reset_family #(.HANDSHAKE(0), .FAR_WRITE(0), .RUN_HALF(5000), .FAR_HALF(3333))
-    u_fifo_read_fast (done[1], cases[1], failed[1]);
-  crossing_reset_family #(.HANDSHAKE(0), .FAR_WRITE(1), .RUN_HALF(3333), .FAR_HALF(5000))
-    u_fifo_write_slow (done[2], cases[2], failed[2]);
-  crossing_reset_family #(.HANDSHAKE(0), .FAR_WRITE(1), .RUN_HALF(5000), .FAR_HALF(3333))
-    u_fifo_write_fast (done[3], cases[3], failed[3]);
-  crossing_reset_family #(.HANDSHAKE(1), .FAR_WRITE(0), .RUN_HALF(3333), .FAR_HALF(5000))
-    u_handshake_dst_slow (done[4], cases[4], failed[4]);
-  crossing_reset_family #(.HANDSHAKE(1), .FAR_WRITE(0), .RUN_HALF(5000), .FAR_HALF(3333))
-    u_handshake_dst_fast (done[5], cases[5], failed[5]);
-  crossing_reset_family #(.HANDSHAKE(1), .FAR_WRITE(1), .RUN_HALF(3333), .FAR_HALF(5000))
-    u_handshake_src_slow (done[6], cases[6], failed[6]);
-  crossing_reset_family #(.HANDSHAKE(1), .FAR_WRITE(1), .RUN_HALF(5000), .FAR_HALF(3333))
-    u_handshake_src_fast (done[7], cases[7], failed[7]);
+  // both blocks, far side reading or writing, running side slower or faster
+  for (genvar family = 0; family < FAMILIES; family++) begin : g_family
+    crossing_reset_family #(
+      .HANDSHAKE(family[2]),
+      .FAR_WRITE(family[1]),
+      .RUN_HALF (family[0] ? 5000 : 3333),
+      .FAR_HALF (family[0] ? 3333 : 5000)
+    ) u_family (done[family], cases[family], failed[family]);
+  end
 
   initial begin
     int passed_total, failed_total;
