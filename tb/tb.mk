@@ -101,7 +101,8 @@ TB_GATE_NETLIST = $(or $(TB_NETLIST),$(FLOW_DIR)/hba_top_netlist.v)
 # block RAM, so we take the files it includes and our own DP16KD from sim/prims. The flash
 # data pins stay yosys tri-state cells ($$_TBUF_), modelled in simcells.v.
 TB_YOSYS_DATDIR := $(shell yosys-config --datdir)
-TB_GATE_CELLS = $(or $(TB_CELL_MODELS),$(addprefix $(TB_YOSYS_DATDIR)/,ecp5/common_sim.vh ecp5/ccu2c_sim.vh simcells.v))
+TB_YOSYS_CELLS := $(addprefix $(TB_YOSYS_DATDIR)/,ecp5/common_sim.vh ecp5/ccu2c_sim.vh simcells.v)
+TB_GATE_CELLS = $(or $(TB_CELL_MODELS),$(TB_YOSYS_CELLS))
 TB_GATE_SMOKE = $(filter-out core_mgmt_% core_flash_% core_epoch_power_up core_epoch_bridge_hold,$(TB_SMOKE))
 TB_GATE_TIMEOUT := 14400
 
@@ -216,8 +217,7 @@ tb-icarus: $(TB_BUILD)/icarus/tb_icarus.vvp
 # release also runs the netlist. yosys's flip-flop model starts at its reset value, as the
 # device does after configuration, so this run finds unknowns only from RAM, I/O and
 # undriven nets.
-TB_ICARUS_GATE_CELLS = -I$(TB_YOSYS_DATDIR)/ecp5/ -I$(TB_YOSYS_DATDIR)/ \
-  $(addprefix $(TB_YOSYS_DATDIR)/,ecp5/common_sim.vh ecp5/ccu2c_sim.vh simcells.v)
+TB_ICARUS_GATE_CELLS = -I$(TB_YOSYS_DATDIR)/ecp5/ -I$(TB_YOSYS_DATDIR)/ $(TB_YOSYS_CELLS)
 
 tb-icarus-gate: $(if $(TB_NETLIST),,synth)
 	$(MAKE) --no-print-directory tb-icarus TB_BUILD=$(TB_BUILD)/icarus-gate \
