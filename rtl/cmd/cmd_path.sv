@@ -3,7 +3,8 @@
 // queue engines and merged with the reports of dropped and failed children for the tree
 // manager. After a drive link loss, and after a reset of this domain, no descriptor
 // leaves until a quiesce report covers the last drive epoch in which one was given, or
-// until the drive bridge is seen held in reset.
+// until the drive bridge is seen held in reset. A wait whose drive epoch has come round
+// to the awaited one asks for one more drive epoch once the link is up.
 module cmd_path
   import hba_pkg::*;
   import cmd_pkg::*;
@@ -48,6 +49,7 @@ module cmd_path
   input  logic         drive_link_loss,
   input  logic         drive_bridge_held,
   output logic         epoch_advance_req,
+  output logic         drive_advance_req,
 
   output logic         ext_req_valid,
   input  logic         ext_req_ready,
@@ -85,6 +87,7 @@ module cmd_path
   epoch_t drive_epoch_q, host_epoch_q;
   logic   drive_change, host_change, drive_loss_event, host_loss_event;
   logic   quiesce_wait, advance_drive, advance_host, after_reset;
+  logic   lapped;
   epoch_t quiesce_epoch;
   logic   given_in_epoch, desc_taken, qrep_covers;
   logic   qrep_valid;
@@ -116,6 +119,7 @@ module cmd_path
       epoch_advance_req <= after_reset;
       if (drive_change) advance_drive <= 1'b0;
       if (host_change)  advance_host  <= 1'b0;
+      if (drive_advance_req) advance_drive <= 1'b1;
     end
   end
 
@@ -123,25 +127,42 @@ module cmd_path
   // The wait takes only the board reset, because what reached the link stays true over a
   // reset of this domain. A wait for a bridge that never saw the current epoch therefore
   // keeps its awaited epoch through the reset.
+  // Once the drive epoch has come round to the awaited one, the bridge may hold the epoch
+  // the link comes up in and then has no change to report. So when the link is up we ask
+  // for one more epoch and await the one it was up in, which the bridge holds for certain.
   always_ff @(posedge clk) begin
+    drive_advance_req <= 1'b0;
     if (board_rst) begin
       quiesce_wait   <= 1'b1;
       quiesce_epoch  <= drive_epoch;
       given_in_epoch <= 1'b1;
+      lapped         <= 1'b0;
     end else if (drive_bridge_held) begin
       quiesce_wait   <= 1'b0;
       given_in_epoch <= 1'b0;
+      lapped         <= 1'b0;
     end else if (drive_link_loss || drive_change) begin
       if (given_in_epoch) begin
         quiesce_wait  <= 1'b1;
         quiesce_epoch <= drive_epoch_q;
+        lapped        <= 1'b0;
       end else if (qrep_valid && qrep_covers) begin
         quiesce_wait  <= 1'b0;
+        lapped        <= 1'b0;
+      end else if (quiesce_wait && drive_epoch == quiesce_epoch) begin
+        lapped        <= 1'b1;
       end
       given_in_epoch <= desc_taken;
     end else begin
       if (desc_taken) given_in_epoch <= 1'b1;
-      if (qrep_valid && qrep_covers) quiesce_wait <= 1'b0;
+      if (qrep_valid && qrep_covers) begin
+        quiesce_wait <= 1'b0;
+        lapped       <= 1'b0;
+      end else if (lapped && drive_link_up && !rst) begin
+        quiesce_epoch     <= drive_epoch;
+        lapped            <= 1'b0;
+        drive_advance_req <= 1'b1;
+      end
     end
   end
 

@@ -83,7 +83,7 @@ module hba_core
   logic   host_loss_raw, drive_loss_raw;
   logic   host_link_loss, drive_link_loss;
   logic   host_epoch_advance, drive_epoch_advance;
-  logic   cmd_epoch_request;
+  logic   cmd_epoch_request, cmd_drive_request;
 
   // frame streams
   logic        host_cmd_valid, host_cmd_ready;       frame_word_t host_cmd;
@@ -209,6 +209,7 @@ module hba_core
     .drive_link_up(drive_link_up), .drive_epoch(drive_epoch), .drive_link_loss(drive_link_loss),
     .drive_bridge_held(drive_bridge_held),
     .epoch_advance_req(cmd_epoch_request),
+    .drive_advance_req(cmd_drive_request),
     .ext_req_valid(ext_req_valid), .ext_req_ready(ext_req_ready), .ext_req(ext_req),
     .ext_rsp_valid(ext_rsp_valid), .ext_rsp(ext_rsp),
     .err_valid(err_valid), .err_ready(err_ready), .err(err)
@@ -302,7 +303,7 @@ module hba_core
   assign host_link_loss = host_loss_raw;
   assign drive_link_loss = drive_loss_raw;
   assign host_epoch_advance = cmd_epoch_request;
-  assign drive_epoch_advance = cmd_epoch_request;
+  assign drive_epoch_advance = cmd_epoch_request || cmd_drive_request;
 
   // resets
   reset_ctrl #(

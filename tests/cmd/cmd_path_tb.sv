@@ -69,7 +69,7 @@ module cmd_path_tb;
   epoch_t      host_epoch = 3'd0, drive_epoch = 3'd0;
   logic        host_link_loss = 1'b0, drive_link_loss = 1'b0;
   logic        drive_bridge_held = 1'b0;
-  logic        epoch_advance_req;
+  logic        epoch_advance_req, drive_advance_req;
   logic        ext_req_valid, ext_req_ready = 1'b1;
   reg_req_t    ext_req;
   logic        ext_rsp_valid = 1'b0;
@@ -113,6 +113,7 @@ module cmd_path_tb;
     .drive_link_loss      (drive_link_loss),
     .drive_bridge_held    (drive_bridge_held),
     .epoch_advance_req    (epoch_advance_req),
+    .drive_advance_req    (drive_advance_req),
     .ext_req_valid        (ext_req_valid),
     .ext_req_ready        (ext_req_ready),
     .ext_req              (ext_req),

@@ -36,6 +36,7 @@ module cmd_lock_ooc
   input  logic         drive_link_loss,
   input  logic         drive_bridge_held,
   output logic         epoch_advance_req,
+  output logic         drive_advance_req,
 
   output logic         ext_req_valid,
   input  logic         ext_req_ready,
@@ -94,6 +95,7 @@ module cmd_lock_ooc
     .drive_link_loss      (drive_link_loss),
     .drive_bridge_held    (drive_bridge_held),
     .epoch_advance_req    (epoch_advance_req),
+    .drive_advance_req    (drive_advance_req),
     .ext_req_valid        (ext_req_valid),
     .ext_req_ready        (ext_req_ready),
     .ext_req              (ext_req),
