@@ -47,6 +47,9 @@ port                    dir  type              meaning
                                                to cmd_clk
 ``epoch_advance_req``   out  1                 one-cycle request for a new epoch on both links,
                                                high in the second cycle after ``rst`` ends
+``drive_advance_req``   out  1                 one-cycle request for a new drive epoch, from a
+                                               quiesce wait that has come round to its awaited
+                                               epoch
 ``ext_req_valid``       out  1
 ``ext_req_ready``       in   1
 ``ext_req``             out  ``reg_req_t``     register requests outside 0x0200 to 0x03FF

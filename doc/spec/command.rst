@@ -388,8 +388,22 @@ epoch. A loss in an epoch in which nothing was taken leaves the awaited epoch an
 wait as they were. This covers a second loss before the report and a training time-out.
 For example, children are open in epoch 2 when the link is lost. The link moves to 3,
 nothing is given there, and a training time-out moves it to 4. The bridge never saw 3,
-so on seeing 4 it reports 2, and that report ends the wait. Commands that arrive while
-the drive link is down complete at once with status not ready.
+so on seeing 4 it reports 2, and that report ends the wait.
+
+Epochs count modulo 8, so a cable that stays out through eight training time-outs brings
+the current epoch round to the awaited one. The bridge may then hold the epoch the link
+comes up in, see no change and send no report, and the range above is empty anyway. The
+path therefore marks the wait as lapped when a change brings the current epoch to the
+awaited one. When the drive link is next up, the path pulses ``drive_advance_req``, which
+moves the drive link to the next epoch without counting a loss, and awaits the epoch the
+link was up in. The bridge certainly held that epoch, so it sees the change and reports
+it, and that report ends the wait. For example, children are open in epoch 1 when the
+cable is pulled. Training time-outs move the link through 2 to 7 and 0 back to 1, the
+bridge never sees any of them, and the link comes up in 1. The path asks for epoch 2, the
+bridge reports 1 on seeing it, and descriptors leave again in 2. A wait that laps again
+before the link comes up is handled the same way.
+
+Commands that arrive while the drive link is down complete at once with status not ready.
 
 While the management block holds the drive bridge in reset (the power-on hold or
 ``SIDEBAND`` bit 1), the bridge can hold no child and will send no report when it comes
@@ -454,9 +468,3 @@ Limitations
 
 A child that completes with an error does not make the rest of its command stop early.
 The command's later stripe operations that already exist run to their end.
-
-Epochs count modulo 8. If the drive link moves through eight epochs with nothing given
-while the path waits (a drive cable out for about 800 µs of training time-outs), the
-current epoch comes round to the awaited one and no report can end the wait until the
-next epoch change. If the bridge is then in that same epoch, it sees no change, sends
-no report, and the wait does not end.

@@ -161,7 +161,8 @@ transmit and on receive, any frame whose epoch is not the link's current one. A 
 lost when training fails or the forwarded clock stops. On loss both ends flush their
 replay buffers and credits, restart sequence numbers, and move to the next epoch
 (modulo 8). The core also moves both links to a new epoch after a reset of cmd_clk or
-buf_clk alone.
+buf_clk alone, and moves the drive link on once more, without a loss, when a quiesce wait
+has come round to the epoch it awaits (Command path, Drive link loss).
 
 The initiator keeps each link's epoch, and whether the link has been ``UP`` in it,
 through every reset except the board reset. A reset of a transmit domain after the link

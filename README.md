@@ -232,9 +232,7 @@ Every missed target, failing test and unbuilt part, with its reason.
    two cycles apart. `core_drive_loss_rmw_tail` passes on the RTL before the mend of
    reads cut by a loss too, because a read-modify-write always holds a write child at the
    loss and fails through it, so the old-data reads' part of that mend has no test that
-   reaches it. Epochs count modulo 8, so a quiesce wait across eight or more empty epoch
-   changes can await an epoch the bridge cannot tell from the current one (Command path,
-   Limitations). A reset of a transmit domain together with cmd_clk counts one more link
+   reaches it. A reset of a transmit domain together with cmd_clk counts one more link
    loss than happened. A register access to the command path's own range can take effect
    ahead of an earlier request forwarded to another unit, and register answers come two
    to three cycles later than before the request queue.
