@@ -629,6 +629,7 @@ struct LinkEndpoint::State {
     for (unsigned c = 0; c < kCreditClasses; ++c) credit_due = credit_due || credit_dirty[c];
     credit_due = credit_due && tx_cycles - last_header_cycle >= kCreditDelay;
     bool refresh_due = tx_cycles - last_header_cycle >= config.credit_refresh;
+    bool queued_any = false, no_room = false;
     for (unsigned i = 0; i < kCreditClasses; ++i) {
       unsigned c = (class_rotation + i) % kCreditClasses;
       std::deque<Queued>& queue = queues[c];
@@ -636,9 +637,13 @@ struct LinkEndpoint::State {
         queue.pop_front();
         ++counters.stale_sends;
       }
+      queued_any = queued_any || !queue.empty();
       if (queue.empty() || !credit_available(c)) continue;
       unsigned bytes = frame_bytes(queue.front().frame);
-      if (replay_used + bytes > config.replay_bytes || replay.size() >= config.max_unacknowledged) continue;
+      if (replay_used + bytes > config.replay_bytes || replay.size() >= config.max_unacknowledged) {
+        no_room = true;
+        continue;
+      }
       Queued item = std::move(queue.front());
       queue.pop_front();
       class_rotation = (c + 1) % kCreditClasses;
@@ -663,6 +668,9 @@ struct LinkEndpoint::State {
       load(build(frame, 0, false), 0, frame, false);
       return next_word(last);
     }
+    ++counters.idle_words;
+    if (no_room) ++counters.idle_no_room;
+    else if (queued_any) ++counters.idle_no_credit;
     return kIdleWord;
   }
 

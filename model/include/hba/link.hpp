@@ -52,6 +52,10 @@ struct LinkCounters {
   uint64_t training_failures = 0;  // initiator role
   uint64_t frames_corrupted = 0;   // by the fault hook
   uint64_t frames_put_back = 0;    // kept frames sent again by the fault hook
+  // idle words sent while UP beyond the one between frames, by what held the queued frames
+  uint64_t idle_words = 0;
+  uint64_t idle_no_credit = 0;     // a frame was queued, but no queued class had credit
+  uint64_t idle_no_room = 0;       // a class had credit, but the replay buffer had no room
 };
 
 // Header fields as they travel.
