@@ -76,7 +76,16 @@ FIFO's read handshake starts at a flip-flop. The figures catch up with a pick wi
 cycles, so two picks are at least five cycles apart, and a choice is dropped if a head
 word is taken, the loader's state moves or a flush comes in the cycle before the take. By
 count of these stages, data frames given back to back by one source are taken every 132
-cycles, as fast as the drive link sends them.
+cycles, as fast as the drive link sends them. The loader has no time to spare on them, so
+every cycle it loses on the drive link is an idle word on the wire.
+
+A frame of source 0 or 1 is judged only once all of its words are in the source FIFO,
+going by the FIFO's read-side level of a cycle before. Those sources run on slower clocks.
+A descriptor comes in at one word per cmd_clk cycle, half the rate at which the loader
+takes words, so a descriptor picked at its first word used to hold up the data frame it
+passes for about 20 cycles instead of 10. With 6 descriptors per 4 KiB RAID 6 write, that
+alone cost about 1% of the drive wire. Source 2 frames are longer than their FIFO and are
+taken as they come.
 
 A frame of class ``DATA`` from source 1 or 2 is committed only when the sender has started
 every committed frame and the frame on the wire ends within six word slots. That is early

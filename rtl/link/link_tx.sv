@@ -81,6 +81,7 @@ module link_tx
   // source crossings
   logic [2:0]        fifo_valid, fifo_ready, source_reset;
   frame_word_t [2:0] fifo_data;
+  logic [2:0][4:0]   fifo_level;
 
   for (genvar s = 0; s < 3; s++) begin : g_source
     /* verilator lint_off PINCONNECTEMPTY */
@@ -88,7 +89,7 @@ module link_tx
       .wr_clk(src_clk[s]), .wr_rst(src_rst[s]), .wr_valid(src_valid[s]), .wr_ready(src_ready[s]),
       .wr_data(src_data[s]), .wr_level(),
       .rd_clk(clk), .rd_rst(resets[TX_RESET_CROSS]), .rd_valid(fifo_valid[s]), .rd_ready(fifo_ready[s]),
-      .rd_data(fifo_data[s]), .rd_level()
+      .rd_data(fifo_data[s]), .rd_level(fifo_level[s])
     );
     /* verilator lint_on PINCONNECTEMPTY */
     sync_bit #(.RESET_VALUE(1'b1)) u_reset (
@@ -120,7 +121,7 @@ module link_tx
     .clk(clk), .rst(resets[TX_RESET_LOAD]), .flush(flush), .flush_next(flush_next), .hold(!known),
     .epoch(epoch),
     .source_valid(fifo_valid), .source_ready(fifo_ready), .source_data(fifo_data),
-    .source_reset(source_reset),
+    .source_level(fifo_level), .source_reset(source_reset),
     .ram_write(ram_write), .ram_addr(write_addr), .ram_data(write_data),
     .table_index_a(table_index_a), .table_entry_a(table_entry_a),
     .table_index_b(table_index_b), .table_ptr_b(table_ptr_b),

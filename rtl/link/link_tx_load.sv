@@ -21,6 +21,7 @@ module link_tx_load
   input  logic [2:0]            source_valid,
   output logic [2:0]            source_ready,
   input  frame_word_t [2:0]     source_data,
+  input  logic [2:0][4:0]       source_level,
   input  logic [2:0]            source_reset,
 
   output logic                  ram_write,
@@ -128,6 +129,22 @@ module link_tx_load
                   && !table_full_q;
   end
 
+  // A frame of source 0 or 1 is judged only once all of it is in the source FIFO. Those
+  // sources run on slower clocks, and a descriptor taken from its first word would hold up
+  // the data frame that it passes while its words trickle in. The level is a cycle old, so
+  // it can count the word taken in the cycle before, which costs a pause, never a frame.
+  logic [1:0][4:0] level_q;
+  logic [2:0]      whole;
+  always_ff @(posedge clk) begin
+    level_q <= source_level[1:0];
+    for (int s = 0; s < 2; s++) begin
+      logic [7:0] need;
+      need = frame_words(source_data[s].data[3:0]) + 8'd2;
+      whole[s] <= !source_data[s].sof || need > 8'd16 || {3'b0, level_q[s]} >= need;
+    end
+  end
+  assign whole[2] = 1'b1;
+
   // Every source head is judged a cycle ahead, and the choice is made from the judgements
   // a cycle ahead of the take. A pick changes the room four cycles later and the credit
   // three cycles later, so picks are five cycles apart, and a choice is made only when no
@@ -152,7 +169,7 @@ module link_tx_load
       judged[s]        <= 1'b0;
       judged_wait[s]   <= 1'b0;
       judged_action[s] <= 2'd0;
-      if (source_valid[s] && !hold) begin
+      if (source_valid[s] && whole[s] && !hold) begin
         if (!source_data[s].sof || !type_known(word_type) || word_type == FT_ACK) begin
           judged[s] <= 1'b1; judged_action[s] <= 2'd3;
         end else if (source_data[s].data[6:4] != epoch) begin
