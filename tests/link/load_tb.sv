@@ -1,4 +1,5 @@
-// Loader alone: an epoch flush in the very cycle a frame is chosen must not split the frame
+// Loader alone: an epoch flush in the very cycle a frame is chosen must not split the frame,
+// and a source 0 frame is not started before all of it is in the source FIFO
 `timescale 1ps / 1ps
 module load_tb
   import hba_pkg::*;
@@ -18,11 +19,12 @@ module load_tb
   logic [REPLAY_LOG2:0]   table_ptr_b, head_ptr;
   seq_t                   next_seq;
   logic                   epoch_drop, source_drop;
+  logic [4:0]             level0 = 5'd16;
 
   link_tx_load u_load (
     .clk(clk), .rst(rst), .flush(flush), .flush_next(flush_next), .hold(1'b0), .epoch(3'd2),
     .source_valid(source_valid), .source_ready(source_ready), .source_data(source_data),
-    .source_level({3{5'd16}}), .source_reset(3'b000),
+    .source_level({5'd16, 5'd16, level0}), .source_reset(3'b000),
     .ram_write(ram_write), .ram_addr(ram_addr), .ram_data(ram_data),
     .table_index_a(next_seq[TABLE_LOG2-1:0] - TABLE_LOG2'(1)), .table_entry_a(table_entry_a),
     .table_index_b('0), .table_ptr_b(table_ptr_b),
@@ -101,13 +103,35 @@ module load_tb
     end
   end
 
+  // With the source FIFO showing fewer words than a DESC frame, no frame may be offered
+  // once the level has passed the four registers on its way to the offer.
+  bit short_fifo = 1'b0;
+  int early_offers = 0;
+  // The tail of a frame that a flush gave up has no sof, and is still taken and dropped.
+  always_ff @(posedge clk)
+    if (short_fifo && u_load.offer[0] && source_data[0].sof) early_offers <= early_offers + 1;
+
   initial begin
+    int earlier;
     repeat (5) @(posedge clk);
     #1 rst = 1'b0;
     repeat (3000) @(posedge clk);
     if (flushes < 10) $fatal(1, "FAIL only %0d flushes met a frame choice", flushes);
     if (committed < 50) $fatal(1, "FAIL only %0d frames committed", committed);
     if (errors != 0) $fatal(1, "FAIL %0d frames split by a flush", errors);
+
+    // short source FIFO
+    level0 = 5'd9;
+    repeat (8) @(posedge clk);
+    short_fifo = 1'b1;
+    repeat (300) @(posedge clk);
+    short_fifo = 1'b0;
+    if (early_offers != 0) $fatal(1, "FAIL %0d frames offered with 9 of their 10 words in the FIFO", early_offers);
+    earlier = committed;
+    level0 = 5'd10;
+    repeat (300) @(posedge clk);
+    if (committed - earlier < 10) $fatal(1, "FAIL only %0d frames committed once whole", committed - earlier);
+    if (errors != 0) $fatal(1, "FAIL %0d frames split", errors);
     $display("PASS load: %0d frames committed, %0d flushes in the cycle of a frame choice", committed, flushes);
     $finish;
   end
