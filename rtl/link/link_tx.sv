@@ -81,7 +81,10 @@ module link_tx
   // source crossings
   logic [2:0]        fifo_valid, fifo_ready, source_reset;
   frame_word_t [2:0] fifo_data;
+  // the data source's level is not used
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [2:0][4:0]   fifo_level;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar s = 0; s < 3; s++) begin : g_source
     /* verilator lint_off PINCONNECTEMPTY */
@@ -121,7 +124,7 @@ module link_tx
     .clk(clk), .rst(resets[TX_RESET_LOAD]), .flush(flush), .flush_next(flush_next), .hold(!known),
     .epoch(epoch),
     .source_valid(fifo_valid), .source_ready(fifo_ready), .source_data(fifo_data),
-    .source_level(fifo_level), .source_reset(source_reset),
+    .source_level(fifo_level[1:0]), .source_reset(source_reset),
     .ram_write(ram_write), .ram_addr(write_addr), .ram_data(write_data),
     .table_index_a(table_index_a), .table_entry_a(table_entry_a),
     .table_index_b(table_index_b), .table_ptr_b(table_ptr_b),

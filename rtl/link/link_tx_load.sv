@@ -21,7 +21,7 @@ module link_tx_load
   input  logic [2:0]            source_valid,
   output logic [2:0]            source_ready,
   input  frame_word_t [2:0]     source_data,
-  input  logic [2:0][4:0]       source_level,
+  input  logic [1:0][4:0]       source_level,
   input  logic [2:0]            source_reset,
 
   output logic                  ram_write,
@@ -136,7 +136,7 @@ module link_tx_load
   logic [1:0][4:0] level_q;
   logic [2:0]      whole;
   always_ff @(posedge clk) begin
-    level_q <= source_level[1:0];
+    level_q <= source_level;
     for (int s = 0; s < 2; s++) begin
       logic [7:0] need;
       need = frame_words(source_data[s].data[3:0]) + 8'd2;

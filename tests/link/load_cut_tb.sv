@@ -22,7 +22,7 @@ module load_cut_tb
   link_tx_load u_load (
     .clk(clk), .rst(rst), .flush(flush), .flush_next(flush_next), .hold(1'b0), .epoch(3'd2),
     .source_valid(source_valid), .source_ready(source_ready), .source_data(source_data),
-    .source_level({3{5'd16}}), .source_reset(3'b000),
+    .source_level({2{5'd16}}), .source_reset(3'b000),
     .ram_write(ram_write), .ram_addr(ram_addr), .ram_data(ram_data),
     .table_index_a(next_seq[TABLE_LOG2-1:0] - TABLE_LOG2'(1)), .table_entry_a(table_entry_a),
     .table_index_b('0), .table_ptr_b(table_ptr_b),
