@@ -168,6 +168,8 @@ Every missed target, failing test and unbuilt part, with its reason.
    drive-out mover's bank reads on port A meeting drive-in writes to the same bank. That
    was not traced to the bank. The drive bridge model kept 0.25 to 0.52% of the wire in
    idle for want of our 7 data credits (runs/2026-12-22-small-write-loader.md). The
+   worst latency rest under that load rose from 1,664 to 1,804 ns, because a descriptor
+   that is not yet whole can now miss the data frame it would have passed. The
    committed run `core_rate_small_write` was not rerun on e21def5.
 6. The 2 µs check passes on every command of the top-level set on f378110. A command
    that waits behind a setup queue head short of slots is counted as waiting for slots,

@@ -51,6 +51,17 @@ moves the figure by 250.
 rate probe, drive TX idle by cause: replay 0, frame committed 783, loading 17303, source empty inside a frame 0, hold 1, parked 123, nothing queued 985, no credit 0, no room 0, pick 526
 ```
 
+The commands of the probe stay under the 2 µs cap, with less margin. The rest of the
+latency after waits was median 1,175 ns and worst 1,664 ns before (seeds 1 and 3), and
+median 1,218 to 1,315 ns and worst 1,789 to 1,804 ns after. A descriptor that is not yet
+whole when the data frame it would pass has finished loading now waits behind that frame,
+which is 0.9 µs on the drive link, where before it parked the data frame at its first
+word.
+
+```
+latency split: 197 commands, rest median 1315 ns, 90% 1751 ns, 99% 1784 ns, max 1789 ns (CID 40, total 175642 ns)
+```
+
 ## What is left
 
 The wire out still idles 2.9 to 3.3%, again mostly while a data frame is loading. In a
