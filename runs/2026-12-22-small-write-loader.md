@@ -62,6 +62,11 @@ word.
 latency split: 197 commands, rest median 1315 ns, 90% 1751 ns, 99% 1784 ns, max 1789 ns (CID 40, total 175642 ns)
 ```
 
+`make tb-smoke` passed on the mend (32 passed, 0 failed, seed 1). Its closest margin is
+`core_corrupt_core_to_host`, worst rest 1,719 ns, against 1,610 ns for the same scenario
+and seed on the RTL before the mend. `make link-test` and `make cmd-test` (47 and the
+queue engine's 22 cases) passed, and so did the lint targets of the link, core and top.
+
 ## What is left
 
 The wire out still idles 2.9 to 3.3%, again mostly while a data frame is loading. In a
