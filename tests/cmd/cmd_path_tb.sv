@@ -1118,6 +1118,33 @@ module cmd_path_tb;
     end
   end
 
+  // The core's answer to a drive epoch request: the drive link alone retrains into the next
+  // epoch, and the bridge, which held the epoch the link was up in, reports it.
+  // hold_drive_qrep keeps that report back so that a test can send it itself.
+  int drive_advance_pulses = 0;
+  bit hold_drive_qrep = 1'b0;
+  int drive_qrep_delay = 20;
+  int frames_at_drive_qrep = -1;
+  always @(posedge clk) begin
+    if (drive_advance_req) begin
+      drive_advance_pulses++;
+      fork begin
+        epoch_t held;
+        repeat (6) @(posedge clk);
+        held = drive_epoch;
+        drive_link_up <= 1'b0;
+        drive_epoch   <= drive_epoch + 3'd1;
+        repeat (30) @(posedge clk);
+        drive_link_up <= 1'b1;
+        repeat (drive_qrep_delay) @(posedge clk);
+        if (!hold_drive_qrep) begin
+          frames_at_drive_qrep = frames_started;
+          send_qrep(held);
+        end
+      end join_none
+    end
+  end
+
   // ------------------------------------------------------------------ helpers
   task automatic wait_done(int cid, int limit = 200000);
     int waited;
@@ -1837,6 +1864,8 @@ module cmd_path_tb;
     // ---------------------------------------------------------------- quiesce wait and epochs
     quiesce_tests();
 
+    lap_tests();
+
     // ---------------------------------------------------------------- outcomes
     outcome_tests();
 
@@ -2398,6 +2427,155 @@ module cmd_path_tb;
     wait_done(cid, 20000);
     advance_qrep = 1'b1;
     idle_check("after the reset during the wait");
+    end_test();
+  endtask
+
+  // ------------------------------------------------------------------ quiesce wait that comes round
+  int drive_loss_events = 0;
+  always @(posedge clk) if (!rst && err_valid && err_ready && err.code == 8'h05) drive_loss_events++;
+
+  // Children open in epoch e when the link is lost, then more epoch moves with the link
+  // down and nothing given, `moves` changes in all.
+  task automatic cut_for_epochs(int moves, longint stripe, output epoch_t lost_epoch);
+    int c1;
+    bridge_quiet = 1'b1;
+    send_command(1, 1'b0, stripe * 6, 6, -1, 1'b0, ST_NS_NOT_READY, c1);
+    repeat (400) @(posedge clk);
+    check(cmds[c1].descs > 0, "no descriptor left before the loss");
+    lost_epoch = drive_epoch;
+    drive_epoch_step(1'b1);
+    bridge_quiet = 1'b0;
+    wait_done(c1);
+    for (int m = 1; m < moves; m++) begin
+      repeat (100) @(posedge clk);
+      drive_epoch_step(1'b1);
+    end
+    repeat (100) @(posedge clk);
+  endtask
+
+  task automatic expect_quiesce_wait(string what);
+    logic [31:0] status;
+    reg_read(16'h0300, status);
+    check(status[2], $sformatf("%s: STATUS %h does not wait for a quiesce report", what, status));
+  endtask
+
+  task automatic expect_losses(logic [31:0] counted_before, int events_before, int moves, string what);
+    logic [31:0] after;
+    reg_read(16'h0334, after);
+    check(after - counted_before == moves,
+          $sformatf("%s: DRIVE_LOSSES counted %0d, expected %0d", what, after - counted_before, moves));
+    check(drive_loss_events - events_before == moves,
+          $sformatf("%s: %0d drive link loss events, expected %0d", what, drive_loss_events - events_before, moves));
+  endtask
+
+  task automatic lap_tests();
+    int cid, events_before, pulses_before, frames_up;
+    logic [31:0] losses_before;
+    epoch_t lost_epoch;
+
+    // Eight moves bring the link back to e, which the bridge may still hold. Once the link
+    // is up we ask for e+1, and only the report of e lets descriptors go.
+    begin_test("quiesce wait comes round in eight moves, one drive epoch request");
+    reg_read(16'h0334, losses_before);
+    events_before = drive_loss_events;
+    pulses_before = drive_advance_pulses;
+    hold_drive_qrep = 1'b1;
+    cut_for_epochs(8, 52, lost_epoch);
+    check(drive_epoch == lost_epoch, "eight moves did not bring the drive epoch round");
+    check(drive_advance_pulses == pulses_before, "a drive epoch was requested while the link was down");
+    expect_quiesce_wait("with the link down");
+    drive_link_up <= 1'b1;
+    repeat (200) @(posedge clk);
+    check(drive_advance_pulses == pulses_before + 1,
+          $sformatf("%0d drive epoch requests after the link came up, expected one", drive_advance_pulses - pulses_before));
+    check(drive_epoch == lost_epoch + 3'd1 && drive_link_up, "the drive link is not up in the next epoch after the request");
+    send_command(1, 1'b0, 53 * 6 + 1, 1, -1, 1'b0, ST_SUCCESS, cid);
+    repeat (300) @(posedge clk);
+    check(cmds[cid].descs == 0, "a descriptor left before the report of the epoch the link was up in");
+    expect_quiesce_wait("after the request");
+    send_qrep(lost_epoch - 3'd1);
+    repeat (300) @(posedge clk);
+    check(cmds[cid].descs == 0, "a report of an epoch before the awaited one ended the wait");
+    send_qrep(lost_epoch);
+    wait_done(cid, 20000);
+    expect_no_quiesce_wait("after the report");
+    repeat (500) @(posedge clk);
+    check(drive_advance_pulses == pulses_before + 1, "a second drive epoch request after the report");
+    expect_losses(losses_before, events_before, 8, "eight moves and a request");
+    hold_drive_qrep = 1'b0;
+    idle_check("after the wait that came round");
+    end_test();
+
+    // Seven moves leave the link short of e, so the bridge can see a change and no request
+    // may come.
+    begin_test("quiesce wait seven moves on, no drive epoch request");
+    reg_read(16'h0334, losses_before);
+    events_before = drive_loss_events;
+    pulses_before = drive_advance_pulses;
+    cut_for_epochs(7, 54, lost_epoch);
+    drive_link_up <= 1'b1;
+    send_command(1, 1'b0, 55 * 6 + 2, 1, -1, 1'b0, ST_SUCCESS, cid);
+    repeat (500) @(posedge clk);
+    check(drive_advance_pulses == pulses_before, "a wait that did not come round requested a drive epoch");
+    check(drive_epoch == lost_epoch + 3'd7, "the drive epoch moved without a request");
+    check(cmds[cid].descs == 0, "a descriptor left before the quiesce report");
+    send_qrep(lost_epoch);
+    wait_done(cid, 20000);
+    expect_losses(losses_before, events_before, 7, "seven moves");
+    idle_check("after seven moves");
+    end_test();
+
+    // Sixteen moves come round twice with the link down. One request once it is up, and the
+    // bench's own answer reports e.
+    begin_test("quiesce wait comes round twice before the link is up");
+    reg_read(16'h0334, losses_before);
+    events_before = drive_loss_events;
+    pulses_before = drive_advance_pulses;
+    frames_at_drive_qrep = -1;
+    cut_for_epochs(16, 56, lost_epoch);
+    check(drive_advance_pulses == pulses_before, "a drive epoch was requested while the link was down");
+    drive_qrep_delay = 400;
+    drive_link_up <= 1'b1;
+    repeat (100) @(posedge clk);
+    frames_up = frames_started;
+    send_command(1, 1'b1, 57 * 6 + 3, 1, -1, 1'b0, ST_SUCCESS, cid);
+    wait_done(cid, 20000);
+    check(drive_advance_pulses == pulses_before + 1,
+          $sformatf("%0d drive epoch requests after the link came up, expected one", drive_advance_pulses - pulses_before));
+    check(frames_at_drive_qrep >= 0, "the bench's bridge sent no report");
+    check(frames_at_drive_qrep <= frames_up, $sformatf("%0d descriptors left before the report of the epoch the link was up in",
+                                                       frames_at_drive_qrep - frames_up));
+    drive_qrep_delay = 20;
+    repeat (500) @(posedge clk);
+    check(drive_advance_pulses == pulses_before + 1, "a second drive epoch request after the report");
+    expect_losses(losses_before, events_before, 16, "sixteen moves and a request");
+    idle_check("after the wait that came round twice");
+    end_test();
+
+    // Nine moves: the wait came round at e and the link is up in e+1, which the bridge may
+    // hold after a short visit. The request moves to e+2 and the wait now needs e+1.
+    begin_test("quiesce wait one move past coming round, awaits the epoch the link was up in");
+    reg_read(16'h0334, losses_before);
+    events_before = drive_loss_events;
+    pulses_before = drive_advance_pulses;
+    hold_drive_qrep = 1'b1;
+    cut_for_epochs(9, 58, lost_epoch);
+    drive_link_up <= 1'b1;
+    repeat (200) @(posedge clk);
+    check(drive_advance_pulses == pulses_before + 1,
+          $sformatf("%0d drive epoch requests after the link came up, expected one", drive_advance_pulses - pulses_before));
+    check(drive_epoch == lost_epoch + 3'd2 && drive_link_up, "the drive link is not up in the next epoch after the request");
+    send_command(1, 1'b0, 59 * 6 + 4, 1, -1, 1'b0, ST_SUCCESS, cid);
+    repeat (300) @(posedge clk);
+    check(cmds[cid].descs == 0, "a descriptor left before the report of the epoch the link was up in");
+    send_qrep(lost_epoch);
+    repeat (300) @(posedge clk);
+    check(cmds[cid].descs == 0, "a report of the epoch before the one the link was up in ended the wait");
+    send_qrep(lost_epoch + 3'd1);
+    wait_done(cid, 20000);
+    expect_losses(losses_before, events_before, 9, "nine moves and a request");
+    hold_drive_qrep = 1'b0;
+    idle_check("after the wait one move past");
     end_test();
   endtask
 
