@@ -1,5 +1,7 @@
 // Core bench: drive epochs after bridge resets and cable pulls, loss behind read data, PLL lock loss
 #include <cstdio>
+#include <random>
+#include <vector>
 
 #include "core_bench.hpp"
 
@@ -12,6 +14,8 @@ constexpr uint16_t kId = 0x0000;
 constexpr uint16_t kSideband = 0x000C;
 constexpr uint16_t kTime = 0x001C;
 constexpr uint16_t kCmdOccupancy = 0x0320;
+constexpr uint16_t kLockStatus = 0x0500;
+constexpr uint16_t kLockErrors = 0x0504;
 constexpr uint32_t kManagementId = 0x48424D01;
 
 unsigned drive_epoch_of(uint32_t status) { return (status >> 8) & 7; }
@@ -199,6 +203,190 @@ RegisterScenario cable_pull(Scenario{
       new_commands(env, bench, 44, "after the cable went back");
       check_occupancy_free(env, bench, "after the cable went back");
       bench.finish(env);
+    }});
+
+void pull_drive_cable(Env& env) {
+  env.set_bridge_clock(Link::drive, false);
+  env.set_core_to_bridge(Link::drive, false);
+}
+
+void plug_drive_cable(Env& env) {
+  env.set_core_to_bridge(Link::drive, true);
+  env.set_bridge_clock(Link::drive, true);
+}
+
+// Two one-block reads and two one-block RAID 6 writes on four stripes, given once the
+// bridge holds the reads and the six old-data reads of the writes.
+void open_at_bridge(Env& env, CoreBench& bench, const std::vector<uint64_t>& stripes) {
+  size_t descriptors = bench.drive().descriptors().size();
+  std::vector<uint16_t> open;
+  open.push_back(bench.read(env, 1, stripes[0] * 6 + 1, 1));
+  open.push_back(bench.read(env, 1, stripes[1] * 6 + 4, 1));
+  open.push_back(bench.write(env, 1, stripes[2] * 6 + 2, 1));
+  open.push_back(bench.write(env, 1, stripes[3] * 6 + 5, 1));
+  for (uint16_t cid : open) bench.expect_status(cid, Status::not_ready);
+  env.wait_until([&] { return bench.drive().descriptors().size() >= descriptors + 8; }, 50000,
+                 "two read children and six old-data reads at the drive bridge");
+  env.wait_ns(1000);
+}
+
+// Follows the core's training blocks with the cable out until the drive epoch has moved
+// `moves` times and shows `target`.
+bool wait_epoch_moves(Env& env, unsigned moves, unsigned target, double timeout_ns) {
+  unsigned seen = env.wire_epoch(Dir::core_to_drive), made = 0;
+  double start = env.now_ns();
+  while (env.now_ns() - start < timeout_ns) {
+    env.wait_ns(500);
+    unsigned now = env.wire_epoch(Dir::core_to_drive);
+    made += (now - seen) & 7;
+    seen = now;
+    if (made >= moves && now == target) {
+      env.note("drive epoch " + std::to_string(now) + " after " + std::to_string(made) + " moves in " +
+               std::to_string((env.now_ns() - start) / 1000) + " us");
+      return true;
+    }
+  }
+  env.fail("drive epoch " + std::to_string(seen) + " after " + std::to_string(made) + " moves, expected " +
+           std::to_string(target) + " after " + std::to_string(moves));
+  return false;
+}
+
+// The cable goes back 1 to 20 us after the epoch came round, as the filed case has it.
+void plug_after_random_wait(Env& env) {
+  double wait_ns = std::uniform_real_distribution<double>(1000.0, 20000.0)(env.random());
+  env.note("cable back " + std::to_string(wait_ns / 1000) + " us after the epoch came round");
+  env.wait_ns(wait_ns);
+  plug_drive_cable(env);
+}
+
+// After the cable went back: a QREP that covers `lost`, the path free, the open commands
+// ended, then a read and a read-modify-write on each stripe of before, the blocks of every
+// write read back, and nothing left held.
+void after_lap(Env& env, CoreBench& bench, QuiesceLog& log, size_t reports, unsigned lost,
+               std::vector<unsigned> covering, const std::vector<uint64_t>& stripes) {
+  if (!wait_links_up(env)) return;
+  env.wait_until([&] { return log.epochs.size() > reports; }, 100000, "a QREP after the cable went back");
+  if (log.epochs.size() > reports) {
+    unsigned reported = log.epochs[reports];
+    bool covers = false;
+    for (unsigned epoch : covering) covers = covers || reported == epoch;
+    env.check(covers, "the drive bridge reported QREP(" + std::to_string(reported) + "), which covers epoch " +
+                          std::to_string(lost));
+  }
+  if (!wait_path_free(env, bench, 150000, "after the cable went back")) {
+    bench.wait_done(env, 50000, "commands open at the pull");
+    return;
+  }
+  std::optional<uint32_t> status = try_read(env, bench, reg::kCmdStatus, 20000);
+  if (status) env.note("drive epoch " + std::to_string(drive_epoch_of(*status)) + " once the path was free");
+  bench.wait_done(env, 100000, "commands open at the pull");
+
+  for (uint64_t stripe : stripes) {
+    bench.expect_status(bench.read(env, 1, stripe * 6 + 1, 1), Status::success);
+    bench.expect_status(bench.write(env, 1, stripe * 6 + 3, 1), Status::success);
+  }
+  bench.wait_done(env, 300000, "reads and writes on the stripes of before");
+  for (uint64_t stripe : stripes) bench.expect_status(bench.read(env, 1, stripe * 6 + 3, 1), Status::success);
+  bench.expect_status(bench.read(env, 1, stripes[2] * 6 + 2, 1), Status::success);
+  bench.expect_status(bench.read(env, 1, stripes[3] * 6 + 5, 1), Status::success);
+  bench.wait_done(env, 300000, "the written blocks and those of the failed writes read back");
+  for (uint64_t stripe : stripes) bench.check_stripe(env, 1, stripe);
+  check_occupancy_free(env, bench, "after the cable went back");
+  uint32_t locks = bench.read_register(env, kLockStatus);
+  uint32_t lock_errors = bench.read_register(env, kLockErrors);
+  env.check((locks & 0x7F) == 0 && ((locks >> 16) & 0x7F) == 0 && (lock_errors & 0xFFFF) == 0,
+            "no lock held or waiting and no lock error (" + hex(locks) + ", " + hex(lock_errors) + ")");
+  bench.finish(env);
+}
+
+// Fault case: the cable stays out through eight training time-outs, so the drive epoch
+// comes round to e, in which the children were given, and the bridge still holds e.
+RegisterScenario cable_lap(Scenario{
+    "core_epoch_cable_lap", "core",
+    "drive cable out until the drive epoch comes round to the one the open children were given in, QREP of it", 3000,
+    core_attach(BenchOptions{kAssumedDriveLatencyPs, hba::InFlightPolicy::carry_out}), [](Env& env) {
+      CoreBench& bench = CoreBench::get();
+      QuiesceLog& log = quiesce_log(bench);
+      if (!bench.start(env) || !standard_volumes(env, bench)) return;
+      const unsigned epoch = drive_epoch_of(bench.read_register(env, reg::kCmdStatus));
+      const std::vector<uint64_t> stripes{100, 101, 102, 103};
+      open_at_bridge(env, bench, stripes);
+      size_t reports = log.epochs.size();
+
+      pull_drive_cable(env);
+      const unsigned next = (epoch + 1) & 7;
+      if (env.wait_until([&] { return env.wire_epoch(Dir::core_to_drive) == next; }, 10000,
+                         "the core's training blocks in epoch e+1"))
+        bench.model().epoch_changed(static_cast<uint8_t>(epoch), static_cast<uint8_t>(next),
+                                    static_cast<uint64_t>(env.now_ps()));
+      if (!wait_epoch_moves(env, 7, epoch, 1200000)) return;
+      env.check(bench.drive().link().epoch() == epoch, "the drive bridge still holds epoch " + std::to_string(epoch));
+      plug_after_random_wait(env);
+      after_lap(env, bench, log, reports, epoch, {epoch}, stripes);
+    }});
+
+// Turns the held report off once the bridge sees the epoch after `later`, so that only
+// the report of the epoch before it is held.
+struct QuiesceRelease : hba::DriveObserver {
+  hba::DriveBridge* bridge = nullptr;
+  unsigned later = 0;
+  bool armed = false;
+  void epoch_changed(uint8_t old_epoch, uint8_t, uint64_t) override {
+    if (armed && old_epoch == later) {
+      armed = false;
+      bridge->delay_next_quiesce(0);
+    }
+  }
+};
+
+// The same for an epoch after e. The link comes up in e+1 with nothing given, and the
+// bridge's QREP(e) is held back until the link is lost again, so the bridge holds e+1.
+// The cable then stays out until the drive epoch comes round to e+1.
+RegisterScenario cable_lap_later(Scenario{
+    "core_epoch_cable_lap_later", "core",
+    "drive link up in e+1 without a QREP, lost again, cable out until the epoch comes round to e+1", 3000,
+    core_attach(BenchOptions{kAssumedDriveLatencyPs, hba::InFlightPolicy::carry_out}), [](Env& env) {
+      CoreBench& bench = CoreBench::get();
+      QuiesceLog& log = quiesce_log(bench);
+      static QuiesceRelease release;
+      if (!bench.start(env) || !standard_volumes(env, bench)) return;
+      const unsigned epoch = drive_epoch_of(bench.read_register(env, reg::kCmdStatus));
+      const unsigned later = (epoch + 1) & 7;
+      const std::vector<uint64_t> stripes{110, 111, 112, 113};
+      open_at_bridge(env, bench, stripes);
+      size_t reports = log.epochs.size();
+
+      // held for far longer than the run
+      bench.drive().delay_next_quiesce(1'000'000'000'000ull);
+      pull_drive_cable(env);
+      if (env.wait_until([&] { return env.wire_epoch(Dir::core_to_drive) == later; }, 10000,
+                         "the core's training blocks in epoch e+1"))
+        bench.model().epoch_changed(static_cast<uint8_t>(epoch), static_cast<uint8_t>(later),
+                                    static_cast<uint64_t>(env.now_ps()));
+      env.wait_ns(5000);
+      plug_drive_cable(env);
+      if (!wait_links_up(env)) return;
+      env.wait_until([&] { return bench.drive().link().epoch() == later; }, 50000, "the drive bridge taking e+1");
+      bench.wait_done(env, 100000, "commands open at the first pull");
+      uint32_t status = 0;
+      for (double start = env.now_ns(); env.now_ns() - start < 50000 && (status & 3) != 3; env.wait_ns(2000)) {
+        std::optional<uint32_t> result = try_read(env, bench, reg::kCmdStatus, 20000);
+        if (result) status = *result;
+      }
+      env.check((status & 7) == 7 && drive_epoch_of(status) == later,
+                "both links up in e+1 and the path waiting for a quiesce report (STATUS " + hex(status) + ")");
+      env.check(log.epochs.size() == reports, "no QREP while the report is held");
+
+      release.bridge = &bench.drive();
+      release.later = later;
+      release.armed = true;
+      bench.drive().add_observer(&release);
+      pull_drive_cable(env);
+      if (!wait_epoch_moves(env, 8, later, 1200000)) return;
+      env.check(bench.drive().link().epoch() == later, "the drive bridge still holds epoch " + std::to_string(later));
+      env.check(log.epochs.size() == reports, "no QREP before the cable went back");
+      plug_after_random_wait(env);
+      after_lap(env, bench, log, reports, epoch, {epoch, later}, stripes);
     }});
 
 // The drive bridge's forwarded clock stops `offset` ns after the last DCPL of a command has
