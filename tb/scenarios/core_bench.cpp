@@ -23,6 +23,7 @@ void CoreBench::attach(Env& env, const BenchOptions& options) {
   hba::EnvironmentConfig config;
   config.seed = env.seed();
   config.drive.latency_ps = options.drive_latency_ps;
+  if (options.drive_credit) config.drive.link.receive_buffer.fill(options.drive_credit);
   hba_ = std::make_unique<hba::Environment>(config);
   hba_->drive.set_in_flight_policy(options.in_flight);
   env.set_end(Link::host, std::make_unique<HostEnd>(hba_->host));

@@ -30,6 +30,7 @@ constexpr double kPerstHoldNs = 100e6;
 struct BenchOptions {
   uint64_t drive_latency_ps = 2'000'000;
   hba::InFlightPolicy in_flight = hba::InFlightPolicy::carry_out;
+  unsigned drive_credit = 0;  // frames of credit per class from the drive bridge, 0 for the model's own
 };
 
 // Virtual drive table registers of the command front end, one 32-byte entry per drive.

@@ -3,6 +3,8 @@
 #include <cmath>
 #include <cstdio>
 #include <functional>
+#include <optional>
+#include <random>
 
 #include "core_bench.hpp"
 
@@ -364,6 +366,59 @@ RegisterScenario small_writes(Scenario{
       note_link_counts(env, "small writes", start, bench.mark(env));
       report_rate(env, "4 KiB RAID 6 writes with 8 in flight and 20 us drive latency", done, 0, total, 1e9,
                   "writes/s", 45000, true);
+      bench.finish(env);
+    }});
+
+// 4 KiB RAID 6 writes with 16 open, each on a random chunk of a stripe 1 to 3 stripes past
+// the one before, with 8 frames of credit per class at the drive bridge. The window
+// starts 150 us after the first write, so the start-up ramp is left out.
+RegisterScenario small_writes_random(Scenario{
+    "core_rate_small_write_random", "core",
+    "OP-4, BU-2: 4 KiB RAID 6 writes at random stripes with 16 open, 20 us drive latency, 8 frames of credit", 12000,
+    core_attach(BenchOptions{kAssumedDriveLatencyPs, hba::InFlightPolicy::carry_out, 8}), [](Env& env) {
+      CoreBench& bench = CoreBench::get();
+      if (!bench.start(env)) return;
+      standard_volumes(env, bench);
+      std::uniform_int_distribution<unsigned> step(1, 3), chunk(0, 5);
+      const double warm_up_ns = 150000, window_ns = 4e6, target = 45000;
+      unsigned sent = 0;
+      uint64_t stripe = 0;
+      double first = env.now_ns();
+      std::optional<CoreBench::RateMark> start;
+      unsigned done_at_start = 0;
+      while (true) {
+        bench.poll(env);
+        unsigned done = sent - static_cast<unsigned>(bench.open());
+        if (!start && env.now_ns() - first >= warm_up_ns) {
+          start = bench.mark(env);
+          done_at_start = done;
+        }
+        if (start && env.now_ns() - start->time_ns >= window_ns) {
+          CoreBench::RateMark end = bench.mark(env);
+          double ns = end.time_ns - start->time_ns;
+          double rate = (done - done_at_start) / ns * 1e9;
+          double drive_in = CoreBench::megabytes_per_second(end.drive_in - start->drive_in, ns);
+          double drive_out = CoreBench::megabytes_per_second(end.drive_out - start->drive_out, ns);
+          char text[320];
+          std::snprintf(text, sizeof text,
+                        "4 KiB RAID 6 writes at random stripes: %.0f writes/s (%u in %.1f us from %.1f us), target "
+                        "%.0f; drive payload in %.1f MB/s and out %.1f MB/s, %.1f%% and %.1f%% of the 600 MB/s wire",
+                        rate, done - done_at_start, ns / 1000, (start->time_ns - first) / 1000, target, drive_in,
+                        drive_out, drive_in / 6, drive_out / 6);
+          env.note(text);
+          env.check(rate >= target, "4 KiB RAID 6 writes at random stripes at " + std::to_string(rate) +
+                                        " a second, target 45,000");
+          break;
+        }
+        if (bench.open() < 16) {
+          stripe = (stripe + step(env.random())) % 700;
+          bench.write(env, 1, stripe * 6 + chunk(env.random()), 1);
+          sent++;
+          continue;
+        }
+        env.wait_ns(200);
+      }
+      bench.wait_done(env, 1000000, "every write complete");
       bench.finish(env);
     }});
 
