@@ -75,11 +75,12 @@ TB_SMOKE := link_wiring link_training link_corrupt_drive_to_core link_loss_host 
   model_link_nak_during_replay model_lock_quiesce_tag_reuse core_review_late_data model_lock_late_host_data \
   model_lock_early_release model_lock_doubt_host_loss model_lock_doubt_cmd_reset core_doubt_unqueued_write_raid6 \
   core_flash_commands core_flash_fallback core_register_unaligned core_corrupt_core_to_host \
-  core_epoch_power_up core_epoch_bridge_hold core_epoch_cable_pull core_pll_lock_loss core_drive_loss_read_tail \
-  core_read_double_bit core_register_ahead_of_command core_bad_frames_both_inputs core_lane_errors
+  core_epoch_power_up core_epoch_bridge_hold core_epoch_cable_pull core_epoch_cable_lap core_epoch_cable_lap_later \
+  core_pll_lock_loss core_drive_loss_read_tail core_read_double_bit core_register_ahead_of_command \
+  core_bad_frames_both_inputs core_lane_errors
 
 # full-length rate runs, left out of the coverage run; each takes 25 to 70 minutes
-TB_LONG := core_rate_full_stripe core_rate_raid5_full_stripe core_rate_small_write
+TB_LONG := core_rate_full_stripe core_rate_raid5_full_stripe core_rate_small_write core_rate_small_write_random
 TB_LONG_TIMEOUT := 14400
 
 TB_BENCHES = --bench wiring=$(TB_BUILD)/wiring/Vtb_top --bench link=$(TB_BUILD)/link/Vtb_top \

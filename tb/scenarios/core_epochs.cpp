@@ -268,6 +268,7 @@ void after_lap(Env& env, CoreBench& bench, QuiesceLog& log, size_t reports, unsi
   env.wait_until([&] { return log.epochs.size() > reports; }, 100000, "a QREP after the cable went back");
   if (log.epochs.size() > reports) {
     unsigned reported = log.epochs[reports];
+    env.note("QREP(" + std::to_string(reported) + ") after the cable went back");
     bool covers = false;
     for (unsigned epoch : covering) covers = covers || reported == epoch;
     env.check(covers, "the drive bridge reported QREP(" + std::to_string(reported) + "), which covers epoch " +

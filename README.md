@@ -158,7 +158,10 @@ Every missed target, failing test and unbuilt part, with its reason.
    drive wire before those words, and the run kept it about 95.5% busy.
    What holds the rest back (the bridge model's latency with 8 writes in flight, or the
    acknowledgement traffic) is not traced (runs/2026-12-21-cmd-pipeline-top-level.md,
-   runs/2026-12-21-rate-runs.md).
+   runs/2026-12-21-rate-runs.md). With 16 writes open at random stripes and 8 frames of
+   credit per class (`core_rate_small_write_random`, seeds 1 to 3 on 700ca30) the rate is
+   44,250 a second, with the drive payload at about 91% of the wire each way, so more
+   writes in flight do not close the gap.
 6. The 2 µs check passes on every command of the top-level set on f378110. A command
    that waits behind a setup queue head short of slots is counted as waiting for slots,
    because the engine starts operations in queue order (Command tree pipeline, start

@@ -33,7 +33,7 @@ The drive bridge model follows its reset pin in the core bench. While the pin is
 | `make tb-icarus-gate` | the same run on the netlist of `make synth` with yosys's cell models and `sim/prims` |
 | `make tb-gate` | smoke scenarios of the core bench on the netlist of `make synth` (run first when needed), with yosys's ECP5 and tri-state cell models and `sim/prims`; `TB_NETLIST` and `TB_CELL_MODELS` override both. It runs `tb-gate-rams` first, and the build stops if a cell of the netlist has no model or an empty one. It fails when a name of the set is no scenario of the bench, or when a core scenario of the set did not run |
 | `make tb-gate-rams` | the block RAM shapes of the design (`tests/gate`) synthesized as `make synth` does and run beside their RTL for 20,000 cycles of two unrelated clocks, every output compared after each edge |
-| `make rates` | the three full-length rate runs side by side (25 to 100 minutes each) |
+| `make rates` | the four full-length rate runs, three at a time (7 to 100 minutes each) |
 | `make tb-coverage` | line coverage points of `rtl/` from every core scenario, against 90% |
 | `make tb-coverage-link` | the same for `rtl/link/` from the link bench |
 
@@ -95,12 +95,15 @@ Since the drive bridge follows its reset pin and sends no QREP at power-up, ever
 | `core_rate_full_stripe` | core (full) | 256 RAID 6 stripes written and read at 276 MB/s or more between 5% and 95% of the payload, the 10% to 90% figure within 1% | rates | rates pass (290.8 MB/s each way); fails the latency cap with the first split, which did not count waits for an operation entry, and was not rerun |
 | `core_rate_raid5_full_stripe` | core (full) | 160 RAID 5 7+1 stripes written at 276 MB/s or more, same window rule | rates | pass: 290.9 MB/s, latency rest at most 1,243 ns |
 | `core_rate_small_write` | core (full) | 4 KiB RAID 6 writes with 8 in flight at 45,000 a second or more, 20 µs drive latency | OP-4, BU-2 | **fail**: 42,372 writes/s, because a partial write reserves 8 slots, and the rest of the latency is 2.1 to 2.6 µs on 500 of 800 commands |
+| `core_rate_small_write_random` | core (full) | 4 KiB RAID 6 writes with 16 open, each on a random chunk of a stripe 1 to 3 stripes past the one before (from the bench seed), 20 µs drive latency and 8 frames of credit per class from the drive bridge, counted over 4 ms from 150 µs after the first write, at 45,000 a second or more; the drive payload each way is printed | OP-4, BU-2 | **fail** on the RTL of 700ca30 with the bench of 1ac1147, seeds 1, 2 and 3: 44,250 writes/s on each (177 in the window), drive payload 547.1 to 548.1 MB/s in and 541.2 to 542.6 MB/s out, about 91% of the 600 MB/s wire each way (7.4 minutes a run) |
 | `core_corrupt_*` (four directions) | core | single, control-frame and burst corruption under mixed traffic; outcome as the model predicts, no link loss, NAKs bounded | LE-1 | **fail** on the latency cap for `core_to_drive` (5 commands, rest up to 2,531 ns) and `core_to_host` (3, up to 2,318 ns), each after a slot wait and behind a second data frame on the drive link; every other check passes. `host_to_core` run once on the RTL of e86107b, seed 1: **fail** on the cap for 4 commands (rest 2,038 to 2,318 ns after slot waits, cause not traced), every other check passes; `drive_to_core` not run again |
 | `core_drive_loss_rmw` | core | drive link lost in mid read-modify-write, a write to the same stripe at once, then P and Q rebuilt | LE-2 | pass |
 | `core_drive_loss_landed` | core | drive link lost with writes at the bridge, some carried out and some dropped, then a 4 KiB write to each stripe; P and Q checked | GE-1, model case `lock_quiesce_old_write` (link-loss variant) | pass |
 | `core_epoch_power_up` | core | the drive bridge leaves reset after the power-on hold, takes the core's first epoch and sends no QREP; `STATUS` shows nothing held, a one-block read gets its descriptor and succeeds, `OCCUPANCY` all free | quiesce reports, case a | pass on the merged RTL of f378110 (21 s); on 8fc64fa it failed with `STATUS` 0x1107 for good, the read never getting a descriptor |
 | `core_epoch_bridge_hold` | core | `SIDEBAND` bit 1 for 20 µs with the links idle; the drive link is lost, the bridge sends no QREP after its reset, the path is free again in a new epoch, a read and a read-modify-write succeed, `OCCUPANCY` all free | quiesce reports, case b | pass on f378110 (74 s); on 8fc64fa `STATUS` 0x1207 for good |
 | `core_epoch_cable_pull` | core | three reads and a read-modify-write at the bridge, then the drive cable pulled both ways (forwarded clock stopped and the core's lanes cut off) until the core is in epoch e+2, then back; the bridge reports QREP(e), every open command ends not ready, the path is free, new commands succeed | quiesce reports, case c | pass on f378110 (65 s); on 8fc64fa `STATUS` 0x1307 for good |
+| `core_epoch_cable_lap` | core | two reads and two read-modify-writes at the bridge in epoch e, then the drive cable pulled both ways until the core's training time-outs bring the drive epoch round to e (eight moves, about 700 µs), and back 1 to 20 µs later; a QREP that covers e, `STATUS` bit 2 clear, the open commands ended not ready, a read and a write on each stripe succeed, every written block reads back right, `OCCUPANCY` and the lock manager free | quiesce reports, wait that comes round | pass on the RTL of 700ca30, seeds 1 and 2 (84 and 88 s; QREP(1), then the path free in epoch 2); on 4fc11c3 no QREP and `STATUS` 0x1107 for good |
+| `core_epoch_cable_lap_later` | core | the same, but the cable first goes back 5 µs after the loss, so the link comes up in e+1 with nothing given while the bridge's QREP(e) is held back (`STATUS` bit 2 set in e+1); the cable is pulled again and stays out until the epoch comes round to e+1, which the bridge still holds. Only that report is held, so the bridge reports QREP(e+1) on the next epoch it sees. The model can make the bridge hold e+1 without a report of e only by holding the report back, here for longer than the run | quiesce reports, wait that comes round | pass on 700ca30, seeds 1 and 2 (90 and 93 s; QREP(2), then the path free in epoch 3); on 4fc11c3 no QREP and `STATUS` 0x1207 for good |
 | `core_drive_loss_read_tail` | core | a one-block read whose DCPL has left the bridge, forwarded clock stopped 100, 300 and 500 ns later for 3 µs; each read completes with success or not ready and `OCCUPANCY` shows every resource back, then new commands | drive link loss after a DCPL, read | pass on f378110 with the reference model reading of b32be80 (77 s); on 8fc64fa the reads cut at 300 and 500 ns never completed |
 | `core_drive_loss_rmw_tail` | core | the same after the last of the three old-data reads of a one-block RAID 6 write, then the stripe written again and P and Q checked | drive link loss after a DCPL, read-modify-write | pass (95 s). The case is not reached here: the write descriptor of each position is queued once its old block has landed and waits for the whole stripe's data, so the operation always holds a write child at the loss and fails through it |
 | `core_read_double_bit` | core | a one-block read on an idle RAID 6 set with two bits of its chunk's bank armed by `INJECT` before the data lands; the CPL carries read error and no `RDATA` leaves | read status on a double-bit error | pass on f378110 (16 s); on 8fc64fa it completed with success and no data |
