@@ -2500,7 +2500,8 @@ module cmd_path_tb;
     wait_done(cid, 20000);
     expect_no_quiesce_wait("after the report");
     repeat (500) @(posedge clk);
-    check(drive_advance_pulses == pulses_before + 1, "a second drive epoch request after the report");
+    check(drive_advance_pulses == pulses_before + 1,
+          $sformatf("%0d drive epoch requests by 500 cycles after the report, expected one", drive_advance_pulses - pulses_before));
     expect_losses(losses_before, events_before, 8, "eight moves and a request");
     hold_drive_qrep = 1'b0;
     idle_check("after the wait that came round");
@@ -2547,7 +2548,8 @@ module cmd_path_tb;
                                                        frames_at_drive_qrep - frames_up));
     drive_qrep_delay = 20;
     repeat (500) @(posedge clk);
-    check(drive_advance_pulses == pulses_before + 1, "a second drive epoch request after the report");
+    check(drive_advance_pulses == pulses_before + 1,
+          $sformatf("%0d drive epoch requests by 500 cycles after the report, expected one", drive_advance_pulses - pulses_before));
     expect_losses(losses_before, events_before, 16, "sixteen moves and a request");
     idle_check("after the wait that came round twice");
     end_test();

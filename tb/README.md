@@ -156,13 +156,14 @@ Not written here: `link_window_half`, which belongs to the link unit's own testb
 
 ## Unit checks behind the scenarios
 
-A top-level scenario cannot always force the case it is about, so three checks of the unit benches make it by construction. They were run on the RTL of f378110 with the benches of bf0fe88 (`make cmd-test` and `make common-test`).
+A top-level scenario cannot always force the case it is about, so four checks of the unit benches make it by construction. The first three were run on the RTL of f378110 with the benches of bf0fe88 (`make cmd-test` and `make common-test`), the last on the RTL of 700ca30.
 
 | check | target | checks | status |
 |---|---|---|---|
 | bad frames ending on both inputs in one cycle | `cmd-test` | Bad frames are queued on the command and completion inputs of `cmd_path` between two edges, so both stand-ins start them on the same edge. Eight pairs of four-word frames end together, then four five-word frames run against five four-word ones and only the last pair meets. The bench counts `front_bad` and `rx_bad` each cycle and requires 25 ends, 9 cycles with both, and `BAD_FRAMES` up by exactly 25 | pass (25, 9 and 25) |
 | stale events of the tree, the completion input and the wire pulses in one cycle | `cmd-test` | Each stale source is driven from its own port: a data path event for an operation that has not started (counted by the tree), a DCPL of a child that no queue engine holds, and a wire pulse with no frame given. Each is first timed alone, then the three are started so that all three meet in one cycle three times and each pair meets twice. The bench requires 3, 6 and 3 cycles with three, two and one event and `STALE` up by exactly 24 | pass (the counts come 3, 6 and 1 cycles after the tree event, the DCPL and the pulse are started) |
 | `crossing_reset_tb` | `common-test` | `async_fifo` and `cdc_handshake`, with the far side on either side and the clocks at 150 and 100 MHz both ways, eight families in all. Words flow with random stalls, and the far side's reset asserts from 0.1 ns to eight of the slower periods after a word is accepted, in steps of 0.45 ns, for 0.3 or 4 far periods (356 cases a family). Every word carries its number and the complement of it. A case fails if a word is delivered torn, twice or out of order, if a word accepted before the reset is delivered after it, if a word is lost with no reset after its acceptance, or if a word is accepted while the far side is in reset. It also fails if ready or valid on either side is high 10 ps after the reset asserts, if the write side is ready on the second edge of its clock after the reset falls or not ready on the third, if the word offered in the cycle after that is not taken, or if a word accepted after the reset is never delivered | pass, 2,848 of 2,848 cases. From 105 to 2,438 words a family were lost, each to a reset that came after it was accepted |
+| quiesce wait that comes round | `cmd-test` | The bench answers `drive_advance_req` as the core does. Six cycles later the drive link drops and moves to the next epoch, it is up again 30 cycles after that, and the bridge reports the epoch it held unless the test holds that report back. A command's children are open in epoch e when the link is lost, and the epoch then moves with the link down and nothing given, eight, seven, sixteen and nine times in all. After eight and sixteen moves exactly one request follows once the link is up and none while it is down, no descriptor leaves before the report of e (a report of e-1 does not end the wait), and `DRIVE_LOSSES` and the loss events count the moves alone. After seven moves no request comes and the report of e ends the wait. After nine moves the request comes and the wait needs the report of e+1, so a report of e does not end it | pass on the RTL of 700ca30, 51 of 51 tests of the bench |
 
 The crossing bench keeps every reset edge at least 3 ps from every clock edge, because the order of two events in one instant of the simulation says nothing about the hardware. It does not cover `pulse_sync` or the link receive rings, and it found no case that breaks Resets and link loss, Ports around a reset.
 
@@ -217,5 +218,7 @@ Each check was run once against a planted fault in a copy of the RTL or of the b
 | ready at a far-side reset | write ready no longer held low by its side's reset (`async_fifo`) | `crossing_reset_tb` fails all 1,424 FIFO cases: ready high 10 ps after the far reset, words accepted during it and lost with no reset seen |
 | valid at a far-side reset | destination pulse cleared on a clock edge instead of at once (`cdc_handshake`) | `crossing_reset_tb` fails 146 of the 1,424 handshake cases: valid high 10 ps after the reset, and the word behind it delivered after the reset |
 | PLL model after a long reference stop | the last reference edge kept through a stop (`EHXPLLL`) | the prims testbench of `phy-test` fails: 0 or 1 edges of tx_pll, buf_clk, cmd_clk and mgmt_clk in the first 1 µs after a 5 µs stop, with `LOCK` already high |
+| quiesce wait that comes round, top level | the command path before the mend (4fc11c3), with the bench of this branch | `core_epoch_cable_lap` and `core_epoch_cable_lap_later` fail: no QREP within 100 µs of the links coming back, `STATUS` 0x1107 and 0x1207 for the next 150 µs |
+| quiesce wait that comes round, unit bench | plants `lap_no_request`, `lap_no_wait`, `lap_request_counted`, `lap_any_change`, `lap_awaits_old`, `lap_link_down` and `lap_toggle` of `make cmd-plant` (`cmd_path`) | each caught by the check it is aimed at: no request after eight moves, a descriptor before the report, `DRIVE_LOSSES` 9 for 8 moves, a request after seven moves, the wait ended by the report of e after nine moves, a request with the link down, no request after sixteen moves |
 
 Several of these faults were planted together in one copy, each aimed at a different test, and each test failed on the check aimed at its fault. The bridge-model hooks were checked the same way in copies of the model: with the slow child, the late DCPL, the late QREP, the late host data, the frame put back or the hand-over between two holds switched off, or the idle-word default turned back, the hook's own unit test in `model-test` fails.
