@@ -33,7 +33,7 @@ The drive bridge model follows its reset pin in the core bench. While the pin is
 | `make tb-icarus-gate` | the same run on the netlist of `make synth` with yosys's cell models and `sim/prims` |
 | `make tb-gate` | smoke scenarios of the core bench on the netlist of `make synth` (run first when needed), with yosys's ECP5 and tri-state cell models and `sim/prims`; `TB_NETLIST` and `TB_CELL_MODELS` override both. It runs `tb-gate-rams` first, and the build stops if a cell of the netlist has no model or an empty one. It fails when a name of the set is no scenario of the bench, or when a core scenario of the set did not run |
 | `make tb-gate-rams` | the block RAM shapes of the design (`tests/gate`) synthesized as `make synth` does and run beside their RTL for 20,000 cycles of two unrelated clocks, every output compared after each edge |
-| `make rates` | the three full-length rate runs side by side (25 to 100 minutes each) |
+| `make rates` | the four full-length rate runs, three at a time (7 to 100 minutes each) |
 | `make tb-coverage` | line coverage points of `rtl/` from every core scenario, against 90% |
 | `make tb-coverage-link` | the same for `rtl/link/` from the link bench |
 
@@ -96,12 +96,15 @@ Since the drive bridge follows its reset pin and sends no QREP at power-up, ever
 | `core_rate_raid5_full_stripe` | core (full) | 160 RAID 5 7+1 stripes written at 276 MB/s or more, same window rule | rates | pass: 290.9 MB/s, latency rest at most 1,243 ns |
 | `core_rate_small_write` | core (full) | 4 KiB RAID 6 writes with 8 in flight at 45,000 a second or more, 20 µs drive latency | OP-4, BU-2 | **fail**: 42,372 writes/s, because a partial write reserves 8 slots, and the rest of the latency is 2.1 to 2.6 µs on 500 of 800 commands |
 | `core_rate_small_write_probe` | core (full) | 4 KiB RAID 6 writes with 16 open, counted over 4 ms after 150 µs (`window_us`, `open_writes`); splits the drive wire each way, each write's steps, the drive transmitter's idle words and the slot reservations by cause. Reported, checks only that writes complete with every step seen | OP-4 | pass on e21def5, seeds 1 to 3: 45,000, 45,000 and 44,750 writes/s |
+| `core_rate_small_write_random` | core (full) | 4 KiB RAID 6 writes with 16 open, each on a random chunk of a stripe 1 to 3 stripes past the one before (from the bench seed), 20 µs drive latency and 8 frames of credit per class from the drive bridge, counted over 4 ms from 150 µs after the first write, at 45,000 a second or more; the drive payload each way is printed | OP-4, BU-2 | **fail** on the RTL of 700ca30 with the bench of 1ac1147, seeds 1, 2 and 3: 44,250 writes/s on each (177 in the window), drive payload 547.1 to 548.1 MB/s in and 541.2 to 542.6 MB/s out, about 91% of the 600 MB/s wire each way (7.4 minutes a run) |
 | `core_corrupt_*` (four directions) | core | single, control-frame and burst corruption under mixed traffic; outcome as the model predicts, no link loss, NAKs bounded | LE-1 | **fail** on the latency cap for `core_to_drive` (5 commands, rest up to 2,531 ns) and `core_to_host` (3, up to 2,318 ns), each after a slot wait and behind a second data frame on the drive link; every other check passes. `host_to_core` run once on the RTL of e86107b, seed 1: **fail** on the cap for 4 commands (rest 2,038 to 2,318 ns after slot waits, cause not traced), every other check passes; `drive_to_core` not run again |
 | `core_drive_loss_rmw` | core | drive link lost in mid read-modify-write, a write to the same stripe at once, then P and Q rebuilt | LE-2 | pass |
 | `core_drive_loss_landed` | core | drive link lost with writes at the bridge, some carried out and some dropped, then a 4 KiB write to each stripe; P and Q checked | GE-1, model case `lock_quiesce_old_write` (link-loss variant) | pass |
 | `core_epoch_power_up` | core | the drive bridge leaves reset after the power-on hold, takes the core's first epoch and sends no QREP; `STATUS` shows nothing held, a one-block read gets its descriptor and succeeds, `OCCUPANCY` all free | quiesce reports, case a | pass on the merged RTL of f378110 (21 s); on 8fc64fa it failed with `STATUS` 0x1107 for good, the read never getting a descriptor |
 | `core_epoch_bridge_hold` | core | `SIDEBAND` bit 1 for 20 µs with the links idle; the drive link is lost, the bridge sends no QREP after its reset, the path is free again in a new epoch, a read and a read-modify-write succeed, `OCCUPANCY` all free | quiesce reports, case b | pass on f378110 (74 s); on 8fc64fa `STATUS` 0x1207 for good |
 | `core_epoch_cable_pull` | core | three reads and a read-modify-write at the bridge, then the drive cable pulled both ways (forwarded clock stopped and the core's lanes cut off) until the core is in epoch e+2, then back; the bridge reports QREP(e), every open command ends not ready, the path is free, new commands succeed | quiesce reports, case c | pass on f378110 (65 s); on 8fc64fa `STATUS` 0x1307 for good |
+| `core_epoch_cable_lap` | core | two reads and two read-modify-writes at the bridge in epoch e, then the drive cable pulled both ways until the core's training time-outs bring the drive epoch round to e (eight moves, about 700 µs), and back 1 to 20 µs later; a QREP that covers e, `STATUS` bit 2 clear, the open commands ended not ready, a read and a write on each stripe succeed, every written block reads back right, `OCCUPANCY` and the lock manager free | quiesce reports, wait that comes round | pass on the RTL of 700ca30, seeds 1 and 2 (84 and 88 s; QREP(1), then the path free in epoch 2); on 4fc11c3 no QREP and `STATUS` 0x1107 for good |
+| `core_epoch_cable_lap_later` | core | the same, but the cable first goes back 5 µs after the loss, so the link comes up in e+1 with nothing given while the bridge's QREP(e) is held back (`STATUS` bit 2 set in e+1); the cable is pulled again and stays out until the epoch comes round to e+1, which the bridge still holds. Only that report is held, so the bridge reports QREP(e+1) on the next epoch it sees. The model can make the bridge hold e+1 without a report of e only by holding the report back, here for longer than the run | quiesce reports, wait that comes round | pass on 700ca30, seeds 1 and 2 (90 and 93 s; QREP(2), then the path free in epoch 3); on 4fc11c3 no QREP and `STATUS` 0x1207 for good |
 | `core_drive_loss_read_tail` | core | a one-block read whose DCPL has left the bridge, forwarded clock stopped 100, 300 and 500 ns later for 3 µs; each read completes with success or not ready and `OCCUPANCY` shows every resource back, then new commands | drive link loss after a DCPL, read | pass on f378110 with the reference model reading of b32be80 (77 s); on 8fc64fa the reads cut at 300 and 500 ns never completed |
 | `core_drive_loss_rmw_tail` | core | the same after the last of the three old-data reads of a one-block RAID 6 write, then the stripe written again and P and Q checked | drive link loss after a DCPL, read-modify-write | pass (95 s). The case is not reached here: the write descriptor of each position is queued once its old block has landed and waits for the whole stripe's data, so the operation always holds a write child at the loss and fails through it |
 | `core_read_double_bit` | core | a one-block read on an idle RAID 6 set with two bits of its chunk's bank armed by `INJECT` before the data lands; the CPL carries read error and no `RDATA` leaves | read status on a double-bit error | pass on f378110 (16 s); on 8fc64fa it completed with success and no data |
@@ -154,13 +157,14 @@ Not written here: `link_window_half`, which belongs to the link unit's own testb
 
 ## Unit checks behind the scenarios
 
-A top-level scenario cannot always force the case it is about, so three checks of the unit benches make it by construction. They were run on the RTL of f378110 with the benches of bf0fe88 (`make cmd-test` and `make common-test`).
+A top-level scenario cannot always force the case it is about, so four checks of the unit benches make it by construction. The first three were run on the RTL of f378110 with the benches of bf0fe88 (`make cmd-test` and `make common-test`), the last on the RTL of 700ca30.
 
 | check | target | checks | status |
 |---|---|---|---|
 | bad frames ending on both inputs in one cycle | `cmd-test` | Bad frames are queued on the command and completion inputs of `cmd_path` between two edges, so both stand-ins start them on the same edge. Eight pairs of four-word frames end together, then four five-word frames run against five four-word ones and only the last pair meets. The bench counts `front_bad` and `rx_bad` each cycle and requires 25 ends, 9 cycles with both, and `BAD_FRAMES` up by exactly 25 | pass (25, 9 and 25) |
 | stale events of the tree, the completion input and the wire pulses in one cycle | `cmd-test` | Each stale source is driven from its own port: a data path event for an operation that has not started (counted by the tree), a DCPL of a child that no queue engine holds, and a wire pulse with no frame given. Each is first timed alone, then the three are started so that all three meet in one cycle three times and each pair meets twice. The bench requires 3, 6 and 3 cycles with three, two and one event and `STALE` up by exactly 24 | pass (the counts come 3, 6 and 1 cycles after the tree event, the DCPL and the pulse are started) |
 | `crossing_reset_tb` | `common-test` | `async_fifo` and `cdc_handshake`, with the far side on either side and the clocks at 150 and 100 MHz both ways, eight families in all. Words flow with random stalls, and the far side's reset asserts from 0.1 ns to eight of the slower periods after a word is accepted, in steps of 0.45 ns, for 0.3 or 4 far periods (356 cases a family). Every word carries its number and the complement of it. A case fails if a word is delivered torn, twice or out of order, if a word accepted before the reset is delivered after it, if a word is lost with no reset after its acceptance, or if a word is accepted while the far side is in reset. It also fails if ready or valid on either side is high 10 ps after the reset asserts, if the write side is ready on the second edge of its clock after the reset falls or not ready on the third, if the word offered in the cycle after that is not taken, or if a word accepted after the reset is never delivered | pass, 2,848 of 2,848 cases. From 105 to 2,438 words a family were lost, each to a reset that came after it was accepted |
+| quiesce wait that comes round | `cmd-test` | The bench answers `drive_advance_req` as the core does. Six cycles later the drive link drops and moves to the next epoch, it is up again 30 cycles after that, and the bridge reports the epoch it held unless the test holds that report back. A command's children are open in epoch e when the link is lost, and the epoch then moves with the link down and nothing given, eight, seven, sixteen and nine times in all. After eight and sixteen moves exactly one request follows once the link is up and none while it is down, no descriptor leaves before the report of e (a report of e-1 does not end the wait), and `DRIVE_LOSSES` and the loss events count the moves alone. After seven moves no request comes and the report of e ends the wait. After nine moves the request comes and the wait needs the report of e+1, so a report of e does not end it | pass on the RTL of 700ca30, 51 of 51 tests of the bench |
 
 The crossing bench keeps every reset edge at least 3 ps from every clock edge, because the order of two events in one instant of the simulation says nothing about the hardware. It does not cover `pulse_sync` or the link receive rings, and it found no case that breaks Resets and link loss, Ports around a reset.
 
@@ -215,5 +219,7 @@ Each check was run once against a planted fault in a copy of the RTL or of the b
 | ready at a far-side reset | write ready no longer held low by its side's reset (`async_fifo`) | `crossing_reset_tb` fails all 1,424 FIFO cases: ready high 10 ps after the far reset, words accepted during it and lost with no reset seen |
 | valid at a far-side reset | destination pulse cleared on a clock edge instead of at once (`cdc_handshake`) | `crossing_reset_tb` fails 146 of the 1,424 handshake cases: valid high 10 ps after the reset, and the word behind it delivered after the reset |
 | PLL model after a long reference stop | the last reference edge kept through a stop (`EHXPLLL`) | the prims testbench of `phy-test` fails: 0 or 1 edges of tx_pll, buf_clk, cmd_clk and mgmt_clk in the first 1 µs after a 5 µs stop, with `LOCK` already high |
+| quiesce wait that comes round, top level | the command path before the mend (4fc11c3), with the bench of this branch | `core_epoch_cable_lap` and `core_epoch_cable_lap_later` fail: no QREP within 100 µs of the links coming back, `STATUS` 0x1107 and 0x1207 for the next 150 µs |
+| quiesce wait that comes round, unit bench | plants `lap_no_request`, `lap_no_wait`, `lap_request_counted`, `lap_any_change`, `lap_awaits_old`, `lap_link_down` and `lap_toggle` of `make cmd-plant` (`cmd_path`) | each caught by the check it is aimed at: no request after eight moves, a descriptor before the report, `DRIVE_LOSSES` 9 for 8 moves, a request after seven moves, the wait ended by the report of e after nine moves, a request with the link down, no request after sixteen moves |
 
 Several of these faults were planted together in one copy, each aimed at a different test, and each test failed on the check aimed at its fault. The bridge-model hooks were checked the same way in copies of the model: with the slow child, the late DCPL, the late QREP, the late host data, the frame put back or the hand-over between two holds switched off, or the idle-word default turned back, the hook's own unit test in `model-test` fails.
