@@ -20,7 +20,7 @@ TB_CORE_LIST := $(TB_PACKAGES) $(filter-out $(TB_PACKAGES) rtl/top/% rtl/phy/%,$
 TB_SV := tb/sv/tb_dpi_pkg.sv tb/sv/tb_drift_clock.sv tb/sv/tb_lvds_source.sv tb/sv/tb_lvds_sink.sv tb/sv/tb_top.sv
 TB_CPP := $(wildcard tb/cpp/*.cpp) $(wildcard tb/scenarios/*.cpp)
 TB_MODEL_CPP := $(filter-out model/src/main.cpp,$(wildcard model/src/*.cpp))
-TB_DEPS := $(TB_SV) $(TB_CPP) $(wildcard tb/cpp/*.hpp tb/scenarios/*.hpp) $(TB_MODEL_CPP) tb/sv/tb_wait_probe.sv tb/sv/tb_rate_probe.sv \
+TB_DEPS := $(TB_SV) $(TB_CPP) $(wildcard tb/cpp/*.hpp tb/scenarios/*.hpp) $(TB_MODEL_CPP) tb/sv/tb_wait_probe.sv tb/sv/tb_rate_probe.sv tb/sv/tb_drive_out_probe.sv \
   $(wildcard model/include/hba/*.hpp) $(wildcard tb/loopback/*.sv) $(wildcard rtl/*/*.sv) \
   $(wildcard sim/prims/*) $(wildcard flow/rtl_files.f) tb/sv/tb_flash.sv tb/sv/tb_dut.svh tb/sv/tb_nak_monitor.sv tb/tb.mk
 
@@ -53,7 +53,7 @@ TB_CORE_FLAGS := +define+TB_FLASH +define+TB_PERST_HOLD_CYCLES=$(TB_PERST_HOLD) 
 
 $(TB_BUILD)/core/Vtb_top: $(TB_DEPS)
 	$(call tb_verilate,$(TB_BUILD)/core,core,$(TB_CORE_FLAGS),$(TB_CORE_LIST) $(TB_TOP_RTL) tb/sv/tb_lock_monitor.sv \
-	  tb/sv/tb_port_monitor.sv tb/sv/tb_nak_monitor.sv tb/sv/tb_wait_probe.sv tb/sv/tb_rate_probe.sv tb/sv/tb_flash.sv)
+	  tb/sv/tb_port_monitor.sv tb/sv/tb_nak_monitor.sv tb/sv/tb_wait_probe.sv tb/sv/tb_rate_probe.sv tb/sv/tb_drive_out_probe.sv tb/sv/tb_flash.sv)
 
 TB_UNIT_CPP := tb/cpp/wire.cpp tb/cpp/raid_check.cpp tb/cpp/monitors.cpp
 $(TB_BUILD)/unit/bench_test: tb/unit/bench_test.cpp $(TB_UNIT_CPP) $(wildcard tb/cpp/*.hpp)
@@ -156,7 +156,7 @@ tb-gate-rams: $(TB_BUILD)/gate_rams/run
 # line coverage points of rtl/ over every scenario of the core bench (the release needs 90%)
 $(TB_BUILD)/cov/Vtb_top: $(TB_DEPS)
 	$(call tb_verilate,$(TB_BUILD)/cov,core,--coverage-line $(TB_CORE_FLAGS),$(TB_CORE_LIST) $(TB_TOP_RTL) \
-	  tb/sv/tb_lock_monitor.sv tb/sv/tb_port_monitor.sv tb/sv/tb_nak_monitor.sv tb/sv/tb_wait_probe.sv tb/sv/tb_rate_probe.sv tb/sv/tb_flash.sv)
+	  tb/sv/tb_lock_monitor.sv tb/sv/tb_port_monitor.sv tb/sv/tb_nak_monitor.sv tb/sv/tb_wait_probe.sv tb/sv/tb_rate_probe.sv tb/sv/tb_drive_out_probe.sv tb/sv/tb_flash.sv)
 
 $(TB_BUILD)/cov-link/Vtb_top: $(TB_DEPS)
 	$(call tb_verilate,$(TB_BUILD)/cov-link,link,--coverage-line,$(TB_COMMON_RTL) $(TB_LINK_RTL) $(TB_TOP_RTL) \
