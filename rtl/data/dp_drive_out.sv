@@ -210,7 +210,7 @@ module dp_drive_out (
   // While the far side is in reset the crossing takes nothing, so the sender waits.
   assign beat_space = cross_ready ? 6'd16 - {1'b0, cross_level} : 6'd0;
 
-  dp_outbound #(.HOST(1'b0), .EVENT_KIND(EV_DRIVE_OUT_DONE)) u_core (
+  dp_outbound #(.HOST(1'b0), .EVENT_KIND(EV_DRIVE_OUT_DONE), .BUFFERS_LOG2(2)) u_core (
     .clk         (clk),
     .rst         (rst),
     .job_valid   (stage_valid && !flush && !cancel_hold),

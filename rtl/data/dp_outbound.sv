@@ -5,7 +5,8 @@
 // cancel, and the sender gives the job's one event when it reaches that piece.
 module dp_outbound #(
   parameter bit                   HOST       = 1'b1,
-  parameter hba_pkg::event_kind_e EVENT_KIND = hba_pkg::EV_HOST_OUT_DONE
+  parameter hba_pkg::event_kind_e EVENT_KIND = hba_pkg::EV_HOST_OUT_DONE,
+  parameter int                   BUFFERS_LOG2 = 1
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -50,27 +51,30 @@ module dp_outbound #(
 
   // Icarus cannot reach a member through a variable index, so each field is kept in its own
   // array and half is a view of them.
-  half_state_e [1:0]  half_state;
-  half_kind_e [1:0]   half_kind;
-  data_status_e [1:0] half_status;
-  logic [1:0]         half_killed;
-  logic [1:0][2:0]    half_frame;
-  out_job_t [1:0]     half_job;
-  half_t [1:0]        half;
+  localparam int BUFFERS = 1 << BUFFERS_LOG2;
 
-  for (genvar h = 0; h < 2; h++) begin : g_half
+  half_state_e [BUFFERS-1:0]  half_state;
+  half_kind_e [BUFFERS-1:0]   half_kind;
+  data_status_e [BUFFERS-1:0] half_status;
+  logic [BUFFERS-1:0]         half_killed;
+  logic [BUFFERS-1:0][2:0]    half_frame;
+  out_job_t [BUFFERS-1:0]     half_job;
+  half_t [BUFFERS-1:0]        half;
+  logic                       all_empty;
+
+  for (genvar h = 0; h < BUFFERS; h++) begin : g_half
     assign half[h] = {half_state[h], half_kind[h], half_status[h], half_killed[h], half_frame[h],
                       half_job[h]};
   end
 
   // frame buffer, half h at words 64h to 64h+63
-  logic        buf_wr_en;
-  logic [6:0]  buf_wr_addr;
-  logic        buf_rd_en;
-  logic [6:0]  buf_rd_addr;
-  logic [63:0] buf_rd_data;
+  logic                      buf_wr_en;
+  logic [BUFFERS_LOG2+5:0]   buf_wr_addr;
+  logic                      buf_rd_en;
+  logic [BUFFERS_LOG2+5:0]   buf_rd_addr;
+  logic [63:0]               buf_rd_data;
 
-  ram_sdp #(.WIDTH(64), .DEPTH_LOG2(7)) u_buffer (
+  ram_sdp #(.WIDTH(64), .DEPTH_LOG2(BUFFERS_LOG2 + 6)) u_buffer (
     .wr_clk (clk),
     .wr_en  (buf_wr_en),
     .wr_addr(buf_wr_addr),
@@ -86,7 +90,7 @@ module dp_outbound #(
   filler_e    filler;
   out_job_t   fill_job;
   logic [2:0] fill_frame;
-  logic       fill_half;
+  logic [BUFFERS_LOG2-1:0] fill_half;
   logic [6:0] issued;
   logic [6:0] returned;
   logic       fill_error;
@@ -114,7 +118,7 @@ module dp_outbound #(
   // sender
   typedef enum logic [1:0] {S_IDLE, S_SEND, S_FINISH, S_EVENT} sender_e;
   sender_e      sender;
-  logic         send_half;
+  logic [BUFFERS_LOG2-1:0] send_half;
   logic [6:0]   send_beat;
   logic [6:0]   last_beat;
   logic         issue;
@@ -211,24 +215,23 @@ module dp_outbound #(
   end
 
   // cancels and flush mark ready halves, but never the one on the wire
-  logic [1:0] kill_half;
-  for (genvar h = 0; h < 2; h++) begin : g_kill
+  logic [BUFFERS-1:0] kill_half;
+  for (genvar h = 0; h < BUFFERS; h++) begin : g_kill
     assign kill_half[h] = (half[h].state == H_READY) && (half[h].kind != K_TERM)
-                          && !((sender != S_IDLE) && (send_half == 1'(h)))
+                          && !((sender != S_IDLE) && (send_half == BUFFERS_LOG2'(h)))
                           && (flush || (cancel_valid && half[h].kind == K_DATA
                                         && half[h].job.key == cancel_key));
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      half_state[0] <= H_EMPTY;
-      half_state[1] <= H_EMPTY;
+      for (int h = 0; h < BUFFERS; h++) half_state[h] <= H_EMPTY;
       filler      <= F_IDLE;
-      fill_half   <= 1'b0;
+      fill_half   <= '0;
       sender      <= S_IDLE;
-      send_half   <= 1'b0;
+      send_half   <= '0;
     end else begin
-      for (int h = 0; h < 2; h++) begin
+      for (int h = 0; h < BUFFERS; h++) begin
         if (kill_half[h]) half_killed[h] <= 1'b1;
       end
 
@@ -257,7 +260,7 @@ module dp_outbound #(
             if (job.cpl) begin
               half_state[fill_half] <= H_READY;
               half_kind[fill_half]  <= K_CPL;
-              fill_half <= !fill_half;
+              fill_half <= fill_half + BUFFERS_LOG2'(1);
             end else begin
               half_state[fill_half] <= H_FILLING;
               filler <= F_FILL;
@@ -269,7 +272,7 @@ module dp_outbound #(
             half_state[fill_half]  <= H_READY;
             half_frame[fill_half]  <= fill_frame;
             half_killed[fill_half] <= 1'b0;
-            fill_half <= !fill_half;
+            fill_half <= fill_half + BUFFERS_LOG2'(1);
             if (fill_error) begin
               half_kind[fill_half]   <= K_TERM;
               half_status[fill_half] <= DS_ECC_ERROR;
@@ -299,7 +302,7 @@ module dp_outbound #(
               half_state[fill_half]  <= H_READY;
               half_kind[fill_half]   <= K_TERM;
               half_status[fill_half] <= DS_CANCELLED;
-              fill_half <= !fill_half;
+              fill_half <= fill_half + BUFFERS_LOG2'(1);
               filler <= F_IDLE;
             end else begin
               half_state[fill_half] <= H_FILLING;
@@ -323,7 +326,7 @@ module dp_outbound #(
                 sender <= S_EVENT;
               end else begin
                 half_state[send_half] <= H_EMPTY;
-                send_half <= !send_half;
+                send_half <= send_half + BUFFERS_LOG2'(1);
               end
             end else begin
               sender <= S_SEND;
@@ -342,14 +345,14 @@ module dp_outbound #(
             sender <= S_EVENT;
           end else begin
             half_state[send_half] <= H_EMPTY;
-            send_half <= !send_half;
+            send_half <= send_half + BUFFERS_LOG2'(1);
             sender <= S_IDLE;
           end
         end
         default: begin
           if (ev_ready) begin
             half_state[send_half] <= H_EMPTY;
-            send_half <= !send_half;
+            send_half <= send_half + BUFFERS_LOG2'(1);
             sender <= S_IDLE;
           end
         end
@@ -359,7 +362,11 @@ module dp_outbound #(
 
   assign ev_valid = (sender == S_EVENT);
   assign ev = out_event;
-  assign flushed = flush && (filler == F_IDLE) && (sender == S_IDLE)
-                   && (half[0].state == H_EMPTY) && (half[1].state == H_EMPTY) && !stage_valid
+  always_comb begin
+    all_empty = 1'b1;
+    for (int h = 0; h < BUFFERS; h++) if (half[h].state != H_EMPTY) all_empty = 1'b0;
+  end
+
+  assign flushed = flush && (filler == F_IDLE) && (sender == S_IDLE) && all_empty && !stage_valid
                    && !beat_valid;
 endmodule
