@@ -160,9 +160,14 @@ stream's clock. Both tables are served by one engine a request at a time, so ope
 cancels, frame look-ups and frame commits never race. Their events wait until every buffer
 write issued before them has been acknowledged, so a slot reported full is full.
 
-The host-out and drive-out movers read each frame from the bank into one half of a
-two-frame buffer while the other half goes out, so no frame starts before all of its words
-have passed the check, and a frame with a bad word never leaves. Host out keeps
+The host-out and drive-out movers read each frame from the bank into a frame buffer
+while an earlier frame goes out, so no frame starts before all of its words have passed
+the check, and a frame with a bad word never leaves. Host out has two frame buffers and
+drive out has four, in the same pair of block RAMs. A frame needs 88 cycles of the drive
+wire and a fill with no lost grant takes 79. When the drive-in mover writes to the same
+bank, each of the two gets every other grant on port A and the fill takes up to 143
+cycles, which two buffers cannot hide. With four the filler runs up to three frames ahead
+and catches up on the frames that meet no drive-in writes. Host out keeps
 ``HOST_OUT`` and ``HOST_CPL`` jobs in one 128-entry queue, so a completion always follows
 the data of every earlier ``HOST_OUT``. Drive out keeps its jobs in a 32-entry queue that
 can be searched by child, so a cancel takes a queued job out at once. Its frames cross to

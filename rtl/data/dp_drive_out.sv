@@ -210,6 +210,8 @@ module dp_drive_out (
   // While the far side is in reset the crossing takes nothing, so the sender waits.
   assign beat_space = cross_ready ? 6'd16 - {1'b0, cross_level} : 6'd0;
 
+  // Four frame buffers, because drive-in writes to the same bank take every other port A
+  // grant and a fill then outlasts a frame on the wire. The filler runs ahead to cover it.
   dp_outbound #(.HOST(1'b0), .EVENT_KIND(EV_DRIVE_OUT_DONE), .BUFFERS_LOG2(2)) u_core (
     .clk         (clk),
     .rst         (rst),

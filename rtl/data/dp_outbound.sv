@@ -1,6 +1,6 @@
 // Outbound data mover: sends a slot as eight data frames, checked before they leave
-// A filler reads each frame into one half of a two-frame buffer while a sender streams
-// the other half out, so a frame starts only after all of its words passed the ECC check.
+// A filler reads each frame into one of two or four frame buffers while a sender streams
+// an earlier one out, so a frame starts only after all of its words passed the ECC check.
 // The filler ends every job with its last frame or with a marker for an error or a
 // cancel, and the sender gives the job's one event when it reaches that piece.
 module dp_outbound #(
@@ -67,7 +67,7 @@ module dp_outbound #(
                       half_job[h]};
   end
 
-  // frame buffer, half h at words 64h to 64h+63
+  // frame buffers, buffer h at words 64h to 64h+63
   logic                      buf_wr_en;
   logic [BUFFERS_LOG2+5:0]   buf_wr_addr;
   logic                      buf_rd_en;

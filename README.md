@@ -75,7 +75,7 @@ only. The out-of-context figures come from the run record of each unit.
 | short top-level regression in CI | pass | 32 passed, 0 failed (CI) |
 | full-stripe host payload rate, RAID 6 6+2 | 276 MB/s | 290.8 MB/s of writes (1,161.2 to 20,629.2 µs) and 290.8 MB/s of reads (22,939.2 to 42,409.2 µs), each over 5% to 95% of its phase on f378110; the 10% to 90% windows move them by 0.02% and 0.00% |
 | full-stripe write rate, RAID 5 7+1 | 276 MB/s | 290.9 MB/s over 5% to 95% of the run (869.5 to 15,062.5 µs) on f378110; the 10% to 90% window moves it by 0.01% |
-| 4 KiB RAID 6 writes | 45,000 a second | 45,000, 45,000 and 44,750 a second on seeds 1 to 3 of `core_rate_small_write_probe` on e21def5 (16 writes open, 4 ms after 150 µs), up from 44,250 on each seed before it; the last committed `core_rate_small_write` figure is 44,288 on f378110 (known issue 5) |
+| 4 KiB RAID 6 writes | 45,000 a second | 45,750, 45,750 and 45,750 a second on seeds 1 to 3 of `core_rate_small_write_probe` on 7453e94 (16 writes open, 4 ms after 150 µs), up from 45,000, 44,750 and 44,750 on 70b766f; the last committed `core_rate_small_write` figure is 44,288 on f378110 (known issue 5) |
 | command to first descriptor, every command, waits for held resources taken off | 2 µs | none over on f378110: 1,983 commands in 54 core scenarios with the three rate runs, worst 1,690 ns; under the small-write load median 1,275 ns, 99% 1,647 ns, worst 1,674 ns over 800 commands (known issue 6) |
 | gate-level smoke (`make tb-gate`) | pass | 23 of 25 core smoke scenarios pass on the netlist of f378110; the two epoch scenarios that hold and release the drive bridge fail there because the bench's bridge model ignores its reset pin under the netlist's 100 ms hold, and the set now leaves them out (known issue 7) |
 | four-state run (Icarus) | no unknown control output after reset | the RTL of f378110 no longer compiles in Icarus 13 (known issue 21); on its netlist 32,000 samples of the 48 output pins, none unknown |
@@ -148,29 +148,25 @@ Every missed target, failing test and unbuilt part, with its reason.
    spreads over more than 50 rows and its result queue pop crosses that distance; on seed
    1 the host-in table engine runs from its decision through the read address into its
    LUT RAM.
-5. 4 KiB RAID 6 writes reach 45,000, 45,000 and 44,750 a second on seeds 1 to 3 of
-   `core_rate_small_write_probe` on e21def5, so the target is met on two seeds and
-   missed by 0.6% on the third. That scenario keeps 16 one-block writes open, each at a
-   random chunk of a stripe one to three stripes past the one before, and counts them
-   over 4 ms after the first 150 µs. Before e21def5 the same runs gave 44,250 a second on
-   every seed. Eight writes hold slots 97.6% of the time, and a write spends about 111 µs
-   from its last read data to its last write data, because the drive wire out is the
-   narrower side. A 4 KiB write sends 24 data frames of 131 words and 6 descriptors of
-   10 words to the drives, so with one idle word between frames the wire carries at most
-   about 46,400 writes a second before ACK frames. The loader takes a data frame no
-   faster than the wire sends it (132 cycles), so every cycle it loses is an idle word.
-   Descriptors used to be loaded from their first word at the cmd_clk rate and held up
-   the data frame they passed, which cost about 1% of the wire. The loader now waits for
-   a whole descriptor (Link detail, Transmit path), and the wire out is 96.7 to 97.1% busy
-   against 95.5 to 95.9% before. Most of the 2.9 to 3.3% still idle is the sender waiting
-   for a data frame that is still being loaded. In a traced stretch the data path gave
-   `DWDATA` frames every 213 cycles for five frames in a row, which points at the
-   drive-out mover's bank reads on port A meeting drive-in writes to the same bank. That
-   was not traced to the bank. The drive bridge model kept 0.25 to 0.52% of the wire in
-   idle for want of our 7 data credits (runs/2026-12-22-small-write-loader.md). The
-   worst latency rest under that load rose from 1,664 to 1,804 ns, because a descriptor
-   that is not yet whole can now miss the data frame it would have passed. The
-   committed run `core_rate_small_write` was not rerun on e21def5.
+5. 4 KiB RAID 6 writes reach 45,750, 45,750 and 45,750 a second on seeds 1 to 3 of
+   `core_rate_small_write_probe` on 7453e94, against 45,000, 44,750 and 44,750 on
+   70b766f. That scenario keeps 16 one-block writes open, each at a random chunk of a
+   stripe one to three stripes past the one before, and counts them over 4 ms after the
+   first 150 µs, so one write more or less moves the figure by 250. A 4 KiB write sends
+   24 data frames of 131 words and 6 descriptors of 10 words to the drives, so with one
+   idle word between frames the wire out carries at most about 46,400 writes a second
+   before ACK frames, and it is now 99.0 to 99.1% busy against 96.7 to 97.1% before. The
+   loader takes a data frame no faster than the wire sends it, so a data frame that
+   reaches it late leaves idle words. Most of those came from the drive-out mover, whose
+   fill of a frame lost every other port A grant when the drive-in mover wrote to the
+   same bank, and whose two frame buffers could not hide a fill longer than a frame on
+   the wire. It now has four (Data path, Data movers), and the wire's "loading" idle fell
+   from 14,561 to 3,918 words on seed 1 (runs/2026-12-23-drive-out-buffers.md). The
+   drive bridge model keeps 0.29 to 0.38% of the wire in idle for want of our 7 data
+   credits. The worst latency rest under this load is 1,800 to 1,812 ns. Place and route
+   was not run on 7453e94, and its mover has 222 LUT4 and 134 flip-flops more than
+   before. The committed run `core_rate_small_write` was not rerun, and its last figure
+   is 44,288 a second on f378110.
 6. The 2 µs check passes on every command of the top-level set on f378110. A command
    that waits behind a setup queue head short of slots is counted as waiting for slots,
    because the engine starts operations in queue order (Command tree pipeline, start

@@ -14,7 +14,7 @@ There are three benches built from the same sources.
 
 Three checkers are bound into the RTL of the core bench: one into the stripe lock manager, which expects the grants of the in-order outcome and never two holders of a key, one into every dual-clock FIFO and handshake, which fails a side that is ready or valid while in reset and counts transfers waiting in the first cycle after a reset, and one into each link receiver, which fails a second NAK request before a frame has been delivered or the receiver flushed and counts the requests for the scenarios. The transmitter folds NAK requests that come close together into one NAK, so a receiver that asks too often does not show on the wire. The link bench carries the NAK checker too.
 
-A probe bound into the core (`sv/tb_wait_probe.sv`) reads the command path by name and reports how long each command's first child waited for a parent or operation entry, a held lock, chunk slots or drive credits, when the path was held after a reset or a drive link loss, and how long the first child then waited while the drive TX gave the descriptors queued during the hold. At the end of every core scenario the bench takes these waits, and any replay of the descriptor on the drive link, off each command's latency and checks the rest against 2 µs. It prints the median, 90%, 99% and worst rest and the longest wait of each kind, and for every command over the cap the times of its first child's steps (operation, lock request, grant, push, give to the link, sent pulse, pins). Scenarios start once the command path's `STATUS` shows both links up and nothing held. A second probe (`sv/tb_rate_probe.sv`) counts, over the window of `core_rate_small_write_probe`, why the drive transmitter sent idle words and how many chunk slots were reserved, and `+rate_trace=N` prints its signals for N cycles from the 20,000th cycle of the window.
+A probe bound into the core (`sv/tb_wait_probe.sv`) reads the command path by name and reports how long each command's first child waited for a parent or operation entry, a held lock, chunk slots or drive credits, when the path was held after a reset or a drive link loss, and how long the first child then waited while the drive TX gave the descriptors queued during the hold. At the end of every core scenario the bench takes these waits, and any replay of the descriptor on the drive link, off each command's latency and checks the rest against 2 µs. It prints the median, 90%, 99% and worst rest and the longest wait of each kind, and for every command over the cap the times of its first child's steps (operation, lock request, grant, push, give to the link, sent pulse, pins). Scenarios start once the command path's `STATUS` shows both links up and nothing held. A second probe (`sv/tb_rate_probe.sv`) counts, over the window of `core_rate_small_write_probe`, why the drive transmitter sent idle words and how many chunk slots were reserved, and `+rate_trace=N` prints its signals for N cycles from the 20,000th cycle of the window. A third (`sv/tb_drive_out_probe.sv`), bound into the data path, counts in the same window what the drive-out mover's sender waited for between frames, how long each frame took to fill and which port A requester won the grants its filler lost, and `+drive_out_trace=N` prints N frame fills from the 20,000th buf_clk cycle of the window.
 
 The core bench also puts a quad-SPI NOR flash on the configuration pins (`sv/tb_flash.sv` in front of `cpp/flash_model.cpp`). SCK has no pin, so the bench takes it from the USRMCLK model by name. The flash answers the commands the flash manager uses, keeps a sparse 16 MiB array, stays busy after a program or erase, and fails the test on any protocol error it sees (listed in the verification section of the specification). The core bench is built with a power-on hold of 500 mgmt_clk cycles (10 µs) instead of 100 ms, set by `TB_PERST_HOLD` in `tb.mk`, which the scenarios see through the same define.
 
@@ -95,7 +95,7 @@ Since the drive bridge follows its reset pin and sends no QREP at power-up, ever
 | `core_rate_full_stripe` | core (full) | 256 RAID 6 stripes written and read at 276 MB/s or more between 5% and 95% of the payload, the 10% to 90% figure within 1% | rates | rates pass (290.8 MB/s each way); fails the latency cap with the first split, which did not count waits for an operation entry, and was not rerun |
 | `core_rate_raid5_full_stripe` | core (full) | 160 RAID 5 7+1 stripes written at 276 MB/s or more, same window rule | rates | pass: 290.9 MB/s, latency rest at most 1,243 ns |
 | `core_rate_small_write` | core (full) | 4 KiB RAID 6 writes with 8 in flight at 45,000 a second or more, 20 µs drive latency | OP-4, BU-2 | **fail**: 42,372 writes/s, because a partial write reserves 8 slots, and the rest of the latency is 2.1 to 2.6 µs on 500 of 800 commands |
-| `core_rate_small_write_probe` | core (full) | 4 KiB RAID 6 writes with 16 open, counted over 4 ms after 150 µs (`window_us`, `open_writes`); splits the drive wire each way, each write's steps, the drive transmitter's idle words and the slot reservations by cause. Reported, checks only that writes complete with every step seen | OP-4 | pass on e21def5, seeds 1 to 3: 45,000, 45,000 and 44,750 writes/s |
+| `core_rate_small_write_probe` | core (full) | 4 KiB RAID 6 writes with 16 open, counted over 4 ms after 150 µs (`window_us`, `open_writes`); splits the drive wire each way, each write's steps, the drive transmitter's idle words, the drive-out sender's waits and the slot reservations by cause. Reported, checks only that writes complete with every step seen | OP-4 | pass on 7453e94, seeds 1 to 3: 45,750, 45,750 and 45,750 writes/s |
 | `core_corrupt_*` (four directions) | core | single, control-frame and burst corruption under mixed traffic; outcome as the model predicts, no link loss, NAKs bounded | LE-1 | **fail** on the latency cap for `core_to_drive` (5 commands, rest up to 2,531 ns) and `core_to_host` (3, up to 2,318 ns), each after a slot wait and behind a second data frame on the drive link; every other check passes. `host_to_core` run once on the RTL of e86107b, seed 1: **fail** on the cap for 4 commands (rest 2,038 to 2,318 ns after slot waits, cause not traced), every other check passes; `drive_to_core` not run again |
 | `core_drive_loss_rmw` | core | drive link lost in mid read-modify-write, a write to the same stripe at once, then P and Q rebuilt | LE-2 | pass |
 | `core_drive_loss_landed` | core | drive link lost with writes at the bridge, some carried out and some dropped, then a 4 KiB write to each stripe; P and Q checked | GE-1, model case `lock_quiesce_old_write` (link-loss variant) | pass |
