@@ -94,9 +94,10 @@ tb-smoke: tb-build $(TB_BUILD)/unit/bench_test
 # models and our own models of the I/O and clock primitives, which yosys leaves as black
 # boxes. The netlist keeps the 100 ms power-on hold and the gate build has no flash model,
 # so the management and flash scenarios stay out. With the long hold the drive bridge
-# model ignores its reset pin, so the two epoch scenarios that hold and release the bridge
-# stay out too. The bound checkers and the wait probe need the RTL hierarchy, so they are
-# not in this build.
+# model ignores its reset pin while the command path sees the bridge held, ends every
+# quiesce wait and never laps one, so the two epoch scenarios that hold and release the
+# bridge and the two lapped cable pulls stay out too. The bound checkers and the wait
+# probe need the RTL hierarchy, so they are not in this build.
 TB_GATE_NETLIST = $(or $(TB_NETLIST),$(FLOW_DIR)/hba_top_netlist.v)
 # yosys's cells_sim.v declares DP16KD as an empty black box, which reads zero from every
 # block RAM, so we take the files it includes and our own DP16KD from sim/prims. The flash
@@ -104,7 +105,8 @@ TB_GATE_NETLIST = $(or $(TB_NETLIST),$(FLOW_DIR)/hba_top_netlist.v)
 TB_YOSYS_DATDIR := $(shell yosys-config --datdir)
 TB_YOSYS_CELLS := $(addprefix $(TB_YOSYS_DATDIR)/,ecp5/common_sim.vh ecp5/ccu2c_sim.vh simcells.v)
 TB_GATE_CELLS = $(or $(TB_CELL_MODELS),$(TB_YOSYS_CELLS))
-TB_GATE_SMOKE = $(filter-out core_mgmt_% core_flash_% core_epoch_power_up core_epoch_bridge_hold,$(TB_SMOKE))
+TB_GATE_SMOKE = $(filter-out core_mgmt_% core_flash_% core_epoch_power_up core_epoch_bridge_hold \
+  core_epoch_cable_lap core_epoch_cable_lap_later,$(TB_SMOKE))
 TB_GATE_TIMEOUT := 14400
 
 # The netlist verilates into about 87 MB of C++, which gcc at -Os could not compile in

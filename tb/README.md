@@ -68,12 +68,12 @@ Functional scenarios give the drive bridge model a child latency of 2 µs to kee
 * A chip-select gap in the shifter that is too short cannot be seen here, because the flash manager adds three cycles between commands. The management unit test catches it on a shifter of its own.
 * The flash scenarios still send each register access once the previous one is answered. The command front end now queues register requests, so back-to-back requests are neither mixed up nor held, but those scenarios were not changed to post them back to back.
 * `tb-icarus` runs the real RTL, which no longer compiles in Icarus 13: the command engine assigns to part selects of struct members and indexes arrays with variables where Icarus wants constants, and so does the parity lane. `tb-icarus-gate` runs the netlist instead. yosys's flip-flop model starts at its reset value, as the device does after configuration, so the netlist run finds unknowns only from RAM, I/O and undriven nets, and says nothing about a missing reset. `tb-icarus-selftest` runs the real top level and PHY with the PRBS stand-in core, which shows the check itself failing on a missing reset.
-* `tb-gate` leaves out the management and flash scenarios, because the netlist keeps the 100 ms hold and the gate build has no flash model. With that hold the drive bridge model ignores its reset pin, so `core_epoch_power_up` and `core_epoch_bridge_hold`, which check that the bridge is held and released, are left out too. It has no bound checker and no wait probe, so the latency split is not checked there. On the netlist of f378110 the 23 other scenarios pass and those two failed, before they left the set (runs/2026-12-22-signoff-f378110.md). On the netlist of e86107b all 14 scenarios of the set then passed, and 13 of them printed exactly what the RTL prints apart from the latency split (runs/2026-12-21-gate-smoke-2.md).
+* `tb-gate` leaves out the management and flash scenarios, because the netlist keeps the 100 ms hold and the gate build has no flash model. With that hold the drive bridge model ignores its reset pin, so `core_epoch_power_up` and `core_epoch_bridge_hold`, which check that the bridge is held and released, are left out too. While the bridge is held the command path ends every quiesce wait, so no wait can come round, and `core_epoch_cable_lap` and `core_epoch_cable_lap_later` are left out for that reason. It has no bound checker and no wait probe, so the latency split is not checked there. On the netlist of 8e13fc3 the 23 other scenarios pass and the two lapped cable pulls failed, before they left the set, exactly as on the RTL built with the 100 ms hold (no QREP, `STATUS` 0x1203 at 109,975 ns, runs/2026-12-23-signoff-8e13fc3.md). On the netlist of f378110 the same 23 passed and the two epoch scenarios of the hold failed. On the netlist of e86107b all 14 scenarios of the set then passed, and 13 of them printed exactly what the RTL prints apart from the latency split (runs/2026-12-21-gate-smoke-2.md).
 * A failing run ends in `$fatal`, so the coverage build writes its coverage file from the bench's own end-of-test code, and failed tests count towards coverage too.
 
 ## Tests
 
-The last run of the full set was `make tb-full` on the RTL and bench of f378110 (8a680ce), seed 1: 74 passed and 1 failed, the failure being the small-write rate run (44,288 writes a second against 45,000). Every other scenario passed with the 2 µs check on every command (worst rest 1,690 ns in `core_overlap`, runs/2026-12-22-signoff-f378110.md). The status column of the older rows still gives the figures of the run that first recorded them (508d758 or earlier), and the rows of the scenarios new with f378110 give their results beside what they printed on 8fc64fa. The drive link transmitter lets a descriptor pass a data frame that has not started, which was the cause of every command over the cap before (runs/2026-12-21-descriptor-pass.md), so `core_corrupt_core_to_host` is in the smoke set.
+The last run of the full set was `make tb-full` on a clean clone of 8e13fc3, seed 1: 79 passed and 0 failed, the four rate runs included, with the 2 µs check on every command (worst rest 1,808 ns in `core_rate_small_write_probe`, runs/2026-12-23-signoff-8e13fc3.md). On f378110 it gave 74 passed and 1 failed, the failure being the small-write rate run (44,288 writes a second against 45,000). The status column of the older rows still gives the figures of the run that first recorded them (508d758 or earlier), and the rows of the scenarios new with f378110 give their results beside what they printed on 8fc64fa. The drive link transmitter lets a descriptor pass a data frame that has not started, which was the cause of every command over the cap before (runs/2026-12-21-descriptor-pass.md), so `core_corrupt_core_to_host` is in the smoke set.
 
 Since the drive bridge follows its reset pin and sends no QREP at power-up, every core scenario waits at bring-up on the RTL of 8fc64fa, because its command path waits for QREP(0) (`STATUS` 0x1107, `core_epoch_power_up`). The merged RTL of f378110 mends that wait, and the rows of the new scenarios give their results there, seed 1, beside what they printed on 8fc64fa (run with `drive.power_up_qrep=1` to reach their own case). Nine of the twelve are in the smoke set; `core_drive_loss_rmw_tail`, `core_reset_buf_write_data` and `core_doubt_full_success` run only in the full set.
 
@@ -94,17 +94,17 @@ Since the drive bridge follows its reset pin and sends no QREP at power-up, ever
 | `core_rate_sample` | core | full-stripe payload rate of an 8-stripe burst, reported | | pass (291.0 MB/s of writes and 290.0 MB/s of reads between 5% and 95% of the payload; the old 248.7 MB/s held start-up and the last stripe's drive writes) |
 | `core_rate_full_stripe` | core (full) | 256 RAID 6 stripes written and read at 276 MB/s or more between 5% and 95% of the payload, the 10% to 90% figure within 1% | rates | rates pass (290.8 MB/s each way); fails the latency cap with the first split, which did not count waits for an operation entry, and was not rerun |
 | `core_rate_raid5_full_stripe` | core (full) | 160 RAID 5 7+1 stripes written at 276 MB/s or more, same window rule | rates | pass: 290.9 MB/s, latency rest at most 1,243 ns |
-| `core_rate_small_write` | core (full) | 4 KiB RAID 6 writes with 8 in flight at 45,000 a second or more, 20 µs drive latency | OP-4, BU-2 | **fail**: 42,372 writes/s, because a partial write reserves 8 slots, and the rest of the latency is 2.1 to 2.6 µs on 500 of 800 commands |
-| `core_rate_small_write_probe` | core (full) | 4 KiB RAID 6 writes with 16 open, counted over 4 ms after 150 µs (`window_us`, `open_writes`); splits the drive wire each way, each write's steps, the drive transmitter's idle words, the drive-out sender's waits and the slot reservations by cause. Reported, checks only that writes complete with every step seen | OP-4 | pass on 7453e94, seeds 1 to 3: 45,750, 45,750 and 45,750 writes/s |
-| `core_rate_small_write_random` | core (full) | 4 KiB RAID 6 writes with 16 open, each on a random chunk of a stripe 1 to 3 stripes past the one before (from the bench seed), 20 µs drive latency and 8 frames of credit per class from the drive bridge, counted over 4 ms from 150 µs after the first write, at 45,000 a second or more; the drive payload each way is printed | OP-4, BU-2 | **fail** on the RTL of 700ca30 with the bench of 1ac1147, seeds 1, 2 and 3: 44,250 writes/s on each (177 in the window), drive payload 547.1 to 548.1 MB/s in and 541.2 to 542.6 MB/s out, about 91% of the 600 MB/s wire each way (7.4 minutes a run) |
+| `core_rate_small_write` | core (full) | 4 KiB RAID 6 writes with 8 in flight at 45,000 a second or more, 20 µs drive latency | OP-4, BU-2 | pass on 8e13fc3: 46,113 writes/s over 5% to 95% of the run, worst latency rest 1,807 ns; 44,288 on f378110 and 42,372 before a partial write reserved 4 slots instead of 8 |
+| `core_rate_small_write_probe` | core (full) | 4 KiB RAID 6 writes with 16 open, counted over 4 ms after 150 µs (`window_us`, `open_writes`); splits the drive wire each way, each write's steps, the drive transmitter's idle words, the drive-out sender's waits and the slot reservations by cause. Reported, checks only that writes complete with every step seen | OP-4 | pass on 7453e94, seeds 1 to 3: 45,750, 45,750 and 45,750 writes/s; seed 1 on 8e13fc3 in the full set, worst latency rest 1,808 ns |
+| `core_rate_small_write_random` | core (full) | 4 KiB RAID 6 writes with 16 open, each on a random chunk of a stripe 1 to 3 stripes past the one before (from the bench seed), 20 µs drive latency and 8 frames of credit per class from the drive bridge, counted over 4 ms from 150 µs after the first write, at 45,000 a second or more; the drive payload each way is printed | OP-4, BU-2 | pass on the RTL of 8e13fc3, seeds 1, 2 and 3: 45,750 writes/s on each (183 in the window), drive payload 567.6 to 568.3 MB/s in and 562.2 to 562.8 MB/s out. **Fail** on 70b766f (44,500, 44,750 and 44,500) and on 700ca30 (44,250 on each, about 91% of the 600 MB/s wire each way), 7.4 minutes a run |
 | `core_corrupt_*` (four directions) | core | single, control-frame and burst corruption under mixed traffic; outcome as the model predicts, no link loss, NAKs bounded | LE-1 | **fail** on the latency cap for `core_to_drive` (5 commands, rest up to 2,531 ns) and `core_to_host` (3, up to 2,318 ns), each after a slot wait and behind a second data frame on the drive link; every other check passes. `host_to_core` run once on the RTL of e86107b, seed 1: **fail** on the cap for 4 commands (rest 2,038 to 2,318 ns after slot waits, cause not traced), every other check passes; `drive_to_core` not run again |
 | `core_drive_loss_rmw` | core | drive link lost in mid read-modify-write, a write to the same stripe at once, then P and Q rebuilt | LE-2 | pass |
 | `core_drive_loss_landed` | core | drive link lost with writes at the bridge, some carried out and some dropped, then a 4 KiB write to each stripe; P and Q checked | GE-1, model case `lock_quiesce_old_write` (link-loss variant) | pass |
 | `core_epoch_power_up` | core | the drive bridge leaves reset after the power-on hold, takes the core's first epoch and sends no QREP; `STATUS` shows nothing held, a one-block read gets its descriptor and succeeds, `OCCUPANCY` all free | quiesce reports, case a | pass on the merged RTL of f378110 (21 s); on 8fc64fa it failed with `STATUS` 0x1107 for good, the read never getting a descriptor |
 | `core_epoch_bridge_hold` | core | `SIDEBAND` bit 1 for 20 µs with the links idle; the drive link is lost, the bridge sends no QREP after its reset, the path is free again in a new epoch, a read and a read-modify-write succeed, `OCCUPANCY` all free | quiesce reports, case b | pass on f378110 (74 s); on 8fc64fa `STATUS` 0x1207 for good |
 | `core_epoch_cable_pull` | core | three reads and a read-modify-write at the bridge, then the drive cable pulled both ways (forwarded clock stopped and the core's lanes cut off) until the core is in epoch e+2, then back; the bridge reports QREP(e), every open command ends not ready, the path is free, new commands succeed | quiesce reports, case c | pass on f378110 (65 s); on 8fc64fa `STATUS` 0x1307 for good |
-| `core_epoch_cable_lap` | core | two reads and two read-modify-writes at the bridge in epoch e, then the drive cable pulled both ways until the core's training time-outs bring the drive epoch round to e (eight moves, about 700 µs), and back 1 to 20 µs later; a QREP that covers e, `STATUS` bit 2 clear, the open commands ended not ready, a read and a write on each stripe succeed, every written block reads back right, `OCCUPANCY` and the lock manager free | quiesce reports, wait that comes round | pass on the RTL of 700ca30, seeds 1 and 2 (84 and 88 s; QREP(1), then the path free in epoch 2); on 4fc11c3 no QREP and `STATUS` 0x1107 for good |
-| `core_epoch_cable_lap_later` | core | the same, but the cable first goes back 5 µs after the loss, so the link comes up in e+1 with nothing given while the bridge's QREP(e) is held back (`STATUS` bit 2 set in e+1); the cable is pulled again and stays out until the epoch comes round to e+1, which the bridge still holds. Only that report is held, so the bridge reports QREP(e+1) on the next epoch it sees. The model can make the bridge hold e+1 without a report of e only by holding the report back, here for longer than the run | quiesce reports, wait that comes round | pass on 700ca30, seeds 1 and 2 (90 and 93 s; QREP(2), then the path free in epoch 3); on 4fc11c3 no QREP and `STATUS` 0x1207 for good |
+| `core_epoch_cable_lap` | core | two reads and two read-modify-writes at the bridge in epoch e, then the drive cable pulled both ways until the core's training time-outs bring the drive epoch round to e (eight moves, about 700 µs), and back 1 to 20 µs later; a QREP that covers e, `STATUS` bit 2 clear, the open commands ended not ready, a read and a write on each stripe succeed, every written block reads back right, `OCCUPANCY` and the lock manager free | quiesce reports, wait that comes round | pass on 8e13fc3 in the full set, and on the RTL of 700ca30, seeds 1 and 2 (84 and 88 s; QREP(1), then the path free in epoch 2); on 4fc11c3 no QREP and `STATUS` 0x1107 for good |
+| `core_epoch_cable_lap_later` | core | the same, but the cable first goes back 5 µs after the loss, so the link comes up in e+1 with nothing given while the bridge's QREP(e) is held back (`STATUS` bit 2 set in e+1); the cable is pulled again and stays out until the epoch comes round to e+1, which the bridge still holds. Only that report is held, so the bridge reports QREP(e+1) on the next epoch it sees. The model can make the bridge hold e+1 without a report of e only by holding the report back, here for longer than the run | quiesce reports, wait that comes round | pass on 8e13fc3 in the full set, and on 700ca30, seeds 1 and 2 (90 and 93 s; QREP(2), then the path free in epoch 3); on 4fc11c3 no QREP and `STATUS` 0x1207 for good |
 | `core_drive_loss_read_tail` | core | a one-block read whose DCPL has left the bridge, forwarded clock stopped 100, 300 and 500 ns later for 3 µs; each read completes with success or not ready and `OCCUPANCY` shows every resource back, then new commands | drive link loss after a DCPL, read | pass on f378110 with the reference model reading of b32be80 (77 s); on 8fc64fa the reads cut at 300 and 500 ns never completed |
 | `core_drive_loss_rmw_tail` | core | the same after the last of the three old-data reads of a one-block RAID 6 write, then the stripe written again and P and Q checked | drive link loss after a DCPL, read-modify-write | pass (95 s). The case is not reached here: the write descriptor of each position is queued once its old block has landed and waits for the whole stripe's data, so the operation always holds a write child at the loss and fails through it |
 | `core_read_double_bit` | core | a one-block read on an idle RAID 6 set with two bits of its chunk's bank armed by `INJECT` before the data lands; the CPL carries read error and no `RDATA` leaves | read status on a double-bit error | pass on f378110 (16 s); on 8fc64fa it completed with success and no data |
