@@ -118,9 +118,10 @@ now waits behind that frame on the drive link.
 The two gate-level failures are the new lapped cable pulls. The netlist keeps the 100 ms
 power-on hold, under which the bench's drive bridge model ignores its reset pin while the
 command path sees the bridge held, so the path ends every quiesce wait and no wait can
-come round. The RTL built with the same hold (`TB_PERST_HOLD=5000000`) fails
-`core_epoch_cable_lap_later` at the same check and the same time (`STATUS` 0x1203 at
-109,975 ns, no QREP after the cable went back). The gate set now leaves both out, as it
+come round. The RTL built with the same hold (`TB_PERST_HOLD=5000000`) fails both at
+the same checks and the same times: `core_epoch_cable_lap_later` with `STATUS` 0x1203 at
+109,975 ns, and `core_epoch_cable_lap` with no QREP after the cable went back at
+920,695 ns, after which the commands of the new stripes wait too. The gate set now leaves both out, as it
 leaves out `core_epoch_power_up` and `core_epoch_bridge_hold`.
 
 `core_epoch_cable_lap` and `core_epoch_cable_lap_later` pass in the full set, and
