@@ -48,12 +48,12 @@ at random stripes, against 44,250 before. Each has a test that failed on the RTL
 in the run records of f378110 and before.
 
 The sign-off of 8e13fc3 ran on a clean clone with the committed flow
-(runs/2026-12-23-signoff-8e13fc3.md). Seeds 1, 3 and 4 of the four-seed place and route
-routed with no hold violation at 88.1% of the LUT sites; seed 2 still had about 30,000
-overused arcs after 8,000 s of router1. No routed seed meets every clock, so the release
-is not met, and timing is worse than on f378110: cmd_clk reaches 47.0, 63.0 and 50.2 MHz
-against 75 (64.2, 61.5 and 59.1 on f378110), and buf_clk 99.7, 89.3 and 87.9 against 100
-(known issue 1). The routed crossing bounds hold on all three seeds (44 of 44 buses
+(runs/2026-12-23-signoff-8e13fc3.md). All four seeds of the place and route routed with
+no hold violation at 88.1% of the LUT sites, seed 2 after 186 minutes of router1. No
+seed meets every clock, so the release is not met, and timing is worse than on f378110:
+cmd_clk reaches 47.0, 59.5, 63.0 and 50.2 MHz on seeds 1 to 4 against 75 (64.2, 61.5 and
+59.1 on seeds 1, 3 and 4 of f378110), and buf_clk 99.7, 96.3, 89.3 and 87.9 against 100
+(known issue 1). The routed crossing bounds hold on all four seeds (44 of 44 buses
 each), their routed configurations pack into bitstreams, and the table below gives the
 rest of the sign-off on 8e13fc3. No script or patch of the flow is tied to an earlier
 netlist, and every step of `make release` runs on the committed files.
@@ -61,7 +61,7 @@ netlist, and every step of `make release` runs on the committed files.
 Figures name the commit or run they come from. CI figures come from `.ci/run` on a clean
 checkout of 8e13fc3, which passed in 961 s; the commits after it change the README, the
 run records and the gate-level set, which is outside CI. The out-of-context figures come from the run record of each unit, and
-no unit was run out of context on 8e13fc3.
+of the units only the data path was run out of context on 8e13fc3.
 
 | item | target | state |
 |---|---|---|
@@ -80,27 +80,26 @@ no unit was run out of context on 8e13fc3.
 | LUTs | about 55,000 (plan 55,100) | 57,867 LUT4, 3,143 CCU2C carries and 1,119 LUT RAM after synthesis of 8e13fc3; 73,649 of 83,640 LUT sites (88.1%) after placement |
 | block RAMs | 132 (plan) | 134 DP16KD (8e13fc3) |
 | place and route, every clock met, setup and hold | on the committed seed and one other, all four reported | not met: see the table below and known issue 1 |
-| out of context, a third above each clock | lock 100, data path 133, link 200, command path 100 MHz | lock 128/116; data path buf_clk 121.9/110.6 with its other three clocks met (277b7b4); link rx 188.5/190.4 and tx 187.1/182.3 (95c5d32), tx 184.7/175.1 after the loader's flush mend; command path with the lock manager 68.78/68.27/66.64/62.45 on seeds 1 to 4 of f378110, best 70.08 |
+| out of context, a third above each clock | lock 100, data path 133, link 200, command path 100 MHz | lock 128/116; data path buf_clk 107.7/114.6 with its other three clocks met (8e13fc3; 121.9/110.6 on 277b7b4); link rx 188.5/190.4 and tx 187.1/182.3 (95c5d32), tx 184.7/175.1 after the loader's flush mend; command path with the lock manager 68.78/68.27/66.64/62.45 on seeds 1 to 4 of f378110, best 70.08 |
 | clock crossings, structural | every crossing through a synchronizer | 279 crossings, 0 violations, 0 untraced on 8e13fc3 (CI) |
-| clock crossings, routed | Gray skew below a source period, handshake delay below a destination period | 44 of 44 buses within bounds on seeds 1, 3 and 4 of 8e13fc3: worst skew 0.828 ns, worst handshake delay 1.664 ns, smallest bound 6.667 ns |
+| clock crossings, routed | Gray skew below a source period, handshake delay below a destination period | 44 of 44 buses within bounds on each of the four seeds of 8e13fc3: worst skew 0.828 ns, worst handshake delay 1.664 ns, smallest bound 6.667 ns |
 | reset copies | one per unit, kept by synthesis | 73 copies over seven domains, one per link sub-block and per data path sub-block, each its own flip-flop (CI) |
 | planted faults | each caught | 4 of 4 caught, one in the constraints (CI) |
 | flash layout against ecpmulti | jump, golden and next-boot addresses as the flash manager's constants | 16 of 16 checks pass (CI) |
 | CI wall time | about 20 minutes | 961 s (16 minutes) on a clean checkout of 8e13fc3, smoke set 34 of 34, with three place-and-route seeds and the gate-level and coverage runs sharing the machine |
 
 Place and route of 8e13fc3 with the committed flow (`--placer static`, router1, no
-`--timing-allow-fail`), MHz after routing, no hold violation on a routed seed; seed 2
-had not routed:
+`--timing-allow-fail`), MHz after routing, no hold violation on any seed:
 
 | clock | target | seed 1 (committed) | seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|---|
-| host_rx_clk | 150 | 148.2 | not routed | 149.6 | **151.8** |
-| host_tx_clk | 150 | 147.4 | not routed | 139.5 | 145.6 |
-| drive_rx_clk | 150 | 147.5 | not routed | 142.7 | **161.1** |
-| drive_tx_clk | 150 | 145.0 | not routed | 141.9 | 126.9 |
-| buf_clk | 100 | 99.7 | not routed | 89.3 | 87.9 |
-| cmd_clk | 75 | 47.0 | not routed | 63.0 | 50.2 |
-| mgmt_clk | 50 | **89.0** | not routed | **92.1** | **89.2** |
+| host_rx_clk | 150 | 148.2 | **150.4** | 149.6 | **151.8** |
+| host_tx_clk | 150 | 147.4 | 136.7 | 139.5 | 145.6 |
+| drive_rx_clk | 150 | 147.5 | **159.5** | 142.7 | **161.1** |
+| drive_tx_clk | 150 | 145.0 | 141.9 | 141.9 | 126.9 |
+| buf_clk | 100 | 99.7 | 96.3 | 89.3 | 87.9 |
+| cmd_clk | 75 | 47.0 | 59.5 | 63.0 | 50.2 |
+| mgmt_clk | 50 | **89.0** | **76.2** | **92.1** | **89.2** |
 
 ## Known issues
 
@@ -108,20 +107,22 @@ Every missed target, failing test and unbuilt part, with its reason.
 
 1. Timing is not closed on the whole device, and the sign-off of 8e13fc3
    (runs/2026-12-23-signoff-8e13fc3.md) is slower than that of f378110. cmd_clk reaches
-   47.0, 63.0 and 50.2 MHz against 75 on the three routed seeds, buf_clk 99.7, 89.3 and
-   87.9 against 100, and drive_tx_clk 126.9 to 145.0 against 150. Seed 4 meets host_rx,
-   drive_rx and mgmt_clk, and seeds 1 and 3 meet only mgmt_clk, seed 1 missing the four
-   link clocks by 1 to 4%. Seed 2 did not route (known issue 8). On every seed cmd_clk
+   47.0, 59.5, 63.0 and 50.2 MHz against 75 on seeds 1 to 4, buf_clk 99.7, 96.3, 89.3
+   and 87.9 against 100, and drive_tx_clk 126.9 to 145.0 against 150. Seeds 2 and 4 meet
+   host_rx, drive_rx and mgmt_clk, and seeds 1 and 3 meet only mgmt_clk, seed 1 missing
+   the four link clocks by 1 to 4%. On every seed cmd_clk
    runs from the host link's epoch through the command path's host-change compare, the
-   engine's host loss and the walk stage into the walk's own registers or a queue
-   engine's FIFO, 14 or 15 LUTs with about 80% of the delay in routing; on f378110 only
+   engine's host loss and the walk stage into the walk's own registers, a queue
+   engine's FIFO or the engine's context, 12 to 15 LUTs with about 80% of the delay in
+   routing; on f378110 only
    seed 3 ended there. buf_clk runs through the data path's event merge (15 LUTs) on
-   seeds 1 and 3 and through switch B's requester state on seed 4, again mostly routing.
+   seeds 1 to 3 and through switch B's requester state on seed 4, again mostly routing.
    The three changes since f378110 (the lapped quiesce wait, the loader's
    whole-descriptor rule and the drive-out mover's four buffers, about 300 LUTs in all)
    are on none of these paths, so the loss is one of placement at 88.1% of the LUT
-   sites. A run of the RTL without the four buffers (70b766f) gave 55.2 MHz of cmd_clk
-   on seed 1. Registering the host-change compare, which every seed now names, comes
+   sites, although the data path run alone puts the four-buffer mover on one seed's
+   worst buf_clk path (known issue 4). A run of the RTL without the four buffers
+   (70b766f) gave 55.2 MHz of cmd_clk on seed 1. Registering the host-change compare, which every seed now names, comes
    next, with a registered offer in each queue engine and registered counter events
    (known issue 2). The loader's take path from the source reset copies and the event
    merge's pick are the next paths on the link and buffer clocks.
@@ -145,11 +146,13 @@ Every missed target, failing test and unbuilt part, with its reason.
    FIFO's valid through the loader's take. The receive figure moved between 165.7 and
    203.5 MHz over five runs of unchanged receive RTL. After the loader's flush mend
    (f378110) the transmitter reaches 184.7 and 175.1 MHz.
-4. The whole data path reaches 121.9 and 110.6 MHz of buf_clk out of context on 277b7b4
-   against its 133 MHz goal (runs/2026-12-21-data-path-ooc.md). On seed 2 a parity lane
-   spreads over more than 50 rows and its result queue pop crosses that distance; on seed
-   1 the host-in table engine runs from its decision through the read address into its
-   LUT RAM.
+4. The whole data path reaches 107.7 and 114.6 MHz of buf_clk out of context on 8e13fc3
+   against its 133 MHz goal, with its other three clocks met
+   (runs/2026-12-23-signoff-8e13fc3.md), against 121.9 and 110.6 on 277b7b4
+   (runs/2026-12-21-data-path-ooc.md). On seed 1 the worst path runs in a parity lane from
+   its result count into its in-flight count, and on seed 2 in the drive-out mover, from a
+   frame buffer's job fields through the sender's choice among four buffers into a
+   buffer's state, 10 LUTs each with about three quarters routing.
 5. The 2 µs check passes on every command of the top-level set on 8e13fc3. A command
    that waits behind a setup queue head short of slots is counted as waiting for slots,
    because the engine starts operations in queue order (Command tree pipeline, start
@@ -179,9 +182,9 @@ Every missed target, failing test and unbuilt part, with its reason.
    position words. Nothing was padded
    or cut to approach the estimates.
 8. Routing time depends on the placement, the fill and the machine's load. On 8e13fc3,
-   at 88.1% of the LUT sites, router1 took 70, 51 and 126 minutes on seeds 1, 3 and 4
-   with about a dozen other jobs on the machine, and seed 2 still had about 30,000
-   overused arcs after 133 minutes. On f378110 router1 took 141, 64 and 86 minutes on
+   at 88.1% of the LUT sites, router1 took 70, 186, 51 and 126 minutes on seeds 1 to 4
+   with about a dozen other jobs on the machine, seed 2 standing near 30,000 overused
+   arcs for about an hour. On f378110 router1 took 141, 64 and 86 minutes on
    seeds 1, 3 and 4, and seed 2 had about 90,000 arcs to route after 150 minutes and
    97,591 after 240 on a loaded machine. On 508d758, at 86.7% of the LUT sites, seed 2
    routed in 81 minutes while seeds 1, 3 and 4 still had 62,427, 23,811 and 46,953

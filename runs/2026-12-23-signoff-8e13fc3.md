@@ -14,22 +14,22 @@ Synthesis took 9 minutes: 57,867 LUT4, 3,143 CCU2C, 1,119 TRELLIS_DPR16X4, 40,60
 TRELLIS_FF and 134 DP16KD, against 57,567, 3,120, 1,119, 40,453 and 134 on f378110. The
 four-buffer mover accounts for most of the rise. All four seeds of `make release-pnr`
 ran side by side, with the whole top-level set, coverage and the planted-fault runs
-beside them. Router1 took 4,228 s on seed 1, 3,050 s on seed 3 and 7,548 s on seed 4.
-Seed 2 still had about 30,000 overused arcs after 8,000 s of router1, where it had stood
-for the last hour, and had not finished when this record was written.
+beside them. Router1 took 4,228 s on seed 1, 3,050 s on seed 3, 7,548 s on seed 4 and
+11,153 s on seed 2, which stood near 30,000 overused arcs for about an hour before it
+came down. On f378110 seed 2 had not routed.
 
-| clock | target | seed 1 (committed) | seed 3 | seed 4 |
-|---|---|---|---|---|
-| host_rx_clk | 150 | 148.2 | 149.6 | **151.8** |
-| host_tx_clk | 150 | 147.4 | 139.5 | 145.6 |
-| drive_rx_clk | 150 | 147.5 | 142.7 | **161.1** |
-| drive_tx_clk | 150 | 145.0 | 141.9 | 126.9 |
-| buf_clk | 100 | 99.7 | 89.3 | 87.9 |
-| cmd_clk | 75 | 47.0 | 63.0 | 50.2 |
-| mgmt_clk | 50 | **89.0** | **92.1** | **89.2** |
+| clock | target | seed 1 (committed) | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| host_rx_clk | 150 | 148.2 | **150.4** | 149.6 | **151.8** |
+| host_tx_clk | 150 | 147.4 | 136.7 | 139.5 | 145.6 |
+| drive_rx_clk | 150 | 147.5 | **159.5** | 142.7 | **161.1** |
+| drive_tx_clk | 150 | 145.0 | 141.9 | 141.9 | 126.9 |
+| buf_clk | 100 | 99.7 | 96.3 | 89.3 | 87.9 |
+| cmd_clk | 75 | 47.0 | 59.5 | 63.0 | 50.2 |
+| mgmt_clk | 50 | **89.0** | **76.2** | **92.1** | **89.2** |
 
-All three use 73,649 of 83,640 LUT sites (88.1%), and nextpnr reported no hold
-violation on any. No seed meets every clock. Against f378110 every seed is slower on
+All four use 73,649 of 83,640 LUT sites (88.1%), and nextpnr reported no hold
+violation on any. No seed meets every clock. Against f378110 seeds 1, 3 and 4 are slower on
 cmd_clk (47.0, 63.0 and 50.2 MHz against 64.2, 61.5 and 59.1) and on buf_clk (99.7,
 89.3 and 87.9 against 99.9, 100.6 and 101.4), and the link clocks moved both ways. The clock cells sit on the planned sites.
 
@@ -37,11 +37,12 @@ cmd_clk (47.0, 63.0 and 50.2 MHz against 64.2, 61.5 and 59.1) and on buf_clk (99
 
 ### Worst paths
 
-cmd_clk on all three seeds starts at the host link's epoch register and goes through
+cmd_clk on all four seeds starts at the host link's epoch register and goes through
 the command path's host-change compare and the engine's host loss into the walk stage.
 On seed 1 it ends at the walk stage's sweep register, 21.27 ns with 18.07 ns of routing
 and 14 LUTs, on seed 3 at a queue engine's FIFO RAM, 15.87 ns with 12.51 ns of routing,
-and on seed 4 at the walk stage's walking register, 19.91 ns with 16.70 ns of routing.
+on seed 4 at the walk stage's walking register, 19.91 ns with 16.70 ns of routing, and
+on seed 2 at the engine's context register, 16.80 ns with 14.24 ns of routing.
 Seed 3 of f378110 ended on the same compare. None of the three changes of this round is on that
 path. The new lap logic compares the drive epoch, not the host epoch.
 
@@ -54,9 +55,10 @@ seed 4  u_core.u_host_link.u_core.epoch_TRELLIS_FF_Q -> u_core.u_cmd.u_tree.u_wa
         19.91 ns, 3.21 ns logic, 16.70 ns routing
 ```
 
-buf_clk on seeds 1 and 3 runs through the data path's event merge, from its free flag
+buf_clk on seeds 1, 2 and 3 runs through the data path's event merge, from its free flag
 through the pick and the flush event's valid into the merge's above register, 15 LUTs
-(10.04 ns on seed 1 with 6.94 ns of routing, 11.19 ns on seed 3 with 8.10 ns). On seed 4
+(10.04 ns on seed 1 with 6.94 ns of routing, 10.39 ns on seed 2 with 7.29 ns, 11.19 ns
+on seed 3 with 8.10 ns). On seed 4
 it runs in switch B from a requester's loaded flag into the first-bank register, 7 LUTs
 and 11.38 ns, of which 9.72 ns is routing. The drive-out mover is on none of them, but
 its extra 220 LUTs sit in the same part of the device as the switches and the merge. drive_tx_clk and host_tx_clk end in the loader, from a
@@ -82,6 +84,7 @@ comes from the placement of a path that is three quarters routing.
 
 | seed | buses within bounds | worst Gray skew | worst handshake delay | smallest bound |
 |---|---|---|---|---|
+| 2 | 44 of 44 | 0.677 ns (`u_host_link.u_rx.u_ring_a.u_fifo.rd_gray_meta`) | 1.607 ns (`u_data_regs.u_rsp`) | 6.667 ns |
 | 1 | 44 of 44 | 0.657 ns (`u_host_link.u_tx.g_source[2].u_fifo.wr_gray_meta`) | 1.664 ns (`u_host_link.u_rx_status`) | 6.667 ns |
 | 3 | 44 of 44 | 0.828 ns (`u_data.u_drive_in.u_cross.wr_gray_meta`) | 1.482 ns (`u_data_regs.u_rsp`) | 6.667 ns |
 | 4 | 44 of 44 | 0.546 ns (`u_host_link.u_events.rd_gray_meta`) | 1.387 ns (`u_host_link.u_rx_status`) | 6.667 ns |
@@ -90,8 +93,8 @@ comes from the placement of a path that is three quarters routing.
 
 ## Bitstream
 
-ecppack packed the routed configurations of seeds 1, 3 and 4 into compressed bitstreams
-of 1,745,897, 1,725,834 and 1,730,635 bytes, by hand with the command of the `pack` rule, because
+ecppack packed the routed configurations of seeds 1, 2, 3 and 4 into compressed
+bitstreams of 1,745,897, 1,738,705, 1,725,834 and 1,730,635 bytes, by hand with the command of the `pack` rule, because
 `make bitstream` stops at the failed timing of the committed seed. None meets every
 clock, and none was loaded into a device.
 
@@ -138,7 +141,18 @@ the RTL of 8e13fc3 (45,750 a second each, drive payload 567.6 to 568.3 MB/s in a
 | `make data-mutants` | 30 caught, 1 missed (`flush-slice`, as before); `cpl-overtakes`, whose edit now truncates the four-buffer index, is still caught | 26 min |
 | `make model` (rumur 2025.02.02, two threads) | all five pass: link replay 2.48 M states 19 s, lock and completion 0.86 M 37 s, lock pipeline 0.24 M 19 s, command engine passes 3.99 M 145 s and with two operations 2.23 M 165 s | 7 min |
 
+## Data path out of context
+
+`make data-ooc` on the clone of 8e13fc3 (seeds 1 and 2, 48 minutes) misses buf_clk's
+133 MHz goal on both seeds and meets the other three clocks: buf_clk 107.7 and 114.6 MHz
+against 121.9 and 110.6 on 277b7b4, cmd_clk 203.8 and 174.9, drive_rdata_clk 211.4 and
+217.0, drive_wdata_clk 270.5 and 242.5. On seed 1 the worst path runs in parity lane 3,
+from its result count through the write and read fire into its in-flight count (9.29 ns,
+10 LUTs, 7.07 ns routing). On seed 2 it is in the four-buffer mover, from a buffer's job
+fields into a buffer's state (8.73 ns, 10 LUTs, 6.53 ns routing), which is the sender's
+wider buffer choice.
+
 ## Not done
 
-Seed 2 did not route in the time of the session (above). No out-of-context run was made of the changed units, and no
+The command path and the links were not run out of context on 8e13fc3, and no
 bitstream was tried on a board.
