@@ -146,6 +146,28 @@ RegisterScenario bridge_hold(Scenario{
       bench.finish(env);
     }});
 
+void pull_drive_cable(Env& env) {
+  env.set_bridge_clock(Link::drive, false);
+  env.set_core_to_bridge(Link::drive, false);
+}
+
+void plug_drive_cable(Env& env) {
+  env.set_core_to_bridge(Link::drive, true);
+  env.set_bridge_clock(Link::drive, true);
+}
+
+// Pulls the cable out of the link up in `epoch`. The bridge hears of the loss only when
+// the cable is back, so the model is told as soon as the core's own training blocks show
+// the next epoch.
+void pull_drive_cable(Env& env, CoreBench& bench, unsigned epoch) {
+  pull_drive_cable(env);
+  const unsigned next = (epoch + 1) & 7;
+  if (env.wait_until([&] { return env.wire_epoch(Dir::core_to_drive) == next; }, 10000,
+                     "the core's training blocks in epoch e+1"))
+    bench.model().epoch_changed(static_cast<uint8_t>(epoch), static_cast<uint8_t>(next),
+                                static_cast<uint64_t>(env.now_ps()));
+}
+
 // Case c: the drive cable is pulled both ways, so the bridge neither sends nor hears. We
 // declare the loss (e+1), the training limit moves us on to e+2, and the cable goes back.
 // The bridge never saw e+1 and reports QREP(e), which covers every child of before.
@@ -169,16 +191,7 @@ RegisterScenario cable_pull(Scenario{
                      "the six read children at the drive bridge");
       env.wait_ns(1000);
 
-      env.set_bridge_clock(Link::drive, false);
-      env.set_core_to_bridge(Link::drive, false);
-
-      // The bridge hears of the loss only when the cable is back, so the model is told as
-      // soon as the core's own training blocks show e+1.
-      const unsigned next = (epoch + 1) & 7;
-      if (env.wait_until([&] { return env.wire_epoch(Dir::core_to_drive) == next; }, 10000,
-                         "the core's training blocks in epoch e+1"))
-        bench.model().epoch_changed(static_cast<uint8_t>(epoch), static_cast<uint8_t>(next),
-                                    static_cast<uint64_t>(env.now_ps()));
+      pull_drive_cable(env, bench, epoch);
       const unsigned target = (epoch + 2) & 7;
       unsigned now = epoch;
       double pulled = env.now_ns();
@@ -191,8 +204,7 @@ RegisterScenario cable_pull(Scenario{
       env.note("drive epoch " + std::to_string(now) + " after " + std::to_string((env.now_ns() - pulled) / 1000) +
                " us without the cable");
       env.wait_ns(5000);
-      env.set_core_to_bridge(Link::drive, true);
-      env.set_bridge_clock(Link::drive, true);
+      plug_drive_cable(env);
       env.wait_until([&] { return bench.drive().link().epoch() == target; }, 50000, "the drive bridge taking e+2");
       if (!wait_links_up(env)) return;
       env.check(log.epochs.size() == reports + 1 && log.epochs.back() == epoch,
@@ -204,16 +216,6 @@ RegisterScenario cable_pull(Scenario{
       check_occupancy_free(env, bench, "after the cable went back");
       bench.finish(env);
     }});
-
-void pull_drive_cable(Env& env) {
-  env.set_bridge_clock(Link::drive, false);
-  env.set_core_to_bridge(Link::drive, false);
-}
-
-void plug_drive_cable(Env& env) {
-  env.set_core_to_bridge(Link::drive, true);
-  env.set_bridge_clock(Link::drive, true);
-}
 
 // Two one-block reads and two one-block RAID 6 writes on four stripes, given once the
 // bridge holds the reads and the six old-data reads of the writes.
@@ -314,12 +316,7 @@ RegisterScenario cable_lap(Scenario{
       open_at_bridge(env, bench, stripes);
       size_t reports = log.epochs.size();
 
-      pull_drive_cable(env);
-      const unsigned next = (epoch + 1) & 7;
-      if (env.wait_until([&] { return env.wire_epoch(Dir::core_to_drive) == next; }, 10000,
-                         "the core's training blocks in epoch e+1"))
-        bench.model().epoch_changed(static_cast<uint8_t>(epoch), static_cast<uint8_t>(next),
-                                    static_cast<uint64_t>(env.now_ps()));
+      pull_drive_cable(env, bench, epoch);
       if (!wait_epoch_moves(env, 7, epoch, 1200000)) return;
       env.check(bench.drive().link().epoch() == epoch, "the drive bridge still holds epoch " + std::to_string(epoch));
       plug_after_random_wait(env);
@@ -359,11 +356,7 @@ RegisterScenario cable_lap_later(Scenario{
 
       // held for far longer than the run
       bench.drive().delay_next_quiesce(1'000'000'000'000ull);
-      pull_drive_cable(env);
-      if (env.wait_until([&] { return env.wire_epoch(Dir::core_to_drive) == later; }, 10000,
-                         "the core's training blocks in epoch e+1"))
-        bench.model().epoch_changed(static_cast<uint8_t>(epoch), static_cast<uint8_t>(later),
-                                    static_cast<uint64_t>(env.now_ps()));
+      pull_drive_cable(env, bench, epoch);
       env.wait_ns(5000);
       plug_drive_cable(env);
       if (!wait_links_up(env)) return;

@@ -2468,6 +2468,11 @@ module cmd_path_tb;
           $sformatf("%s: %0d drive link loss events, expected %0d", what, drive_loss_events - events_before, moves));
   endtask
 
+  task automatic expect_one_request(int pulses_before, string when);
+    check(drive_advance_pulses == pulses_before + 1,
+          $sformatf("%0d drive epoch requests %s, expected one", drive_advance_pulses - pulses_before, when));
+  endtask
+
   task automatic lap_tests();
     int cid, events_before, pulses_before, frames_up;
     logic [31:0] losses_before;
@@ -2486,8 +2491,7 @@ module cmd_path_tb;
     expect_quiesce_wait("with the link down");
     drive_link_up <= 1'b1;
     repeat (200) @(posedge clk);
-    check(drive_advance_pulses == pulses_before + 1,
-          $sformatf("%0d drive epoch requests after the link came up, expected one", drive_advance_pulses - pulses_before));
+    expect_one_request(pulses_before, "after the link came up");
     check(drive_epoch == lost_epoch + 3'd1 && drive_link_up, "the drive link is not up in the next epoch after the request");
     send_command(1, 1'b0, 53 * 6 + 1, 1, -1, 1'b0, ST_SUCCESS, cid);
     repeat (300) @(posedge clk);
@@ -2500,8 +2504,7 @@ module cmd_path_tb;
     wait_done(cid, 20000);
     expect_no_quiesce_wait("after the report");
     repeat (500) @(posedge clk);
-    check(drive_advance_pulses == pulses_before + 1,
-          $sformatf("%0d drive epoch requests by 500 cycles after the report, expected one", drive_advance_pulses - pulses_before));
+    expect_one_request(pulses_before, "by 500 cycles after the report");
     expect_losses(losses_before, events_before, 8, "eight moves and a request");
     hold_drive_qrep = 1'b0;
     idle_check("after the wait that came round");
@@ -2541,15 +2544,13 @@ module cmd_path_tb;
     frames_up = frames_started;
     send_command(1, 1'b1, 57 * 6 + 3, 1, -1, 1'b0, ST_SUCCESS, cid);
     wait_done(cid, 20000);
-    check(drive_advance_pulses == pulses_before + 1,
-          $sformatf("%0d drive epoch requests after the link came up, expected one", drive_advance_pulses - pulses_before));
+    expect_one_request(pulses_before, "after the link came up");
     check(frames_at_drive_qrep >= 0, "the bench's bridge sent no report");
     check(frames_at_drive_qrep <= frames_up, $sformatf("%0d descriptors left before the report of the epoch the link was up in",
                                                        frames_at_drive_qrep - frames_up));
     drive_qrep_delay = 20;
     repeat (500) @(posedge clk);
-    check(drive_advance_pulses == pulses_before + 1,
-          $sformatf("%0d drive epoch requests by 500 cycles after the report, expected one", drive_advance_pulses - pulses_before));
+    expect_one_request(pulses_before, "by 500 cycles after the report");
     expect_losses(losses_before, events_before, 16, "sixteen moves and a request");
     idle_check("after the wait that came round twice");
     end_test();
@@ -2564,8 +2565,7 @@ module cmd_path_tb;
     cut_for_epochs(9, 58, lost_epoch);
     drive_link_up <= 1'b1;
     repeat (200) @(posedge clk);
-    check(drive_advance_pulses == pulses_before + 1,
-          $sformatf("%0d drive epoch requests after the link came up, expected one", drive_advance_pulses - pulses_before));
+    expect_one_request(pulses_before, "after the link came up");
     check(drive_epoch == lost_epoch + 3'd2 && drive_link_up, "the drive link is not up in the next epoch after the request");
     send_command(1, 1'b0, 59 * 6 + 4, 1, -1, 1'b0, ST_SUCCESS, cid);
     repeat (300) @(posedge clk);
