@@ -100,6 +100,19 @@ module cmd_path
   assign drive_loss_event = !rst && (drive_link_loss || (drive_change && !advance_drive));
   assign host_loss_event  = !rst && (host_link_loss || (host_change && !advance_host));
 
+  // The stages see the host link a cycle late, its epoch from host_epoch_q and its loss
+  // from a register of each stage's own, so the host link's epoch register does not reach
+  // the walk and the engine in one cycle. Epoch and loss move in the same cycle, as they
+  // would for a link that lost a cycle later.
+  (* keep *) logic host_loss_front;
+  (* keep *) logic host_loss_walk;
+  (* keep *) logic host_loss_engine;
+  always_ff @(posedge clk) begin
+    host_loss_front  <= host_loss_event;
+    host_loss_walk   <= host_loss_event;
+    host_loss_engine <= host_loss_event;
+  end
+
   // A report of the awaited epoch or of any later one before the current covers every
   // child we may have given.
   assign qrep_covers = epoch_t'(qrep_epoch - quiesce_epoch) < epoch_t'(drive_epoch - quiesce_epoch);
@@ -195,8 +208,8 @@ module cmd_path
     .host_regrsp_out_valid(host_regrsp_out_valid),
     .host_regrsp_out_ready(host_regrsp_out_ready),
     .host_regrsp_out      (host_regrsp_out),
-    .host_epoch           (host_epoch),
-    .host_loss            (host_loss_event),
+    .host_epoch           (host_epoch_q),
+    .host_loss            (host_loss_front),
     .drive_link_up        (drive_link_up),
     .stamp                (stamp),
     .cmd_valid            (cmd_valid),
@@ -294,9 +307,10 @@ module cmd_path
     .info_write          (info_write),
     .info_op             (info_op),
     .info                (info),
-    .host_epoch          (host_epoch),
+    .host_epoch          (host_epoch_q),
     .drive_epoch         (drive_epoch),
-    .host_loss           (host_loss_event),
+    .walk_host_loss      (host_loss_walk),
+    .engine_host_loss    (host_loss_engine),
     .doubt_overflow_clear(doubt_overflow_clear),
     .doubt_overflow      (doubt_overflow),
     .doubt_count         (doubt_count),
@@ -545,10 +559,14 @@ module cmd_path
     count_event[S_DESCRIPTORS]  = 2'(tx_desc);
   end
 
+  // Events are counted a cycle after they happen, from a register, so that no event
+  // logic feeds the carry chains.
+  logic [STATUS_WORDS-1:0][1:0] count_event_q;
   always_ff @(posedge clk) begin
+    count_event_q <= rst ? '0 : count_event;
     for (int i = 0; i < STATUS_WORDS; i++) begin
       if (rst || (status_write && status_index == 6'(i))) counter[i] <= '0;
-      else counter[i] <= counter[i] + 32'(count_event[i]);
+      else counter[i] <= counter[i] + 32'(count_event_q[i]);
     end
   end
 

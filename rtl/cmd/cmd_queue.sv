@@ -100,26 +100,71 @@ module cmd_queue
     for (int i = OUTSTANDING - 1; i >= 0; i--) if (flush_pending[i]) flush_index = SLOT_LOG'(i);
   end
 
+  logic       offer_valid, offer_room;
+  child_cpl_t offer;
+
   always_comb begin
-    fail_valid      = 1'b0;
-    fail            = '0;
-    fail.status     = ST_NS_NOT_READY;
+    offer_valid     = 1'b0;
+    offer           = '0;
+    offer.status    = ST_NS_NOT_READY;
     flush_first_pop = 1'b0;
     flush_norm_pop  = 1'b0;
     if (flush_pending != '0) begin
-      fail_valid = 1'b1;
-      fail.child = table_child[flush_index].child;
-      fail.gen   = table_child[flush_index].gen;
+      offer_valid = 1'b1;
+      offer.child = table_child[flush_index].child;
+      offer.gen   = table_child[flush_index].gen;
     end else if (flush_first_left != '0 && first_out_valid && !first_pop_q) begin
-      fail_valid      = 1'b1;
-      fail.child      = first_head.child;
-      fail.gen        = first_head.gen;
-      flush_first_pop = fail_ready;
+      offer_valid     = 1'b1;
+      offer.child     = first_head.child;
+      offer.gen       = first_head.gen;
+      flush_first_pop = offer_room;
     end else if (flush_norm_left != '0 && norm_out_valid && !norm_pop_q) begin
-      fail_valid     = 1'b1;
-      fail.child     = norm_head.child;
-      fail.gen       = norm_head.gen;
-      flush_norm_pop = fail_ready;
+      offer_valid    = 1'b1;
+      offer.child    = norm_head.child;
+      offer.gen      = norm_head.gen;
+      flush_norm_pop = offer_room;
+    end
+  end
+
+  // Failed children leave through a two-entry queue whose room is a register, so the
+  // completion merge's ready ends at this queue and never reaches the flush. A child in
+  // it still counts as outstanding, or as queued, until it is reported.
+  child_cpl_t [1:0] fail_store;
+  logic [1:0]       fail_from_table;
+  logic [1:0]       fail_count, fail_queued, fail_tabled;
+  logic             offer_take, offer_from_table, fail_pop;
+
+  assign offer_room       = fail_count != 2'd2;
+  assign offer_take       = offer_valid && offer_room;
+  assign offer_from_table = flush_pending != '0;
+  assign fail_pop         = fail_valid && fail_ready;
+  assign fail_valid       = fail_count != 2'd0;
+  assign fail             = fail_store[0];
+
+  // entries from the flushed queues and from the table, as they will be
+  logic [1:0] fail_queued_next, fail_tabled_next;
+  assign fail_queued_next = fail_queued + {1'b0, offer_take && !offer_from_table} -
+                            {1'b0, fail_pop && !fail_from_table[0]};
+  assign fail_tabled_next = fail_tabled + {1'b0, offer_take && offer_from_table} -
+                            {1'b0, fail_pop && fail_from_table[0]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fail_count  <= '0;
+      fail_queued <= '0;
+      fail_tabled <= '0;
+    end else begin
+      fail_count  <= fail_count + {1'b0, offer_take} - {1'b0, fail_pop};
+      fail_queued <= fail_queued_next;
+      fail_tabled <= fail_tabled_next;
+      if (fail_pop) begin
+        fail_store[0]      <= fail_store[1];
+        fail_from_table[0] <= fail_from_table[1];
+      end
+      if (offer_take) begin
+        fail_store[1'(fail_count - {1'b0, fail_pop})]      <= offer;
+        fail_from_table[1'(fail_count - {1'b0, fail_pop})] <= offer_from_table;
+      end
     end
   end
 
@@ -144,9 +189,18 @@ module cmd_queue
   always_comb begin
     table_next = table_valid;
     if (cpl_take) table_next[match_index] = 1'b0;
-    if (fail_valid && fail_ready && flush_pending != '0) table_next[flush_index] = 1'b0;
+    if (offer_take && flush_pending != '0) table_next[flush_index] = 1'b0;
     if (give_valid) table_next[free_index] = 1'b1;
   end
+
+  // The flush takes the table as it will be after this cycle, so a child given in the
+  // cycle of the loss went out in the old epoch too. So did one given in the next, which
+  // the drive TX took in the cycle of the loss. A child held at a loss is only ever
+  // reported failed, so its completion matches nothing from then on.
+  logic [OUTSTANDING-1:0] flush_table_next;
+  assign flush_table_next = loss ? table_next :
+                            (flush_table | ((loss_q && give_valid) ? (OUTSTANDING'(1) << free_index) : '0)) &
+                            table_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -165,35 +219,31 @@ module cmd_queue
       first_pop_q <= first_pop;
       norm_pop_q  <= norm_pop;
       table_valid <= table_next;
-      match_q     <= match & table_next;
+      match_q     <= match & table_next & ~flush_table_next;
       // Room lags the table by a cycle, which is safe because a given descriptor keeps the
       // port busy for ten cycles.
-      room        <= table_valid != '1;
+      room        <= table_spare > {3'b0, fail_tabled};
       if (give_valid) table_child[free_index] <= give;
       if (flush_first_pop) flush_first_left <= flush_first_left - 8'd1;
       if (flush_norm_pop)  flush_norm_left  <= flush_norm_left - 10'd1;
+      flush_table <= flush_table_next;
       flushing <= (flush_first_left - {7'b0, flush_first_pop}) != '0 ||
-                  (flush_norm_left - {9'b0, flush_norm_pop}) != '0;
+                  (flush_norm_left - {9'b0, flush_norm_pop}) != '0 || fail_queued_next != '0;
       if (loss) begin
-        // a child given in this very cycle went out in the old epoch too
-        flush_table      <= table_next;
         flush_first_left <= first_leaving ? first_level_less : first_level;
         flush_norm_left  <= norm_leaving ? norm_level_less : norm_level;
         flushing         <= (first_leaving ? first_level_less : first_level) != '0 ||
-                            (norm_leaving ? norm_level_less : norm_level) != '0;
-      end else begin
-        // the drive TX gives a descriptor a cycle after its take, so one taken in the
-        // cycle of the loss is given in the next and went out in the old epoch as well
-        flush_table <= (flush_table | ((loss_q && give_valid) ? (OUTSTANDING'(1) << free_index) : '0)) &
-                       table_next;
+                            (norm_leaving ? norm_level_less : norm_level) != '0 ||
+                            fail_queued_next != '0;
       end
     end
   end
 
+  logic [4:0] table_total, table_spare;
   always_comb begin
-    logic [4:0] total;
-    total = '0;
-    for (int i = 0; i < OUTSTANDING; i++) total = total + {4'b0, table_valid[i]};
-    outstanding = total;
+    table_total = '0;
+    for (int i = 0; i < OUTSTANDING; i++) table_total = table_total + {4'b0, table_valid[i]};
   end
+  assign table_spare = 5'(OUTSTANDING) - table_total;
+  assign outstanding = table_total + {3'b0, fail_tabled};
 endmodule

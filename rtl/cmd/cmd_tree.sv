@@ -59,7 +59,8 @@ module cmd_tree
 
   input  epoch_t          host_epoch,
   input  epoch_t          drive_epoch,
-  input  logic            host_loss,
+  input  logic            walk_host_loss,
+  input  logic            engine_host_loss,
 
   input  logic [7:0]      doubt_overflow_clear,
   output logic [7:0]      doubt_overflow,
@@ -115,7 +116,7 @@ module cmd_tree
     .vd_open       (vd_open),
     .flush_wait    (flush_wait),
     .host_epoch    (host_epoch),
-    .host_loss     (host_loss),
+    .host_loss     (walk_host_loss),
     .host_lost     (host_lost),
     .acquire_valid (acquire_valid),
     .acquire       (acquire),
@@ -231,7 +232,7 @@ module cmd_tree
     .done_ready          (engine_done_ready),
     .done                (engine_done),
     .host_lost           (host_lost),
-    .host_loss           (host_loss),
+    .host_loss           (engine_host_loss),
     .host_epoch          (host_epoch),
     .drive_epoch         (drive_epoch),
     .doubt_overflow_clear(doubt_overflow_clear),

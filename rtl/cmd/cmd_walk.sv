@@ -336,17 +336,21 @@ module cmd_walk
 
   // A walk that lost its host or failed creates nothing, but a new command always does
   // because its lock acquire is already in. Its parent is then flagged as lost, which
-  // covers a loss anywhere from the frame to this cycle.
-  logic make, create, make_op, make_cpl, make_stall, lost_now, parent_end;
-  assign lost_now   = w_lost || host_loss || host_lost[w_parent];
+  // covers a loss anywhere from the frame to this cycle. The parent's host-lost flag is
+  // already in w_lost, because only a loss, which sets both, can raise it during a pass.
+  logic make, create, make_op, make_stall, cpl_may, lost_now, parent_end;
+  assign lost_now   = w_lost || host_loss;
   assign make       = phase == W_MAKE && !make_stall;
   assign create     = !w_rejected && (w_cmd || (!w_abandon && !lost_now));
   assign make_op    = make && create;
   assign parent_end = phase == W_MAKE && !w_cmd && !create && w.ops == '0;
-  assign make_cpl   = (phase == W_MAKE && w_rejected && !lost_now) ||
-                      (parent_end && !lost_now) ||
-                      (phase == W_DONE_END && d_last && !(host_lost[d_msg.parent] || host_loss));
-  assign make_stall = make_cpl && cpl_valid && !cpl_room;
+
+  // A pass that may complete its parent stalls on a full completion queue. The stall
+  // leaves the loss out, so it can also hold a pass that turns out to complete nothing,
+  // which only waits for the queue to drain.
+  assign cpl_may    = (phase == W_MAKE && (w_rejected || (!w_cmd && w_abandon && w.ops == '0))) ||
+                      (phase == W_DONE_END && d_word.ops == '0);
+  assign make_stall = cpl_may && cpl_valid && !cpl_room;
 
   always_comb begin
     record_write = make_op;
@@ -375,26 +379,22 @@ module cmd_walk
   // ------------------------------------------------------------------------------------
   // sequencer
 
-  logic       done_end, sweep_end, free_parent;
+  logic       done_end, sweep_end, free_parent, s_busy, d_walking;
   parent_t    free_parent_number;
   vd_t        free_parent_vd;
   assign done_end  = phase == W_DONE_END && !make_stall;
   assign sweep_end = phase == W_SWEEP_END;
 
+  // the parent and its drive follow the phase alone, so only the flag waits for the loss
   always_comb begin
-    free_parent        = 1'b0;
-    free_parent_number = w_parent;
-    free_parent_vd     = w.vd;
-    if (make && (w_rejected || parent_end)) free_parent = 1'b1;
-    if (done_end && d_last) begin
-      free_parent        = 1'b1;
-      free_parent_number = d_msg.parent;
-      free_parent_vd     = d_word.vd;
-    end
-    if (sweep_end && busy[w_parent] && walk_rdata.ops == '0) begin
-      free_parent    = 1'b1;
-      free_parent_vd = walk_rdata.vd;
-    end
+    free_parent = (make && (w_rejected || parent_end)) || (done_end && d_last) ||
+                  (sweep_end && s_busy && walk_rdata.ops == '0);
+    free_parent_number = (phase == W_DONE_END) ? d_msg.parent : w_parent;
+    case (phase)
+      W_DONE_END:  free_parent_vd = d_word.vd;
+      W_SWEEP_END: free_parent_vd = walk_rdata.vd;
+      default:     free_parent_vd = w.vd;
+    endcase
   end
 
   // The walk word is written in the last cycle of its pass, because the next pass may read
@@ -525,9 +525,10 @@ module cmd_walk
         end
 
         W_DONE_MERGE: begin
-          d_status <= status_worse(d_word.status, d_msg.status);
+          d_status   <= status_worse(d_word.status, d_msg.status);
           d_word.ops <= d_word.ops - 3'd1;
-          phase    <= W_DONE_END;
+          d_walking  <= walking[d_msg.parent] && !host_loss;
+          phase      <= W_DONE_END;
         end
 
         W_DONE_END: if (!make_stall) begin
@@ -547,7 +548,10 @@ module cmd_walk
         end
 
         // host-loss sweep: drop a parent with no open operation
-        W_SWEEP_READ: phase <= W_SWEEP_END;
+        W_SWEEP_READ: begin
+          s_busy <= busy[w_parent];
+          phase  <= W_SWEEP_END;
+        end
 
         W_SWEEP_END: begin
           if (free_parent) count_dropped <= 1'b1;
@@ -559,8 +563,9 @@ module cmd_walk
     end
   end
 
-  // the parent's walk is over once its walking flag is clear, which a loss clears at once
-  assign d_last = d_word.ops == '0 && (!walking[d_msg.parent] || host_loss);
+  // The parent's walk is over once its walking flag is clear, which a loss clears at once.
+  // The flag is taken a cycle early, since nothing but a loss changes it in between.
+  assign d_last = d_word.ops == '0 && (!d_walking || host_loss);
 
   // ------------------------------------------------------------------------------------
   // parent flags

@@ -67,6 +67,9 @@ module cmd_path_tb;
   op_t         lock_grant_op;
   logic        host_link_up = 1'b1, drive_link_up = 1'b1;
   epoch_t      host_epoch = 3'd0, drive_epoch = 3'd0;
+  // the path sees the host epoch a cycle late
+  epoch_t      host_epoch_seen = 3'd0;
+  always @(posedge clk) host_epoch_seen <= host_epoch;
   logic        host_link_loss = 1'b0, drive_link_loss = 1'b0;
   logic        drive_bridge_held = 1'b0;
   logic        epoch_advance_req, drive_advance_req;
@@ -716,7 +719,7 @@ module cmd_path_tb;
               check(j.slot_gen != last_slot_gen[j.slot], $sformatf("slot %0d reused with the same generation", j.slot));
             last_slot_gen[j.slot] = j.slot_gen;
             slot_gen_seen[j.slot] = 1'b1;
-            check(j.epoch == host_epoch, "HOST_IN in a stale host epoch");
+            check(j.epoch == host_epoch_seen, "HOST_IN in a stale host epoch");
             xfers.push_back('{due: host_in_hold ? 32'h7FFF_FFFF : cycle + host_in_delay + int'($urandom % 20), job: j});
           end
           JOB_PARITY_GEN, JOB_PARITY_FOLD: xfers.push_back('{due: cycle + 30, job: j});
