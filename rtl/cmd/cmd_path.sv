@@ -606,15 +606,25 @@ module cmd_path
   assign loss_err   = drive_loss_event;
   assign loss_event = '{ERR_SOURCE, ERR_DRIVE_LOSS, {17'b0, drive_epoch}};
 
-  always_comb begin
-    err_in_valid = tree_err_valid || front_err_valid || loss_err || stale_dcpl;
-    if (tree_err_valid)       err_in = tree_err;
-    else if (front_err_valid) err_in = front_err;
-    else if (loss_err)        err_in = loss_event;
-    else                      err_in = '{ERR_SOURCE, ERR_STALE_CPL, {5'b0, dcpl.gen, dcpl.child}};
-    err_dropped = (err_in_valid && !err_in_ready) ||
-                  ({2'b0, tree_err_valid} + {2'b0, front_err_valid} + {2'b0, loss_err} + {2'b0, stale_dcpl} > 3'd1);
+  // The events of a cycle are registered before the queue, so the units' event logic
+  // does not reach its counters. Events beyond the first of a cycle are counted only.
+  logic err_many;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      err_in_valid <= 1'b0;
+      err_many     <= 1'b0;
+    end else begin
+      err_in_valid <= tree_err_valid || front_err_valid || loss_err || stale_dcpl;
+      err_many     <= {2'b0, tree_err_valid} + {2'b0, front_err_valid} + {2'b0, loss_err} +
+                      {2'b0, stale_dcpl} > 3'd1;
+    end
+    if (tree_err_valid)       err_in <= tree_err;
+    else if (front_err_valid) err_in <= front_err;
+    else if (loss_err)        err_in <= loss_event;
+    else                      err_in <= '{ERR_SOURCE, ERR_STALE_CPL, {5'b0, dcpl.gen, dcpl.child}};
   end
+
+  assign err_dropped = (err_in_valid && !err_in_ready) || err_many;
 
   cmd_fifo #(.WIDTH($bits(err_event_t)), .DEPTH_LOG2(3)) u_err (
     .clk(clk), .rst(rst), .clear(1'b0),
