@@ -193,6 +193,15 @@ module cmd_queue
     if (give_valid) table_next[free_index] = 1'b1;
   end
 
+  // outstanding children, with those that wait to be reported
+  logic [4:0] table_total, table_spare;
+  always_comb begin
+    table_total = '0;
+    for (int i = 0; i < OUTSTANDING; i++) table_total = table_total + {4'b0, table_valid[i]};
+  end
+  assign table_spare = 5'(OUTSTANDING) - table_total;
+  assign outstanding = table_total + {3'b0, fail_tabled};
+
   // The flush takes the table as it will be after this cycle, so a child given in the
   // cycle of the loss went out in the old epoch too. So did one given in the next, which
   // the drive TX took in the cycle of the loss. A child held at a loss is only ever
@@ -238,12 +247,4 @@ module cmd_queue
       end
     end
   end
-
-  logic [4:0] table_total, table_spare;
-  always_comb begin
-    table_total = '0;
-    for (int i = 0; i < OUTSTANDING; i++) table_total = table_total + {4'b0, table_valid[i]};
-  end
-  assign table_spare = 5'(OUTSTANDING) - table_total;
-  assign outstanding = table_total + {3'b0, fail_tabled};
 endmodule
