@@ -142,10 +142,14 @@ offset  register           content
 0x34C   ``OUTSTANDING``    children outstanding at the drive bridge (read only)
 ======  =================  ==================================================================
 
+Each counter takes an event one cycle after it happens, so an event in the cycle of a
+write that clears the counter is kept.
+
 Error log events
 ----------------
 
-Events carry source 3.
+Events carry source 3. They are registered before the queue of eight, so an event reaches
+the queue one cycle after it happens.
 
 ====  ===================  ==================================================
 code  event                info

@@ -362,7 +362,11 @@ Drive link loss
 A loss is a ``drive_link_loss`` pulse or a change of ``drive_epoch`` that we did not ask
 for. Each queue engine then reports every child it held at that moment, queued or
 outstanding, as completed with status not ready, and the frames given but not yet on the
-wire are forgotten. A child taken in the cycle of the loss, or in the cycle before, has
+wire are forgotten. The reports leave each queue engine through a queue of two, whose
+room is a register, so the completion merge's ready goes no further than that queue. A
+child waiting in it still counts as outstanding, or keeps its descriptor queue's head
+hidden, until the merge takes its report, and a completion of a child held at the loss
+matches nothing from the cycle of the loss on. A child taken in the cycle of the loss, or in the cycle before, has
 left its queue even though its pop is still pending. It is reported once, from the
 outstanding table if it was given and as aborted if it was dropped. The operations fail
 and complete as above. Completions of the old epoch that still arrive are dropped,

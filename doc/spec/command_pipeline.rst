@@ -85,7 +85,9 @@ reads the walk word, merges the status and counts the operation out, and in its 
 cycle issues the parent's ``HOST_CPL`` when the walk is over and this was its last
 operation. A ``HOST_CPL`` goes into a register and from there into a queue of four in
 front of the job port. The queue's room is itself a register, so a pass waits only when
-the queue is full and never on the job port's ready. The pass lengths are 4 cycles for a new command, 5 for a walk, 4 for an
+the queue is full and never on the job port's ready. A last cycle that can issue a
+``HOST_CPL`` waits on a full queue before a host link loss in that cycle is known, which
+keeps the loss off the stall. It then also waits when the loss drops the completion. The pass lengths are 4 cycles for a new command, 5 for a walk, 4 for an
 operation done and 3 for a sweep step. Every pass writes its walk word in its last cycle,
 because the next pass may read the same parent in the cycle after.
 
@@ -425,8 +427,11 @@ and sends the operation-done message, after which the walk stage completes the p
 with the worst status. An operation in setup ends its setup at its next setup pass
 and then sweeps the children it has made.
 
-A host link loss sets the host-lost flag of every busy parent and clears every walking
-flag in the cycle of the loss, arms progress for every started operation, and starts the
+The front end, the walk stage and the engine see a host link loss one cycle after the
+link, each from a register of its own, together with the new host epoch. For the path the
+link moved one cycle later than it did, and a job made in that cycle carries the old
+epoch, which the link drops. A host link loss sets the host-lost flag of every busy
+parent and clears every walking flag in the cycle the stages see it, arms progress for every started operation, and starts the
 walk stage's sweep, which drops the parents that have no open operation. Each parent with
 open operations is dropped, and counted, when its last operation is done.
 

@@ -137,16 +137,19 @@ module cmd_drive_tx
   // That costs nothing because a taken descriptor keeps the port busy for ten cycles.
 
   logic [7:0] first_ok, norm_ok;
-  logic [2:0] first_pointer, norm_pointer;
+  logic [7:0] first_above, norm_above;
   logic [2:0] streak;
 
-  function automatic logic [3:0] round_robin(logic [7:0] ok, logic [2:0] last);
-    logic [7:0] rotated;
-    logic [2:0] offset;
-    for (int k = 0; k < 8; k++) rotated[k] = ok[3'(last + 3'd1 + 3'(k))];
-    offset = '0;
-    for (int k = 7; k >= 0; k--) if (rotated[k]) offset = 3'(k);
-    return {|ok, 3'(last + 3'd1 + offset)};
+  // Round robin from a register of the members above the one served last, so the pick is
+  // a mask and a first-one without a rotation.
+  function automatic logic [3:0] round_robin(logic [7:0] ok, logic [7:0] above);
+    logic [7:0] high, pool;
+    logic [2:0] index;
+    high  = ok & above;
+    pool  = (high != '0) ? high : ok;
+    index = '0;
+    for (int k = 7; k >= 0; k--) if (pool[k]) index = 3'(k);
+    return {|ok, index};
   endfunction
 
   // frame builder
@@ -236,14 +239,14 @@ module cmd_drive_tx
   always_ff @(posedge clk) begin
     if (rst) begin
       choice        <= C_NONE;
-      first_pointer <= 3'd7;
-      norm_pointer  <= 3'd7;
+      first_above   <= '0;
+      norm_above    <= '0;
       streak        <= '0;
     end else begin
       logic use_norm;
       logic [3:0] first_pick, norm_pick;
-      first_pick  = round_robin(first_ok, first_pointer);
-      norm_pick   = round_robin(norm_ok, norm_pointer);
+      first_pick  = round_robin(first_ok, first_above);
+      norm_pick   = round_robin(norm_ok, norm_above);
       use_norm    = norm_pick[3] && (!first_pick[3] || streak >= 3'(STREAK));
       if (hold) begin
         choice <= C_NONE;
@@ -263,11 +266,11 @@ module cmd_drive_tx
 
       if (take_desc) begin
         if (pick_first) begin
-          first_pointer <= pick_member;
-          streak        <= (norm_ok != '0) ? streak + 3'd1 : 3'd0;
+          first_above <= 8'hFE << pick_member;
+          streak      <= (norm_ok != '0) ? streak + 3'd1 : 3'd0;
         end else begin
-          norm_pointer <= pick_member;
-          streak       <= '0;
+          norm_above <= 8'hFE << pick_member;
+          streak     <= '0;
         end
       end
     end

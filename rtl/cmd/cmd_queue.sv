@@ -72,18 +72,18 @@ module cmd_queue
   logic [OUTSTANDING-1:0]             table_valid;
   child_ref_t [OUTSTANDING-1:0]       table_child;
   logic [OUTSTANDING-1:0]             match, match_q;
-  logic [SLOT_LOG-1:0]                match_index, free_index;
+  logic [OUTSTANDING-1:0]             free_slot;
 
   // The completion is compared a cycle before it can be taken, so cpl must hold for a
   // cycle first. A slot given in that cycle was free before, so it cannot match late.
   always_comb begin
     for (int i = 0; i < OUTSTANDING; i++)
       match[i] = table_valid[i] && table_child[i].child == cpl.child && table_child[i].gen == cpl.gen;
-    match_index = '0;
-    for (int i = OUTSTANDING - 1; i >= 0; i--) if (match_q[i]) match_index = SLOT_LOG'(i);
-    free_index = '0;
-    for (int i = OUTSTANDING - 1; i >= 0; i--) if (!table_valid[i]) free_index = SLOT_LOG'(i);
   end
+
+  // A child is in the table at most once, so a match is one-hot. The lowest free slot and
+  // the lowest pending flush are isolated one-hot through a carry chain.
+  assign free_slot = ~table_valid & (table_valid + OUTSTANDING'(1));
   assign cpl_match = |match_q;
 
   // flush after a loss
@@ -91,10 +91,11 @@ module cmd_queue
   logic [7:0]             flush_first_left;
   logic [9:0]             flush_norm_left;
   logic [SLOT_LOG-1:0]    flush_index;
-  logic [OUTSTANDING-1:0] flush_pending;
+  logic [OUTSTANDING-1:0] flush_pending, flush_slot;
   logic                   loss_q;
 
   assign flush_pending = flush_table & table_valid;
+  assign flush_slot = flush_pending & ~(flush_pending - OUTSTANDING'(1));
   always_comb begin
     flush_index = '0;
     for (int i = OUTSTANDING - 1; i >= 0; i--) if (flush_pending[i]) flush_index = SLOT_LOG'(i);
@@ -188,9 +189,9 @@ module cmd_queue
   logic [OUTSTANDING-1:0] table_next;
   always_comb begin
     table_next = table_valid;
-    if (cpl_take) table_next[match_index] = 1'b0;
-    if (offer_take && flush_pending != '0) table_next[flush_index] = 1'b0;
-    if (give_valid) table_next[free_index] = 1'b1;
+    if (cpl_take) table_next = table_next & ~match_q;
+    if (offer_take) table_next = table_next & ~flush_slot;
+    if (give_valid) table_next = table_next | free_slot;
   end
 
   // outstanding children, with those that wait to be reported
@@ -208,7 +209,7 @@ module cmd_queue
   // reported failed, so its completion matches nothing from then on.
   logic [OUTSTANDING-1:0] flush_table_next;
   assign flush_table_next = loss ? table_next :
-                            (flush_table | ((loss_q && give_valid) ? (OUTSTANDING'(1) << free_index) : '0)) &
+                            (flush_table | ((loss_q && give_valid) ? free_slot : '0)) &
                             table_next;
 
   always_ff @(posedge clk) begin
@@ -232,7 +233,7 @@ module cmd_queue
       // Room lags the table by a cycle, which is safe because a given descriptor keeps the
       // port busy for ten cycles.
       room        <= table_spare > {3'b0, fail_tabled};
-      if (give_valid) table_child[free_index] <= give;
+      for (int i = 0; i < OUTSTANDING; i++) if (give_valid && free_slot[i]) table_child[i] <= give;
       if (flush_first_pop) flush_first_left <= flush_first_left - 8'd1;
       if (flush_norm_pop)  flush_norm_left  <= flush_norm_left - 10'd1;
       flush_table <= flush_table_next;
