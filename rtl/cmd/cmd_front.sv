@@ -85,10 +85,6 @@ module cmd_front
   assign in_take       = host_cmd_in_valid && host_cmd_in_ready;
   assign payload_index = word_index - 5'd2;
 
-  // current type, valid from the first word on
-  logic [3:0] type_now;
-  assign type_now = (word_index == 5'd0) ? word.data[3:0] : frame_type;
-
   // command fields
   logic [7:0]  opcode;
   logic [15:0] cid;
@@ -123,13 +119,14 @@ module cmd_front
   epoch_t      reg_epoch;
   logic        reg_full;
 
-  // Stall rules. A command may not start its division while the previous one still waits.
-  // A register request holds at its last word only while 16 requests wait for their
-  // answers, and that flag is registered to keep the queue level off the ready path.
+  // Stall rules. A command may not start its division (payload word 11) while the previous
+  // one still waits. A register request holds at its last word only while 16 requests wait
+  // for their answers, and that flag is registered to keep the queue level off the ready
+  // path. Both use registers only.
   logic stall;
   always_comb begin
     stall = 1'b0;
-    if (word_index >= 5'd2 && type_now == FT_CMD && payload_index >= 5'd11 && pending)
+    if (word_index >= 5'd13 && frame_type == FT_CMD && pending)
       stall = 1'b1;
     if (word_index == 5'd3 && frame_type == FT_REGREQ && reg_full)
       stall = 1'b1;
