@@ -234,10 +234,16 @@ module cmd_drive_tx
   assign first_ok = first_valid & room;
   assign norm_ok  = norm_valid & room;
 
-  // The choice is made again in every cycle, so the one taken is at most a cycle old.
-  // Pointers and the streak move only when a descriptor is taken.
+  // The member is picked in one cycle and its head copied in the next, with its valid flag
+  // of that cycle. A head valid at the copy is still the same one at the take, because a
+  // queue only pops while its head reads as not valid. Both are made again in every
+  // cycle, so the choice taken is at most two cycles old. Pointers and the streak move
+  // only when a descriptor is taken, at least ten cycles apart.
+  logic    next_valid, next_first;
+  member_t next_member;
   always_ff @(posedge clk) begin
     if (rst) begin
+      next_valid    <= 1'b0;
       choice        <= C_NONE;
       first_above   <= '0;
       norm_above    <= '0;
@@ -248,18 +254,22 @@ module cmd_drive_tx
       first_pick  = round_robin(first_ok, first_above);
       norm_pick   = round_robin(norm_ok, norm_above);
       use_norm    = norm_pick[3] && (!first_pick[3] || streak >= 3'(STREAK));
+      next_valid  <= use_norm || first_pick[3];
+      next_first  <= !use_norm;
+      next_member <= use_norm ? norm_pick[2:0] : first_pick[2:0];
+
       if (hold) begin
         choice <= C_NONE;
       end else if (abort_q_valid && !take_abort) begin
         choice <= C_ABORT;
-      end else if (use_norm) begin
+      end else if (next_valid && !next_first && norm_valid[next_member]) begin
         choice        <= C_NORM;
-        choice_member <= norm_pick[2:0];
-        choice_entry  <= norm_head[norm_pick[2:0]];
-      end else if (first_pick[3]) begin
+        choice_member <= next_member;
+        choice_entry  <= norm_head[next_member];
+      end else if (next_valid && next_first && first_valid[next_member]) begin
         choice        <= C_FIRST;
-        choice_member <= first_pick[2:0];
-        choice_entry  <= first_head[first_pick[2:0]];
+        choice_member <= next_member;
+        choice_entry  <= first_head[next_member];
       end else begin
         choice <= C_NONE;
       end
