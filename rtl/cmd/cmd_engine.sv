@@ -545,7 +545,11 @@ module cmd_engine
   // ------------------------------------------------------------------------------------
   // stage 1: read
 
+  // The parent's host-lost flag as assemble needs it, kept from the read stage on. Only a
+  // loss can raise the flag while the operation is open, and it raises this one too.
+  logic lost_since;
   always_ff @(posedge clk) begin
+    if (host_loss) lost_since <= 1'b1;
     if (stage[1]) begin
       rec <= rec_rdata;
       if (p_kind == PK_SETUP && p_first) begin
@@ -559,6 +563,7 @@ module cmd_engine
       end
       pe_all        <= pos_rdata;
       lost          <= host_lost[rec_rdata.parent];
+      lost_since    <= host_lost[rec_rdata.parent] || host_loss;
       offer_child_q <= offer_child;
       offer_gen_q   <= offer_gen;
       event_pos     <= slot_pos[p_event.slot];
@@ -1013,7 +1018,7 @@ module cmd_engine
           read      = a_read && !recon;
           need      = recon ? rec.members : p_entry.need;
           // a loss since the read stage also ends the setup, so no host work follows it
-          child     = fits && a_act == A_CHILD && !host_lost[rec.parent] && !host_loss;
+          child     = fits && a_act == A_CHILD && !lost_since && !host_loss;
           end_setup = !child || (!a_more && !recon);
 
           if (!fits) begin
@@ -1320,7 +1325,7 @@ module cmd_engine
         // Read data for the host is held back once the host is lost, which may have
         // happened after this pass read its flags.
         A_HOST_OUT: begin
-          if (!(host_lost[rec.parent] || host_loss)) begin
+          if (!(lost_since || host_loss)) begin
             j           = job_base(JOB_HOST_OUT, p_op, host_epoch);
             j.slot      = pe.rd_slot;
             j.parent    = rec.parent;
