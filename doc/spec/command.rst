@@ -190,11 +190,13 @@ from the cycle its descriptor is given to the link until its completion has matc
 A member takes no further descriptor while it has 16 outstanding children. This limit
 is an assumed figure for the drive bridge, which does not yet state one.
 
-The drive TX chooses the next frame a cycle ahead from registered queue heads and takes
-it in the following cycle. The queue applies the pop one cycle after the take, from a
-register, and shows its head as not valid in that cycle, so a choice made from the old
-head is dropped and no descriptor is sent twice. A member whose head was taken in cycle
-``t`` can be chosen again from cycle ``t + 3``, which costs nothing because the descriptor
+The drive TX picks the member of the next frame two cycles ahead, copies that member's
+queue head with its valid flag in the next cycle, and takes it in the cycle after. The
+queue applies the pop one cycle after the take, from a register, and shows its head as not
+valid in that cycle, so a copy made from the old head is dropped and no descriptor is sent
+twice. A head that is valid when it is copied is still the same at the take, because a
+queue pops only while its head reads as not valid. A member whose head was taken in cycle
+``t`` can be taken again from cycle ``t + 3``, which costs nothing because the descriptor
 keeps the port busy for ten cycles. A completion from the drive link is compared with the
 outstanding tables in the cycle after it arrives and can be taken from the cycle after
 that, so each completion frame holds ``drive_cpl_in`` for at least two cycles.
