@@ -196,7 +196,7 @@ queue applies the pop one cycle after the take, from a register, and shows its h
 valid in that cycle, so a copy made from the old head is dropped and no descriptor is sent
 twice. A head that is valid when it is copied is still the same at the take, because a
 queue pops only while its head reads as not valid. A member whose head was taken in cycle
-``t`` can be taken again from cycle ``t + 3``, which costs nothing because the descriptor
+``t`` can be taken again from cycle ``t + 4``, which costs nothing because the descriptor
 keeps the port busy for ten cycles. A completion from the drive link is compared with the
 outstanding tables in the cycle after it arrives and can be taken from the cycle after
 that, so each completion frame holds ``drive_cpl_in`` for at least two cycles.
