@@ -100,10 +100,25 @@ module cmd_path
   assign drive_loss_event = !rst && (drive_link_loss || (drive_change && !advance_drive));
   assign host_loss_event  = !rst && (host_link_loss || (host_change && !advance_host));
 
-  // The stages see the host link a cycle late, its epoch from host_epoch_q and its loss
-  // from a register of each stage's own, so the host link's epoch register does not reach
-  // the walk and the engine in one cycle. Epoch and loss move in the same cycle, as they
-  // would for a link that lost a cycle later.
+  // The path sees both links a cycle late, each epoch from its registered copy and each
+  // loss from a register of every stage's own, so a link's epoch register does not reach
+  // the stages in one cycle. Epoch, loss and link state move together, as they would for
+  // a link that lost a cycle later.
+  epoch_t drive_epoch_before;
+  logic   drive_change_seen, drive_link_loss_seen, drive_up_seen;
+  (* keep *) logic [7:0] drive_loss_queue;
+  (* keep *) logic drive_loss_tx;
+  logic   drive_loss;
+  always_ff @(posedge clk) begin
+    drive_epoch_before   <= drive_epoch_q;
+    drive_change_seen    <= !rst && drive_change;
+    drive_link_loss_seen <= !rst && drive_link_loss;
+    drive_up_seen        <= !rst && drive_link_up;
+    drive_loss_queue     <= {8{drive_loss_event}};
+    drive_loss_tx        <= drive_loss_event;
+    drive_loss           <= drive_loss_event;
+  end
+
   (* keep *) logic host_loss_front;
   (* keep *) logic host_loss_walk;
   (* keep *) logic host_loss_engine;
@@ -115,7 +130,7 @@ module cmd_path
 
   // A report of the awaited epoch or of any later one before the current covers every
   // child we may have given.
-  assign qrep_covers = epoch_t'(qrep_epoch - quiesce_epoch) < epoch_t'(drive_epoch - quiesce_epoch);
+  assign qrep_covers = epoch_t'(qrep_epoch - quiesce_epoch) < epoch_t'(drive_epoch_q - quiesce_epoch);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -147,22 +162,22 @@ module cmd_path
     drive_advance_req <= 1'b0;
     if (board_rst) begin
       quiesce_wait   <= 1'b1;
-      quiesce_epoch  <= drive_epoch;
+      quiesce_epoch  <= drive_epoch_q;
       given_in_epoch <= 1'b1;
       lapped         <= 1'b0;
     end else if (drive_bridge_held) begin
       quiesce_wait   <= 1'b0;
       given_in_epoch <= 1'b0;
       lapped         <= 1'b0;
-    end else if (drive_link_loss || drive_change) begin
+    end else if (drive_link_loss_seen || drive_change_seen) begin
       if (given_in_epoch) begin
         quiesce_wait  <= 1'b1;
-        quiesce_epoch <= drive_epoch_q;
+        quiesce_epoch <= drive_epoch_before;
         lapped        <= 1'b0;
       end else if (qrep_valid && qrep_covers) begin
         quiesce_wait  <= 1'b0;
         lapped        <= 1'b0;
-      end else if (quiesce_wait && drive_epoch == quiesce_epoch) begin
+      end else if (quiesce_wait && drive_epoch_q == quiesce_epoch) begin
         lapped        <= 1'b1;
       end
       given_in_epoch <= desc_taken;
@@ -171,8 +186,8 @@ module cmd_path
       if (qrep_valid && qrep_covers) begin
         quiesce_wait <= 1'b0;
         lapped       <= 1'b0;
-      end else if (lapped && drive_link_up && !rst) begin
-        quiesce_epoch     <= drive_epoch;
+      end else if (lapped && drive_up_seen && !rst) begin
+        quiesce_epoch     <= drive_epoch_q;
         lapped            <= 1'b0;
         drive_advance_req <= 1'b1;
       end
@@ -210,7 +225,7 @@ module cmd_path
     .host_regrsp_out      (host_regrsp_out),
     .host_epoch           (host_epoch_q),
     .host_loss            (host_loss_front),
-    .drive_link_up        (drive_link_up),
+    .drive_link_up        (drive_up_seen),
     .stamp                (stamp),
     .cmd_valid            (cmd_valid),
     .cmd_ready            (cmd_ready),
@@ -308,7 +323,7 @@ module cmd_path
     .info_op             (info_op),
     .info                (info),
     .host_epoch          (host_epoch_q),
-    .drive_epoch         (drive_epoch),
+    .drive_epoch         (drive_epoch_q),
     .walk_host_loss      (host_loss_walk),
     .engine_host_loss    (host_loss_engine),
     .doubt_overflow_clear(doubt_overflow_clear),
@@ -359,7 +374,7 @@ module cmd_path
       .cpl        ({dcpl.child, dcpl.gen}),
       .cpl_match  (dcpl_match[m]),
       .cpl_take   (dcpl_take[m]),
-      .loss       (drive_loss_event),
+      .loss       (drive_loss_queue[m]),
       .fail_valid (fail_valid[m]),
       .fail_ready (fail_ready[m]),
       .fail       (fail[m]),
@@ -375,7 +390,7 @@ module cmd_path
   logic        tx_desc, tx_abort, tx_sent_lost;
   logic        tx_hold;
 
-  assign tx_hold = quiesce_wait || !drive_link_up || flush_wait;
+  assign tx_hold = quiesce_wait || !drive_up_seen || flush_wait;
 
   // A take stamps the descriptor with the epoch of its own cycle.
   assign desc_taken = |first_pop || |norm_pop;
@@ -408,8 +423,8 @@ module cmd_path
     .info_op             (info_op),
     .info                (info),
     .hold                (tx_hold),
-    .loss                (drive_loss_event),
-    .drive_epoch         (drive_epoch),
+    .loss                (drive_loss_tx),
+    .drive_epoch         (drive_epoch_q),
     .stamp               (stamp),
     .drive_desc_out_valid(drive_desc_out_valid),
     .drive_desc_out_ready(drive_desc_out_ready),
@@ -458,7 +473,7 @@ module cmd_path
         else if (rx_index != 3'd7) rx_count <= rx_index + 3'd1;
         if (rx_index == 3'd0) begin
           rx_type  <= drive_cpl_in.data[3:0];
-          rx_stale <= drive_cpl_in.data[6:4] != drive_epoch;
+          rx_stale <= drive_cpl_in.data[6:4] != drive_epoch_q;
         end
         if (rx_index == 3'd2) rx_word0 <= {drive_cpl_in.data[16], drive_cpl_in.data[14:0]};
       end
@@ -603,8 +618,8 @@ module cmd_path
   logic       loss_err;
   err_event_t loss_event;
 
-  assign loss_err   = drive_loss_event;
-  assign loss_event = '{ERR_SOURCE, ERR_DRIVE_LOSS, {17'b0, drive_epoch}};
+  assign loss_err   = drive_loss;
+  assign loss_event = '{ERR_SOURCE, ERR_DRIVE_LOSS, {17'b0, drive_epoch_q}};
 
   // The events of a cycle are registered before the queue, so the units' event logic
   // does not reach its counters. Events beyond the first of a cycle are counted only.
