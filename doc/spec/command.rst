@@ -362,7 +362,10 @@ Drive link loss
 ~~~~~~~~~~~~~~~
 
 A loss is a ``drive_link_loss`` pulse or a change of ``drive_epoch`` that we did not ask
-for. Each queue engine then reports every child it held at that moment, queued or
+for. The path sees the drive link's epoch, loss and link state one cycle after the link,
+each queue engine and the drive TX from a loss register of its own, so for the path the
+link moved one cycle later. A descriptor taken in that cycle carries the old epoch, which
+the link drops, and the flush reports its child. Each queue engine then reports every child it held at that moment, queued or
 outstanding, as completed with status not ready, and the frames given but not yet on the
 wire are forgotten. The reports leave each queue engine through a queue of two, whose
 room is a register, so the completion merge's ready goes no further than that queue. A
@@ -421,7 +424,7 @@ Host link loss
 ~~~~~~~~~~~~~~
 
 A loss is a ``host_link_loss`` pulse or a change of ``host_epoch`` that we did not ask
-for. A reset of host_rx or host_tx alone reaches us the same way. Every open command
+for. As on the drive side, the path sees it one cycle after the link. A reset of host_rx or host_tx alone reaches us the same way. Every open command
 loses its host, and so does every command whose frame began before the loss, even one
 still waiting in the front end. Write operations still waiting for host data fail and
 abort their children. Read operations stop sending data to the host and complete once
