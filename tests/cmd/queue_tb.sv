@@ -188,6 +188,10 @@ module queue_tb;
   int          loss_take_queue = 0;     // 1 first, 0 ordinary, 2 either
   int          second_loss_after = 0;   // cycles from a directed loss to one more
   int          pushes_after_loss = 0;   // pushes from the cycle of a directed loss on
+  bit          merge_hold = 1'b0;       // the merge takes neither failures nor completions
+  int          forced_cpl_wait = -1;    // cycles until the completion port shows forced_cpl
+  int          forced_cpl_left = 0;     // cycles it is shown for
+  child_ref_t  forced_cpl;
 
   // coverage of the cases aimed at
   int drops_close[2];                   // drops in a row within three cycles, per queue
@@ -331,7 +335,9 @@ module queue_tb;
     if (table_count < LIMIT && previous_table_count < LIMIT && !first_after_reset)
       check(room, $sformatf("no room with %0d children outstanding", table_count));
 
-    // completion compared a cycle after it arrives
+    // completion compared a cycle after it arrives, never for a child held at a loss
+    if (cpl_match && outstanding_now(cpl) && table_doomed[cpl.child])
+      fail($sformatf("completion of child %0d gen %0d, held at the loss, matched", cpl.child, cpl.gen));
     if (cpl_match) begin
       if (!(previous_cpl_active && previous_cpl == cpl && outstanding_now(cpl)))
         fail($sformatf("completion of child %0d gen %0d matched while it is not outstanding", cpl.child, cpl.gen));
@@ -360,7 +366,7 @@ module queue_tb;
     // merge: failures before completions, one a cycle
     accept_fail     = 1'b0;
     take_completion = 1'b0;
-    if (chance(ready_percent)) begin
+    if (!merge_hold && chance(ready_percent)) begin
       if (fail_valid) begin
         fail_ready  = 1'b1;
         accept_fail = 1'b1;
@@ -477,6 +483,14 @@ module queue_tb;
       end
     end else if (completion_active) begin
       completion_age++;
+    end
+    if (forced_cpl_wait > 0) begin
+      forced_cpl_wait--;
+    end else if (forced_cpl_wait == 0 && forced_cpl_left > 0) begin
+      if (!(completion_active && cpl == forced_cpl)) completion_age = 0;
+      cpl               = forced_cpl;
+      completion_active = 1'b1;
+      forced_cpl_left--;
     end
 
     cpl_outstanding_at_start = outstanding_now(cpl);
@@ -659,6 +673,9 @@ module queue_tb;
     loss_take_queue    = 2;
     second_loss_after  = 0;
     pushes_after_loss  = 0;
+    merge_hold         = 1'b0;
+    forced_cpl_wait    = -1;
+    forced_cpl_left    = 0;
   endtask
 
   function automatic string left_note(bit doomed, bit after_loss);
@@ -849,6 +866,45 @@ module queue_tb;
     check(stale_completions - value >= 3, $sformatf("%0d stale completions presented", stale_completions - value));
     drain("after stale completions");
     end_test();
+
+    // ---------------------------------------------------------------- completion of a held child
+    // Eight children are outstanding and three queued. The completion of one outstanding
+    // child comes a cycle before the loss, in its cycle or in one of the three after it,
+    // while the merge takes nothing for 20 cycles and the report queue stays full.
+    for (int offset = -1; offset <= 3; offset++) begin
+      int held_child, reported_before_loss, full_cycles;
+      begin_test($sformatf("completion of a held child %0d cycles from the loss, report queue full", offset));
+      quiet_knobs();
+      fill(2, 6);
+      take_percent = 100;
+      run(120);
+      take_percent = 0;
+      check(table_count == 8, $sformatf("%0d children outstanding before the loss, expected 8", table_count));
+      fill(1, 2);
+      held_child = -1;
+      for (int c = 0; c < 256; c++) if (held_child < 0 && in_table[c]) held_child = c;
+      forced_cpl      = '{8'(held_child), table_gen[held_child]};
+      merge_hold      = 1'b1;
+      loss_countdown  = 1;
+      forced_cpl_wait = 1 + offset;
+      forced_cpl_left = 60;
+      reported_before_loss = doomed_reported;
+      full_cycles = 0;
+      for (int k = 0; k < 22; k++) begin
+        run(1);
+        if (dut.fail_count == 2'd2) full_cycles++;
+      end
+      check(full_cycles >= 18, $sformatf("report queue full for %0d of 22 cycles", full_cycles));
+      check(outstanding == 5'd8 && !first_valid && !norm_valid,
+            $sformatf("%0d outstanding or a head shown while the reports wait", outstanding));
+      merge_hold = 1'b0;
+      run(40);
+      check(doomed_reported - reported_before_loss == 11,
+            $sformatf("%0d children reported failed, 11 were held", doomed_reported - reported_before_loss));
+      check(!in_table[held_child], $sformatf("child %0d neither completed nor reported", held_child));
+      drain("after the completion of a held child");
+      end_test();
+    end
 
     // ---------------------------------------------------------------- reset
     for (int q = 0; q < 2; q++) begin
