@@ -68,8 +68,11 @@ module cmd_path_tb;
   logic        host_link_up = 1'b1, drive_link_up = 1'b1;
   epoch_t      host_epoch = 3'd0, drive_epoch = 3'd0;
   // the path sees the host epoch a cycle late
-  epoch_t      host_epoch_seen = 3'd0;
-  always @(posedge clk) host_epoch_seen <= host_epoch;
+  epoch_t      host_epoch_seen = 3'd0, host_epoch_seen_before = 3'd0;
+  always @(posedge clk) begin
+    host_epoch_seen        <= host_epoch;
+    host_epoch_seen_before <= host_epoch_seen;
+  end
   logic        host_link_loss = 1'b0, drive_link_loss = 1'b0;
   logic        drive_bridge_held = 1'b0;
   logic        epoch_advance_req, drive_advance_req;
@@ -277,6 +280,7 @@ module cmd_path_tb;
     bit       drop_ok;
   } cmd_rec_t;
   cmd_rec_t cmds[int];
+  int       host_lost_at[int];       // cycle of the host link loss that took the command's host
   int       next_cid = 1;
   int       parent_cid[int];
   int       op_parent[int];
@@ -713,13 +717,20 @@ module cmd_path_tb;
         dp_job_t j;
         j = job;
         check(flushes_seen > 0 || j.kind == JOB_FLUSH, "a job came before the reset flush");
+        // the link takes host work only in its current epoch
+        if ((j.kind == JOB_HOST_IN || j.kind == JOB_HOST_OUT || j.kind == JOB_HOST_CPL) &&
+            host_lost_at.exists(int'(j.cid)) && cycle > host_lost_at[int'(j.cid)])
+          check(j.epoch != host_epoch,
+                $sformatf("%s of cid %0d, which lost its host, sent in the new host epoch %0d", j.kind.name(),
+                          j.cid, j.epoch));
         case (j.kind)
           JOB_HOST_IN: begin
             if (slot_gen_seen[j.slot])
               check(j.slot_gen != last_slot_gen[j.slot], $sformatf("slot %0d reused with the same generation", j.slot));
             last_slot_gen[j.slot] = j.slot_gen;
             slot_gen_seen[j.slot] = 1'b1;
-            check(j.epoch == host_epoch_seen, "HOST_IN in a stale host epoch");
+            // A job assembled in the cycle before the path sees a new epoch carries the old one.
+            check(j.epoch == host_epoch_seen || j.epoch == host_epoch_seen_before, "HOST_IN in a stale host epoch");
             xfers.push_back('{due: host_in_hold ? 32'h7FFF_FFFF : cycle + host_in_delay + int'($urandom % 20), job: j});
           end
           JOB_PARITY_GEN, JOB_PARITY_FOLD: xfers.push_back('{due: cycle + 30, job: j});
@@ -1875,6 +1886,11 @@ module cmd_path_tb;
     // ---------------------------------------------------------------- counters
     counter_tests();
 
+    counter_clear_tests();
+
+    // ---------------------------------------------------------------- host loss in an engine pass
+    host_pass_tests();
+
     // ---------------------------------------------------------------- register queue
     register_queue_tests();
 
@@ -2842,6 +2858,174 @@ module cmd_path_tb;
     check(value - value_before == 24, $sformatf("STALE counted %0d of 24 stale events", value - value_before));
     idle_check("after the stale events");
     end_test();
+  endtask
+
+
+  always @(posedge clk) if (!rst && host_link_loss)
+    foreach (cmds[c]) if (!cmds[c].done && !host_lost_at.exists(c)) host_lost_at[c] = cycle;
+
+  // ------------------------------------------------------------------ counter cleared in the cycle of an event
+  int clear_cycle = -1, bad_cycle = -1;
+  always @(posedge clk) if (!rst) begin
+    if (dut.status_write && dut.status_index == 6'h11) clear_cycle = cycle;
+    if (dut.rx_bad) bad_cycle = cycle;
+  end
+
+  // A write that clears BAD_FRAMES and a bad frame on the completion input, started so that
+  // the frame's end comes from three cycles before the write to three after it. Only an
+  // event in the cycle of the write or later may be left in the counter.
+  task automatic counter_clear_tests();
+    logic [31:0] value;
+    int tag, start, clear_latency, bad_latency, latest, target;
+    bit met[int];
+
+    begin_test("a bad frame in the cycle of the write that clears BAD_FRAMES is kept");
+    wait_streams_idle();
+    start = cycle;
+    clear_cycle = -1;
+    post_register(1'b1, 16'h0344, 32'h0, tag);
+    repeat (60) @(negedge clk);
+    clear_latency = clear_cycle - start;
+    start = cycle;
+    bad_cycle = -1;
+    queue_bad_frames(0, 4, 1, 4);
+    repeat (40) @(negedge clk);
+    bad_latency = bad_cycle - start;
+    check(clear_cycle >= 0 && bad_cycle >= 0, "the clearing write or the bad frame was not seen");
+    latest = clear_latency > bad_latency ? clear_latency : bad_latency;
+    for (int offset = -3; offset <= 3; offset++) begin
+      target = cycle + latest + 4;
+      clear_cycle = -1;
+      bad_cycle   = -1;
+      while (cycle <= target + 3) begin
+        if (cycle == target - clear_latency) post_register(1'b1, 16'h0344, 32'h0, tag);
+        if (cycle == target + offset - bad_latency) queue_bad_frames(0, 4, 1, 4);
+        @(negedge clk);
+      end
+      repeat (60) @(negedge clk);
+      reg_read(16'h0344, value);
+      met[bad_cycle - clear_cycle] = 1'b1;
+      check(value == ((bad_cycle >= clear_cycle) ? 32'd1 : 32'd0),
+            $sformatf("BAD_FRAMES reads %0d after a bad frame %0d cycles from the write that clears it, expected %0d",
+                      value, bad_cycle - clear_cycle, (bad_cycle >= clear_cycle) ? 1 : 0));
+    end
+    $display("[%0d] clear latency %0d, bad frame latency %0d cycles", cycle, clear_latency, bad_latency);
+    check(met.exists(-1) && met.exists(0) && met.exists(1),
+          "the bad frames did not meet the write a cycle before, in its cycle and a cycle after");
+    end_test();
+  endtask
+
+  // ------------------------------------------------------------------ host loss in an engine pass
+  // The watched pass is the first setup pass of a full-stripe write, which issues a
+  // HOST_IN, counted from the take of its command, or the first progress pass of a one-chunk read after its chunk has landed,
+  // which issues the HOST_OUT. The stage in which the engine sees the loss is noted, 0 for
+  // select to 5 for commit, 6 after the pass and 7 before it.
+  int  watch_cid = -1;
+  int  watch_op;
+  bit  watch_write;
+  bit  watch_ready;          // the write taken by the walk stage or the read's chunk landed
+  bit  watch_on, watch_over;
+  int  watch_loss_stage;
+  int  watch_jobs;           // HOST_IN and HOST_OUT jobs of the watched command
+
+  always @(posedge clk) if (!rst && watch_cid >= 0) begin
+    int s;
+    if (dut.u_tree.info_write && parent_cid.exists(int'(dut.u_tree.info.parent)) &&
+        parent_cid[int'(dut.u_tree.info.parent)] == watch_cid)
+      watch_op = int'(dut.u_tree.info_op);
+    s = -1;
+    if (watch_on) for (int k = 1; k <= 5; k++) if (dut.u_tree.u_engine.stage[k]) s = k;
+    if (!watch_on && !watch_over && watch_ready && dut.u_tree.u_engine.sel_pass &&
+        int'(dut.u_tree.u_engine.sel_op) == watch_op &&
+        (watch_write ? dut.u_tree.u_engine.sel_first : dut.u_tree.u_engine.sel_prog)) begin
+      watch_on = 1'b1;
+      s = 0;
+    end
+    if (dut.host_loss_engine && watch_loss_stage < 0) watch_loss_stage = s >= 0 ? s : watch_over ? 6 : 7;
+    if (watch_on && dut.u_tree.u_engine.stage[5] && dut.u_tree.u_engine.fire) begin
+      watch_on   = 1'b0;
+      watch_over = 1'b1;
+    end
+    if (watch_write && dut.u_tree.command_take && int'(dut.u_tree.command_cid) == watch_cid) watch_ready = 1'b1;
+    if (watch_op >= 0 && !watch_write && dut.u_tree.u_engine.stage[5] && dut.u_tree.u_engine.fire &&
+        dut.u_tree.u_engine.p_kind == dut.u_tree.u_engine.PK_EVENT && int'(dut.u_tree.u_engine.p_op) == watch_op)
+      watch_ready = 1'b1;
+    if (job_valid && job_ready && int'(job.cid) == watch_cid && (job.kind == JOB_HOST_IN || job.kind == JOB_HOST_OUT))
+      watch_jobs++;
+  end
+
+  task automatic host_loss_in_pass(bit write, int delay, inout logic [7:0] stages);
+    int cid, waited;
+    logic [31:0] dropped_before, dropped_after;
+    string job_name;
+    job_name = write ? "HOST_IN" : "HOST_OUT";
+    reg_read(16'h030C, dropped_before);
+    watch_op         = -1;
+    watch_write      = write;
+    watch_ready      = 1'b0;
+    watch_on         = 1'b0;
+    watch_over       = 1'b0;
+    watch_loss_stage = -1;
+    watch_jobs       = 0;
+    if (write) begin
+      host_in_hold = 1'b1;
+      send_command(1, 1'b1, (40 + delay) * 6, 6, -1, 1'b0, ST_SUCCESS, cid);
+    end else begin
+      dcpl_hold = 1'b1;
+      send_command(1, 1'b0, (40 + delay) * 6 + 2, 1, -1, 1'b0, ST_SUCCESS, cid);
+    end
+    watch_cid = cid;
+    cmds[cid].drop_ok = 1'b1;
+    waited = 0;
+    while (!watch_ready && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(watch_ready, $sformatf("cid %0d never reached its %s pass", cid, job_name));
+    repeat (delay) @(posedge clk);
+    host_link_loss <= 1'b1;
+    host_epoch     <= host_epoch + 3'd1;
+    @(posedge clk);
+    host_link_loss <= 1'b0;
+    repeat (40) @(posedge clk);
+    dcpl_hold    = 1'b0;
+    host_in_hold = 1'b0;
+    waited = 0;
+    while ((dut.u_tree.parents_open != 0 || dut.u_tree.ops_open != 0) && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (200) @(posedge clk);
+    reg_read(16'h030C, dropped_after);
+    $display("[%0d] %s pass, loss %0d cycles after the trigger: seen in stage %0d, %0d host jobs", cycle, job_name,
+             delay, watch_loss_stage, watch_jobs);
+    check(!cmds[cid].done, $sformatf("cid %0d completed after a host loss in stage %0d of its %s pass", cid,
+                                     watch_loss_stage, job_name));
+    check(dropped_after - dropped_before == 1,
+          $sformatf("%0d completions dropped after a host loss in stage %0d of a %s pass, expected 1",
+                    dropped_after - dropped_before, watch_loss_stage, job_name));
+    if (watch_loss_stage <= 4)
+      check(watch_jobs == 0, $sformatf("%0d %s jobs after the engine saw the host loss in stage %0d of the pass",
+                                       watch_jobs, job_name, watch_loss_stage));
+    if (watch_loss_stage == 5)
+      check(watch_jobs == 1, $sformatf("%0d %s jobs from a pass that saw the host loss at its commit, expected 1",
+                                       watch_jobs, job_name));
+    if (watch_loss_stage >= 0 && watch_loss_stage < 8) stages[watch_loss_stage] = 1'b1;
+    watch_cid = -1;
+    forget_descs(cid);
+  endtask
+
+  task automatic host_pass_tests();
+    logic [7:0] stages;
+    for (int write = 0; write < 2; write++) begin
+      begin_test($sformatf("host loss in each cycle of an engine pass that issues %s", write ? "HOST_IN" : "HOST_OUT"));
+      stages = '0;
+      for (int delay = 0; delay < (write ? 14 : 10); delay++) host_loss_in_pass(write, delay, stages);
+      check(stages[5:0] == 6'h3F, $sformatf("host losses met the stages %b of the pass (commit to select)", stages[5:0]));
+      idle_check("after the host losses in engine passes");
+      check(lock_held == 0, $sformatf("%0d locks held after the host losses", lock_held));
+      end_test();
+    end
   endtask
 
   // ------------------------------------------------------------------ register queue
