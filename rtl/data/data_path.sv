@@ -556,39 +556,56 @@ module data_path (
   assign src_event[6] = flush_ev;
   assign flush_ev_ready = src_ready[6];
 
-  // Event merge, round robin over two cycles: a source is picked from the valids, and in
-  // the next cycle its event moves into the output register. Events are rare next to the
-  // clock, so the half rate costs nothing, and no path runs from the pick through the
-  // event multiplexer.
+  // Event merge, round robin. The valids are registered first, then a source is picked
+  // from those registers, and in the next cycle its event moves into the output register.
+  // Events are rare next to the clock, so the lower rate costs nothing, and no path runs
+  // from a unit's FIFO count through the pick or from the pick through the event
+  // multiplexer.
   logic               merge_valid;
   dp_event_t          merge_event;
   logic               events_ready;
   logic [SOURCES-1:0] merge_above;
   logic [SOURCES-1:0] merge_pick;
-  logic [SOURCES-1:0] merge_preferred;
+  logic [SOURCES-1:0] offered;
+  logic [SOURCES-1:0] preferred;
+  logic [SOURCES-1:0] preferred_below;
+  logic [SOURCES-1:0] offered_below;
+  logic               any_preferred;
+  logic               any_offered;
   logic [SOURCES-1:0] picked;
+  logic               picking;
   logic               merge_free;
   logic               merge_take;
 
   assign merge_free = !merge_valid || events_ready;
-  assign merge_take = (picked != '0) && merge_free;
-  assign merge_preferred = src_valid & merge_above;
+  assign merge_take = !picking && merge_free;
 
-  // lowest set bit, written out so that it maps to LUTs and not to a carry chain
-  function automatic logic [SOURCES-1:0] lowest(logic [SOURCES-1:0] bits);
-    logic [SOURCES-1:0] result;
-    logic seen;
-    seen = 1'b0;
-    for (int s = 0; s < SOURCES; s++) begin
-      result[s] = bits[s] && !seen;
-      seen = seen || bits[s];
+  // A valid stays up until its event is taken, so a registered valid is still true one
+  // cycle later. The source already picked is left out until its event has gone, because
+  // its FIFO may be empty by then.
+  always_ff @(posedge buf_clk) begin
+    if (events_rst) begin
+      offered   <= '0;
+      preferred <= '0;
+    end else begin
+      offered   <= src_valid & ~picked;
+      preferred <= src_valid & ~picked & merge_above;
     end
-    return result;
-  endfunction
+  end
 
+  // The pick is the lowest source offered above the last one, or the lowest of all when
+  // none above is offered. The sources above it are those with an offered one below
+  // them, so the next priority comes from the same prefix ORs as the pick.
   always_comb begin
-    if (merge_preferred != '0) merge_pick = lowest(merge_preferred);
-    else                       merge_pick = lowest(src_valid);
+    any_preferred = 1'b0;
+    any_offered   = 1'b0;
+    for (int s = 0; s < SOURCES; s++) begin
+      preferred_below[s] = any_preferred;
+      offered_below[s]   = any_offered;
+      any_preferred      = any_preferred || preferred[s];
+      any_offered        = any_offered || offered[s];
+    end
+    merge_pick = any_preferred ? preferred & ~preferred_below : offered & ~offered_below;
     src_ready = merge_take ? picked : '0;
   end
 
@@ -597,21 +614,16 @@ module data_path (
       merge_valid <= 1'b0;
       merge_above <= '1;
       picked      <= '0;
+      picking     <= 1'b1;
     end else begin
       if (merge_free) merge_valid <= merge_take;
-      if (picked == '0) begin
-        picked <= merge_pick;
-        // the sources above the one picked come first next time
-        if (merge_pick != '0) begin
-          for (int s = 0; s < SOURCES; s++) begin
-            merge_above[s] <= 1'b0;
-            for (int t = 0; t < s; t++) begin
-              if (merge_pick[t]) merge_above[s] <= 1'b1;
-            end
-          end
-        end
+      if (picking) begin
+        picked  <= merge_pick;
+        picking <= !any_offered;
+        if (any_offered) merge_above <= any_preferred ? preferred_below : offered_below;
       end else if (merge_take) begin
-        picked <= '0;
+        picked  <= '0;
+        picking <= 1'b1;
       end
     end
     if (merge_take) begin
