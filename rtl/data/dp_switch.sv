@@ -105,7 +105,8 @@ module dp_switch #(
     logic [QUEUE_LOG2-1:0] head;
     logic [QUEUE_LOG2:0]   stored;
     logic [1:0]            loaded;
-    logic [2:0]            bank_ram [1 << QUEUE_LOG2];
+    logic [QUEUE_LOG2-1:0] load_ptr;
+    logic [7:0]            bank_ram [1 << QUEUE_LOG2];
     logic [10:0]           addr_ram [1 << QUEUE_LOG2];
     logic [QUEUE_LOG2-1:0] offer_index;
     logic [7:0]            bank0, bank1;
@@ -117,7 +118,7 @@ module dp_switch #(
 
     always_ff @(posedge clk) begin
       if (in_valid) begin
-        bank_ram[write_ptr] <= in_op.bank;
+        bank_ram[write_ptr] <= 8'(1) << in_op.bank;
         addr_ram[write_ptr] <= in_op.cmd.addr;
       end
     end
@@ -137,8 +138,10 @@ module dp_switch #(
     end
 
     // The entry to load next sits at head + loaded whether or not the first one leaves
-    // this cycle, so the load does not wait for the grant.
-    assign next_bank = 8'(1) << bank_ram[head + QUEUE_LOG2'(loaded)];
+    // this cycle, so the load does not wait for the grant. That pointer is registered
+    // and the queue keeps the bank one-hot, because the queue RAM is placed apart from
+    // the bank registers and its read was the longest path out of the arbiters.
+    assign next_bank = bank_ram[load_ptr];
     assign kept = loaded - 2'(taken[r]);
     assign load = ({3'b000, loaded} < stored) && (kept != 2'd2);
     assign loaded_next = kept + 2'(load);
@@ -157,6 +160,7 @@ module dp_switch #(
         head           <= '0;
         stored         <= '0;
         loaded         <= '0;
+        load_ptr       <= '0;
         first_bank[r]  <= '0;
         second_bank[r] <= '0;
       end else begin
@@ -164,6 +168,7 @@ module dp_switch #(
         head           <= head + QUEUE_LOG2'(taken[r]);
         stored         <= stored + (QUEUE_LOG2 + 1)'(in_valid) - (QUEUE_LOG2 + 1)'(taken[r]);
         loaded         <= loaded_next;
+        load_ptr       <= head + QUEUE_LOG2'(taken[r]) + QUEUE_LOG2'(loaded_next);
         first_bank[r]  <= (loaded_next != 2'd0) ? bank0_next : 8'h00;
         second_bank[r] <= (loaded_next == 2'd2) ? bank1_next : 8'h00;
       end
