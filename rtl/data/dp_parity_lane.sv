@@ -245,24 +245,30 @@ module dp_parity_lane (
   logic [RESULTS_LOG2-1:0] result_read;
   logic [RESULTS_LOG2:0]   result_count;
   logic                    result_stored;
+  logic                    result_several;
 
   always_ff @(posedge clk) begin
     if (push) results[result_write] <= {acc_q, acc_p};
   end
 
+  // result_stored (the queue is not empty) is a register, so the pop is not behind a
+  // compare of the count. A pop with an empty queue takes the word pushed in that cycle.
+  assign result_several = result_count > (RESULTS_LOG2 + 1)'(1);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      result_write <= '0;
-      result_read  <= '0;
-      result_count <= '0;
+      result_write  <= '0;
+      result_read   <= '0;
+      result_count  <= '0;
+      result_stored <= 1'b0;
     end else begin
-      result_write <= result_write + RESULTS_LOG2'(push);
-      result_read  <= result_read + RESULTS_LOG2'(result_pop);
-      result_count <= result_count + (RESULTS_LOG2 + 1)'(push) - (RESULTS_LOG2 + 1)'(result_pop);
+      result_write  <= result_write + RESULTS_LOG2'(push);
+      result_read   <= result_read + RESULTS_LOG2'(result_pop);
+      result_count  <= result_count + (RESULTS_LOG2 + 1)'(push) - (RESULTS_LOG2 + 1)'(result_pop);
+      result_stored <= result_several || (result_stored ? (push || !result_pop) : (push && !result_pop));
     end
   end
 
-  assign result_stored = result_count != '0;
   assign result_valid = result_stored || push;
   assign result = result_stored ? results[result_read] : {acc_q, acc_p};
 
@@ -295,7 +301,9 @@ module dp_parity_lane (
     end else begin
       reads_out  <= reads_out + 7'(read_fire) - 7'(rsp_valid);
       writes_out <= writes_out + 7'(write_fire) - 7'(wr_ack);
-      in_flight  <= in_flight + 5'(read_fire && issue_term == 3'd0) - 5'(result_pop);
+      // Both steps are worked out from the count alone, and the fires only choose.
+      if (read_fire && issue_term == 3'd0 && !result_pop) in_flight <= in_flight + 5'd1;
+      if (result_pop && !(read_fire && issue_term == 3'd0)) in_flight <= in_flight - 5'd1;
 
       if (read_fire) begin
         issue_term <= next_term;
