@@ -79,7 +79,6 @@ module dp_drive_out (
   logic                    found_stage;
   logic [ENTRIES_LOG2-1:0] found_index;
   logic                    core_cancel;
-  logic [7:0]              core_cancel_key;
 
   // Icarus cannot select a member of an indexed struct array, so the entries are read out
   // whole first. A cancel needs only the operation and slot of its entry.
@@ -169,7 +168,6 @@ module dp_drive_out (
     if (stage_load) stage_job <= head_job;
     found           <= hit;
     found_stage     <= stage_hit;
-    core_cancel_key <= job.key;
     if (cancel_fire) begin
       queue_ev <= '0;
       queue_ev.kind   <= EV_DRIVE_OUT_DONE;
@@ -219,7 +217,7 @@ module dp_drive_out (
     .job_ready   (core_ready),
     .job         (stage_job),
     .cancel_valid(core_cancel),
-    .cancel_key  (core_cancel_key),
+    .cancel_key_early(job.key),
     .flush       (flush),
     .flushed     (core_flushed),
     .rd_valid    (rd_valid),

@@ -113,7 +113,7 @@ module dp_host_out (
     .job_ready   (core_ready),
     .job         (head),
     .cancel_valid(1'b0),
-    .cancel_key  (8'h00),
+    .cancel_key_early(8'h00),
     .flush       (flush),
     .flushed     (core_flushed),
     .rd_valid    (rd_valid),

@@ -15,7 +15,7 @@ module dp_outbound #(
   output logic                 job_ready,
   input  dp_pkg::out_job_t     job,
   input  logic                 cancel_valid,
-  input  logic [7:0]           cancel_key,
+  input  logic [7:0]           cancel_key_early,    // key of the next cycle's cancel
   input  logic                 flush,
   output logic                 flushed,
 
@@ -116,9 +116,18 @@ module dp_outbound #(
   assign fill_end = (filler == F_FILL) && (issued == returned) && ((issued == 7'd64) || fill_stop);
 
   // sender
-  typedef enum logic [1:0] {S_IDLE, S_SEND, S_FINISH, S_EVENT} sender_e;
+  typedef enum logic [2:0] {S_IDLE, S_SEND, S_FINISH, S_EVENT, S_DROP} sender_e;
   sender_e      sender;
   logic [BUFFERS_LOG2-1:0] send_half;
+  logic [BUFFERS_LOG2-1:0] next_send_half;
+  logic         advance;
+  logic         last_frame;
+  logic         kill_current;
+  logic [7:0]   cancel_key;
+  logic [BUFFERS-1:0] key_match;
+  logic         current_match;
+  logic [BUFFERS-1:0] kill_half;
+  half_t        upcoming;
   logic [6:0]   send_beat;
   logic [6:0]   last_beat;
   logic         issue;
@@ -128,7 +137,33 @@ module dp_outbound #(
   dp_event_t    out_event;
   half_t        current;
 
-  assign current = half[send_half];
+  // The sender works from a copy of its buffer, taken a cycle earlier from the buffer it
+  // will have then, so no decision waits on a multiplexer over the buffers. A buffer that
+  // is ready changes only in its kill mark, so the copy takes the mark set in that cycle
+  // as well, and a buffer that has just become ready is seen one cycle late.
+  assign next_send_half = send_half + BUFFERS_LOG2'(advance);
+
+  always_comb begin
+    upcoming = half[next_send_half];
+    upcoming.killed = half_killed[next_send_half] || kill_half[next_send_half];
+    if (rst) upcoming.state = H_EMPTY;
+  end
+
+  // The cancel key is compared a cycle ahead, against every buffer and against the one
+  // the sender will have. A buffer that can be cancelled has held its job since its fill
+  // began, so the early compare is still right when the cancel comes.
+  always_ff @(posedge clk) begin
+    current       <= upcoming;
+    current_match <= half_job[next_send_half].key == cancel_key_early;
+    cancel_key    <= cancel_key_early;
+    for (int h = 0; h < BUFFERS; h++) key_match[h] <= half_job[h].key == cancel_key_early;
+  end
+
+  assign last_frame = (current.kind == K_DATA) && (current.frame == 3'd7);
+  assign advance = (sender == S_DROP) || ((sender == S_FINISH) && !last_frame)
+                   || ((sender == S_EVENT) && ev_ready);
+  assign kill_current = (current.kind != K_TERM)
+                        && (flush || (cancel_valid && current.kind == K_DATA && current_match));
   assign last_beat = (current.kind == K_CPL) ? 7'd2 : 7'd64;
   // Free space is registered on its way in, so it is two cycles old when used, and the
   // sender keeps room for the beats it issued in those two cycles. A beat leaves through
@@ -215,12 +250,11 @@ module dp_outbound #(
   end
 
   // cancels and flush mark ready halves, but never the one on the wire
-  logic [BUFFERS-1:0] kill_half;
   for (genvar h = 0; h < BUFFERS; h++) begin : g_kill
     assign kill_half[h] = (half[h].state == H_READY) && (half[h].kind != K_TERM)
                           && !((sender != S_IDLE) && (send_half == BUFFERS_LOG2'(h)))
                           && (flush || (cancel_valid && half[h].kind == K_DATA
-                                        && half[h].job.key == cancel_key));
+                                        && key_match[h]));
   end
 
   always_ff @(posedge clk) begin
@@ -320,13 +354,12 @@ module dp_outbound #(
             if (current.kind == K_TERM) begin
               out_event <= make_event(current.job.op, current.job.slot, current.job.key, current.status, 1'b0);
               sender <= S_EVENT;
-            end else if (current.killed || kill_half[send_half]) begin
-              if (current.kind == K_DATA && current.frame == 3'd7) begin
+            end else if (current.killed || kill_current) begin
+              if (last_frame) begin
                 out_event <= make_event(current.job.op, current.job.slot, current.job.key, DS_CANCELLED, 1'b0);
                 sender <= S_EVENT;
               end else begin
-                half_state[send_half] <= H_EMPTY;
-                send_half <= send_half + BUFFERS_LOG2'(1);
+                sender <= S_DROP;
               end
             end else begin
               sender <= S_SEND;
@@ -340,23 +373,23 @@ module dp_outbound #(
           end
         end
         S_FINISH: begin
-          if (current.kind == K_DATA && current.frame == 3'd7) begin
+          if (last_frame) begin
             out_event <= make_event(current.job.op, current.job.slot, current.job.key, DS_OK, 1'b1);
             sender <= S_EVENT;
           end else begin
-            half_state[send_half] <= H_EMPTY;
-            send_half <= send_half + BUFFERS_LOG2'(1);
             sender <= S_IDLE;
           end
         end
+        S_DROP: sender <= S_IDLE;
         default: begin
-          if (ev_ready) begin
-            half_state[send_half] <= H_EMPTY;
-            send_half <= send_half + BUFFERS_LOG2'(1);
-            sender <= S_IDLE;
-          end
+          if (ev_ready) sender <= S_IDLE;
         end
       endcase
+
+      if (advance) begin
+        half_state[send_half] <= H_EMPTY;
+        send_half <= next_send_half;
+      end
     end
   end
 
