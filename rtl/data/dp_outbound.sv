@@ -116,11 +116,12 @@ module dp_outbound #(
   assign fill_end = (filler == F_FILL) && (issued == returned) && ((issued == 7'd64) || fill_stop);
 
   // sender
-  typedef enum logic [2:0] {S_IDLE, S_SEND, S_FINISH, S_EVENT, S_DROP} sender_e;
+  typedef enum logic [1:0] {S_IDLE, S_SEND, S_FINISH, S_EVENT} sender_e;
   sender_e      sender;
   logic [BUFFERS_LOG2-1:0] send_half;
   logic [BUFFERS_LOG2-1:0] next_send_half;
   logic         advance;
+  logic         dropping;     // a killed frame leaves its buffer in this cycle
   logic         last_frame;
   logic         kill_current;
   logic [7:0]   cancel_key;
@@ -160,7 +161,7 @@ module dp_outbound #(
   end
 
   assign last_frame = (current.kind == K_DATA) && (current.frame == 3'd7);
-  assign advance = (sender == S_DROP) || ((sender == S_FINISH) && !last_frame)
+  assign advance = dropping || ((sender == S_FINISH) && !last_frame)
                    || ((sender == S_EVENT) && ev_ready);
   assign kill_current = (current.kind != K_TERM)
                         && (flush || (cancel_valid && current.kind == K_DATA && current_match));
@@ -264,6 +265,7 @@ module dp_outbound #(
       fill_half   <= '0;
       sender      <= S_IDLE;
       send_half   <= '0;
+      dropping    <= 1'b0;
     end else begin
       for (int h = 0; h < BUFFERS; h++) begin
         if (kill_half[h]) half_killed[h] <= 1'b1;
@@ -349,7 +351,9 @@ module dp_outbound #(
       // sender
       case (sender)
         S_IDLE: begin
-          if (current.state == H_READY) begin
+          if (dropping) begin
+            dropping <= 1'b0;
+          end else if (current.state == H_READY) begin
             send_beat <= '0;
             if (current.kind == K_TERM) begin
               out_event <= make_event(current.job.op, current.job.slot, current.job.key, current.status, 1'b0);
@@ -359,7 +363,7 @@ module dp_outbound #(
                 out_event <= make_event(current.job.op, current.job.slot, current.job.key, DS_CANCELLED, 1'b0);
                 sender <= S_EVENT;
               end else begin
-                sender <= S_DROP;
+                dropping <= 1'b1;
               end
             end else begin
               sender <= S_SEND;
@@ -380,7 +384,6 @@ module dp_outbound #(
             sender <= S_IDLE;
           end
         end
-        S_DROP: sender <= S_IDLE;
         default: begin
           if (ev_ready) sender <= S_IDLE;
         end
