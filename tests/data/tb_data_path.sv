@@ -95,6 +95,35 @@ module tb_data_path;
       fail("FLUSH_DONE offered while a unit's event FIFO holds an event");
   end
 
+  // The merge picks from registered valids, so a source it takes from must still be valid.
+  always @(posedge buf_clk) begin
+    if (!rst && dut.merge_take && (dut.picked & ~dut.src_valid) != '0)
+      fail("event merge takes from a source with no event");
+  end
+
+  // Each outbound sender decides from a registered copy of its buffer, and cancels are
+  // matched by key compares made a cycle early. Whenever the copy shows a ready buffer, it
+  // must equal the buffer, kill mark included, and on a ready data buffer every early
+  // compare must equal the compare with the cancel key of the cycle.
+  always @(posedge buf_clk) begin
+    if (!rst && dut.u_drive_out.u_core.current.state == 2'd2) begin
+      if (dut.u_drive_out.u_core.current !== dut.u_drive_out.u_core.half[dut.u_drive_out.u_core.send_half])
+        fail("drive-out sender's copy differs from its ready buffer");
+      if (dut.u_drive_out.u_core.current.kind == 2'd0 && dut.u_drive_out.u_core.current_match
+          !== (dut.u_drive_out.u_core.current.job.key == dut.u_drive_out.u_core.cancel_key))
+        fail("drive-out sender's early key compare is wrong");
+    end
+    for (int h = 0; h < 4; h++) begin
+      if (!rst && dut.u_drive_out.u_core.half[h].state == 2'd2 && dut.u_drive_out.u_core.half[h].kind == 2'd0
+          && dut.u_drive_out.u_core.key_match[h]
+             !== (dut.u_drive_out.u_core.half[h].job.key == dut.u_drive_out.u_core.cancel_key))
+        fail($sformatf("drive-out buffer %0d early key compare is wrong", h));
+    end
+    if (!rst && dut.u_host_out.u_core.current.state == 2'd2
+        && dut.u_host_out.u_core.current !== dut.u_host_out.u_core.half[dut.u_host_out.u_core.send_half])
+      fail("host-out sender's copy differs from its ready buffer");
+  end
+
   // ---------------------------------------------------------------- model
 
   logic [63:0] slot_mem [32][512];

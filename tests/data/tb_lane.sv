@@ -259,14 +259,15 @@ module tb_lane;
 
   // Lane stages against the term list they stand for: the issue and write flags, the
   // write phase, the read request registers, the Q matrix and the term ring seen by each
-  // returning word, and the word the write side offers from the result queue or straight
-  // from the accumulators.
+  // returning word, the word the write side offers from the result queue or straight
+  // from the accumulators, the queue's stored flag and the count of words in flight.
   int stage_checks = 0;
 
   for (genvar l = 0; l < 4; l++) begin : g_stage_check
     int          returned_term = 0;
     bit          second_write = 1'b0;
     logic [127:0] words_done [$];
+    int          in_flight = 0;
 
     always @(posedge clk) begin
       if (!rst) begin
@@ -345,6 +346,24 @@ module tb_lane;
         end
         if (u_parity.g_lane[l].u_lane.result_pop && words_done.size() != 0) void'(words_done.pop_front());
         if (u_parity.g_lane[l].u_lane.job_valid && u_parity.g_lane[l].u_lane.job_ready) words_done.delete();
+
+        // the stored flag and the in-flight count against the counts they replace
+        if (u_parity.g_lane[l].u_lane.result_stored !== (u_parity.g_lane[l].u_lane.result_count != '0)) begin
+          errors++;
+          $display("ERROR lane %0d: result_stored %b with %0d results queued", l,
+                   u_parity.g_lane[l].u_lane.result_stored, u_parity.g_lane[l].u_lane.result_count);
+        end
+        if (u_parity.g_lane[l].u_lane.state == 2'd1 && int'(u_parity.g_lane[l].u_lane.in_flight) != in_flight) begin
+          errors++;
+          $display("ERROR lane %0d: in_flight %0d, %0d words started and not yet popped", l,
+                   u_parity.g_lane[l].u_lane.in_flight, in_flight);
+        end
+        if (u_parity.g_lane[l].u_lane.job_valid && u_parity.g_lane[l].u_lane.job_ready) begin
+          in_flight = 0;
+        end else begin
+          if (u_parity.g_lane[l].u_lane.read_fire && u_parity.g_lane[l].u_lane.issue_term == 3'd0) in_flight++;
+          if (u_parity.g_lane[l].u_lane.result_pop) in_flight--;
+        end
       end
     end
   end
