@@ -60,7 +60,10 @@ back into a queue in the same cycle. Each bank arbiter works out the requester's
 for itself, from the grant registers and the requester's registered entries (kept as a
 one-hot bank, zero when the entry is empty). A requester offers to one bank a cycle, and
 the bank that granted it names its first entry, so a grant from any bank means the first
-entry has been taken and the second one is now on offer.
+entry has been taken and the second one is now on offer. The queue keeps each entry's
+bank one-hot, and the pointer to the next entry to load (the head plus the entries
+loaded) is registered, so the load into the first-bank register starts at that pointer
+next to the queue RAM and not at the arbiters.
 
 The eight arbiters sit together beside the queues, and the bank RAMs span the die in one
 row, so the arbitration loop works only from registers next to it. A grant goes to its
@@ -131,8 +134,10 @@ the write port takes the word from the accumulators, so it can be written in the
 cycle as with a direct push. The read request leaves from registers that hold the slot and
 word of the next term, and whether the lane may issue or write at all is kept in two flags
 (running, not stopped, and words left to read or a P or Q to write). Whether the write on
-offer is a Q and whether it is the word's last write are registers as well. The lane test checks
-each of these against the signals it replaces in every cycle.
+offer is a Q and whether it is the word's last write are registers as well, and so is
+whether the result queue holds a word. The count of words in flight takes its step up or
+down from adders on the count alone, and the read and the pop only choose between them.
+The lane test checks each of these against the signals it replaces in every cycle.
 
 Parity jobs wait in one 512-entry queue and go to a lane through a one-entry slot in front
 of each lane. A job whose stripe operation (``op``) already has a job on a lane or in its
@@ -200,6 +205,16 @@ not in the count yet either, and it is taken off the space as the space is regis
 The sender can still fill its FIFO, and after a pause it restarts three cycles later than
 it would with the live count, which the 16-beat drive-out crossing hides.
 
+A sender decides from a registered copy of its current buffer, loaded in every cycle from
+the buffer it will have in the next one, so none of its decisions waits on the
+multiplexer over four buffers. A ready buffer changes only in its kill mark, so the copy
+takes the mark as it will be, and the sender sees a buffer one cycle after it has become
+ready. Each buffer's key is compared with the key of a cancel one cycle before the cancel
+reaches the sender, which is safe because a buffer that a cancel can mark has held its
+job since its fill began. A frame found killed leaves its buffer one cycle after the
+decision. A sender whose next buffer is already full loses no cycle to the copy, and one
+that waits on its filler waits one cycle longer.
+
 Jobs
 ----
 
@@ -219,17 +234,21 @@ Events
 ------
 
 Each of the five units (the four movers and the parity unit) writes its events into a
-two-entry FIFO of its own. A round-robin merge picks one of these FIFOs, the pending
-``ECC_CORRECTED`` events or ``FLUSH_DONE`` in one cycle, moves its event in the next, and
-writes it through a two-entry FIFO into the event FIFO to ``cmd_clk``, so the pick never
-waits on the crossing's full flag. It passes one event every two cycles, far
-more than the units produce. ``FLUSH_DONE`` is raised from a register one cycle after
+two-entry FIFO of its own. A round-robin merge registers which of these FIFOs, the
+pending ``ECC_CORRECTED`` events and ``FLUSH_DONE`` have an event, picks one of them in
+the next cycle, moves its event in the cycle after, and writes it through a two-entry
+FIFO into the event FIFO to ``cmd_clk``, so the pick never waits on the crossing's full
+flag. The source it has picked is left out of the registered valids until its event has
+gone, because its FIFO may then be empty. The merge passes one event every two cycles
+while several sources have events, and one every three from a single source, far more
+than the units produce. ``FLUSH_DONE`` is raised from a register one cycle after
 the last unit has become idle. The ready that a unit sees and the valid that the merge sees
 both come from a FIFO's count, so no combinational path runs from one unit through the
 merge into another. We added these FIFOs after the first routed run, where such a path
 held ``buf_clk`` to 53 MHz. Every event now takes two more ``buf_clk`` cycles to reach
-the crossing. A unit counts as flushed only when its FIFO is empty as well, which keeps
-``FLUSH_DONE`` behind every cancelled event.
+the crossing, and the registered valids, added when the pick itself ran through 15 LUTs
+after routing, take one more. A unit counts as flushed only when its FIFO is empty as
+well, which keeps ``FLUSH_DONE`` behind every cancelled event.
 
 Counters
 --------
