@@ -201,7 +201,11 @@ module dp_inbound #(
     tab_wr_addr = sweep_key;
     tab_wr_data = '0;
     tab_rd_en   = 1'b0;
-    tab_rd_addr = frame_key;
+    // The read address follows the order of the reads in E_IDLE but not whether each
+    // one may go, so it never waits on a job's valid or the event FIFO's ready.
+    if (lookup_pending)       tab_rd_addr = frame_key;
+    else if (flush && !swept) tab_rd_addr = sweep_key;
+    else                      tab_rd_addr = job_key;
     evq_push    = 1'b0;
     evq_event   = '0;
     job_ready   = 1'b0;
@@ -227,13 +231,11 @@ module dp_inbound #(
           end
         end else if (lookup_pending) begin
           tab_rd_en   = 1'b1;
-          tab_rd_addr = frame_key;
           engine_next = E_WAIT;
           after_next  = E_LOOKUP;
         end else if (flush && !swept) begin
           if (evq_ready) begin
             tab_rd_en   = 1'b1;
-            tab_rd_addr = sweep_key;
             engine_next = E_WAIT;
             after_next  = E_SWEEP;
           end
@@ -242,7 +244,6 @@ module dp_inbound #(
             engine_next = E_OPEN;
           end else if (evq_ready) begin
             tab_rd_en   = 1'b1;
-            tab_rd_addr = job_key;
             engine_next = E_WAIT;
             after_next  = E_CANCEL;
           end
