@@ -104,22 +104,29 @@ package dp_pkg;
     logic        uncorrectable;
   } ecc_result_t;
 
+  // Syndromes of one flipped bit, a data column or a check bit. The correction flags are
+  // one lookup of the syndrome in this set, because synthesis built them from an OR of
+  // the 64 column compares, ten LUTs deep into the bank's error flags.
+  function automatic logic [255:0] ecc_single_syndromes();
+    logic [255:0] single;
+    single = '0;
+    for (int i = 0; i < 64; i++) single[ECC_COLUMNS[8*i +: 8]] = 1'b1;
+    for (int i = 0; i < 8; i++) single[1 << i] = 1'b1;
+    return single;
+  endfunction
+
+  localparam logic [255:0] ECC_SINGLE = ecc_single_syndromes();
+
   function automatic ecc_result_t ecc_correct(logic [71:0] word, logic [7:0] syndrome);
     ecc_result_t result;
     logic [63:0] data;
-    logic matched;
     data = word[63:0];
-    matched = 1'b0;
     for (int i = 0; i < 64; i++) begin
-      if (syndrome == ECC_COLUMNS[8*i +: 8]) begin
-        data[i] = ~word[i];
-        matched = 1'b1;
-      end
+      if (syndrome == ECC_COLUMNS[8*i +: 8]) data[i] = ~word[i];
     end
     result.data = data;
-    // a check bit alone flips a syndrome of weight one
-    result.corrected = matched || ($countones(syndrome) == 1);
-    result.uncorrectable = (syndrome != 8'h00) && !result.corrected;
+    result.corrected = ECC_SINGLE[syndrome];
+    result.uncorrectable = (syndrome != 8'h00) && !ECC_SINGLE[syndrome];
     return result;
   endfunction
 
