@@ -44,7 +44,8 @@ module link_tb
 
   // With inject_after_idle set, the words wait for the first idle word that B sends after
   // a training block and then go right behind it, on four lanes too. B's own words are
-  // held back meanwhile and follow them, so the far end's stream stays whole.
+  // held back meanwhile and follow them, so the far end's stream stays whole. A marker
+  // counts only while B trains, because a frame word can be all ones as well.
   bit                 inject_after_idle = 1'b0;
   bit                 marker_passed = 1'b0;
   int                 idle_slots = 0;
@@ -56,7 +57,7 @@ module link_tb
     logic start;
     start = !inject_after_idle;
     if (inject_after_idle && inject_words.size() != 0) begin
-      if (b_tx_nib == '1) begin
+      if (b_tx_nib == '1 && u_b.u_tx.u_send.state == LS_TRAIN) begin
         marker_passed = 1'b1;
         idle_slots = 0;
       end else if (marker_passed && b_tx_nib == (4*LANES)'(IDLE_WORD)) begin
