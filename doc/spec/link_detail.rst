@@ -72,12 +72,16 @@ head of its source while the other sources go on. A frame with credit but no roo
 the lower sources wait too, so the priority holds. Credit and space are taken when a frame
 is picked. The heads are judged a cycle ahead, the choice is made from those judgements a
 cycle before the take, and it is offered to its source from a register, so the source
-FIFO's read handshake starts at a flip-flop. The figures catch up with a pick within four
-cycles, so two picks are at least five cycles apart, and a choice is dropped if a head
-word is taken, the loader's state moves or a flush comes in the cycle before the take. By
-count of these stages, data frames given back to back by one source are taken every 132
-cycles, as fast as the drive link sends them. The loader has no time to spare on them, so
-every cycle it loses on the drive link is an idle word on the wire.
+FIFO's read handshake starts at a flip-flop. Inside a frame the handshake goes by a
+register too, which holds the source that the loader will take words from in the next
+cycle. Each take then only chooses among next states that were worked out from registers.
+The figures catch up with a pick within four cycles, so two picks are at least five
+cycles apart, and a choice is dropped if a head word is taken, the loader's state moves
+or a flush comes in the cycle before the take. By count of these stages, data frames
+given back to back by one source are taken every 132 cycles, as fast as the drive link
+sends them. The loader has no time to spare on them, so every cycle it loses on the
+drive link is an idle word on the wire. A new credit limit reaches the credit test two
+cycles after it arrives, the first limit of a class as well.
 
 A frame of source 0 or 1 is judged only once all of its words are in the source FIFO,
 going by the FIFO's read-side level of a cycle before. Those sources run on slower clocks.
@@ -91,7 +95,10 @@ A frame of class ``DATA`` from source 1 or 2 is committed only when the sender h
 every committed frame and the frame on the wire ends within six word slots. That is early
 enough for data frames to leave back to back. While a data frame is loading (from its
 fourth word on) or waits for that moment, a frame of a higher source in another class
-passes it. The loader stops taking the data frame, writes the other frame behind the space
+passes it. This choice is made a cycle earlier than one at a frame boundary and is
+registered, and it is made only when the last offer was at least five cycles before. It
+pauses the data frame, and the offer follows once the pause has stopped the takes, three
+cycles after the registered choice. The loader then writes the other frame behind the space
 it reserved for the data frame, commits it, and goes back to the data frame. The frame
 that passes gets the lower sequence number, so the wire still carries frames in sequence
 order. For example, a descriptor that reaches the drive link while a write data frame is
@@ -280,7 +287,10 @@ pipeline of its word composition, and the header fields, length count and CRC re
 of the frame parser. Each is loaded before the reset state machine next reads it. The
 loader's source handshake and the sender's event handshake face a FIFO that has the
 crossing copy, so each has a run flag that its own copy clears at once and that is set
-on the first edge after the reset. Ready is low while either side is in reset.
+on the first edge after the reset. Ready is low while either side is in reset. The loader
+sees a source reset a cycle after its synchronizer, from a copy of its own. The source
+FIFO is empty from the moment the source resets until after that copy is clear again, so
+no word is taken in the cycle that the late view adds.
 
 Verification
 ------------
