@@ -37,50 +37,45 @@ rate runs and the bitstream.
 
 ## Status
 
-The RTL of 8e13fc3 mends the two faults last found at the pins. A drive-link quiesce
-wait whose epoch comes round to the awaited one (a drive cable out through eight training
-time-outs) asks for one more drive epoch once the link is up, so the bridge always sees a
-change and reports it (Command path, Drive link loss). The drive link loader now takes a
-descriptor only once all of its words have crossed, and the drive-out mover keeps four
-frame buffers instead of two, so 4 KiB RAID 6 writes reach 45,750 a second with 16 open
-at random stripes, against 44,250 before. Each has a test that failed on the RTL before it
-(4fc11c3 or 700ca30) and passes on 8e13fc3 (tb/README.md). Earlier mends are described
-in the run records of f378110 and before.
+The RTL of f6b7cff shortens the long single-cycle paths on which the sign-off of
+8e13fc3 lost timing (runs/2026-12-23-timing-repairs.md). The command path sees both links
+a cycle late from registers of each stage's own, its queue engines report failures
+through a registered queue, the drive TX picks and copies in two cycles, and the data path
+and the link transmitter register the choices that ran into their state. The lapped
+quiesce wait, the loader's whole-descriptor rule and the drive-out mover's four buffers
+are kept, and the four rate runs pass.
 
-The sign-off of 8e13fc3 ran on a clean clone with the committed flow
-(runs/2026-12-23-signoff-8e13fc3.md). All four seeds of the place and route routed with
-no hold violation at 88.1% of the LUT sites, seed 2 after 186 minutes of router1. No
-seed meets every clock, so the release is not met, and timing is worse than on f378110:
-cmd_clk reaches 47.0, 59.5, 63.0 and 50.2 MHz on seeds 1 to 4 against 75 (64.2, 61.5 and
-59.1 on seeds 1, 3 and 4 of f378110), and buf_clk 99.7, 96.3, 89.3 and 87.9 against 100
-(known issue 1). The routed crossing bounds hold on all four seeds (44 of 44 buses
-each), their routed configurations pack into bitstreams, and the table below gives the
-rest of the sign-off on 8e13fc3. No script or patch of the flow is tied to an earlier
-netlist, and every step of `make release` runs on the committed files.
+All four seeds of f6b7cff routed with the committed flow and no hold violation at 87.8%
+of the LUT sites. No seed meets every clock, so the release is not met. Both transmit
+clocks and host_rx_clk are met on every seed, seed 2 meets every clock but buf_clk (90.6
+MHz), and seed 3 meets every clock but cmd_clk (65.0 MHz). On the committed seed cmd_clk
+(63.5) and buf_clk (92.9) stay below their figures on f378110 (64.2 and 99.9), and seed 4
+misses buf_clk, which f378110 met (known issue 1).
 
-Figures name the commit or run they come from. CI figures come from `.ci/run` on a clean
-checkout of 8e13fc3, which passed in 961 s; the commits after it change the README, the
-run records and the gate-level set, which is outside CI. The out-of-context figures come from the run record of each unit, and
-of the units only the data path was run out of context on 8e13fc3.
+Figures name the commit or run they come from. Place and route, the whole top-level set
+and the planted-fault runs ran on f6b7cff (69dfaa2 adds planted faults only). Coverage,
+the gate-level and Icarus runs, the routed crossing check, the bitstreams, the protocol
+models and the whole command planted-fault table were not run on f6b7cff, and their rows
+below still give 8e13fc3 or earlier.
 
 | item | target | state |
 |---|---|---|
 | protocol models (`make model`) | pass, each under 5 minutes | all five pass on the models of 70b766f (unchanged since f378110) with rumur 2025.02.02 on two threads: link replay 2.48 M states 19 s, lock and completion 0.86 M states 37 s, lock pipeline 0.24 M states 19 s, command engine passes 3.99 M states 145 s and, with two operations, 2.23 M states 165 s |
 | reference model unit tests | pass | 77 passed, 0 failed (CI) |
 | unit tests (common, PHY, constraints, link, lock, command with its queue engine bench, data, management) | pass | pass in CI |
-| every top-level scenario but the long rate runs | pass | 74 scenarios and the bench unit test passed, 0 failed, on 8e13fc3, seed 1, with the 2 µs check on every command (`make tb-full`, runs/2026-12-23-signoff-8e13fc3.md) |
+| every top-level scenario but the long rate runs | pass | 74 scenarios and the bench unit test passed, 0 failed, on f6b7cff with the 2 µs check on every command (`make tb-full`, runs/2026-12-23-timing-repairs.md) |
 | short top-level regression in CI | pass | 34 passed, 0 failed (CI) |
-| full-stripe host payload rate, RAID 6 6+2 | 276 MB/s | 290.8 MB/s of writes (1,161.2 to 20,629.2 µs) and 290.8 MB/s of reads (22,939.2 to 42,409.2 µs), each over 5% to 95% of its phase on 8e13fc3; the 10% to 90% windows move them by 0.02% and 0.00% |
+| full-stripe host payload rate, RAID 6 6+2 | 276 MB/s | the rate run passes on f6b7cff; on 8e13fc3 290.8 MB/s of writes (1,161.2 to 20,629.2 µs) and 290.8 MB/s of reads (22,939.2 to 42,409.2 µs), each over 5% to 95% of its phase on 8e13fc3; the 10% to 90% windows move them by 0.02% and 0.00% |
 | full-stripe write rate, RAID 5 7+1 | 276 MB/s | 290.9 MB/s over 5% to 95% of the run (869.5 to 15,062.5 µs) on 8e13fc3; the 10% to 90% window moves it by 0.01% |
-| 4 KiB RAID 6 writes | 45,000 a second | met on 8e13fc3: 45,750 a second on seeds 1, 2 and 3 of `core_rate_small_write_random` (16 writes open, each at a random chunk of a stripe 1 to 3 stripes past the one before, 20 µs drive latency, 8 frames of drive credit per class, 183 writes in 4 ms after 150 µs), with the drive payload at 94.6% of the wire in and 93.7% out; 46,113 a second with 8 in flight (`core_rate_small_write`, 5% to 95% of the run). One write more or less in the 4 ms window moves the first figure by 250 |
+| 4 KiB RAID 6 writes | 45,000 a second | both runs pass their 45,000 a second check on f6b7cff; on 8e13fc3 45,750 a second on seeds 1, 2 and 3 of `core_rate_small_write_random` (16 writes open, each at a random chunk of a stripe 1 to 3 stripes past the one before, 20 µs drive latency, 8 frames of drive credit per class, 183 writes in 4 ms after 150 µs), with the drive payload at 94.6% of the wire in and 93.7% out; 46,113 a second with 8 in flight (`core_rate_small_write`, 5% to 95% of the run). One write more or less in the 4 ms window moves the first figure by 250 |
 | command to first descriptor, every command, waits for held resources taken off | 2 µs | none over on 8e13fc3: 2,291 commands in the core scenarios with the four rate runs, worst 1,808 ns (`core_rate_small_write_probe`), 1,807 ns under the small-write load with 8 in flight and 1,803 ns in `core_overlap` (known issue 5) |
 | gate-level smoke (`make tb-gate`) | pass | 23 of 25 core smoke scenarios pass on the netlist of 8e13fc3; the two lapped cable pulls fail there because under the netlist's 100 ms hold the path sees the drive bridge held and never waits, and the set now leaves them out (known issue 6) |
 | four-state run (Icarus) | no unknown control output after reset | the RTL of 8e13fc3 does not compile in Icarus 13 (known issue 20); on its netlist 32,000 samples of the 48 output pins, none unknown |
 | coverage of rtl/ over the core scenarios | 90% | 92.4% of 2,945 Verilator coverage points, each counted once, over 64 core scenarios on 8e13fc3, all passing |
-| LUTs | about 55,000 (plan 55,100) | 57,867 LUT4, 3,143 CCU2C carries and 1,119 LUT RAM after synthesis of 8e13fc3; 73,649 of 83,640 LUT sites (88.1%) after placement |
-| block RAMs | 132 (plan) | 134 DP16KD (8e13fc3) |
-| place and route, every clock met, setup and hold | on the committed seed and one other, all four reported | not met: see the table below and known issue 1 |
-| out of context, a third above each clock | lock 100, data path 133, link 200, command path 100 MHz | lock 128/116; data path buf_clk 107.7/114.6 with its other three clocks met (8e13fc3; 121.9/110.6 on 277b7b4); link rx 188.5/190.4 and tx 187.1/182.3 (95c5d32), tx 184.7/175.1 after the loader's flush mend; command path with the lock manager 68.78/68.27/66.64/62.45 on seeds 1 to 4 of f378110, best 70.08 |
+| LUTs | about 55,000 (plan 55,100) | 56,961 LUT4, 3,352 CCU2C carries and 1,129 LUT RAM after synthesis of f6b7cff; 73,433 of 83,640 LUT sites (87.8%) after placement |
+| block RAMs | 132 (plan) | 134 DP16KD (f6b7cff) |
+| place and route, every clock met, setup and hold | on the committed seed and one other, all four reported | not met on f6b7cff: see the table below and known issue 1 |
+| out of context, a third above each clock | lock 100, data path 133, link 200, command path 100 MHz | lock 128/116; data path buf_clk 105.7/119.5 with its other three clocks met; link rx 179.9/186.1 and tx 189.9/194.0; command path with the lock manager 75.28/74.67/74.26/75.89 on seeds 1 to 4 (all on the RTL of f6b7cff, known issues 2 to 4) |
 | clock crossings, structural | every crossing through a synchronizer | 279 crossings, 0 violations, 0 untraced on 8e13fc3 (CI) |
 | clock crossings, routed | Gray skew below a source period, handshake delay below a destination period | 44 of 44 buses within bounds on each of the four seeds of 8e13fc3: worst skew 0.828 ns, worst handshake delay 1.664 ns, smallest bound 6.667 ns |
 | reset copies | one per unit, kept by synthesis | 73 copies over seven domains, one per link sub-block and per data path sub-block, each its own flip-flop (CI) |
@@ -88,71 +83,48 @@ of the units only the data path was run out of context on 8e13fc3.
 | flash layout against ecpmulti | jump, golden and next-boot addresses as the flash manager's constants | 16 of 16 checks pass (CI) |
 | CI wall time | about 20 minutes | 961 s (16 minutes) on a clean checkout of 8e13fc3, smoke set 34 of 34, with three place-and-route seeds and the gate-level and coverage runs sharing the machine |
 
-Place and route of 8e13fc3 with the committed flow (`--placer static`, router1, no
+Place and route of f6b7cff with the committed flow (`--placer static`, router1, no
 `--timing-allow-fail`), MHz after routing, no hold violation on any seed:
 
 | clock | target | seed 1 (committed) | seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|---|
-| host_rx_clk | 150 | 148.2 | **150.4** | 149.6 | **151.8** |
-| host_tx_clk | 150 | 147.4 | 136.7 | 139.5 | 145.6 |
-| drive_rx_clk | 150 | 147.5 | **159.5** | 142.7 | **161.1** |
-| drive_tx_clk | 150 | 145.0 | 141.9 | 141.9 | 126.9 |
-| buf_clk | 100 | 99.7 | 96.3 | 89.3 | 87.9 |
-| cmd_clk | 75 | 47.0 | 59.5 | 63.0 | 50.2 |
-| mgmt_clk | 50 | **89.0** | **76.2** | **92.1** | **89.2** |
+| host_rx_clk | 150 | **155.3** | **151.5** | **157.2** | **164.0** |
+| host_tx_clk | 150 | **164.0** | **155.8** | **150.6** | **154.6** |
+| drive_rx_clk | 150 | 140.2 | **156.4** | **154.8** | 146.8 |
+| drive_tx_clk | 150 | **154.6** | **152.7** | **161.1** | **164.1** |
+| buf_clk | 100 | 92.9 | 90.6 | **100.6** | 96.5 |
+| cmd_clk | 75 | 63.5 | **75.1** | 65.0 | 66.4 |
+| mgmt_clk | 50 | **88.0** | **90.3** | **86.8** | **85.5** |
 
 ## Known issues
 
 Every missed target, failing test and unbuilt part, with its reason.
 
-1. Timing is not closed on the whole device, and the sign-off of 8e13fc3
-   (runs/2026-12-23-signoff-8e13fc3.md) is slower than that of f378110. cmd_clk reaches
-   47.0, 59.5, 63.0 and 50.2 MHz against 75 on seeds 1 to 4, buf_clk 99.7, 96.3, 89.3
-   and 87.9 against 100, and drive_tx_clk 126.9 to 145.0 against 150. Seeds 2 and 4 meet
-   host_rx, drive_rx and mgmt_clk, and seeds 1 and 3 meet only mgmt_clk, seed 1 missing
-   the four link clocks by 1 to 4%. On every seed cmd_clk
-   runs from the host link's epoch through the command path's host-change compare, the
-   engine's host loss and the walk stage into the walk's own registers, a queue
-   engine's FIFO or the engine's context, 12 to 15 LUTs with about 80% of the delay in
-   routing; on f378110 only
-   seed 3 ended there. buf_clk runs through the data path's event merge (15 LUTs) on
-   seeds 1 to 3 and through switch B's requester state on seed 4, again mostly routing.
-   The three changes since f378110 (the lapped quiesce wait, the loader's
-   whole-descriptor rule and the drive-out mover's four buffers, about 300 LUTs in all)
-   are on none of these paths, so the loss is one of placement at 88.1% of the LUT
-   sites, although the data path run alone puts the four-buffer mover on one seed's
-   worst buf_clk path (known issue 4). A run of the RTL without the four buffers
-   (70b766f) gave 55.2 MHz of cmd_clk on seed 1. Registering the host-change compare, which every seed now names, comes
-   next, with a registered offer in each queue engine and registered counter events
-   (known issue 2). The loader's take path from the source reset copies and the event
-   merge's pick are the next paths on the link and buffer clocks.
-2. The command path with the lock manager reaches 68.78, 68.27, 66.64 and 62.45 MHz out
-   of context on seeds 1 to 4 of f378110 against its 100 MHz goal, below the 75 MHz
-   clock; the best figure of any run is 70.08 MHz (runs/2026-12-21-cmd-pipeline.md,
-   runs/2026-12-22-cmd-figures-f378110.md). The single sequencer was replaced by a walk
-   stage and a one-pass operation engine, the front end got the one-nibble divider,
-   residue rotation and a two-cycle register write, and six attempts followed on the
-   paths each run showed. Seeds 2 and 3 end in the loop between the queue engines and the
-   completion merge, whose ready pops a queue engine's descriptor FIFO in the same cycle.
-   Seed 1 ends in walk stage C at the parent's host-lost flag. Seed 4 ends in the status
-   counters, which since f378110 add each cycle's event count through a 32-bit carry
-   chain fed from the front end's input ready. A registered offer in each queue engine
-   and registered counter events come next. The netlist's longest LUT chains in the
-   engine's choose and assemble stages are 15 levels, against the 8 and 6 of the design's
-   logic depth table.
-3. The link unit reaches 188.5 and 190.4 MHz receiving and 187.1 and 182.3 MHz
-   transmitting out of context on 95c5d32 against its 200 MHz goal
-   (runs/2026-12-21-link-reset-copies.md). The worst transmit paths run from a source
-   FIFO's valid through the loader's take. The receive figure moved between 165.7 and
-   203.5 MHz over five runs of unchanged receive RTL. After the loader's flush mend
-   (f378110) the transmitter reaches 184.7 and 175.1 MHz.
-4. The whole data path reaches 107.7 and 114.6 MHz of buf_clk out of context on 8e13fc3
-   against its 133 MHz goal, with its other three clocks met
-   (runs/2026-12-23-signoff-8e13fc3.md), against 121.9 and 110.6 on 277b7b4
-   (runs/2026-12-21-data-path-ooc.md). On seed 1 the worst path runs in a parity lane from
-   its result count into its in-flight count, and on seed 2 in the drive-out mover, from a
-   frame buffer's job fields through the sender's choice among four buffers into a
-   buffer's state, 10 LUTs each with about three quarters routing.
+1. Timing is not closed on the whole device (runs/2026-12-23-timing-repairs.md). On
+   f6b7cff cmd_clk reaches 63.5, 75.1, 65.0 and 66.4 MHz against 75 on seeds 1 to 4 and
+   buf_clk 92.9, 90.6, 100.6 and 96.5 against 100, drive_rx_clk misses on seeds 1 and 4
+   (140.2, 146.8), and every other clock is met on every seed. The repair set out to give
+   at least the figures of f378110. It does on every clock of seeds 2 and 3 and on the link
+   clocks, but not on the committed seed's cmd_clk (63.5 against 64.2) and buf_clk (92.9
+   against 99.9), nor on seed 4's buf_clk, which f378110 met. On seeds 1 and 4 buf_clk ends
+   in a bank, from its raw word through the SECDED syndrome lookup (a change of this
+   round) into the port's result register, and cmd_clk in the drive TX's cancel answer,
+   from the cancelled child through the 256 given flags into the engine's masks, both
+   about 80% routing. Undoing the syndrome lookup and registering the cancel answer come
+   next.
+2. The command path with the lock manager reaches 75.28, 74.67, 74.26 and 75.89 MHz out
+   of context on seeds 1 to 4 of the command RTL of f6b7cff against its 100 MHz goal
+   (66.26, 67.82, 65.65 and 64.98 on 8e13fc3). Every worst path now lies in the engine's
+   assemble stage or runs from the walk word RAM into its LBA register, 13.2 to 13.5 ns
+   with three quarters routing.
+3. The link unit reaches 179.9 and 186.1 MHz receiving and 189.9 and 194.0 MHz
+   transmitting out of context on the link RTL of f6b7cff against its 200 MHz goal
+   (177.9 and 176.7 transmitting on 8e13fc3). The receive RTL is unchanged, and its figure
+   has moved between 165.7 and 203.5 MHz over earlier runs.
+4. The whole data path reaches 105.7 and 119.5 MHz of buf_clk out of context on the data
+   RTL of f6b7cff against its 133 MHz goal, with its other three clocks met (107.7 and
+   114.6 on 8e13fc3). Seed 1 ends in a bank's SECDED syndrome, seed 2 in a bank's
+   correction register. The commit before the syndrome lookup gave 114.7 and 119.7.
 5. The 2 µs check passes on every command of the top-level set on 8e13fc3. A command
    that waits behind a setup queue head short of slots is counted as waiting for slots,
    because the engine starts operations in queue order (Command tree pipeline, start
@@ -216,7 +188,11 @@ Every missed target, failing test and unbuilt part, with its reason.
    (`make cmd-plant`), the link's (`make link-mutants`) and the data path's
    (`make data-mutants`) run outside CI. On the RTL of 8e13fc3 the command table caught
    75 of 76, missing only `queue_head_valid_in_pop`, the link table 22 of 22 and the data
-   path table 30 of 31, missing only `flush-slice`.
+   path table 30 of 31, missing only `flush-slice`. On f6b7cff the link table caught 23 of 24:
+   `sink_reset_not_dropped` (receive ring, unchanged RTL) survives, likely because the
+   loader's new timing no longer puts a frame in the crossing when the sink resets, which
+   was not traced. The data path table caught 37 of 37, and the 27 command rows of the
+   changed areas and 7 new ones were all caught.
 17. The protocol-model counterexample `link_window_half` has no test. It needs a replay
    window of at least half the sequence space, and the link allows at most 511
    unacknowledged frames of its 1,024 sequence numbers, so the case cannot arise.
