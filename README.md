@@ -53,8 +53,8 @@ MHz), and seed 3 meets every clock but cmd_clk (65.0 MHz). On the committed seed
 misses buf_clk, which f378110 met (known issue 1).
 
 Figures name the commit or run they come from. Place and route, the whole top-level set
-and the planted-fault runs ran on f6b7cff (69dfaa2 adds planted faults only). Coverage,
-the gate-level and Icarus runs, the routed crossing check, the bitstreams, the protocol
+and the planted-fault runs ran on f6b7cff (69dfaa2 adds planted faults only). The routed crossings hold on all four seeds. Coverage,
+the gate-level and Icarus runs, the bitstreams, the protocol
 models and the whole command planted-fault table were not run on f6b7cff, and their rows
 below still give 8e13fc3 or earlier.
 
@@ -77,7 +77,7 @@ below still give 8e13fc3 or earlier.
 | place and route, every clock met, setup and hold | on the committed seed and one other, all four reported | not met on f6b7cff: see the table below and known issue 1 |
 | out of context, a third above each clock | lock 100, data path 133, link 200, command path 100 MHz | lock 128/116; data path buf_clk 105.7/119.5 with its other three clocks met; link rx 179.9/186.1 and tx 189.9/194.0; command path with the lock manager 75.28/74.67/74.26/75.89 on seeds 1 to 4 (all on the RTL of f6b7cff, known issues 2 to 4) |
 | clock crossings, structural | every crossing through a synchronizer | 279 crossings, 0 violations, 0 untraced on 8e13fc3 (CI) |
-| clock crossings, routed | Gray skew below a source period, handshake delay below a destination period | 44 of 44 buses within bounds on each of the four seeds of 8e13fc3: worst skew 0.828 ns, worst handshake delay 1.664 ns, smallest bound 6.667 ns |
+| clock crossings, routed | Gray skew below a source period, handshake delay below a destination period | 44 of 44 buses within bounds on each of the four seeds of f6b7cff (`make cdc-routed`) |
 | reset copies | one per unit, kept by synthesis | 73 copies over seven domains, one per link sub-block and per data path sub-block, each its own flip-flop (CI) |
 | planted faults | each caught | 4 of 4 caught, one in the constraints (CI) |
 | flash layout against ecpmulti | jump, golden and next-boot addresses as the flash manager's constants | 16 of 16 checks pass (CI) |

@@ -88,5 +88,7 @@ cancel answer wants a register before the engine.
 | `make data-mutants` | 37 caught, 0 missed |
 | `make link-mutants` | 23 of 24; `sink_reset_not_dropped` survives (receive ring, unchanged RTL, caught on ee94222) |
 
+`make cdc-routed` on the four routed netlists: 44 of 44 buses within bounds on each seed.
+
 Not run on f6b7cff: the whole command planted-fault table, coverage, the gate-level and
-Icarus runs, the routed crossing check, the bitstreams and the protocol models.
+Icarus runs, the bitstreams and the protocol models.
