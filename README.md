@@ -81,7 +81,7 @@ below still give 8e13fc3 or earlier.
 | reset copies | one per unit, kept by synthesis | 73 copies over seven domains, one per link sub-block and per data path sub-block, each its own flip-flop (CI) |
 | planted faults | each caught | 4 of 4 caught, one in the constraints (CI) |
 | flash layout against ecpmulti | jump, golden and next-boot addresses as the flash manager's constants | 16 of 16 checks pass (CI) |
-| CI wall time | about 20 minutes | 961 s (16 minutes) on a clean checkout of 8e13fc3, smoke set 34 of 34, with three place-and-route seeds and the gate-level and coverage runs sharing the machine |
+| CI wall time | about 20 minutes | 937 s (16 minutes) on a clean checkout of f3f2491 (RTL of f6b7cff), smoke set 34 of 34; CI rows marked (CI) come from that run |
 
 Place and route of f6b7cff with the committed flow (`--placer static`, router1, no
 `--timing-allow-fail`), MHz after routing, no hold violation on any seed:
