@@ -1170,6 +1170,16 @@ module cmd_path_tb;
     check(cmds[cid].done, $sformatf("cid %0d did not complete", cid));
   endtask
 
+  // until no parent or operation is open, or the limit; the callers check what is left
+  task automatic wait_tree_idle(int limit);
+    int waited;
+    waited = 0;
+    while ((dut.u_tree.parents_open != 0 || dut.u_tree.ops_open != 0) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
   task automatic wait_all(int limit = 400000);
     int waited;
     bit all_done;
@@ -2279,11 +2289,7 @@ module cmd_path_tb;
         done_at_loss[ids[i]] = cmds[ids[i]].done;
       end
 
-      waited = 0;
-      while ((dut.u_tree.parents_open != 0 || dut.u_tree.ops_open != 0) && waited < 40000) begin
-        @(posedge clk);
-        waited++;
-      end
+      wait_tree_idle(40000);
       repeat (50) @(posedge clk);
       reg_read(16'h030C, dropped_after);
       reg_read(16'h0320, occupancy);
@@ -2993,11 +2999,7 @@ module cmd_path_tb;
     repeat (40) @(posedge clk);
     dcpl_hold    = 1'b0;
     host_in_hold = 1'b0;
-    waited = 0;
-    while ((dut.u_tree.parents_open != 0 || dut.u_tree.ops_open != 0) && waited < 20000) begin
-      @(posedge clk);
-      waited++;
-    end
+    wait_tree_idle(20000);
     repeat (200) @(posedge clk);
     reg_read(16'h030C, dropped_after);
     $display("[%0d] %s pass, loss %0d cycles after the trigger: seen in stage %0d, %0d host jobs", cycle, job_name,
